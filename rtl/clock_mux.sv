@@ -1,0 +1,18 @@
+// Test clock select
+
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  // test_mode is static in operation, so a plain mux serves
+  sg13g2_mux2_2 u_cell (
+    .A0 (clk_func),
+    .A1 (clk_test),
+    .S  (test_mode),
+    .X  (clk_out)
+  );
+
+endmodule
