@@ -1,0 +1,848 @@
+// Merge tree unit testbench
+
+`timescale 1ns/1ps
+
+module merge_tree_tb;
+  import roc_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #5 clk = ~clk;
+
+  // stimulus
+  logic        enable     [NUM_LINKS];
+  logic        locked     [NUM_LINKS];
+  logic        rec_valid  [NUM_LINKS];
+  logic        rec_marker [NUM_LINKS];
+  logic [47:0] rec_data   [NUM_LINKS];
+  logic        run_arm    = 1'b0;
+  logic        merge_hold = 1'b0;
+  logic        out_ready  = 1'b1;
+
+  // link buffers and tree
+  logic                   head_present    [NUM_LINKS];
+  logic                   head_valid      [NUM_LINKS];
+  item_t                  head_item       [NUM_LINKS];
+  logic                   head_pop        [NUM_LINKS];
+  logic                   link_backlogged [NUM_LINKS];
+  logic                   link_busy       [NUM_LINKS];
+  logic [LINK_COUNTS-1:0] link_counts     [NUM_LINKS];
+
+  logic                   high_valid;
+  roc_time_t              high_time;
+  logic [2:0]             high_link;
+  logic                   out_valid;
+  item_t                  out_item;
+  logic                   none_present;
+  logic [CHIP_COUNTS-1:0] counts;
+
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
+    link_buffer #(
+      .LINK (3'(link))
+    ) u_buffer (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .enable         (enable[link]),
+      .run_arm        (run_arm),
+      .busy_threshold (11'd768),
+      .rec_valid      (rec_valid[link]),
+      .rec_marker     (rec_marker[link]),
+      .rec_data       (rec_data[link]),
+      .locked         (locked[link]),
+      .lock_event     (1'b0),
+      .high_valid     (high_valid),
+      .high_time      (high_time),
+      .high_link      (high_link),
+      .head_present   (head_present[link]),
+      .head_valid     (head_valid[link]),
+      .head_item      (head_item[link]),
+      .head_pop       (head_pop[link]),
+      .backlogged     (link_backlogged[link]),
+      .busy           (link_busy[link]),
+      .counts         (link_counts[link])
+    );
+  end
+
+  merge_tree dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .run_arm         (run_arm),
+    .merge_hold      (merge_hold),
+    .link_present    (head_present),
+    .link_valid      (head_valid),
+    .link_item       (head_item),
+    .link_pop        (head_pop),
+    .link_backlogged (link_backlogged),
+    .out_valid       (out_valid),
+    .out_item        (out_item),
+    .out_ready       (out_ready),
+    .high_valid      (high_valid),
+    .high_time       (high_time),
+    .high_link       (high_link),
+    .none_present    (none_present),
+    .counts          (counts)
+  );
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input logic condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL at %0t: %s", $time, what);
+    end
+  endtask
+
+  // records accepted by each buffer, and records taken into the tree
+  logic [47:0] stored_records [NUM_LINKS][$];
+  logic [47:0] tree_records   [NUM_LINKS][$];
+  int          late_drops     [NUM_LINKS];
+  int          overflow_drops [NUM_LINKS];
+  int          discarded      [NUM_LINKS];
+
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_monitor
+    always @(posedge clk) begin
+      if (rst_n) begin
+        if (head_pop[link]) begin
+          check(stored_records[link].size() != 0 && head_item[link].record == stored_records[link][0],
+                $sformatf("link %0d popped a record out of order", link));
+          if (stored_records[link].size() != 0) begin
+            void'(stored_records[link].pop_front());
+          end
+          tree_records[link].push_back(head_item[link].record);
+        end
+        if (g_link[link].u_buffer.bypass || g_link[link].u_buffer.store) begin
+          stored_records[link].push_back(rec_data[link]);
+        end
+        if (g_link[link].u_buffer.confirm_late || !enable[link]) begin
+          discarded[link] += stored_records[link].size();
+          stored_records[link].delete();
+        end
+        if (link_counts[link][LINK_COUNT_LATE_DROP]) begin
+          late_drops[link]++;
+        end
+        if (link_counts[link][LINK_COUNT_OVERFLOW_DROP]) begin
+          overflow_drops[link]++;
+        end
+      end
+    end
+  end
+
+  // output order, markers and records
+  logic      order_valid = 1'b0;
+  roc_time_t order_time  = '0;
+  logic [2:0] order_link = '0;
+  logic      marker_seen = 1'b0;
+  roc_time_t marker_time = '0;
+  logic [2:0] marker_link = '0;
+  int        records_out = 0;
+  int        markers_out = 0;
+  int        record_pulses = 0;
+  int        backlog_cycles = 0;
+  int        backlog_records = 0;
+  int        link_records_out [NUM_LINKS];
+
+  always @(posedge clk) begin
+    roc_time_t item_time;
+    int        link;
+    item_time = record_time(out_item.record);
+    link      = int'(out_item.link);
+    if (!rst_n || run_arm || none_present) begin
+      order_valid = 1'b0;
+      marker_seen = 1'b0;
+    end
+    if (rst_n && out_valid && out_ready) begin
+      if (order_valid) begin
+        check(!key_before(item_time, out_item.link, order_time, order_link),
+              $sformatf("output steps back: %h link %0d after %h link %0d", item_time, link, order_time, order_link));
+      end
+      order_valid = 1'b1;
+      order_time  = item_time;
+      order_link  = out_item.link;
+      if (out_item.marker) begin
+        if (marker_seen) begin
+          check(key_before(marker_time, marker_link, item_time, out_item.link), "marker not advanced");
+        end
+        marker_seen = 1'b1;
+        marker_time = item_time;
+        marker_link = out_item.link;
+        markers_out++;
+      end else begin
+        check(link < NUM_LINKS, "record from an unknown link");
+        if (link < NUM_LINKS) begin
+          check(tree_records[link].size() != 0 && tree_records[link][0] == out_item.record,
+                $sformatf("record %h of link %0d lost, duplicated or reordered", out_item.record, link));
+          if (tree_records[link].size() != 0) begin
+            void'(tree_records[link].pop_front());
+          end
+          link_records_out[link]++;
+        end
+        records_out++;
+        if (high_valid) begin
+          check(!key_before(high_time, high_link, item_time, out_item.link), "record after the high mark");
+        end
+      end
+    end
+    if (rst_n) begin
+      if (counts[COUNT_MERGE_RECORD]) begin
+        record_pulses++;
+      end
+      if (counts[COUNT_BACKLOG_CYCLE]) begin
+        backlog_cycles++;
+      end
+      if (counts[COUNT_BACKLOG_RECORD]) begin
+        backlog_records++;
+      end
+      if (none_present) begin
+        for (int index = 0; index < NUM_LINKS; index++) begin
+          check(!head_present[index], "none present while a link is present");
+        end
+      end
+    end
+  end
+
+  // per-link senders
+  logic [48:0] send_queue [NUM_LINKS][$];
+  int          send_gap   [NUM_LINKS];
+  int          send_wait  [NUM_LINKS];
+
+  always @(negedge clk) begin
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      rec_valid[link] = 1'b0;
+      if (send_wait[link] != 0) begin
+        send_wait[link]--;
+      end else if (send_queue[link].size() != 0 && enable[link] && locked[link]) begin
+        {rec_marker[link], rec_data[link]} = send_queue[link].pop_front();
+        rec_valid[link] = 1'b1;
+        send_wait[link] = send_gap[link];
+      end
+    end
+  end
+
+  function automatic logic [48:0] hit(roc_time_t hit_time, int link, int serial);
+    return {1'b0, 8'(link), 8'(serial), hit_time, 8'(serial >> 8)};
+  endfunction
+
+  function automatic logic [48:0] marker(roc_time_t marker_time_value);
+    return {1'b1, 16'h0000, marker_time_value, 8'h00};
+  endfunction
+
+  task automatic idle(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  function automatic logic senders_empty();
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (send_queue[link].size() != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int held_records();
+    int total;
+    total = 0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      total += stored_records[link].size() + tree_records[link].size();
+    end
+    return total;
+  endfunction
+
+  task automatic wait_sent(input int limit);
+    for (int cycle = 0; cycle < limit && !senders_empty(); cycle++) begin
+      @(negedge clk);
+    end
+    idle(2);
+  endtask
+
+  task automatic wait_drained(input int limit, input string what);
+    int cycle;
+    for (cycle = 0; cycle < limit && held_records() != 0; cycle++) begin
+      @(negedge clk);
+    end
+    check(held_records() == 0, $sformatf("%s: %0d records still held", what, held_records()));
+  endtask
+
+  // take every link down, clear the tree and start again
+  task automatic restart();
+    merge_hold = 1'b0;
+    out_ready  = 1'b1;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_queue[link].delete();
+      enable[link]   = 1'b0;
+      locked[link]   = 1'b1;
+      send_gap[link] = 0;
+    end
+    idle(2);
+    for (int cycle = 0; cycle < 200 && !none_present; cycle++) begin
+      @(negedge clk);
+    end
+    check(none_present, "tree empties after every link is disabled");
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      check(tree_records[link].size() == 0, "records left in the tree after restart");
+      enable[link] = 1'b1;
+    end
+    run_arm = 1'b1;
+    idle(1);
+    run_arm = 1'b0;
+    idle(1);
+  endtask
+
+  // join every link with a marker and wait for presence
+  task automatic join_all(input roc_time_t start);
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (enable[link]) begin
+        send_queue[link].push_back(marker(start));
+      end
+    end
+    idle(8);
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      check(head_present[link] == enable[link], $sformatf("link %0d joined", link));
+    end
+  endtask
+
+  // six backlogged buffers give one record per cycle
+  task automatic test_merge_rate();
+    roc_time_t now;
+    int        serial;
+    int        link;
+    int        cycles_before;
+    int        records_before;
+    $display("merge rate with six backlogged buffers");
+    restart();
+    merge_hold = 1'b1;
+    join_all(24'd1000);
+    now = 24'd1000;
+    serial = 0;
+    for (int index = 0; index < 6 * 700; index++) begin
+      now  = now + 24'($urandom_range(0, 3));
+      link = $urandom_range(0, NUM_LINKS - 1);
+      send_queue[link].push_back(hit(now, link, serial));
+      serial++;
+    end
+    wait_sent(2000);
+    for (int index = 0; index < NUM_LINKS; index++) begin
+      check(link_backlogged[index], $sformatf("link %0d backlogged before the release", index));
+      send_gap[index] = 12;
+    end
+    // keep records arriving at the link rate while the backlog drains
+    cycles_before  = backlog_cycles;
+    records_before = backlog_records;
+    merge_hold = 1'b0;
+    for (int cycle = 0; cycle < 6000; cycle++) begin
+      if (cycle % 13 == 0) begin
+        for (int index = 0; index < NUM_LINKS; index++) begin
+          now = now + 24'($urandom_range(0, 3));
+          send_queue[index].push_back(hit(now, index, serial));
+          serial++;
+        end
+      end
+      @(negedge clk);
+    end
+    for (int index = 0; index < NUM_LINKS; index++) begin
+      send_queue[index].push_back(marker(now + 24'd100));
+    end
+    wait_sent(200);
+    wait_drained(2000, "merge rate");
+    check(backlog_cycles - cycles_before > 3000, "backlog measured over many cycles");
+    check(backlog_records - records_before == backlog_cycles - cycles_before, "one record in every backlog cycle");
+    $display("backlog cycles %0d, backlog records %0d", backlog_cycles - cycles_before, backlog_records - records_before);
+    $display("merge rate %0d", (100 * (backlog_records - records_before)) / (backlog_cycles - cycles_before));
+  endtask
+
+  // R16: one link holds the backlog
+  task automatic test_one_backlog(input logic with_writes);
+    localparam int WINDOW = 450;
+    int zero_before;
+    int delivered;
+    $display("R16 one link holds the backlog, arrivals %b", with_writes);
+    restart();
+    merge_hold = 1'b1;
+    join_all(24'd100);
+    for (int index = 0; index < 500; index++) begin
+      send_queue[0].push_back(hit(24'd1000 + 24'(index), 0, index));
+    end
+    for (int link = 1; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(24'd5000));
+    end
+    wait_sent(1000);
+    send_gap[0] = 12;
+    if (with_writes) begin
+      for (int index = 0; index < 60; index++) begin
+        send_queue[0].push_back(hit(24'd1500 + 24'(index), 0, 500 + index));
+      end
+    end
+    zero_before = link_records_out[0];
+    merge_hold  = 1'b0;
+    for (int cycle = 0; cycle < 100 && link_records_out[0] == zero_before; cycle++) begin
+      @(negedge clk);
+    end
+    zero_before = link_records_out[0];
+    idle(WINDOW);
+    delivered = link_records_out[0] - zero_before;
+    $display("link 0 delivered %0d records in %0d cycles", delivered, WINDOW);
+    if (with_writes) begin
+      check(13 * delivered >= 12 * WINDOW - 26, "one link delivers at least twelve records in thirteen cycles while writing");
+    end else begin
+      check(delivered == WINDOW, "one link delivers a record every cycle");
+    end
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_gap[link] = 0;
+      send_queue[link].push_back(marker(24'd6000));
+    end
+    wait_sent(1000);
+    wait_drained(500, "one backlog");
+  endtask
+
+  // cycles in which link 0 shows its bound
+  int bound_cycles = 0;
+
+  always @(posedge clk) begin
+    if (head_present[0] && head_valid[0] && head_item[0].marker) begin
+      bound_cycles++;
+    end
+  end
+
+  // R2: one link sends only hits for more than 256 orbits
+  task automatic test_hits_only();
+    roc_time_t now;
+    int        steps;
+    int        zero_before;
+    $display("R2 hits only on link 0 for 300 orbits");
+    restart();
+    join_all(24'd0);
+    now = 24'd0;
+    zero_before = link_records_out[0];
+    steps = 300 * 8;
+    bound_cycles = 0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_gap[link] = 3;
+    end
+    for (int step = 0; step < steps; step++) begin
+      now = now + 24'd4096 + 24'($urandom_range(0, 7));
+      send_queue[0].push_back(hit(now, 0, step));
+      for (int link = 1; link < NUM_LINKS; link++) begin
+        send_queue[link].push_back(marker(now + 24'($urandom_range(0, 4095))));
+        if ($urandom_range(0, 7) == 0) begin
+          send_queue[link].push_back(hit(now + 24'd4095, link, step));
+        end
+      end
+      if (step % 64 == 0) begin
+        wait_sent(2000);
+      end
+    end
+    wait_sent(2000);
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(now + 24'd8192));
+    end
+    wait_sent(100);
+    wait_drained(2000, "hits only");
+    check(link_records_out[0] - zero_before == steps, "every hit of link 0 delivered");
+    check(bound_cycles > 100, "link 0 showed its bound while empty");
+    $display("cycles with link 0 showing its bound: %0d", bound_cycles);
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_gap[link] = 0;
+    end
+    $display("link 0 hits delivered %0d over %0d orbits", link_records_out[0] - zero_before, steps / 8);
+  endtask
+
+  // R4 and S4: a link unlocks with records stored
+  task automatic test_unlock();
+    int three_before;
+    int others_before;
+    $display("R4/S4 link 3 unlocks with records stored");
+    restart();
+    merge_hold = 1'b1;
+    join_all(24'd100);
+    three_before = link_records_out[3];
+    for (int index = 0; index < 100; index++) begin
+      send_queue[3].push_back(hit(24'd200 + 24'(4 * index), 3, index));
+    end
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (link != 3) begin
+        for (int index = 0; index < 30; index++) begin
+          send_queue[link].push_back(hit(24'd202 + 24'(7 * index) + 24'(link), link, index));
+        end
+      end
+    end
+    wait_sent(200);
+    locked[3]  = 1'b0;
+    merge_hold = 1'b0;
+    idle(100);
+    check(head_present[3], "link 3 stays present while its records wait for the others");
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (link != 3) begin
+        send_queue[link].push_back(marker(24'd1000));
+      end
+    end
+    for (int cycle = 0; cycle < 400 && head_present[3]; cycle++) begin
+      @(negedge clk);
+    end
+    check(!head_present[3], "link 3 absent after draining");
+    idle(10);
+    check(link_records_out[3] - three_before == 100, "every stored record of link 3 merged");
+    // later records of the others flow although link 3 sends nothing
+    others_before = records_out;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (link != 3) begin
+        for (int index = 0; index < 20; index++) begin
+          send_queue[link].push_back(hit(24'd2000 + 24'(9 * index) + 24'(link), link, 100 + index));
+        end
+        send_queue[link].push_back(marker(24'd3000));
+      end
+    end
+    wait_sent(200);
+    wait_drained(300, "unlock");
+    check(records_out - others_before == 100, "absent link does not block");
+    locked[3] = 1'b1;
+  endtask
+
+  // R5 and S3: a returning link with a record between the high mark and
+  // records held in a level 1 output register
+  task automatic test_return();
+    int late_before;
+    $display("R5/S3 link 1 returns between the last output and level 1 contents");
+    restart();
+    enable[1] = 1'b0;
+    join_all(24'd100);
+    check(!head_present[1], "link 1 absent");
+    out_ready = 1'b0;
+    send_queue[0].push_back(hit(24'd150, 0, 1));
+    send_queue[0].push_back(hit(24'd200, 0, 2));
+    send_queue[2].push_back(hit(24'd300, 2, 1));
+    for (int link = 3; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(24'd400));
+    end
+    send_queue[0].push_back(marker(24'd400));
+    send_queue[2].push_back(marker(24'd400));
+    idle(20);
+    check(high_valid && high_time == 24'd300, $sformatf("high mark %h covers the level 1 register", high_time));
+    enable[1]   = 1'b1;
+    late_before = late_drops[1];
+    send_queue[1].push_back(hit(24'd250, 1, 1));
+    idle(4);
+    check(late_drops[1] == late_before + 1, "record between the last output and the high mark dropped as late");
+    check(!head_present[1], "link 1 still absent");
+    send_queue[1].push_back(hit(24'd350, 1, 2));
+    idle(8);
+    check(head_present[1], "link 1 joins after the high mark");
+    out_ready = 1'b1;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(24'd1000));
+    end
+    wait_sent(100);
+    wait_drained(200, "return");
+  endtask
+
+  // S3 race: the return lands at every offset around a level 1 take
+  int race_joins = 0;
+  int race_lates = 0;
+
+  task automatic test_join_race(input int offset, input int racer, input logic racer_marker);
+    int late_before;
+    restart();
+    enable[1] = 1'b0;
+    join_all(24'd100);
+    late_before = late_drops[1];
+    enable[1] = 1'b1;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (link != 1 && link != racer) begin
+        send_queue[link].push_back(marker(24'd320));
+      end
+    end
+    idle(4);
+    if (offset < 0) begin
+      send_queue[1].push_back(hit(24'd250, 1, offset));
+      idle(-offset);
+      send_queue[racer].push_back(racer_marker ? marker(24'd300) : hit(24'd300, racer, offset));
+    end else begin
+      send_queue[racer].push_back(racer_marker ? marker(24'd300) : hit(24'd300, racer, offset));
+      idle(offset);
+      send_queue[1].push_back(hit(24'd250, 1, offset));
+    end
+    idle(12);
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(24'd1000));
+    end
+    wait_sent(100);
+    wait_drained(200, "join race");
+    if (late_drops[1] != late_before) begin
+      race_lates++;
+    end else begin
+      race_joins++;
+    end
+  endtask
+
+  // equal times leave in link order
+  task automatic test_ties();
+    int first_out;
+    $display("equal times on every link");
+    restart();
+    merge_hold = 1'b1;
+    join_all(24'd10);
+    first_out = records_out;
+    for (int step = 0; step < 8; step++) begin
+      for (int link = NUM_LINKS - 1; link >= 0; link--) begin
+        send_queue[link].push_back(hit(24'd100 + 24'(step), link, step));
+      end
+    end
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(24'd200));
+    end
+    wait_sent(50);
+    merge_hold = 1'b0;
+    wait_drained(100, "ties");
+    check(records_out - first_out == 8 * NUM_LINKS, "every tied record merged");
+  endtask
+
+  // S2: the high mark is forgotten once no link is present and the tree is empty
+  task automatic test_stale_high();
+    int late_before;
+    $display("S2 stale high mark after every link left");
+    restart();
+    join_all(24'd5000);
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(hit(24'd5100 + 24'(link), link, 1));
+      send_queue[link].push_back(marker(24'd6000));
+    end
+    wait_sent(50);
+    wait_drained(100, "before the links leave");
+    check(high_valid, "high mark valid while links are present");
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      locked[link] = 1'b0;
+    end
+    idle(4);
+    check(none_present && !high_valid, "high mark cleared when no link is present and the tree is empty");
+    late_before = 0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      late_before += late_drops[link];
+      locked[link] = 1'b1;
+      send_queue[link].push_back(marker(24'd1000));
+    end
+    idle(8);
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      check(head_present[link], "link rejoins with a time before the old high mark");
+      late_before -= late_drops[link];
+    end
+    check(late_before == 0, "no late drops after the high mark was cleared");
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(24'd2000));
+    end
+    wait_sent(50);
+  endtask
+
+  // R15: markers are never duplicated or presented ahead of records in flight
+  task automatic test_r15();
+    int markers_before;
+    $display("R15 held marker and reads in flight");
+    restart();
+    join_all(24'd50);
+    markers_before = markers_out;
+    send_queue[0].push_back(marker(24'd100));
+    idle(10);
+    for (int index = 0; index <= 20; index++) begin
+      send_queue[0].push_back(hit(24'd100 + 24'(index), 0, index));
+    end
+    send_queue[0].push_back(hit(24'd150, 0, 99));
+    send_queue[1].push_back(hit(24'd130, 1, 1));
+    for (int link = 2; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(24'd200));
+    end
+    send_queue[1].push_back(marker(24'd200));
+    wait_sent(100);
+    idle(20);
+    send_queue[0].push_back(marker(24'd300));
+    for (int link = 1; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(24'd300));
+    end
+    wait_sent(100);
+    wait_drained(200, "R15");
+    check(markers_out > markers_before, "markers emitted");
+  endtask
+
+  // R15 at the end of a drain: a write steals a read slot, so the head runs
+  // empty while the last reads are in flight and a newer marker set the bound
+  task automatic test_r15_steal(input int offset);
+    restart();
+    merge_hold = 1'b1;
+    join_all(24'd100);
+    for (int index = 0; index < 14; index++) begin
+      send_queue[0].push_back(hit(24'd101 + 24'(index), 0, index));
+    end
+    send_queue[1].push_back(hit(24'd250, 1, 1));
+    for (int link = 2; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(24'd400));
+    end
+    wait_sent(100);
+    merge_hold = 1'b0;
+    idle(offset);
+    send_queue[0].push_back(hit(24'd200, 0, 99));
+    send_queue[0].push_back(marker(24'd300));
+    idle(20);
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(24'd1000));
+    end
+    wait_sent(100);
+    wait_drained(200, "R15 steal");
+  endtask
+
+  // random traffic with link loss and return
+  task automatic test_random(input int cycles);
+    roc_time_t now;
+    roc_time_t last_sent [NUM_LINKS];
+    int        latency   [NUM_LINKS];
+    int        rate      [NUM_LINKS];
+    int        down      [NUM_LINKS];
+    int        hold_left;
+    int        ready_percent;
+    int        serial;
+    int        link_losses;
+    int        late_before;
+    $display("random traffic with link loss and return, %0d cycles", cycles);
+    restart();
+    now = 24'($urandom);
+    serial = 0;
+    link_losses = 0;
+    late_before = 0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      latency[link]   = $urandom_range(0, 300);
+      rate[link]      = $urandom_range(3, 20);
+      last_sent[link] = now - 24'(latency[link]);
+      down[link]      = 0;
+      late_before    += late_drops[link];
+      send_queue[link].push_back(marker(last_sent[link]));
+    end
+    hold_left = 0;
+    ready_percent = 100;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      now = now + 24'($urandom_range(0, 4));
+      if (cycle % 1000 == 0) begin
+        ready_percent = $urandom_range(0, 1) == 0 ? 100 : $urandom_range(30, 100);
+      end
+      out_ready = ($urandom_range(1, 100) <= ready_percent);
+      if (hold_left != 0) begin
+        hold_left--;
+      end else if ($urandom_range(0, 3999) == 0) begin
+        hold_left = $urandom_range(20, 300);
+      end
+      merge_hold = hold_left != 0;
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        if (down[link] != 0) begin
+          down[link]--;
+          if (down[link] == 0) begin
+            locked[link] = 1'b1;
+            enable[link] = 1'b1;
+            // return with a backlog of old records half of the time
+            if ($urandom_range(0, 1) == 0) begin
+              last_sent[link] = now - 24'(latency[link]) - 24'($urandom_range(0, 2000));
+            end else begin
+              last_sent[link] = now - 24'(latency[link]);
+            end
+          end
+        end else if ($urandom_range(0, 2999) == 0) begin
+          link_losses++;
+          send_queue[link].delete();
+          down[link] = $urandom_range(10, 800);
+          if ($urandom_range(0, 2) == 0) begin
+            enable[link] = 1'b0;
+          end else begin
+            locked[link] = 1'b0;
+          end
+        end else if (send_queue[link].size() < 4) begin
+          if ($urandom_range(1, rate[link]) == 1) begin
+            if (time_before(last_sent[link], now - 24'(latency[link]))) begin
+              last_sent[link] = last_sent[link] + 24'($urandom_range(0, 6));
+            end
+            send_queue[link].push_back(hit(last_sent[link], link, serial));
+            serial++;
+          end else if ($urandom_range(0, 40) == 0) begin
+            if (time_before(last_sent[link], now - 24'(latency[link]))) begin
+              last_sent[link] = now - 24'(latency[link]);
+            end
+            send_queue[link].push_back(marker(last_sent[link]));
+          end
+        end
+      end
+      @(negedge clk);
+    end
+    merge_hold = 1'b0;
+    out_ready  = 1'b1;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      down[link]   = 0;
+      locked[link] = 1'b1;
+      enable[link] = 1'b1;
+      send_queue[link].push_back(marker(now + 24'd10000));
+    end
+    wait_sent(200);
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(now + 24'd20000));
+    end
+    wait_sent(200);
+    wait_drained(5000, "random traffic");
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      late_before -= late_drops[link];
+    end
+    $display("link losses %0d, late drops %0d, records out %0d, markers out %0d",
+             link_losses, -late_before, records_out, markers_out);
+  endtask
+
+  initial begin
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      enable[link]     = 1'b0;
+      locked[link]     = 1'b1;
+      rec_valid[link]  = 1'b0;
+      rec_marker[link] = 1'b0;
+      rec_data[link]   = '0;
+      send_gap[link]   = 0;
+      send_wait[link]  = 0;
+      late_drops[link] = 0;
+      overflow_drops[link] = 0;
+      discarded[link]  = 0;
+      link_records_out[link] = 0;
+    end
+    idle(3);
+    rst_n = 1'b1;
+    idle(2);
+    test_merge_rate();
+    test_one_backlog(1'b0);
+    test_one_backlog(1'b1);
+    test_hits_only();
+    test_unlock();
+    test_return();
+    $display("S3 join race at offsets -8 to 7 against records and markers of links 2 and 4");
+    for (int racer = 2; racer <= 4; racer += 2) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        race_joins = 0;
+        race_lates = 0;
+        for (int offset = -8; offset < 8; offset++) begin
+          test_join_race(offset, racer, kind == 1);
+        end
+        $display("racer link %0d %s: joined at %0d offsets, late at %0d", racer, kind == 1 ? "marker" : "record",
+                 race_joins, race_lates);
+        check(race_joins != 0 && race_lates != 0, "both outcomes of the race reached");
+      end
+    end
+    test_r15();
+    test_ties();
+    test_stale_high();
+    $display("R15 write steal at the end of a drain, offsets 0 to 15");
+    for (int offset = 0; offset < 16; offset++) begin
+      test_r15_steal(offset);
+    end
+    test_random(80000);
+    idle(2);
+    check(record_pulses == records_out, $sformatf("merge record counter %0d, records %0d", record_pulses, records_out));
+    $display("records out %0d, markers out %0d", records_out, markers_out);
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      $display("link %0d: records out %0d, late %0d, overflow %0d, discarded by disable %0d",
+               link, link_records_out[link], late_drops[link], overflow_drops[link], discarded[link]);
+    end
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
