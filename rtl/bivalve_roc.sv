@@ -1,34 +1,34 @@
 // Bivalve-ROC chip top
 
 module bivalve_roc (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        orbit,
-  input  logic        scan_en,
-  input  logic        test_mode,
-  output logic        busy,
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         orbit,
+  input  wire         scan_en,
+  input  wire         test_mode,
+  output wire         busy,
 
-  input  logic        link0_clk,
-  input  logic [3:0]  link0_data,
-  input  logic        link1_clk,
-  input  logic [3:0]  link1_data,
-  input  logic        link2_clk,
-  input  logic [3:0]  link2_data,
-  input  logic        link3_clk,
-  input  logic [3:0]  link3_data,
-  input  logic        link4_clk,
-  input  logic [3:0]  link4_data,
-  input  logic        link5_clk,
-  input  logic [3:0]  link5_data,
+  input  wire         link0_clk,
+  input  wire  [3:0]  link0_data,
+  input  wire         link1_clk,
+  input  wire  [3:0]  link1_data,
+  input  wire         link2_clk,
+  input  wire  [3:0]  link2_data,
+  input  wire         link3_clk,
+  input  wire  [3:0]  link3_data,
+  input  wire         link4_clk,
+  input  wire  [3:0]  link4_data,
+  input  wire         link5_clk,
+  input  wire  [3:0]  link5_data,
 
-  input  logic        ring_clk,
-  input  logic        ring_in,
-  input  logic        ring_load,
-  output logic        ring_out,
+  input  wire         ring_clk,
+  input  wire         ring_in,
+  input  wire         ring_load,
+  output wire         ring_out,
 
-  output logic        out_clk,
-  output logic        out_frame,
-  output logic [23:0] out_data
+  output wire         out_clk,
+  output wire         out_frame,
+  output wire  [23:0] out_data
 );
 
   logic        core_clk;
@@ -47,64 +47,93 @@ module bivalve_roc (
   logic        core_out_frame;
   logic [23:0] core_out_data;
 
+  // pad-side nets of the inputs
+  wire clk_pad;
+  wire rst_n_pad;
+  wire orbit_pad;
+  wire scan_en_pad;
+  wire test_mode_pad;
+  wire ring_clk_pad;
+  wire ring_in_pad;
+  wire ring_load_pad;
+  wire link0_clk_pad;
+  wire link1_clk_pad;
+  wire link2_clk_pad;
+  wire link3_clk_pad;
+  wire link4_clk_pad;
+  wire link5_clk_pad;
+  assign clk_pad = clk;
+  assign rst_n_pad = rst_n;
+  assign orbit_pad = orbit;
+  assign scan_en_pad = scan_en;
+  assign test_mode_pad = test_mode;
+  assign ring_clk_pad = ring_clk;
+  assign ring_in_pad = ring_in;
+  assign ring_load_pad = ring_load;
+  assign link0_clk_pad = link0_clk;
+  assign link1_clk_pad = link1_clk;
+  assign link2_clk_pad = link2_clk;
+  assign link3_clk_pad = link3_clk;
+  assign link4_clk_pad = link4_clk;
+  assign link5_clk_pad = link5_clk;
+
   // control and clock inputs
-  sg13g2_IOPadIn u_pad_clk       (.pad(clk),       .p2c(core_clk),       .iovdd(), .iovss(), .vdd(), .vss());
-  sg13g2_IOPadIn u_pad_rst_n     (.pad(rst_n),     .p2c(core_rst_n),     .iovdd(), .iovss(), .vdd(), .vss());
-  sg13g2_IOPadIn u_pad_orbit     (.pad(orbit),     .p2c(core_orbit),     .iovdd(), .iovss(), .vdd(), .vss());
-  sg13g2_IOPadIn u_pad_scan_en   (.pad(scan_en),   .p2c(core_scan_en),   .iovdd(), .iovss(), .vdd(), .vss());
-  sg13g2_IOPadIn u_pad_test_mode (.pad(test_mode), .p2c(core_test_mode), .iovdd(), .iovss(), .vdd(), .vss());
-  sg13g2_IOPadOut16mA u_pad_busy (.pad(busy),      .c2p(core_busy),      .iovdd(), .iovss(), .vdd(), .vss());
+  sg13g2_IOPadIn u_pad_clk       (.pad(clk_pad),       .p2c(core_clk));
+  sg13g2_IOPadIn u_pad_rst_n     (.pad(rst_n_pad),     .p2c(core_rst_n));
+  sg13g2_IOPadIn u_pad_orbit     (.pad(orbit_pad),     .p2c(core_orbit));
+  sg13g2_IOPadIn u_pad_scan_en   (.pad(scan_en_pad),   .p2c(core_scan_en));
+  sg13g2_IOPadIn u_pad_test_mode (.pad(test_mode_pad), .p2c(core_test_mode));
+  sg13g2_IOPadOut16mA u_pad_busy (.pad(busy),      .c2p(core_busy));
 
   // ring
-  sg13g2_IOPadIn u_pad_ring_clk  (.pad(ring_clk),  .p2c(core_ring_clk),  .iovdd(), .iovss(), .vdd(), .vss());
-  sg13g2_IOPadIn u_pad_ring_in   (.pad(ring_in),   .p2c(core_ring_in),   .iovdd(), .iovss(), .vdd(), .vss());
-  sg13g2_IOPadIn u_pad_ring_load (.pad(ring_load), .p2c(core_ring_load), .iovdd(), .iovss(), .vdd(), .vss());
-  sg13g2_IOPadOut16mA u_pad_ring_out (.pad(ring_out), .c2p(core_ring_out), .iovdd(), .iovss(), .vdd(), .vss());
+  sg13g2_IOPadIn u_pad_ring_clk  (.pad(ring_clk_pad),  .p2c(core_ring_clk));
+  sg13g2_IOPadIn u_pad_ring_in   (.pad(ring_in_pad),   .p2c(core_ring_in));
+  sg13g2_IOPadIn u_pad_ring_load (.pad(ring_load_pad), .p2c(core_ring_load));
+  sg13g2_IOPadOut16mA u_pad_ring_out (.pad(ring_out), .c2p(core_ring_out));
 
   // links
-  sg13g2_IOPadIn u_pad_link0_clk (.pad(link0_clk), .p2c(core_link_clk[0]), .iovdd(), .iovss(), .vdd(), .vss());
-  sg13g2_IOPadIn u_pad_link1_clk (.pad(link1_clk), .p2c(core_link_clk[1]), .iovdd(), .iovss(), .vdd(), .vss());
-  sg13g2_IOPadIn u_pad_link2_clk (.pad(link2_clk), .p2c(core_link_clk[2]), .iovdd(), .iovss(), .vdd(), .vss());
-  sg13g2_IOPadIn u_pad_link3_clk (.pad(link3_clk), .p2c(core_link_clk[3]), .iovdd(), .iovss(), .vdd(), .vss());
-  sg13g2_IOPadIn u_pad_link4_clk (.pad(link4_clk), .p2c(core_link_clk[4]), .iovdd(), .iovss(), .vdd(), .vss());
-  sg13g2_IOPadIn u_pad_link5_clk (.pad(link5_clk), .p2c(core_link_clk[5]), .iovdd(), .iovss(), .vdd(), .vss());
+  sg13g2_IOPadIn u_pad_link0_clk (.pad(link0_clk_pad), .p2c(core_link_clk[0]));
+  sg13g2_IOPadIn u_pad_link1_clk (.pad(link1_clk_pad), .p2c(core_link_clk[1]));
+  sg13g2_IOPadIn u_pad_link2_clk (.pad(link2_clk_pad), .p2c(core_link_clk[2]));
+  sg13g2_IOPadIn u_pad_link3_clk (.pad(link3_clk_pad), .p2c(core_link_clk[3]));
+  sg13g2_IOPadIn u_pad_link4_clk (.pad(link4_clk_pad), .p2c(core_link_clk[4]));
+  sg13g2_IOPadIn u_pad_link5_clk (.pad(link5_clk_pad), .p2c(core_link_clk[5]));
 
-  logic [3:0] link_data_pad [6];
-  assign link_data_pad[0] = link0_data;
-  assign link_data_pad[1] = link1_data;
-  assign link_data_pad[2] = link2_data;
-  assign link_data_pad[3] = link3_data;
-  assign link_data_pad[4] = link4_data;
-  assign link_data_pad[5] = link5_data;
+  // one flat vector keeps the pad pins plain wires
+  wire [23:0] link_data_pad;
+  assign link_data_pad[3:0]   = link0_data;
+  assign link_data_pad[7:4]   = link1_data;
+  assign link_data_pad[11:8]  = link2_data;
+  assign link_data_pad[15:12] = link3_data;
+  assign link_data_pad[19:16] = link4_data;
+  assign link_data_pad[23:20] = link5_data;
 
   for (genvar link = 0; link < 6; link++) begin : g_link_pad
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
       sg13g2_IOPadIn u_pad (
-        .pad(link_data_pad[link][lane]), .p2c(core_link_data[link][lane]),
-        .iovdd(), .iovss(), .vdd(), .vss()
+        .pad(link_data_pad[4 * link + lane]), .p2c(core_link_data[link][lane])
       );
     end
   end
 
   // output port
-  sg13g2_IOPadOut30mA u_pad_out_clk   (.pad(out_clk),   .c2p(core_out_clk),   .iovdd(), .iovss(), .vdd(), .vss());
-  sg13g2_IOPadOut30mA u_pad_out_frame (.pad(out_frame), .c2p(core_out_frame), .iovdd(), .iovss(), .vdd(), .vss());
+  sg13g2_IOPadOut30mA u_pad_out_clk   (.pad(out_clk),   .c2p(core_out_clk));
+  sg13g2_IOPadOut30mA u_pad_out_frame (.pad(out_frame), .c2p(core_out_frame));
 
   for (genvar bit_index = 0; bit_index < 24; bit_index++) begin : g_out_pad
     sg13g2_IOPadOut30mA u_pad (
-      .pad(out_data[bit_index]), .c2p(core_out_data[bit_index]),
-      .iovdd(), .iovss(), .vdd(), .vss()
+      .pad(out_data[bit_index]), .c2p(core_out_data[bit_index])
     );
   end
 
   // supplies, two core pairs and one I/O pair per side
   for (genvar side = 0; side < 4; side++) begin : g_supply
-    (* keep *) sg13g2_IOPadVdd   u_vdd_0   (.iovdd(), .iovss(), .vdd(), .vss());
-    (* keep *) sg13g2_IOPadVdd   u_vdd_1   (.iovdd(), .iovss(), .vdd(), .vss());
-    (* keep *) sg13g2_IOPadVss   u_vss_0   (.iovdd(), .iovss(), .vdd(), .vss());
-    (* keep *) sg13g2_IOPadVss   u_vss_1   (.iovdd(), .iovss(), .vdd(), .vss());
-    (* keep *) sg13g2_IOPadIOVdd u_iovdd   (.iovdd(), .iovss(), .vdd(), .vss());
-    (* keep *) sg13g2_IOPadIOVss u_iovss   (.iovdd(), .iovss(), .vdd(), .vss());
+    (* keep *) sg13g2_IOPadVdd   u_vdd_0   ();
+    (* keep *) sg13g2_IOPadVdd   u_vdd_1   ();
+    (* keep *) sg13g2_IOPadVss   u_vss_0   ();
+    (* keep *) sg13g2_IOPadVss   u_vss_1   ();
+    (* keep *) sg13g2_IOPadIOVdd u_iovdd   ();
+    (* keep *) sg13g2_IOPadIOVss u_iovss   ();
   end
 
   roc_core u_core (
