@@ -1,0 +1,247 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, and
+the refined behaviour of the link buffers, the merge tree, the start filter
+and the deframer was reviewed again in the same way. Each review worked
+concrete cases through the design, recomputed its budgets and reported only
+faults it could show with a failing case. Findings R1 to R18 come from the
+plan review and S1 to S5 from the second review. Every fix below is part of
+the design as the Bivalve-ROC specification describes it.
+
+The last column names the test or run that covers each finding. Testbench
+runs are named by their plusarg, and ``+test=TBD`` marks a run whose name is
+still to be assigned. Results are kept in the run records and the sign-off
+report, not here.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A single-bunch fill at full rate brings more non-neighbour hits inside
+       one coincidence time than the window has entries. The next hit finds the
+       window full, and a release needs a later time at the window input, which
+       waits behind that hit. The window stalls, the buffers overflow and only
+       a reset recovers.
+     - serious
+     - When the window is full and a hit matches nothing, the oldest entry is
+       released unmerged and counted, and the hit takes its place. The oldest
+       entry is the earliest, so the order holds.
+     - ``+test=TBD``, a dense bunch of at least twice ``WINDOW_DEPTH``
+       non-neighbour hits. The output goes on, and the events and
+       ``WINDOW_FORCED`` match the model.
+   * - R2
+     - A link sends only hits, no markers, for more than 256 orbits, and its
+       buffer is often empty. The old marker it holds ages past half the time
+       range, the compare turns over, and its later hits leave after later hits
+       of other links.
+     - serious
+     - The link's bound is the time of the newest hit or marker it delivered.
+       It is shown only when the link holds nothing, renewed by every record
+       and cleared by run arm.
+     - ``+test=TBD``, one link without markers for more than 256 orbits while
+       the others send markers, output order checked against the model.
+   * - R3
+     - A run ends by disabling every link while the window holds entries.
+       Nothing reaches the window to release them, and a run started more than
+       256 orbits later finds a stale oldest entry that never leaves and blocks
+       the rest.
+     - serious
+     - While no link is present and nothing is upstream, the window releases
+       its entries in order. Run arm empties the window.
+     - ``+test=TBD``, every link disabled with entries in the window, each
+       entry seen to leave, then a new run more than 256 orbits later.
+   * - R4
+     - A front-end loses power while its link is locked. The lock flag in the
+       stopped link domain cannot clear, the tree waits for that link for ever
+       and the other buffers overflow.
+     - serious
+     - A core-side monitor of each link clock declares the link unlocked after
+       32 core cycles without a toggle, and counts it.
+     - ``+test=TBD``, one link clock stopped in mid-traffic. The other links'
+       records keep flowing in order and the clock-loss counter moves.
+   * - R5
+     - A link relocks after a burst of header errors with a backlog older than
+       what the tree has already sent, so the output steps back in time.
+       Re-enabling a link does the same.
+     - serious
+     - A returning link stays absent until a hit or marker arrives whose key is
+       after the tree's high mark. Earlier ones are dropped and counted as
+       late. Unlock and disable clear the link's bound.
+     - ``+test=TBD``, a header error burst on one link and a re-enable of
+       another during traffic. Output order, late counts and events match the
+       model.
+   * - R6
+     - A run that opens at the first orbit marker after the arm starts each
+       link at a different orbit, because the front-ends' latencies differ.
+     - minor
+     - Each link drops and counts hits and markers whose orbit is before
+       ``START_ORBIT`` until the first one at or after it. Run arm clears the
+       order-check predecessors.
+     - ``+test=TBD``, links with different latencies. The first output orbit is
+       the start orbit on every link.
+   * - R7
+     - With fewer than 1024 buckets, two neighbours on either side of an orbit
+       boundary are a few fine bins apart, but their time numbers differ by
+       more than any coincidence time, so they never merge.
+     - minor
+     - Each entry's deadline is computed at insertion and carried into the next
+       orbit at ``HARMONIC``.
+     - ``+test=TBD``, neighbour pairs across the orbit boundary at a harmonic
+       number below 1024.
+   * - R8
+     - Orbit words take output frames, so 50 M events per second cannot be
+       sustained as first stated. With write priority, a draining window
+       starves the output FIFO's reads and the port idles while events wait.
+     - minor
+     - The port's figure counts frames, and the event capacity is stated as 50
+       M per second less one frame per orbit. Reads have priority at the output
+       FIFO.
+     - ``+test=workload`` (``output_mevents_per_s``), and ``+test=TBD``, no
+       idle cycle on the port while events are due.
+   * - R9
+     - A forwarded clock tapped at the tree root in the south-west corner
+       reaches the east pads about 1.3 ns late, and a falling data bit at the
+       fast corner loses 0.5 ns to the pads, so output hold fails at fast by
+       about 0.5 ns.
+     - serious
+     - ``out_clk`` is made at the output flops' leaf, inverted and delayed, and
+       the window is derived from the pads' rise and fall delays at both
+       corners, the ``clk`` pad's duty-cycle distortion included (Bivalve-ROC
+       specification, section Output window).
+     - Sign-off timing in mode ``func``, output setup and hold on every
+       ``out_`` port at slow and fast, with their slack in the run record.
+   * - R10
+     - The 30 mA output pad allows 2.6 pF on its pad pin at slow, and the board
+       loads 8 pF, so every output fails the capacitance check.
+     - serious
+     - The outside pad pins are listed as macro pins with their reason and held
+       to the pad tables' range. The 8 pF load stays in the constraints.
+     - Sign-off electrical check at every corner with the listed pins, and the
+       pads' slew and delay at 8 pF in the run record.
+   * - R11
+     - The SRAMs' hold requirement on data and address at the slow corner
+       exceeds a register's clock-to-output, leaving about -0.8 ns of hold
+       slack.
+     - minor
+     - Hold is repaired at both corners, with room for about two delay cells
+       per SRAM input beside the pins.
+     - Sign-off hold at slow and fast in both modes, and the project's measure
+       of hold-buffer area against the 8% limit.
+   * - R12
+     - The core centre lies inside BUF5, and no vertical wire crosses the stack
+       of BUF2 to BUF5, so the clock root cannot stand at the centre.
+     - minor
+     - The trunk runs from the south-west pad along channel B to a root in the
+       east column (Bivalve-ROC specification, section Clock tree).
+     - The project's clock report on the routed layout, insertion from the pad
+       and skew over every core flop and SRAM clock pin.
+   * - R13
+     - A payload nibble that carries slow orbit bits stays constant for many
+       orbits and can pass 8 header checks in a row, so a hunt that steps one
+       position per bad header locks on it in about one hunt in ten.
+     - serious
+     - All 13 positions are checked in parallel, and the deframer locks only
+       when exactly one position shows 8 good headers in a row. Codes 0x0 and
+       0xF are not headers, and each lock restarts the order check.
+     - ``+test=TBD``, a hunt started at each of the 13 positions with the orbit
+       bits set to each header code, and an idle-only stream.
+   * - R14
+     - If a merged entry took the larger pixel's time, it could be released
+       after an entry of another link with a later time, and the output order
+       would break.
+     - serious
+     - An entry keeps its first hit's time for comparing, releasing and output.
+     - ``+test=TBD``, the three-hit case of two links as a directed test.
+   * - R15
+     - A held marker kept beside markers in the SRAM is forwarded twice, shown
+       again after a later record has left, or shown while reads are in flight,
+       so that a record leaves after a later record of another link.
+     - serious
+     - Markers never enter the SRAM. The bound is shown only when the SRAM, the
+       reads in flight and the head FIFO are all empty, and every record renews
+       it.
+     - ``+test=TBD``, the trace as a directed test, and the testbench's check
+       that output times never decrease.
+   * - R16
+     - The read loop of a link buffer takes four cycles, so a head FIFO of two
+       records lets one link deliver only every other cycle.
+     - minor
+     - The head storage holds at least four records, counting reads in flight.
+       The design uses six.
+     - ``+test=workload`` (``merge_rate_pct``), and ``+test=TBD``, one link
+       holding the whole backlog.
+   * - R17
+     - A read is answered in the core after its load, too late to cross back
+       into the ring domain before the shift that follows.
+     - minor
+     - At each load the shift register takes the result of the previous read,
+       so a read's data comes back one transaction later, with at least 44 ring
+       cycles between loads.
+     - ``+test=TBD``, back-to-back ring frames with one-cycle loads, reads
+       mixed with writes and table writes during traffic.
+   * - R18
+     - The first sketch placed BUF2 west of BUF3, while link 2 enters on the
+       north-east and link 3 on the west, so their core-side paths crossed in
+       channel A.
+     - minor
+     - BUF3 stands at the west end of the second row and BUF2 at its east end.
+     - The floorplan check script and the placed picture.
+   * - S1
+     - A start filter that compares every record with ``START_ORBIT`` for the
+       whole run drops all records once the run is 256 orbits past the start,
+       because the compare modulo 512 turns over.
+     - serious
+     - Each link's filter opens at its first hit or marker at or after
+       ``START_ORBIT`` and stays open until the next arm.
+     - ``+test=TBD``, a run that lasts more than 256 orbits past
+       ``START_ORBIT``.
+   * - S2
+     - A returning link compared with the last time the tree sent meets a stale
+       time after every link has gone, for example in a run started more than
+       256 orbits later, and its first records are wrongly dropped as late or
+       wrongly admitted.
+     - serious
+     - The high mark has a valid bit, cleared by run arm and whenever no link
+       is present and the tree is empty, and root markers renew it.
+     - ``+test=TBD``, a new run more than 256 orbits after every link was
+       disabled, and a link that returns after all others have gone.
+   * - S3
+     - A returning link compared only with the tree's output misses records of
+       other links that a level-1 node has already taken but the root has not
+       yet sent, so its first record can leave after a later one. The tree can
+       also take such a record in the very cycle of the check.
+     - serious
+     - The high mark follows the level-1 nodes' takes and the root's markers. A
+       joining link claims presence first, which stops the tree, and the join
+       is confirmed once every earlier take shows in the high mark.
+     - ``+test=TBD``, a link that returns while other links' records are inside
+       the tree, with the join check in the same cycle as a take.
+   * - S4
+     - A link that unlocks while records remain in its SRAM or head FIFO goes
+       absent at once, and those records are stranded, then lost or merged out
+       of order.
+     - serious
+     - An unlocked link stays present until its SRAM, reads in flight and head
+       FIFO are empty, and then goes absent and clears its bound.
+     - ``+test=TBD``, a lock loss with records still in the buffer.
+   * - S5
+     - When positions are judged as they reach 8 good headers, a payload
+       position that imitates a header and is checked one slot earlier than the
+       true header position reaches 8 first. At that moment exactly one
+       position shows 8, and the deframer locks on the payload.
+     - serious
+     - The deframer decides only at the end of a round, so every position is
+       judged over the same rounds. The unit bench then showed two more ways
+       to lock on the imitating group (a burst of five bad headers, and a
+       stream that stops), so a position must also be the only one at 4 or
+       more, and must win two round ends in a row.
+     - ``+test=TBD``, a hunt started at each position with a payload nibble
+       that imitates a header.

@@ -1,0 +1,898 @@
+=========================
+Bivalve-ROC specification
+=========================
+
+Bivalve-ROC is the readout chip of one module of a time-resolved X-ray
+diffraction detector. It receives time-ordered hit records from six pixel
+front-end chips, merges them into one time-sorted stream, drops hits that
+fall outside the bunch window of their storage-ring bucket, merges
+charge-sharing neighbours into single events and sends the events off chip
+on a 24-bit source-synchronous port. You configure it and read its status
+through a daisy-chained register ring.
+
+The chip is built in IHP SG13G2 as one wire-bonded die with 90 pads. It is
+implemented flat, as one level named ``bivalve_roc`` whose core module is
+``roc_core``. It holds about 32,000 standard cells (an estimate, see
+`Coincidence window`_) and eight single-port SRAMs. The six link receivers are
+six instances of one module.
+
+The bit-level formats of every port, the register map and the outcome of
+every access conflict are given in the Bivalve-ROC interface. This
+document describes how the chip works, its clocks and resets, its floorplan
+and clock tree, and the timing budgets behind its ports.
+
+Data flow
+=========
+
+Each front-end link delivers frames on four data lanes with its own forwarded
+clock. The link receiver finds the frame boundary, checks each record and
+passes it through an asynchronous FIFO into the core clock domain. Each link
+has an SRAM buffer that absorbs bursts. A tree of five two-input merge nodes
+takes the six buffer heads and emits one stream sorted by time. The bunch
+window looks up each hit's bucket in the fill-pattern table and drops hits
+outside their window. The coincidence window holds recent hits and merges
+each new hit into a neighbouring entry of the same link, or inserts it. Released
+entries pass through an SRAM FIFO to the output port.
+
+.. table:: Units
+
+   ======================  ===============  ====================================================
+   Unit                    Clock            Function
+   ======================  ===============  ====================================================
+   ``link_rx`` (x6)        link, then core  Lane capture, frame lock, start-orbit filter,
+                                            order check, asynchronous FIFO, clock monitor
+   ``link_buffer`` (x6)    core             1024x64 SRAM ring buffer, head FIFO, link bound,
+                                            presence
+   ``merge_tree``          core             Five ``merge_node`` instances in three levels
+   ``bunch_window``        core             1024x32 fill-pattern table, window and gate check
+   ``coinc_window``        core             Compare-and-update window of ``WINDOW_DEPTH``
+                                            entries
+   ``out_fifo``            core             512x64 SRAM FIFO
+   ``out_port``            core             Two-word serializer, orbit words, forwarded clock
+   ``config_ring``         ring             44-bit shift register, load and read return
+   ``config_regs``         core             Settings, status, counters, orbit counter
+   ======================  ===============  ====================================================
+
+Rates
+-----
+
+A link delivers one frame every 13 cycles of its 100 MHz clock, so six links
+bring at most 46.2 M records per second. The merge tree forwards one record
+per core cycle, 100 M per second. The output port sends one two-word frame
+every two core cycles, 50 M frames per second. Each orbit word takes one
+frame, so the event capacity is 50 M per second less one frame per orbit.
+The merge tree can therefore drain a backlog at more than twice the input
+rate, and the output port sets the sustained event rate.
+
+The testbench measures both rates in its workload run and reports two
+figures, which the sign-off holds to their goals:
+
+* ``merge_rate_pct`` is 100 times the records that leave the merge tree in
+  backlog cycles, divided by the backlog cycles. A backlog cycle is one in
+  which ``merge_hold`` is clear, at least one link is present, every present
+  link has an unread record in its SRAM and the root's output is not stalled.
+  Its goal is 100.
+* ``output_mevents_per_s`` counts frames (events and orbit words) per
+  microsecond on the output port while the output FIFO holds events. Its goal
+  is 50.
+
+Time and order
+==============
+
+Every record carries a 24-bit time {orbit[8:0], bucket[9:0], fine[4:0]}. A
+bucket holds 32 fine bins. Times are compared modulo 2^24 in serial-number
+order, so time a is before time b when (b - a) mod 2^24 lies between 1 and
+2^23 - 1. Differences are never taken by plain subtraction, because the ring
+may have fewer buckets than 1024 and the time number then skips at each orbit.
+
+The merge order is the key (time, link). An earlier time goes first, and at
+equal times the lower link goes first. Keys of different links are never
+equal, so the merged stream depends only on each link's accepted records and
+not on when they arrived.
+
+Nothing held in the chip may age past half the time range, which is 256
+orbits at 1024 buckets. Every hit or marker renews its link's bound, the window is
+emptied when input stops (see `Coincidence window`_), and every run start
+clears the held times.
+
+Units
+=====
+
+Link receiver
+-------------
+
+The data lanes are sampled on the rising edge of the link clock by capture
+flops next to the pads. After the link-domain reset, an unlock or a relock
+request, the deframer hunts for the frame boundary. A round counter steps
+through the 13 positions of a frame, and each position keeps a count of the
+good headers (hit or marker code) seen there in a row. The count saturates at
+8 and a bad code clears it. The deframer decides only at the end of a round,
+and a count of 8 takes 8 complete rounds, so every position is judged over the
+same rounds. A position wins a round end when its count is 8 and every other
+position's count is below 4. The deframer locks when the same position wins
+two round ends in a row, and otherwise keeps hunting.
+
+The second and third conditions guard against a payload group that imitates a
+header for many frames (the orbit bits). A true header that took a bad code
+trails such a group by a few rounds, so the group would be the only position
+at 8 for a while. When the stream stops, the true header position turns bad
+one round end before the group does. In both cases the lock waits until the
+imitation ends, which can take up to 32 orbits.
+
+While locked, every 13th nibble is a header. A good header makes the next 12
+nibbles a payload, which is pushed into the link FIFO as one hit or marker
+entry. A bad header pushes a frame-error entry and its payload is discarded.
+Four bad headers in a row unlock the deframer (the fourth entry is flagged as
+unlock) and the hunt restarts. A new lock pushes a lock entry first.
+
+The link FIFO is asynchronous with Gray-coded pointers and holds 4 entries.
+A frame arrives every 13 link cycles and the core side takes one entry per
+cycle, so it cannot fill while the core side runs. An entry that finds it full
+is lost without a count.
+
+The core side takes each entry as follows:
+
+* A lock entry sets the link locked and clears its order-check predecessor.
+* A frame-error entry increments the frame-error counter. If it is flagged as
+  unlock, the link becomes unlocked.
+* A hit or marker that arrives while the link is unlocked is discarded
+  without a count.
+* A hit or marker that arrives while the link is locked goes through the
+  start-orbit filter and then the order check. If it survives both, it is
+  delivered to the buffer and counted as a record (a hit) or a marker.
+
+The start-orbit filter opens a run by record time rather than arrival time,
+so links with different front-end latencies start at the same orbit. Reset
+leaves the filter open and run arm closes it. While it is closed, a hit or
+marker whose orbit lies before ``START_ORBIT`` modulo 512, which means
+(orbit - ``START_ORBIT``) mod 512 is 256 or more, is dropped and counted as a
+start drop. The first one at or after ``START_ORBIT`` opens the filter, and it
+stays open until the next arm.
+
+The order check drops and counts a hit or marker whose time is before that of
+its predecessor, the last hit or marker the link delivered. Equal times pass.
+Run arm, each lock entry and the link reset clear the predecessor.
+
+A monitor in each receiver detects a stopped link clock, because a lock flag
+in a stopped domain cannot clear. A flop in the link domain toggles every
+second link cycle. The core side synchronizes it and counts the core cycles
+since its last change. After 32 cycles without a change the link clock is
+declared lost. The clock-loss counter is incremented, the link becomes
+unlocked, and a relock request (a toggle, synchronized into the link domain)
+makes the deframer hunt again once its clock returns. The ``locked`` status
+of a link means that the core side is locked and its clock is not lost.
+
+Link buffer
+-----------
+
+Each link buffer is a 1024x64 single-port SRAM used as a ring buffer, one hit
+per word with bits 63:48 zero. Markers never enter the SRAM. Writes have
+priority on the port. When the SRAM holds 1024 hits, a new hit is dropped and
+counted as an overflow drop.
+
+Reads prefetch into a head FIFO so that one link can deliver a record every
+cycle while it is not writing. The read loop (read decision, SRAM enable
+register, SRAM, read data register, head) takes four cycles, and the head
+storage, counting reads in flight, holds 6 records, which also covers write
+steals. Address, data and control of the SRAM come straight from registers,
+and the read data goes straight into a register at the macro's pins. While
+the SRAM holds nothing and no read is in flight, an arriving hit may go
+straight into the head FIFO, which keeps the order and saves the SRAM trip.
+
+The link's bound is the time of the newest hit or marker it delivered. Every
+delivered hit or marker renews it, and run arm, disable and the link going
+absent clear it. The buffer shows the merge tree one of three things:
+
+* the oldest record of the head FIFO, when there is one,
+* otherwise the bound, as a marker that is compared but never taken, when
+  the SRAM, the reads in flight and the head FIFO are all empty and the bound
+  is valid,
+* otherwise nothing. A present link that shows nothing blocks the tree.
+
+A link is absent after reset, while disabled, and after it went absent. An
+absent link never blocks the tree. An absent link that is enabled and locked
+joins when a hit or marker arrives whose key (time, link) is after the merge
+tree's high mark, or when the high mark is not valid. That item is then
+delivered normally. An item that arrives while the link is absent and fails
+the check is dropped and counted as late, hits and markers alike. This keeps a
+returning link, for example one that relocks with a backlog after a burst of
+header errors, from sending records earlier than those the tree has already
+passed on.
+
+The join is made free of races in two steps, because the tree may take records
+from other links in the very cycle in which the check is made. The link first
+claims presence, so that the tree sees a present link without a head and
+waits. A fixed number of cycles later, when every take that the tree made
+before the claim shows in the high mark, the check is confirmed against it. If
+the confirmation fails, the item is dropped as late and the link is absent
+again.
+
+When a present link becomes unlocked (lock lost, four bad headers or clock
+loss), it stays present while it still holds records in the SRAM, in flight
+or in the head FIFO, so that they are merged in order. Once all are empty it
+goes absent and its bound is cleared. Disabling a link empties its buffer at
+once and makes it absent.
+
+A link is backlogged while its SRAM holds an unread hit. It is busy while its
+SRAM holds more hits than ``BUSY_THRESHOLD``.
+
+Merge tree
+----------
+
+The tree has three levels. On level 1, node n0 takes links 0 and 1, n1 takes
+links 2 and 3 and n2 takes links 4 and 5. On level 2, n3 takes n0 and n1. On
+level 3, the root n4 takes n3 and n2. Every node has registered outputs with a
+skid buffer and takes one item per cycle while its output is taken every
+cycle.
+
+Each node input shows present, valid and an item. A node forwards only when
+every present input shows a head, and it takes the input with the earliest
+key. If that head is a record, it is taken into the node's output register.
+If it is a bound, nothing is taken, and the node's output shows a bound with
+that key while its output register holds no record. A node whose inputs are
+all absent is absent. A node whose output register is empty and one of whose
+present inputs shows no head is present without a head.
+
+The root emits a marker into the stream when the bound it shows has advanced
+past the last marker it emitted, at most one item per cycle and records
+first. The stream that leaves the root therefore holds records and markers
+with keys that never decrease.
+
+While ``merge_hold`` is set, no node takes anything and the root emits
+nothing. You set it when you open a run, so that no link's first records are
+dropped as late because another link joined first (Bivalve-ROC integration
+notes, section Run start).
+
+The high mark is the latest key that any level-1 node has taken or that the
+root emitted as a marker. Every record passes a level-1 node, so the high mark
+covers records held in any output register or skid buffer of the tree. Its
+valid bit is cleared by run arm and whenever no link is present and the tree
+holds nothing. The tree reports ``none_present`` in that state.
+
+Bunch window
+------------
+
+The bunch window reads the 1024x32 fill-pattern table at the hit's bucket.
+The read takes an address register, the SRAM access and a read register, and
+the check follows in the next cycle. A hit passes when its fine time lies
+between the word's window start and window end, both inclusive, and the
+word's gate class is enabled in ``GATE_ENABLE``. It leaves with that gate
+class. Any other hit is dropped and counted. Markers pass unchanged and do not
+read the table.
+
+Ring accesses to the table go through the same SRAM port. Each takes the port
+for one cycle, and the hit stream waits for that cycle. No item is lost.
+Bivalve-ROC interface, section Access conflicts, gives the order of a hit's
+read and a ring write.
+
+Coincidence window
+------------------
+
+The window holds ``WINDOW_DEPTH`` entries, planned at 32. Trial synthesis may
+set it between 16 and 48, which moves the cell count more than anything else
+and leaves the throughput unchanged. The entries form a circular buffer in
+insertion order, oldest first, and each entry's registers sit behind their own
+clock gates. An entry holds its link, the pixel it shows, the time of its
+first hit, its deadline, the gate class of its first hit, the largest single
+time over threshold (8 bits) and the sum of time over threshold (11 bits,
+saturating at 2047).
+
+The deadline is computed once, at insertion, from the hit's time and the
+``COINC_TIME`` and ``HARMONIC`` settings. With p = bucket x 32 + fine +
+``COINC_TIME``, if p is at least ``HARMONIC`` x 32 then ``HARMONIC`` x 32 is
+subtracted from p and the orbit is incremented modulo 512. The deadline is
+{orbit, p[14:5], p[4:0]}. Carrying the deadline into the next orbit at the
+harmonic number lets a hit at the end of one orbit merge with its neighbour at
+the start of the next, whatever the number of buckets.
+
+A hit H matches an entry E when all of the following hold:
+
+* E is valid and belongs to the same link,
+* the rows differ by at most one and the columns differ by at most one, with
+  no wrap from 255 to 0, and the pixels are not equal (E's pixel is the one it
+  shows),
+* H's time is not after E's deadline.
+
+Each hit is compared with every entry and the window is updated in the same
+cycle, because each hit must see the window that the previous one left. The
+oldest matching entry takes the hit. Its sum grows by H's time over threshold,
+saturating, and if H's time over threshold is larger than the entry's largest
+single value, the entry takes H's pixel and that value. A tie keeps the
+entry's pixel. The entry's first time, deadline, link and gate class never
+change, so a merge cannot disturb the order of release.
+
+A hit that matches nothing becomes a new entry at the young end. If the window
+is full, the oldest entry is released in the same cycle and the hit takes its
+place, so that a dense bunch cannot stop the window. This release counts as
+forced only when H's time is not after the oldest entry's deadline.
+
+The window keeps the newest time seen at its input, from hits and markers
+alike. When that time is after the oldest entry's deadline, the oldest entry
+is released. At most one entry is released per cycle, oldest first. While the
+merge tree reports ``none_present`` and the bunch window holds nothing, the
+oldest entry is released every cycle regardless of its deadline, so that a run
+that ends by disabling every link leaves nothing stale behind. Run arm empties
+the window without releasing anything and clears the newest time.
+
+A released entry leaves as one output FIFO word. If the output FIFO cannot
+take it, releases wait, and a hit that needs a forced release waits too. The
+window's ready signal comes from a register rather than from the compare.
+
+Deadlines grow with insertion order, so the released sequence and the contents
+of every event depend only on the sorted hit stream. The timing of releases
+and markers does not change them, apart from the release without deadlines,
+which happens only when no link is present.
+
+Output FIFO and port
+--------------------
+
+The output FIFO is a 512x64 single-port SRAM. Reads have priority on the
+port, and the port needs a read at most every second cycle. A small register
+stage absorbs writes during reads, so that one write per cycle is accepted in
+bursts while space remains.
+
+The output port sends each event as one frame of two core cycles, preceded by
+an orbit word whenever the event's orbit differs from the last orbit sent, and
+before the first event after reset or run arm. Frames follow back to back
+while events wait, and the port never idles while the FIFO holds an event.
+``out_frame`` and ``out_data`` come straight from flops at the east edge.
+``out_clk`` is the core clock at those flops' clock-tree leaf, inverted and
+delayed in the ``clock_forward`` wrapper (see `Output window`_). In RTL
+simulation it is the inverted clock without delay.
+
+Configuration ring and registers
+--------------------------------
+
+The ring is a 44-bit shift register on ``ring_clk``. You shift a frame in on
+``ring_in``, most significant bit first, and end each transaction with one
+cycle of ``ring_load``. The load hands the frame to the core, which executes
+it once, and fills the shift register with the result of the most recent read
+the core executed. That result leaves on ``ring_out`` while you shift in the
+next frame, so a read's data comes back one transaction later. The core
+executes a read only after the frame's toggle has passed its synchronizer,
+too late for the shift that follows the load, so the shift register takes
+the result at the next load instead.
+
+The frame and the handshake cross from the ring into the core by a toggle and
+a two-flop synchronizer. The frame itself is held stable from its load to the
+next load, and the read result is held stable in the core from its execution
+to the next load, so neither needs a synchronizer of its own. Table accesses
+go through the bunch window's port. Writes to read-only addresses are
+ignored, and reads of unmapped addresses return 0.
+
+Run arm is a one-cycle pulse produced by a ``CONTROL`` write. It clears the
+window without output, the newest time, the link bounds, the order-check
+predecessors, the high mark, the last orbit sent and every chip and link
+counter, and it closes every start filter. Records already in the buffers, the
+tree, the bunch window and the output FIFO go on.
+
+The ``orbit`` input passes a two-flop synchronizer and a rising-edge detector.
+Each rising edge increments ``ORBIT_COUNT``, which runs in step with the
+front-ends' orbit fields. A pulse must stay high for at least 20 ns, and low for
+as long before the next one, to be seen.
+
+``busy`` is a registered core output. It is high while the core is in reset
+and otherwise while any enabled link is busy.
+
+Pipeline and latency
+====================
+
+From a buffer read to the window input the pipeline has a fixed depth of at
+most 11 core cycles without contention. The window's release point relies on
+it, because the window judges deadlines by the time at its own input. The
+stages are:
+
+.. table:: Stages from a buffer read to the coincidence window
+
+   =====  ====================================================================
+   Cycle  Stage
+   =====  ====================================================================
+   1      Link buffer SRAM read (address and enable from their registers)
+   2      Read data register at the macro's pins
+   3      Head FIFO, shown to the merge tree
+   4      Merge level 1 output register (n0, n1, n2)
+   5      Merge level 2 output register (n3)
+   6      Merge level 3 output register (n4, the root)
+   7      Table address register
+   8      Table SRAM read
+   9      Table read register
+   10     Window and gate check, into the bunch window's output register
+   11     Compare-and-update in the coincidence window
+   =====  ====================================================================
+
+A hit that bypasses an empty SRAM enters at cycle 3. The read decision and the
+SRAM enable register before cycle 1 are not counted. A stall anywhere
+downstream, a table access from the ring, or a write that takes the buffer's
+SRAM port adds cycles, and skid buffers keep every item through a stall.
+
+Clocks and domains
+==================
+
+.. table:: Clocks
+
+   ==================================  ===========================  ===========  =====================================
+   Clock                               Source                       Period       Domain contents
+   ==================================  ===========================  ===========  =====================================
+   ``clk``                             Pad at the south-west        10 ns        Everything not listed below
+                                       corner
+   ``link0_clk`` to ``link5_clk``      Forwarded by each front-end  10 ns        Lane capture, deframer, write side of
+                                                                                 the link FIFO, clock monitor toggle
+   ``ring_clk``                        Board                        100 ns       Ring shift register and load logic
+   ``out_clk``                         Made from ``clk`` at the     ``clk``'s    No logic inside the chip
+                                       output flops' leaf
+   ==================================  ===========================  ===========  =====================================
+
+The link clocks are asynchronous to the core and to each other, and the ring
+clock is asynchronous to all of them. Every signal that crosses between
+domains goes through one of the following structures.
+
+.. table:: Domain crossings
+
+   ========================  ===================================  ===========================================
+   From, to                  Signal                               Structure
+   ========================  ===================================  ===========================================
+   Link N to core            FIFO entries                         Asynchronous FIFO, Gray pointers,
+                                                                  two-flop synchronizers
+   Link N to core            Clock monitor toggle                 Two-flop synchronizer
+   Core to link N            Relock request toggle                Two-flop synchronizer
+   Core to link N            Link reset (chip reset, disable)     Asynchronous assertion, two-flop release
+   Ring to core              Frame toggle                         Two-flop synchronizer, frame held stable
+   Core to ring              Read result                          Held stable until the next load
+   Board to core             ``orbit``                            Two-flop synchronizer, edge detector
+   Board to every domain     ``rst_n``                            Reset synchronizer per domain
+   ========================  ===================================  ===========================================
+
+Modes
+-----
+
+.. table:: Modes
+
+   =========  =============  ===========  =================================================
+   Mode       ``test_mode``  ``scan_en``  Clocks
+   =========  =============  ===========  =================================================
+   ``func``   0              0            All of the above
+   ``shift``  1              1            ``clk`` only, at 50 ns, in every domain
+   =========  =============  ===========  =================================================
+
+In mode ``shift`` a clock mux wrapper (``clock_mux``) in each link clock path
+and in the ring clock path selects ``clk``, so the constraints of that mode
+define ``clk`` alone. Both control pins are static in operation. With
+``test_mode`` high and ``scan_en`` low the chip runs capture cycles on
+``clk``, which are not timed as a mode of their own.
+
+Resets
+======
+
+``rst_n`` is the chip reset, active low. It reaches every domain (core, ring
+and each link) through that domain's reset synchronizer, which asserts the
+reset at once and releases it on the second rising edge of the domain's clock
+after ``rst_n`` rises (the third when ``rst_n`` rises inside the setup window
+of an edge). In ``test_mode`` every synchronizer is bypassed and ``rst_n``
+drives each domain's reset directly.
+
+Each link's enable bit is the reset of that link alone. The link domain is in
+reset while the chip reset is asserted or the link is disabled, with the same
+asynchronous assertion and synchronized release. The core side of the link is
+cleared synchronously while the link is disabled.
+
+.. table:: What each reset does
+
+   ==============================  ==============================================  ================================
+   Reset                           Clears                                          Keeps
+   ==============================  ==============================================  ================================
+   ``rst_n`` low                   Every domain. Settings return to their reset    Bunch table contents (the SRAM
+                                   values, so every link is disabled. Counters,    is not cleared, and its
+                                   status, window, buffers, FIFOs, tree and the    contents are undefined after
+                                   ring's shift register and read result clear.    power-up)
+                                   ``busy`` is high and the output port idles.
+   ``link_enable[k]`` low          Link k's receiver in both domains, its link     Link k's counters. Every other
+                                   FIFO, its buffer and head FIFO (the records in  link, the tree and everything
+                                   them are discarded), its bound, presence,       downstream, which go on
+                                   start filter and order check                    without link k
+   ==============================  ==============================================  ================================
+
+A record that the tree has already taken from a link goes on when that link
+is disabled. Run arm is not a reset. It is described under
+`Configuration ring and registers`_.
+
+Minimum lengths
+---------------
+
+``rst_n`` must stay low for at least 400 ns with every clock running. That is
+four periods of ``ring_clk``, the slowest clock, so every domain sees at least
+three rising edges while its reset is asserted, and logic that is cleared on a
+clock edge behind a synchronizer is clear before any domain leaves reset. A
+link whose clock is stopped stays in reset until its clock runs, which does no
+harm because every link is disabled after the chip reset.
+
+``link_enable[k]`` must stay low for at least 100 ns (10 core cycles) with
+link k's clock running, so that the synchronous clear of the core side and the
+link domain's synchronizer both complete. Two ring writes are always further
+apart than that, so a disable followed by an enable through the ring always
+meets it.
+
+Ports in reset
+--------------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. table:: Ports while the logic behind them is in reset
+
+   ===================================  =====================  =============================================
+   Ports                                Logic behind them      While it is in reset
+   ===================================  =====================  =============================================
+   ``linkN_data``                       Link N domain          Lanes are ignored and no frame is captured
+   ``ring_in``, ``ring_load``           Ring domain            Shifts and loads are ignored. The shift
+                                                               register stays clear, so ``ring_out`` is 0
+   ``out_frame``, ``out_data``          Core                   Idle (``out_frame`` 0, ``out_data`` 0)
+   ``busy``                             Core                   High
+   ``orbit``                            Core                   Edges are ignored and ``ORBIT_COUNT`` stays 0
+   ===================================  =====================  =============================================
+
+The first transfer that a domain accepts is the one on the first rising edge
+of its clock after its synchronizer releases. For the ring this is the third
+rising edge of ``ring_clk`` after ``rst_n`` rises, or the fourth, so you can
+start shifting on the fourth edge in every case. A link domain accepts lanes
+from the third or fourth rising edge of its clock after it is enabled, and the
+deframer then hunts for the frame boundary.
+
+Scan
+====
+
+Every flop of every domain is a scan flop. Six chains of equal length, within
+one flop, are stitched by location after the first global placement. Chain k
+(k = 0 to 5) enters on ``linkK_data[0]`` and leaves on ``out_data[k]``, which a
+``test_mode`` mux in the RTL selects. A lockup latch is inserted where a chain
+passes from one clock-tree branch to another, and no chain ends on a
+synchronizer's first stage. The clock gates take their test enable from
+``scan_en``, so every gated register shifts. Mode ``shift`` is timed at 50 ns
+(20 MHz) with the same uncertainties as mode ``func``, and a scan shift
+simulation flushes every chain.
+
+Floorplan
+=========
+
+The die size follows from the macro and cell areas, and the pad ring then has
+room for the pads.
+
+.. table:: Derived sizes
+
+   ====================  ================  ==========================================================
+   Quantity              Value             Derivation
+   ====================  ================  ==========================================================
+   Macro area            1.87 mm2          Six 784.5 x 336.5 um, one 416.6 x 336.5 um and one
+                                           784.5 x 191.3 um SRAM
+   Standard-cell area    about 0.78 mm2    After the clock tree and repair (estimate)
+   Utilization           52%               Standard cells and macros over the core, from the
+                                           requirements (Targets)
+   Core                  about 2.26 mm     Square root of (1.87 + 0.78) / 0.52 mm2
+                         square
+   Pad ring depth        360 um per side   70 um seal ring, 70 um bond pad, 180 um pad cell,
+                                           about 40 um core ring
+   Die                   about 2.98 mm     Core plus twice the pad ring depth
+                         square
+   Pad-limited die       2.88 mm           28 pads of 80 um on the east side between two corner
+                                           cells, 2 x 320 um from the die edge
+   ====================  ================  ==========================================================
+
+The die is therefore set by the core, with about 100 um to spare on the
+busiest side, where the pad pitch comes to about 84 um. Core and die are
+fixed at RTL freeze from the first full pass's cell area.
+
+Pads
+----
+
+The pads are placed 21 on the north side, 21 on the west, 28 on the east and
+20 on the south. Links 0 to 2 enter on the north side and links 3 to 5 on the
+west. The output port takes the east side, with ``out_clk`` in the middle,
+and wraps onto the east end of the south side with ``out_data[3:0]``. The core
+clock pad stands on the south side next to the south-west corner, where the
+previous module board had it. The ring, control and test pads fill the rest
+of the south side. Each side carries two core VDD, two core VSS, one IOVDD and
+one IOVSS pad. Bivalve-ROC interface, section Ports, lists every port with its
+side.
+
+Macros
+------
+
+Only Metal5, which runs horizontally, crosses an SRAM, because the SRAMs block
+Metal1 to Metal4. The macros therefore stand in horizontal rows with their pin
+edges facing channels, so that no vertical signal has to cross them.
+
+::
+
+                north pads: link0   link1   link2
+     +-----------------------------------------------------------+
+     |  rx0          rx1                  rx2        north strip  |
+     |  [ BUF0  R0 ]   [ BUF1  R0 ]       [ TABLE R0 ]            |
+   W |  channel A: buffer control 0 to 3, heads, merge level 1    |
+     |  [ BUF3  MX ]   [ BUF2  MX ]       east column: merge      |  E
+   l |  [ BUF4  R0 ]   [ BUF5  R0 ]       levels 2 and 3, bunch   |
+   i |  channel B: buffer control 4 and 5, merge level 1          |  out_clk
+   n |  rx3 to rx5 in the west strip      window, coincidence     |  out_data
+   k |                                    window                  |  out_frame
+   s |  ring, settings, reset             [ OUT FIFO MX ] out_port|
+     +-----------------------------------------------------------+
+        clk (SW corner)  ring  control  test           out_data[3:0]
+
+The north strip for links 0 to 2 and the west strip for links 3 to 5 are
+about 120 um deep. Channels facing SRAM pins are about 130 um wide. BUF3
+(link 3, entering from the west) stands at the west end of the second row and
+BUF2 (link 2, entering from the north-east) at its east end, so that their
+core-side paths do not cross in channel A. BUF3 and BUF2 stand back to back
+with BUF4 and BUF5. This stack of four macros (about 1570 by 670 um) covers
+the core centre and blocks vertical wires, so everything that joins channel A
+to channel B runs through the east column or the west strip. The data flows
+from the north and west through the channels into the east column and down
+to the output FIFO and the east pads.
+
+Power grid and layers
+---------------------
+
+The grid has Metal1 rails, Metal5 straps over the rows and across the SRAMs'
+supply pins on Metal4, TopMetal1 and TopMetal2 straps, and a core ring on the
+top metals joined to the supply pads. Signals route on Metal2 to Metal5. The
+static IR drop must stay within 3% per rail and every current within the
+technology's DC electromigration limits. The chip gets fill on every layer and
+IHP's seal ring.
+
+Clock tree
+==========
+
+The ``clk`` pad drives a trunk from the south-west corner along channel B to
+a root in the east column beside channel B. The core centre itself lies
+inside BUF5, so the root cannot stand there. From the root a balanced tree
+reaches the channels, the strips and the east column. SRAM clock pins are
+sinks of the same tree as the flops and are balanced with them. Their
+internal clock delay is part of their Liberty clock-to-output and constraint
+tables, so the tree does not offset them. Clock gates (``sg13g2_slgcp_1``
+behind the ``clock_gate`` wrapper, test enable from ``scan_en``) sit on
+registers that load in groups, which are window entries, FIFO words, settings
+and counters. The link and ring trees are local to their pads, behind their
+clock muxes.
+
+Insertion must stay within 3.5 ns from the ``clk`` pad and skew within 0.6 ns
+over every core flop and SRAM clock pin, output flops included. The longest
+path runs from the pad up to channel B and east along it to the root, then
+back through the east column and channel A to the north-west link receivers.
+The estimate below rests on that route and on buffered wire at about 0.45 ns
+per mm.
+
+.. table:: Insertion estimate at the slow corner
+
+   ================================================  =============  ==========
+   Part of the longest path                          Length         Delay (ns)
+   ================================================  =============  ==========
+   ``clk`` pad, rising edge (``sg13g2_IOPadIn``)                    0.13
+   Trunk to the root                                 about 2.8 mm
+   Branch to the north-west link receivers           about 2.9 mm
+   Buffered wire of trunk and branch                 about 5.7 mm   2.6
+   Leaf distribution, about three buffer levels                     0.5
+   Total                                                            about 3.2
+   ================================================  =============  ==========
+
+The wire rate assumes ``sg13g2_buf_16`` repeaters every 0.5 to 0.6 mm on the
+flow's clock wire resistance and capacitance, with delays from the
+``sg13g2_stdcell_slow_1p08V_125C`` library. These figures are estimates. The
+routed layout's clock report gives insertion and skew per macro and per flop
+group and replaces them. If the routed insertion comes out above the limit,
+moving the root west along channel B to below BUF5 shortens the longest path
+to about 4.3 mm, because the north-west and north-east receivers are then
+about equally far.
+
+Timing budgets
+==============
+
+The requirements (Targets) set the budgets. Setup is checked at the slow
+corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5% OCV
+early and late on cells and nets, 0.3 ns setup and 0.05 ns hold uncertainty.
+The figures below are read from the kit's Liberty libraries, named by their
+titles, by linear interpolation at the slews and loads stated. No timing run
+made them, and they are estimates until sign-off timing on the routed layout
+reports the same paths. None rests on a typical-only view. The SRAM libraries
+have their fast corner at 1.32 V and -55 C, the closest the kit offers to the
+-40 C of the standard-cell and pad libraries.
+
+Core
+----
+
+The core runs at 10 ns. Placed timing of the trial netlist must come within
+about 5% of the period before the RTL is frozen. Every multicycle or false
+path inside one clock has a proof or a testbench assertion.
+
+SRAM paths
+----------
+
+Every SRAM read data bit goes straight into a register at the macro's pins,
+and address, data and control come straight from registers, because the
+read's clock-to-output leaves little of the period.
+
+.. table:: SRAM read path (``A_CLK`` slew 0.15 ns, 5 fF on ``A_DOUT``)
+
+   =================================================  =============  =============  =============
+   Term (ns)                                          1024x64        1024x32        512x64
+   =================================================  =============  =============  =============
+   Clock-to-output, slow                              7.34           7.31           6.47
+   Clock-to-output, fast (-55 C)                      2.71           2.70           2.39
+   Capture flop setup, slow (``sg13g2_sdfrbp_1``)     0.33           0.33           0.33
+   Setup uncertainty                                  0.30           0.30           0.30
+   5% OCV on the clock-to-output, slow                0.37           0.37           0.32
+   Slack at slow before clock skew                    1.66           1.69           2.58
+   =================================================  =============  =============  =============
+
+The skew between an SRAM clock pin and its pin register is local, and even
+the full 0.6 ns of the skew limit leaves about 1 ns of slack. Clock-to-output
+grows with the slew at ``A_CLK`` (7.58 ns for the 1024x64 SRAM at the table's
+largest slew), so keep the SRAM clock pins' slew near that of the flops.
+
+The write side is bound by hold, not setup. The largest setup requirement of
+any SRAM input is 0.46 ns (``A_MEN``, falling), which leaves most of the
+period. Hold binds at the slow corner, where the SRAM's hold requirement is
+largest relative to the delay cells.
+
+.. table:: SRAM input hold requirement at sharp slews (0.008 ns)
+
+   ==========================  ==========================  ======================
+   Input                       Slow (ns)                   Fast, -55 C (ns)
+   ==========================  ==========================  ======================
+   ``A_DIN``, 1024x64, 512x64  1.05                        0.41
+   ``A_DIN``, 1024x32          0.91                        0.36
+   ``A_ADDR``                  0.85                        0.34
+   ``A_REN``                   0.41                        0.19
+   ``A_MEN``                   0.38                        0.18
+   ``A_WEN``                   0.37                        0.18
+   ==========================  ==========================  ======================
+
+A register's shortest clock-to-output is about 0.37 ns at slow and 0.18 ns at
+fast, so a register that drives ``A_DIN`` directly misses hold by about
+0.75 ns at slow and 0.3 ns at fast, before skew. Hold is repaired at both
+corners. One ``sg13g2_dlygate4sd3_1`` and one ``sg13g2_dlygate4sd1_1`` add
+0.85 ns at slow and 0.39 ns at fast, which covers both. About 480 SRAM inputs
+change (the constant upper data bits and the tied BIST and mask inputs need
+nothing), so room for about two delay cells per input is left beside the
+pins. That is about 1,000 cells and 15,000 um2, about 2% of the standard-cell
+area against the 8% limit on hold buffers.
+
+Sources are the ``RM_IHPSG13_1P_1024x64_c2_bm_bist``,
+``RM_IHPSG13_1P_1024x32_c2_bm_bist`` and ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+libraries at ``slow_1p08V_125C`` and ``fast_1p32V_m55C``, and
+``sg13g2_stdcell_slow_1p08V_125C`` and ``sg13g2_stdcell_fast_1p32V_m40C``.
+
+Output window
+-------------
+
+The receiver samples ``out_data`` and ``out_frame`` on the rising edge of
+``out_clk`` and needs 5.0 ns of setup and 1.0 ns of hold at the pins, so data
+must switch between 1.0 and 5.0 ns after a rising edge of ``out_clk``. Data
+and clock leave through the same pad type, ``sg13g2_IOPadOut30mA``, into
+8 pF, so the pads' delays largely cancel and the window is set inside the
+chip. ``out_clk`` is made at a clock-tree leaf beside the output flops and
+shared with them. The leaf clock is inverted and delayed by a chain of one
+``sg13g2_inv_2``, three ``sg13g2_dlygate4sd3_1`` and one ``sg13g2_buf_8``. The data launch and the
+forwarded edge then share the pad, the tree and the leaf, and differ only by
+the half period, the chain and the rise and fall delays.
+
+The rising edge of ``out_clk`` comes from the falling edge of ``clk``. The
+``clk`` pad passes a falling edge much more slowly than a rising one, so its
+duty-cycle distortion (fall delay less rise delay) moves ``out_clk`` later. A
+data bit launched by a rising edge of ``clk`` switches at the pins, measured
+from the preceding rising edge of ``out_clk``, at
+
+  t = 5.0 - (pad fall - pad rise) - chain + clock-to-output + data pad - out_clk pad
+
+where 5.0 ns is half the period of a ``clk`` with a 50% duty cycle.
+
+.. table:: Output window (ns)
+
+   ===============================================================  ============  ============
+   Term                                                             Slow          Fast
+   ===============================================================  ============  ============
+   ``clk`` pad rise delay (``sg13g2_IOPadIn``)                      0.13          0.05
+   ``clk`` pad fall delay                                           0.92          0.42
+   Duty-cycle distortion                                            0.79          0.37
+   Inverting delay chain                                            2.08          0.90
+   Output flop clock-to-output, rise / fall (``sg13g2_sdfrbp_1``)   0.61 / 0.56   0.27 / 0.25
+   Data pad into 8 pF, rise / fall (``sg13g2_IOPadOut30mA``)        4.02 / 3.74   1.75 / 1.38
+   ``out_clk`` pad into 8 pF, rise                                  3.89          1.71
+   Switch time t, rising / falling data                             2.88 / 2.54   4.06 / 3.65
+   Hold margin, earliest t less 1.0                                 1.54          2.65
+   Setup margin, 5.0 less latest t                                  2.12          0.95
+   ===============================================================  ============  ============
+
+The conditions are these. The ``clk`` pad sees the edge of a
+``sg13g2_IOPadOut16mA`` driver whose only load is the pad (0.22 pF),
+extrapolated linearly below the table's smallest load, which gives a fall
+time of 0.71 ns at slow and 0.37 ns at fast. The pad drives 24 fF of clock
+buffer. The chain's last buffer and each output flop drive the pad input and
+about 30 fF of wire. Sources are ``sg13g2_io_slow_1p08V_3p0V_125C`` and
+``sg13g2_io_fast_1p32V_3p6V_m40C`` for the pads, and the standard-cell
+libraries at the same corners.
+
+The binding margins are hold at slow and setup at fast, and they are nearly
+balanced. One delay cell more or less in the chain would move t by 0.65 ns at
+slow and 0.28 ns at fast and unbalance them. The 5% OCV and the uncertainty
+take about 0.6 to 0.9 ns at slow and 0.3 to 0.4 ns at fast, depending on how
+much common-path credit the timer gives across the two clock edges. That
+leaves at least about 0.6 ns of hold margin at slow and 0.25 ns of setup margin
+at fast. The output flops must share the chain's leaf level, because any skew
+between them and the chain's input moves t one for one.
+
+Because ``out_clk`` follows the falling edge of ``clk``, the board clock's
+duty cycle and fall time enter the window. A high time longer than 5.0 ns
+moves t earlier by the difference, and a shorter one moves it later. The high
+time at the pad must therefore lie between about 4.75 and 5.6 ns. A slower
+falling edge adds about 0.54 ns of pad delay per ns of extra fall time at
+slow, so the fall time at the ``clk`` pad must stay below about 1.9 ns.
+
+Link inputs
+-----------
+
+The lanes arrive between 1.0 and 4.5 ns after the link clock at its pad and
+are captured on the next rising edge by flops next to the pads. Their pads
+pass a rising edge in 0.13 ns at slow and a falling edge in 0.92 ns, so setup
+takes the fall and hold the rise.
+
+.. table:: Link input budget (ns)
+
+   ==================================================  ============  ============
+   Term                                                Slow          Fast
+   ==================================================  ============  ============
+   Link clock pad, rise (``sg13g2_IOPadIn``)           0.13          0.05
+   Clock mux (``sg13g2_mux2_2``)                       0.37          0.15
+   Data pad, rise / fall                               0.13 / 0.92   0.05 / 0.42
+   Capture flop setup / hold (``sg13g2_sdfrbp_1``)     0.33 / -0.21  0.14 / -0.09
+   Setup slack before the local tree                   4.45          4.85
+   Largest local tree insertion that keeps hold        0.78          0.89
+   ==================================================  ============  ============
+
+Setup has ample room. Hold sets the design rule, so the capture flops must
+sit within about 0.7 ns of insertion behind the clock mux, which leaves room
+for OCV.
+
+Ring
+----
+
+The ring inputs arrive between 0 and 40 ns after ``ring_clk`` at its pad, and
+``ring_out`` must be valid 40 ns before the next rising edge. Setup leaves
+more than 50 ns at every corner. With a minimum of 0 ns, ``ring_in`` and
+``ring_load`` reach their flops 0.22 ns (slow) and 0.11 ns (fast) too early
+for hold even before the ring tree's own insertion, so hold repair adds delay
+cells on those two nets, which the 100 ns period absorbs. ``ring_out`` leaves
+through a ``sg13g2_IOPadOut16mA`` pad, 4.06 ns into 8 pF at slow, and
+arrives about 6 ns after the edge.
+
+Board interface
+---------------
+
+Every input is driven in the constraints by the sending chip's
+``sg13g2_IOPadOut16mA`` pad, and every output drives 8 pF. In mode ``shift``
+every scan input and output has 10 ns of external delay against ``clk``,
+minimum 0. The scan inputs then need hold repair, like the ring inputs. At
+the slow corner both output pad types have a Liberty capacitance limit below
+the board's 8 pF.
+
+.. table:: Output pads into 8 pF
+
+   ==========================  ==================  ==================  ====================  ===================
+   Pad                         Limit, slow / fast  Table range         Transition, slow      Transition, fast
+                                                                       (rise / fall)         (rise / fall)
+   ==========================  ==================  ==================  ====================  ===================
+   ``sg13g2_IOPadOut30mA``     2.63 / 9.69 pF      2 to 30 pF          2.09 / 2.26 ns        1.02 / 1.10 ns
+   ``sg13g2_IOPadOut16mA``     2.10 / 6.50 pF      1 to 15 pF          3.08 / 2.92 ns        1.43 / 1.34 ns
+   ==========================  ==================  ==================  ====================  ===================
+
+The 8 pF lies inside both tables, so the delays above are table values, not
+extrapolations. The outside pins of the output pads are listed in the
+sign-off configuration as macro pins with that reason, and are then held to
+their tables' range. The 8 pF load stays in the constraints.
+
+``busy`` is bounded by a maximum delay of 10 ns like an asynchronous output,
+and it arrives in about 5 ns at slow.
+
+Crossings and asynchronous inputs
+---------------------------------
+
+Every crossing listed under `Clocks and domains`_ and every asynchronous input
+(``rst_n``, ``orbit``) keeps a bound of at most 10 ns of maximum delay, with
+clock latency ignored and no hold check, each with its written reason in the
+constraints. No crossing is cut by a blanket false path or a clock group.
