@@ -1,0 +1,43 @@
+# Bivalve-ROC build and checks
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SIGNOFF_CONFIG := signoff/bivalve_roc.toml
+BUILD := $(PROJECT_ROOT)/build
+
+include tools/tools.mk
+include tools/sim.mk
+include flow/flow.mk
+-include model/model.mk
+
+.PHONY: ci unit signoff-function signoff-early lock
+
+# Unit benches of the RTL units, two seeds each
+UNIT_BENCHES := coinc_window_tb bunch_window_tb link_buffer_tb merge_tree_tb link_rx_tb config_tb out_path_tb roc_smoke_tb
+UNIT_SEEDS := 1 2
+UNIT_DIR := $(BUILD)/unit
+
+unit:
+	@mkdir -p $(UNIT_DIR)
+	@failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  for seed in $(UNIT_SEEDS); do \
+	    log=$(UNIT_DIR)/$$bench.$$seed.log; \
+	    if $(call simulate,$$bench,tests/unit/$$bench.sv,$$seed,$$log) && grep -q ' 0 failed' $$log; then \
+	      echo "unit: $$bench seed $$seed passed"; \
+	    else \
+	      echo "unit: $$bench seed $$seed FAILED (see $$log)"; tail -5 $$log; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$failed
+
+# Sign-off groups that need only the sources
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# Constraints and taps on the placed layout
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+lock:
+	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff/lock
