@@ -268,9 +268,12 @@ read and a ring write.
 Coincidence window
 ------------------
 
-The window holds ``WINDOW_DEPTH`` entries, planned at 32. Trial synthesis may
-set it between 16 and 48, which moves the cell count more than anything else
-and leaves the throughput unchanged. The entries form a circular buffer in
+The window holds ``WINDOW_DEPTH`` entries, set to 16. The plan put it at 32
+and allowed 16 to 48 after trial synthesis, since it moves the cell count more
+than anything else and leaves the throughput unchanged. The first full
+synthesis gave 50,656 cells at 32 entries against an estimate of about 32,000,
+so the window was set to the smallest depth allowed (see the run record of the
+first synthesis). The entries form a circular buffer in
 insertion order, oldest first, and each entry's registers sit behind their own
 clock gates. An entry holds its link, the pixel it shows, the time of its
 first hit, its deadline, the gate class of its first hit, the largest single

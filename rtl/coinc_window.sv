@@ -3,7 +3,7 @@
 module coinc_window
   import roc_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 32
+  parameter int WINDOW_DEPTH = 16
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
