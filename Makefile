@@ -7,6 +7,7 @@ BUILD := $(PROJECT_ROOT)/build
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include tools/equiv.mk
 -include model/model.mk
 
 .PHONY: ci unit signoff-function signoff-early lock

@@ -1,0 +1,265 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of a placed layout."""
+
+import argparse
+import csv
+import glob
+import os
+import re
+import sys
+
+# Expected orientation of each SRAM: pins down (N) or up (FS) into a channel
+SRAM_ORIENTATION = [
+    (r"link\\?\[[0145]\\?\]\.u_link_buffer", "N"),
+    (r"link\\?\[[23]\\?\]\.u_link_buffer", "FS"),
+    (r"bunch_window", "N"),
+    (r"out_fifo", "FS"),
+]
+SPEC_LAYERS = ("Metal2", "Metal5")
+
+
+def read_config(path):
+    values = {}
+    pattern = re.compile(r"^export\s+(\w+)\s*\??=\s*(.*)$")
+    with open(path) as config:
+        for line in config:
+            match = pattern.match(line.strip())
+            if match:
+                values[match.group(1)] = match.group(2).strip()
+    return values
+
+
+def read_lef_sizes(paths):
+    sizes, classes = {}, {}
+    for path in paths:
+        macro = None
+        with open(path, errors="replace") as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and words[0] == "CLASS":
+                    classes[macro] = words[1]
+                elif macro and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes, classes
+
+
+def read_def(path):
+    design = {"components": {}, "blockages": [], "rows": [], "nets": {}}
+    section = None
+    with open(path) as layout:
+        for line in layout:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                design["dbu"] = float(words[3])
+            elif words[0] == "DIEAREA":
+                design["die"] = [float(words[i]) for i in (2, 3, 6, 7)]
+            elif words[0] == "ROW":
+                design["rows"].append((float(words[3]), float(words[4]), int(words[7]), float(words[11])))
+            elif words[0] in ("COMPONENTS", "BLOCKAGES", "NETS", "SPECIALNETS") and len(words) == 3:
+                section = words[0]
+            elif words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+            elif section == "COMPONENTS" and words[0] == "-":
+                match = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", line)
+                place = (float(match.group(2)), float(match.group(3)), match.group(4)) if match else None
+                design["components"][words[1]] = (words[2], place)
+            elif section == "BLOCKAGES" and "PLACEMENT" in words and "SOFT" not in words:
+                numbers = [float(n) for n in re.findall(r"-?\d+", line.split("RECT", 1)[1])]
+                design["blockages"].append(numbers[:4])
+            elif section in ("NETS", "SPECIALNETS") and words[0] == "-":
+                pins = re.findall(r"\( (\S+) (\S+) \)", line)
+                ports = [pin for inst, pin in pins if inst == "PIN"]
+                if ports:
+                    design["nets"][ports[0]] = [inst for inst, pin in pins if inst != "PIN"]
+    return design
+
+
+def box_of(design, sizes, name):
+    master, (x, y, orient) = design["components"][name]
+    dbu = design["dbu"]
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--pads", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    args = parser.parse_args()
+
+    failures = []
+
+    def fail(message):
+        failures.append(message)
+        print("check_floorplan: FAIL", message)
+
+    config = read_config(args.config)
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
+    lefs = args.lef or (
+        [os.path.join(platform, name) for name in ("sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
+        + glob.glob(os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef"))
+    )
+    sizes, classes = read_lef_sizes(lefs)
+    print(f"check_floorplan: reading {args.def_file}")
+    design = read_def(args.def_file)
+    dbu = design["dbu"]
+    components = design["components"]
+
+    # Measure the core from its rows
+    rows = design["rows"]
+    if not rows:
+        fail("the layout has no rows")
+        return 1
+    core = (
+        min(r[0] for r in rows) / dbu,
+        min(r[1] for r in rows) / dbu,
+        max(r[0] / dbu + r[2] * r[3] / dbu for r in rows),
+        max(r[1] for r in rows) / dbu + 3.78,
+    )
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    print(f"check_floorplan: core {core[0]:.2f} {core[1]:.2f} {core[2]:.2f} {core[3]:.2f} um")
+
+    # Check utilization: cells and macros over the core
+    cell_area = macro_area = 0.0
+    macros, cells = [], []
+    for name, (master, place) in components.items():
+        if master not in sizes:
+            fail(f"no LEF size for {master}")
+            continue
+        kind = classes.get(master)
+        if kind == "BLOCK":
+            macros.append(name)
+            macro_area += sizes[master][0] * sizes[master][1]
+        elif kind == "CORE" and not master.startswith(("sg13g2_fill", "sg13g2_decap")):
+            cells.append(name)
+            cell_area += sizes[master][0] * sizes[master][1]
+        if place is None:
+            fail(f"{name} is not placed")
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    target = float(config["CORE_UTILIZATION_TARGET"])
+    tolerance = float(config.get("CORE_UTILIZATION_TOLERANCE", "4"))
+    print(f"check_floorplan: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, utilization {utilization:.1f}%")
+    if abs(utilization - target) > tolerance:
+        fail(f"utilization {utilization:.1f}% is not within {tolerance:g} points of {target:g}%")
+
+    # Check the SRAMs: count, orientation, pins into a free channel, BUF3 west of BUF2
+    halo = float(config["MACRO_HALO_UM"])
+    channel = float(config["FLOORPLAN_CHANNEL_UM"])
+    srams = [name for name in macros if components[name][0].startswith("RM_IHPSG13_")]
+    if len(srams) != 8:
+        fail(f"{len(srams)} SRAMs placed, not 8")
+    boxes = {name: box_of(design, sizes, name) for name in srams if components[name][1]}
+    for name, box in boxes.items():
+        orient = components[name][1][2]
+        expected = [o for pattern, o in SRAM_ORIENTATION if re.search(pattern, name)]
+        if len(expected) != 1:
+            fail(f"SRAM {name} matches no planned place")
+            continue
+        if orient != expected[0]:
+            fail(f"SRAM {name} is {orient}, not {expected[0]}")
+        facing = (box[0], box[1] - channel, box[2], box[1]) if orient == "N" else (box[0], box[3], box[2], box[3] + channel)
+        for other, other_box in boxes.items():
+            if other != name and other_box[0] < facing[2] and facing[0] < other_box[2] \
+                    and other_box[1] < facing[3] and facing[1] < other_box[3]:
+                fail(f"SRAM {other} stands in the pin channel of {name}")
+        if facing[1] < core[1] - 0.01 or facing[3] > core[3] + 0.01:
+            fail(f"the pin channel of {name} leaves the core")
+    west = [n for n in boxes if re.search(r"link\\?\[3\\?\]", n)]
+    east = [n for n in boxes if re.search(r"link\\?\[2\\?\]", n)]
+    if west and east and not boxes[west[0]][2] <= boxes[east[0]][0]:
+        fail("BUF3 does not stand west of BUF2")
+
+    # Check the keep-outs: a hard blockage and no cell within the halo of each macro
+    for name in srams:
+        if name not in boxes:
+            continue
+        x0, y0, x1, y1 = boxes[name]
+        keep_out = (x0 - halo, y0 - halo, x1 + halo, y1 + halo)
+        covered = any(b[0] / dbu <= keep_out[0] + 0.01 and b[1] / dbu <= keep_out[1] + 0.01
+                      and b[2] / dbu >= keep_out[2] - 0.01 and b[3] / dbu >= keep_out[3] - 0.01
+                      for b in design["blockages"])
+        if not covered:
+            fail(f"no placement blockage covers the {halo:g} um halo of {name}")
+    intruders = 0
+    keep_outs = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in boxes.values()]
+    for name in cells:
+        master, place = components[name]
+        if not place:
+            continue
+        x0, y0 = place[0] / dbu, place[1] / dbu
+        x1, y1 = x0 + sizes[master][0], y0 + sizes[master][1]
+        if any(x0 < k[2] and k[0] < x1 and y0 < k[3] and k[1] < y1 for k in keep_outs):
+            intruders += 1
+    if intruders:
+        fail(f"{intruders} cells stand inside macro keep-outs")
+
+    # Check the pad ring: every pad on its side, in the listed order
+    die = [v / dbu for v in design["die"]]
+    with open(args.pads) as pads:
+        entries = list(csv.DictReader(pads))
+    placed = {}
+    for entry in entries:
+        if entry["kind"] == "signal":
+            instances = [i for i in design["nets"].get(entry["name"], []) if not i.startswith("IO_BOND")]
+            if len(instances) != 1:
+                fail(f"port {entry['name']} reaches {len(instances)} pads")
+                continue
+            instance = instances[0]
+        else:
+            instance = entry["name"].replace("[", "\\[").replace("]", "\\]")
+        if instance not in components or not components[instance][1]:
+            fail(f"pad {instance} is missing or not placed")
+            continue
+        x0, y0, x1, y1 = box_of(design, sizes, instance)
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        gaps = {"south": y - die[1], "north": die[3] - y, "west": x - die[0], "east": die[2] - x}
+        side = min(gaps, key=gaps.get)
+        if side != entry["side"]:
+            fail(f"pad of {entry['name']} is on the {side} side, not {entry['side']}")
+        along = x if entry["side"] in ("north", "south") else y
+        placed.setdefault(entry["side"], []).append((int(entry["position"]), along, entry["name"]))
+    for side, pads in placed.items():
+        by_position = [name for _, _, name in sorted(pads)]
+        by_place = [name for _, _, name in sorted(pads, key=lambda pad: pad[1])]
+        if by_position != by_place:
+            fail(f"the {side} pads are not in the listed order")
+    clock_pad = [p for p in placed.get("south", []) if p[2] == "clk"]
+    if not clock_pad or min(p[1] for p in placed["south"]) != clock_pad[0][1]:
+        fail("the clk pad is not next to the south-west corner")
+    print(f"check_floorplan: {sum(len(p) for p in placed.values())} pads of {len(entries)} checked")
+
+    # Check the routing layers of the flow
+    layers = (config.get("MIN_ROUTING_LAYER"), config.get("MAX_ROUTING_LAYER"))
+    if layers != SPEC_LAYERS:
+        fail(f"signal layers {layers[0]} to {layers[1]}, not {SPEC_LAYERS[0]} to {SPEC_LAYERS[1]}")
+
+    # Check that every flop is a scan flop
+    flops = [n for n in cells if re.match(r"sg13g2_s?df", components[n][0])]
+    plain = [n for n in flops if not components[n][0].startswith("sg13g2_sdf")]
+    print(f"check_floorplan: {len(flops) - len(plain)} scan flops, {len(plain)} plain flops")
+    if not flops:
+        fail("the layout holds no flops")
+    for name in plain[:10]:
+        fail(f"{name} is a plain flop ({components[name][0]})")
+
+    if failures:
+        print(f"check_floorplan: {len(failures)} failures")
+        return 1
+    print("check_floorplan: all checks passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,79 @@
+# Bivalve-ROC flow settings
+
+ifndef PROJECT_ROOT
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+endif
+include $(PROJECT_ROOT)/tools/tools.mk
+
+export DESIGN_NAME = bivalve_roc
+export DESIGN_NICKNAME = bivalve_roc
+export PLATFORM = ihp-sg13g2
+export OPENROAD_EXE = $(ROUTER_EXE)
+
+# Synthesis is done by the project's own step
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/bivalve_roc.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Corners and SRAM views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_MACROS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist \
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+# Floorplan: die and core from the cell area
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export CORE_UTILIZATION_TARGET = 52
+export SCAN_FLOP_GROWTH_UM2 = 15
+export REPAIR_GROWTH = 0.15
+export CORE_SIDE_UM ?=
+export PAD_RING_DEPTH_UM = 360
+export PADS_ON_LONGEST_SIDE = 28
+
+# Pad ring
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pad_ring.tcl
+export PAD_LIST = $(PROJECT_ROOT)/flow/pads.csv
+export DONT_BUFFER_PORTS = 1
+
+# Scan flops, after the floorplan and before the grid
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
+export MACRO_HALO_UM = 10
+export MACRO_PLACE_HALO = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
+export FLOORPLAN_STRIP_UM = 120
+export FLOORPLAN_CHANNEL_UM = 130
+export FLOORPLAN_PASSAGE_UM = 50
+export FLOORPLAN_BACK_GAP_UM = 7.56
+export FLOORPLAN_PORT_STRIP_UM = 150
+export FLOORPLAN_PIN_STRIP_UM = 30
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/rows.tcl
+
+# Power grid
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
+
+# Clock tree
+# The constraints are read again before the tree, without the placement-only
+# clock, and after it with the tree's latencies, where setup and hold are
+# repaired by the project's own hook.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_clocks.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

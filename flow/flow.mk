@@ -1,0 +1,128 @@
+# Bivalve-ROC flow through placement
+
+ifndef PROJECT_ROOT
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+endif
+include $(PROJECT_ROOT)/tools/tools.mk
+
+FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow
+FLOW_CONFIG  := $(PROJECT_ROOT)/flow/config.mk
+NUM_CORES    ?= 6
+FLOW_VARIANT ?= base
+SRAM_MACROS  := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export NUM_CORES SRAM_MACROS
+
+SYNTH_DIR     := $(PROJECT_ROOT)/build/synth
+NETLIST       := $(SYNTH_DIR)/bivalve_roc.v
+RTL_FILE_LIST ?= $(FLOW_BUILD)/rtl_files.f
+FUNC_SDC      := $(PROJECT_ROOT)/constraints/func.sdc
+SHIFT_SDC     := $(PROJECT_ROOT)/constraints/shift.sdc
+
+ORFS_WORK    := $(FLOW_BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/bivalve_roc/$(FLOW_VARIANT)
+ORFS_LOGS    := $(ORFS_WORK)/logs/ihp-sg13g2/bivalve_roc/$(FLOW_VARIANT)
+ORFS_MAKE     = cd $(ORFS_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	PROJECT_ROOT=$(PROJECT_ROOT) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) SYNTH_NETLIST_FILES=$(NETLIST)
+
+FLOORPLAN_INPUTS := $(FLOW_CONFIG) $(PROJECT_ROOT)/flow/floorplan.tcl $(PROJECT_ROOT)/flow/pad_ring.tcl \
+	$(PROJECT_ROOT)/flow/pads.csv $(PROJECT_ROOT)/flow/macros.tcl $(PROJECT_ROOT)/flow/pdn.tcl \
+	$(PROJECT_ROOT)/flow/scan_swap.tcl $(PROJECT_ROOT)/flow/rows.tcl
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+REPORT_DIR := $(FLOW_BUILD)/reports
+flow_setting = $(shell sed -n 's/^export $(1) *?*= *//p' $(FLOW_CONFIG))
+PLACED_DEF := $(FLOW_BUILD)/placed.def
+PICTURE    := $(PROJECT_ROOT)/doc/placed.png
+
+.PHONY: synth floorplan place place-picture check-floorplan congestion tool-versions
+
+# RTL file list from the design description
+$(FLOW_BUILD)/rtl_files.f: $(PROJECT_ROOT)/design.json
+	mkdir -p $(@D)
+	python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
+
+# Synthesis
+synth: $(NETLIST)
+$(NETLIST): $(RTL_FILE_LIST) $(addprefix $(PROJECT_ROOT)/,$(shell cat $(RTL_FILE_LIST) 2>/dev/null)) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	cd $(PROJECT_ROOT) && $(call synthesize,bivalve_roc,$(RTL_FILE_LIST),$(FUNC_SDC),$(SYNTH_DIR))
+	$(call synth_summary,$(SYNTH_DIR))
+
+# Floorplan: outline, pad ring, scan flops, macros and grid
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+$(ORFS_RESULTS)/2_floorplan.odb: $(NETLIST) $(FUNC_SDC) $(FLOORPLAN_INPUTS)
+	mkdir -p $(ORFS_WORK)
+	$(ORFS_MAKE) do-yosys do-1_synth do-floorplan
+
+# Placement, then the placed checks and timing in both modes
+place: $(REPORT_DIR)/placed.ok
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb $(PROJECT_ROOT)/flow/place_repair.tcl
+	$(ORFS_MAKE) do-place
+$(REPORT_DIR)/placed.ok: $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(PROJECT_ROOT)/flow/place_checks.tcl
+	mkdir -p $(REPORT_DIR)
+	rm -f $@
+	cd $(PROJECT_ROOT) && export PLACED_ODB=$(ORFS_RESULTS)/3_place.odb PLACED_DEF=$(PLACED_DEF) \
+		REPORT_DIR=$(REPORT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS="$(SLOW_LIBS)" \
+		&& MODE=func SDC=$(FUNC_SDC) $(call router_run,$(PROJECT_ROOT)/flow/place_checks.tcl,$(REPORT_DIR)/place_checks_func.log) \
+		&& MODE=shift SDC=$(SHIFT_SDC) $(call router_run,$(PROJECT_ROOT)/flow/place_checks.tcl,$(REPORT_DIR)/place_checks_shift.log)
+	grep -h 'place_checks:' $(REPORT_DIR)/place_checks_func.log $(REPORT_DIR)/place_checks_shift.log
+	touch $@
+
+# Picture of the placed layout
+place-picture: $(PICTURE)
+$(PICTURE): $(REPORT_DIR)/placed.ok $(PROJECT_ROOT)/flow/picture.tcl
+	cd $(PROJECT_ROOT) && QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) PICTURE=$@ PICTURE_WIDTH=640 \
+		openroad -exit -no_splash $(PROJECT_ROOT)/flow/picture.tcl > $(REPORT_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(REPORT_DIR)/picture.log; exit 1; }
+
+# Global route estimate of the placed layout, for the run record
+congestion: $(REPORT_DIR)/placed.ok $(PROJECT_ROOT)/flow/congestion.tcl
+	cd $(PROJECT_ROOT) && PLACED_ODB=$(ORFS_RESULTS)/3_place.odb REPORT_DIR=$(REPORT_DIR) \
+		PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS="$(SLOW_LIBS)" \
+		MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+		$(call router_run,$(PROJECT_ROOT)/flow/congestion.tcl,$(REPORT_DIR)/congestion.log)
+	$(call congestion_summary,$(REPORT_DIR)/congestion.log)
+
+# Tool versions, for the run records
+tool-versions:
+	@$(tool_versions)
+
+# Floorplan and scan targets against the placed layout
+check-floorplan: $(REPORT_DIR)/placed.ok
+	python3 $(PROJECT_ROOT)/flow/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) \
+		--pads $(PROJECT_ROOT)/flow/pads.csv
+
+# Faults that the checks must find, from tests/cases
+PLACE_CASES := sdc_unmatched.sdc:matches.nothing sdc_unconstrained.sdc:unconstrained.endpoint \
+	macro_overlap.tcl:overlap supply_open.tcl:supply
+.PHONY: check-cases
+check-cases: $(REPORT_DIR)/placed.ok
+	@mkdir -p $(REPORT_DIR)/cases
+	@cd $(PROJECT_ROOT) && passed=0 && failed=0 && \
+	for case in $(PLACE_CASES); do \
+		file=$${case%%:*}; expect=$${case#*:}; log=$(REPORT_DIR)/case_$${file%.*}.log; \
+		case $$file in *.sdc) sdc=tests/cases/$$file; fault= ;; *) sdc=$(FUNC_SDC); fault=tests/cases/$$file ;; esac; \
+		if MODE=func SDC=$$sdc PLACE_CHECKS_CASE=$$fault PLACED_ODB=$(ORFS_RESULTS)/3_place.odb \
+			PLACED_DEF=$(REPORT_DIR)/case.def REPORT_DIR=$(REPORT_DIR)/cases PLATFORM_DIR=$(PLATFORM_DIR) \
+			SLOW_LIBS="$(SLOW_LIBS)" $(ROUTER_RUN) flow/place_checks.tcl > $$log 2>&1; then \
+			echo "check-cases: $$file passed the checks, which should have failed"; failed=$$((failed + 1)); \
+		elif grep -q "FAIL.*$$expect" $$log; then \
+			echo "check-cases: $$file failed as expected: $$(grep -m1 'FAIL' $$log)"; passed=$$((passed + 1)); \
+		else \
+			echo "check-cases: $$file failed without the expected '$$expect'"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	log=$(REPORT_DIR)/case_floorplan_bad.log; \
+	if python3 flow/check_floorplan.py --def tests/cases/floorplan_bad.def --config $(FLOW_CONFIG) \
+		--pads flow/pads.csv > $$log 2>&1; then \
+		echo "check-cases: floorplan_bad.def passed, which it should not"; failed=$$((failed + 1)); \
+	else \
+		echo "check-cases: floorplan_bad.def failed as expected:"; grep FAIL $$log | head -8; passed=$$((passed + 1)); \
+	fi; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
