@@ -12,8 +12,9 @@ through a daisy-chained register ring.
 
 The chip is built in IHP SG13G2 as one wire-bonded die with 90 pads. It is
 implemented flat, as one level named ``bivalve_roc`` whose core module is
-``roc_core``. It holds about 32,000 standard cells (an estimate, see
-`Coincidence window`_) and eight single-port SRAMs. The six link receivers are
+``roc_core``. It holds about 43,500 standard cells as synthesized, against
+the requirements' estimate of about 32,000 (see `Coincidence window`_), and
+eight single-port SRAMs. The six link receivers are
 six instances of one module.
 
 The bit-level formats of every port, the register map and the outcome of
@@ -246,8 +247,12 @@ notes, section Run start).
 The high mark is the latest key that any level-1 node has taken or that the
 root emitted as a marker. Every record passes a level-1 node, so the high mark
 covers records held in any output register or skid buffer of the tree. Its
-valid bit is cleared by run arm and whenever no link is present and the tree
-holds nothing. The tree reports ``none_present`` in that state.
+valid bit is cleared by run arm, and when no link is present while the tree,
+the bunch window and the coincidence window all hold nothing. The tree reports
+``none_present`` when no link is present and it holds nothing itself. The wait
+for the windows matters because a new stream may start earlier than entries
+still held there; the merge model found a hit lost that way when the high
+mark was cleared with the tree alone (see the model record).
 
 Bunch window
 ------------

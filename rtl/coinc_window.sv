@@ -19,7 +19,8 @@ module coinc_window
   output logic                   out_valid,
   output event_t                 out_event,
   input  logic                   out_ready,
-  output logic [CHIP_COUNTS-1:0] counts
+  output logic [CHIP_COUNTS-1:0] counts,
+  output logic                   empty
 );
 
   localparam int COUNT_WIDTH = $clog2(WINDOW_DEPTH + 1);
@@ -303,6 +304,8 @@ module coinc_window
   assign full_next = ~run_arm
                    & ((window_full & (insert | ~release_head))
                    | (window_almost_full & insert & ~release_head));
+
+  assign empty = (entry_valid == '0);
 
   // track the newest time at the input
   always_ff @(posedge clk or negedge rst_n) begin

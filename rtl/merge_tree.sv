@@ -19,6 +19,7 @@ module merge_tree
   output roc_time_t              high_time,
   output logic [2:0]             high_link,
   output logic                   none_present,
+  input  logic                   downstream_empty,
   output logic [CHIP_COUNTS-1:0] counts
 );
 
@@ -150,7 +151,9 @@ module merge_tree
   assign tree_occupied = level_occupied[0] | level_occupied[1] | level_occupied[2]
                        | middle_occupied | root_occupied;
   assign none_present  = !any_present & !tree_occupied;
-  assign clear         = run_arm | none_present;
+  // A new stream may start earlier than entries still in the window, so the
+  // high mark stays until everything behind the tree has drained too.
+  assign clear         = run_arm | (none_present & downstream_empty);
 
   // keep the last key taken at level 1
   logic       candidate_valid [CANDIDATES];

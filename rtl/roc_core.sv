@@ -125,6 +125,8 @@ module roc_core
   item_t      merge_item;
   logic       merge_ready;
   logic       merge_none_present;
+  logic       bunch_idle;
+  logic       window_empty;
   logic [CHIP_COUNTS-1:0] merge_counts;
 
   merge_tree u_merge_tree (
@@ -144,6 +146,7 @@ module roc_core
     .high_time       (high_time),
     .high_link       (high_link),
     .none_present    (merge_none_present),
+    .downstream_empty(bunch_idle & window_empty),
     .counts          (merge_counts)
   );
 
@@ -152,7 +155,6 @@ module roc_core
   item_t       bunch_item;
   logic [2:0]  bunch_class;
   logic        bunch_ready;
-  logic        bunch_idle;
   logic        table_request;
   logic        table_write;
   logic [9:0]  table_address;
@@ -205,7 +207,8 @@ module roc_core
     .out_valid  (window_valid),
     .out_event  (window_event),
     .out_ready  (window_ready),
-    .counts     (window_counts)
+    .counts     (window_counts),
+    .empty      (window_empty)
   );
 
   // output FIFO and port

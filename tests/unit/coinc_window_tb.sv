@@ -48,7 +48,8 @@ module coinc_window_tb;
     .out_valid  (out_valid),
     .out_event  (out_event),
     .out_ready  (out_ready),
-    .counts     (counts)
+    .counts     (counts),
+    .empty      ()
   );
 
   int passed = 0;

@@ -81,6 +81,7 @@ module merge_tree_tb;
     .high_time       (high_time),
     .high_link       (high_link),
     .none_present    (none_present),
+    .downstream_empty(1'b1),
     .counts          (counts)
   );
 
