@@ -1,0 +1,379 @@
+# Reference model tests
+
+import json
+import pathlib
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import bivalve_model as bm  # noqa: E402
+
+# every bucket open over all 32 fine bins, gate class 0
+OPEN_TABLE = dict.fromkeys(range(1024), 0x1F00)
+
+
+def hit(link, row, column, orbit, bucket, fine, tot):
+    return {"link": link, "hit": {"row": row, "column": column, "orbit": orbit,
+                                  "bucket": bucket, "fine": fine, "tot": tot}}
+
+
+def marker(link, orbit, bucket=0, fine=0):
+    return {"link": link, "marker": bm.make_time(orbit, bucket, fine)}
+
+
+def sync(link):
+    # eight frames for the hunt, which delivers none of them
+    return [{"link": link, "marker": 0}] * 8
+
+
+def control(enable, hold=0, arm=0):
+    return {"event": "control", "link_enable": enable, "merge_hold": hold, "arm": arm}
+
+
+def clock_loss(link):
+    return {"event": "clock_loss", "link": link}
+
+
+def open_run(links, orbit):
+    # arm with the tree held, lock every link, join each with a marker
+    mask = sum(1 << link for link in links)
+    steps = [control(mask, hold=1, arm=1)]
+    for link in links:
+        steps += sync(link)
+        steps.append(marker(link, orbit))
+    steps.append(control(mask))
+    return steps
+
+
+def drain(links):
+    return [clock_loss(link) for link in links]
+
+
+def event_word(link, row, column, bucket, fine, tot, gate_class=0):
+    return ((link << 45) | (row << 37) | (column << 29) | (bucket << 19) | (fine << 14)
+            | (gate_class << 11) | tot)
+
+
+def orbit_word(orbit):
+    return (7 << 45) | orbit
+
+
+def run(steps, **settings):
+    print(f"model: {len(steps)} steps, settings {settings}")
+    return bm.BivalveModel(settings, OPEN_TABLE).run(steps)
+
+
+# time compare
+def test_time_order_wraps_at_half_range():
+    assert bm.time_before(10, 11)
+    assert not bm.time_before(11, 10)
+    assert not bm.time_before(5, 5)
+    assert bm.time_before(0xFFFFF0, 0x000010)
+    assert not bm.time_before(0, 1 << 23)
+    assert bm.key_before((7, 1), (7, 2))
+    assert not bm.key_before((7, 2), (7, 1))
+
+
+# R14: an entry keeps its first hit's time, so the merge cannot reorder events
+def test_r14_event_keeps_first_time():
+    steps = open_run([0, 1], 0)
+    steps += [
+        hit(0, 10, 10, 0, 31, 8, 10),    # t = 1000
+        hit(1, 50, 50, 0, 31, 18, 7),    # t = 1010
+        hit(0, 10, 11, 0, 31, 28, 200),  # t = 1020, merges into the first
+        marker(0, 0, 62, 16),            # t = 2000 on both links
+        marker(1, 0, 62, 16),
+    ]
+    steps += drain([0, 1])
+    model = run(steps, coinc_time=64)
+    assert model.words == [
+        orbit_word(0),
+        event_word(0, 10, 11, 31, 8, 210),
+        event_word(1, 50, 50, 31, 18, 7),
+    ]
+    assert model.counters["window_merges"] == 1
+    assert model.counters["out_frames"] == 3
+
+
+# R7: deadline carried into the next orbit at the harmonic number
+def test_r7_merge_across_orbit_boundary():
+    steps = open_run([0], 7)
+    steps += [
+        hit(0, 5, 5, 7, 991, 30, 20),
+        hit(0, 5, 6, 8, 0, 2, 30),  # 4 bins later, before the deadline (8, 0, 6)
+        hit(0, 5, 7, 8, 0, 7, 9),   # after the deadline, its own event
+    ]
+    steps += drain([0])
+    model = run(steps, coinc_time=8, harmonic=992)
+    assert model.words == [
+        orbit_word(7),
+        event_word(0, 5, 6, 991, 30, 50),
+        orbit_word(8),
+        event_word(0, 5, 7, 0, 7, 9),
+    ]
+
+
+def test_r7_full_orbit_keeps_pair_apart():
+    steps = open_run([0], 7)
+    steps += [hit(0, 5, 5, 7, 991, 30, 20), hit(0, 5, 6, 8, 0, 2, 30)]
+    steps += drain([0])
+    model = run(steps, coinc_time=8, harmonic=1024)
+    assert model.words == [
+        orbit_word(7),
+        event_word(0, 5, 5, 991, 30, 20),
+        orbit_word(8),
+        event_word(0, 5, 6, 0, 2, 30),
+    ]
+
+
+# R1: a full window releases its oldest entry instead of stalling
+@pytest.mark.parametrize("depth", [4, 16, 32])
+def test_r1_dense_bunch_forces_releases(depth):
+    count = 2 * depth
+    steps = open_run([0], 1)
+    steps += [hit(0, 0, 2 * k, 1, 10, 0, k % 200 + 1) for k in range(count)]
+    steps += drain([0])
+    model = run(steps, window_depth=depth)
+    assert model.words == [orbit_word(1)] + [
+        event_word(0, 0, 2 * k, 10, 0, k % 200 + 1) for k in range(count)]
+    assert model.counters["window_forced"] == count - depth
+    assert model.counters["out_events"] == count
+
+
+# R2: a link that sends only hits keeps a fresh bound past 256 orbits
+def test_r2_bound_renewed_by_hits():
+    orbits = [11, 100, 200, 267, 300]
+    steps = open_run([0, 1], 10)
+    for k, orbit in enumerate(orbits):
+        if orbit < 300:
+            steps.append(marker(1, orbit, 600))
+        else:
+            steps.append(hit(1, 100, 100, 300, 520, 0, 6))
+        steps.append(hit(0, 1, 2 * k, orbit, 505, 0, 5))
+    steps += drain([0, 1])
+    model = run(steps)
+    expected = []
+    for k, orbit in enumerate(orbits):
+        expected += [orbit_word(orbit), event_word(0, 1, 2 * k, 505, 0, 5)]
+    expected.append(event_word(1, 100, 100, 520, 0, 6))
+    assert model.words == expected
+
+
+# R3: entries leave when no link is present; the next run starts clean
+def test_r3_flush_and_late_new_run():
+    steps = open_run([0], 100)
+    steps += [hit(0, 3, 3, 100, 5, 0, 11), hit(0, 9, 9, 100, 5, 1, 12)]
+    steps.append(control(0))
+    first = run(list(steps))
+    assert first.words == [
+        orbit_word(100),
+        event_word(0, 3, 3, 5, 0, 11),
+        event_word(0, 9, 9, 5, 1, 12),
+    ]
+
+    steps.append({"event": "write", "setting": "start_orbit", "value": 400})
+    steps += open_run([0], 400)
+    steps += [hit(0, 3, 3, 400, 5, 0, 13)]
+    steps += drain([0])
+    model = run(steps)
+    assert model.words == first.words + [orbit_word(400), event_word(0, 3, 3, 5, 0, 13)]
+    assert model.counters["out_events"] == 1
+    assert model.counters["out_orbit_words"] == 1
+
+
+# S1: the start filter closes at arm and opens for good on the first pass
+def test_s1_start_filter_opens_once():
+    steps = [control(1, hold=1, arm=1)] + sync(0) + [control(1)]
+    orbits = [90, 100, 200, 360, 400]
+    steps += [hit(0, 2, 2 * k, orbit, 0, 0, 1) for k, orbit in enumerate(orbits)]
+    steps += drain([0])
+    model = run(steps, start_orbit=100)
+    link = model.links[0].counters
+    assert link["start_drops"] == 1
+    assert link["records"] == 4
+    expected = []
+    for k, orbit in enumerate(orbits[1:], start=1):
+        expected += [orbit_word(orbit), event_word(0, 2, 2 * k, 0, 0, 1)]
+    assert model.words == expected
+
+
+# R13 and S5: a payload nibble that looks like a header must not win the lock
+def frame(header, record):
+    return bm.frame_nibbles(header, record)
+
+
+@pytest.mark.parametrize("code", [bm.HEADER_HIT, bm.HEADER_MARKER])
+@pytest.mark.parametrize("offset", range(13))
+def test_r13_s5_hunt_from_every_position(offset, code):
+    # orbit bits 8:5 sit in frame cycle 5; 0xB is not a header code
+    same = frame(bm.HEADER_HIT, bm.hit_record(1, 2, code << 5, 1, 3, 0x11))
+    changed = frame(bm.HEADER_HIT, bm.hit_record(1, 2, 0xB << 5, 1, 3, 0x11))
+    nibbles = same[bm.FRAME_NIBBLES - offset:] + same * 12 + changed * 4
+
+    deframer = bm.Deframer()
+    entries = [entry for nibble in nibbles for entry in deframer.push(nibble)]
+    kinds = [kind for kind, _ in entries]
+    print(f"offset {offset} code {code:x}: {kinds}")
+
+    # the tail of a frame before the hunt holds the orbit nibble from offset 8
+    delivered = 3 if offset <= 7 else 2
+    assert kinds == ["lock"] + ["hit"] * delivered
+    assert deframer.lock_position == offset
+    assert all((payload >> 23) & 0x1FF == 0xB << 5 for kind, payload in entries if kind == "hit")
+
+
+def test_r13_idle_only_stream_locks():
+    deframer = bm.Deframer()
+    entries = []
+    for k in range(12):
+        for nibble in frame(bm.HEADER_MARKER, bm.marker_record(bm.make_time(3, k, 0))):
+            entries += deframer.push(nibble)
+    assert [kind for kind, _ in entries] == ["lock"] + ["marker"] * 4
+
+
+def test_deframer_unlocks_after_four_bad_headers():
+    good = frame(bm.HEADER_MARKER, 0)
+    bad = frame(0x0, 0)
+    deframer = bm.Deframer()
+    entries = []
+    for nibbles in [good] * 9 + [bad] * 3 + [good] + [bad] * 4:
+        for nibble in nibbles:
+            entries += deframer.push(nibble)
+    kinds = [kind for kind, _ in entries]
+    assert kinds == (["lock", "marker"] + ["frame_error"] * 3 + ["marker"]
+                     + ["frame_error"] * 3 + ["unlock"])
+    assert not deframer.locked
+
+
+# R5 and S3: a returning link joins only after the high mark
+def test_returning_link_drops_late_records():
+    steps = open_run([0, 1], 0)
+    steps += [hit(0, 1, 1, 0, 10, 0, 3), hit(1, 7, 7, 0, 11, 0, 4)]
+    steps.append(clock_loss(1))
+    steps += [hit(0, 1, 5, 0, 20, 0, 5)]
+    steps += sync(1)
+    steps += [hit(1, 7, 9, 0, 15, 0, 6), hit(1, 7, 11, 0, 25, 0, 8)]
+    steps += drain([0, 1])
+    model = run(steps)
+    assert model.links[1].counters["late_drops"] == 1
+    assert model.words == [
+        orbit_word(0),
+        event_word(0, 1, 1, 10, 0, 3),
+        event_word(1, 7, 7, 11, 0, 4),
+        event_word(0, 1, 5, 20, 0, 5),
+        event_word(1, 7, 11, 25, 0, 8),
+    ]
+
+
+# S4: records stored at unlock are merged before the link leaves
+def test_unlocked_link_drains_in_order():
+    steps = open_run([0, 1], 0)
+    steps += [hit(0, 1, 1, 0, 10, 0, 3), hit(0, 1, 5, 0, 12, 0, 4)]
+    steps.append(clock_loss(0))
+    model = run(list(steps))
+    assert model.links[0].present
+    assert len(model.links[0].records) == 2
+
+    steps += [hit(1, 7, 7, 0, 11, 0, 6)]
+    steps += drain([1])
+    model = run(steps)
+    assert not model.links[0].present
+    assert model.words == [
+        orbit_word(0),
+        event_word(0, 1, 1, 10, 0, 3),
+        event_word(1, 7, 7, 11, 0, 6),
+        event_word(0, 1, 5, 12, 0, 4),
+    ]
+
+
+def test_bunch_window_drops_outside_window_and_disabled_class():
+    table = dict(OPEN_TABLE)
+    table[40] = (2 << 16) | (9 << 8) | 4  # fine 4 to 9, class 2
+    steps = open_run([0], 3)
+    steps += [hit(0, 1, 1, 3, 40, 3, 1), hit(0, 1, 5, 3, 40, 4, 2), hit(0, 1, 9, 3, 40, 9, 3),
+              hit(0, 1, 13, 3, 40, 10, 4)]
+    steps += drain([0])
+    model = bm.BivalveModel({}, table).run(steps)
+    assert model.words == [orbit_word(3), event_word(0, 1, 5, 40, 4, 2, 2),
+                           event_word(0, 1, 9, 40, 9, 3, 2)]
+    assert model.counters["bunch_drops"] == 2
+
+    model = bm.BivalveModel({"gate_enable": 0xFB}, table).run(steps)
+    assert model.words == []
+    assert model.counters["bunch_drops"] == 4
+
+
+def test_tot_sum_saturates():
+    steps = open_run([0], 2)
+    steps += [hit(0, 4, 4, 2, 1, 0, 255)] + [hit(0, 4, 5, 2, 1, 0, 250) for k in range(8)]
+    steps += drain([0])
+    model = run(steps)
+    assert model.words == [orbit_word(2), event_word(0, 4, 4, 1, 0, 2047)]
+
+
+def test_command_line_case():
+    case = ROOT / "tests" / "cases" / "model_r14.json"
+    result = subprocess.run([sys.executable, str(ROOT / "model" / "bivalve_model.py"), str(case), "--status"],
+                            capture_output=True, text=True, check=True)
+    words = [int(line, 16) for line in result.stdout.split()]
+    assert words == [
+        orbit_word(0),
+        event_word(0, 10, 11, 31, 8, 210),
+        event_word(1, 50, 50, 31, 18, 7),
+    ]
+    status = json.loads(result.stderr)
+    assert status["chip"]["window_merges"] == 1
+    assert status["links"][0]["records"] == 2
+
+
+def test_tot_tie_keeps_entry_pixel():
+    steps = open_run([0], 2)
+    steps += [hit(0, 4, 4, 2, 1, 0, 50), hit(0, 4, 5, 2, 1, 3, 50)]
+    steps += drain([0])
+    model = run(steps)
+    assert model.words == [orbit_word(2), event_word(0, 4, 4, 1, 0, 100)]
+
+
+# a relock while records are still stored must not let older records in
+def test_relock_while_present_drops_older_records():
+    steps = open_run([0, 1], 0)
+    steps += [hit(0, 1, 1, 0, 10, 0, 3), hit(0, 1, 5, 0, 12, 0, 4)]
+    steps += [{"link": 0, "frame": 0}] * 4
+    steps += sync(0)
+    steps += [hit(0, 1, 9, 0, 5, 0, 5), hit(0, 1, 13, 0, 14, 0, 6)]
+    model = run(list(steps))
+    link = model.links[0]
+    assert link.counters["frame_errors"] == 4
+    assert link.counters["late_drops"] == 1
+    assert link.present and len(link.records) == 3
+
+    steps += [hit(1, 7, 7, 0, 20, 0, 7)]
+    steps += drain([0, 1])
+    model = run(steps)
+    assert model.words == [
+        orbit_word(0),
+        event_word(0, 1, 1, 10, 0, 3),
+        event_word(0, 1, 5, 12, 0, 4),
+        event_word(0, 1, 13, 14, 0, 6),
+        event_word(1, 7, 7, 20, 0, 7),
+    ]
+
+
+# S5 after an unlock: the round in which the hunt restarts is not a complete round
+def test_s5_hunt_after_unlock_ignores_partial_round():
+    record = bm.hit_record(1, 2, bm.HEADER_HIT << 5, 1, 3, 0x11)
+    same = frame(bm.HEADER_HIT, record)
+    bad = frame(0x0, record)
+    changed = frame(bm.HEADER_HIT, bm.hit_record(1, 2, 0xB << 5, 1, 3, 0x11))
+    deframer = bm.Deframer()
+    entries = []
+    for nibbles in [changed] * 9 + [bad] * 4 + [same] * 10 + [changed] * 4:
+        for nibble in nibbles:
+            entries += deframer.push(nibble)
+    kinds = [kind for kind, _ in entries]
+    assert kinds == ["lock", "hit"] + ["frame_error"] * 3 + ["unlock", "lock"] + ["hit"] * 3
+    assert deframer.lock_position == 0
