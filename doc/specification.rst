@@ -413,6 +413,31 @@ SRAM enable register before cycle 1 are not counted. A stall anywhere
 downstream, a table access from the ring, or a write that takes the buffer's
 SRAM port adds cycles, and skid buffers keep every item through a stall.
 
+Protocol models
+---------------
+
+The merge and the window were model-checked in Murphi before their RTL was
+final (``make model``, outside CI; the model record is ``model/README.rst``).
+The merge model has three links on two levels with bounds, lock loss, relock,
+return and merge_hold; the window model has two entries and covers the
+one-cycle compare-and-update with forced release and flush. Both check order,
+no loss or duplication and no deadlock. Their sizes leave out the prefetch
+path, the modulo-2^24 wrap, skid buffers and the harmonic carry, which the
+unit benches and the reference model's tests cover.
+
+The models settled four rules, each now in this specification and each with a
+failing variant kept in ``make model``:
+
+- A returning link claims presence before its join is confirmed against the
+  high mark. A check in one cycle let a record overtake one that a level-1
+  node took in the same cycle.
+- A present link drops, as late, a record earlier than its own bound. Without
+  it a relock before the link has drained let an older record in behind a
+  newer one.
+- A full window releases its oldest entry when a hit matches nothing (R1).
+- The high mark is cleared only once the windows behind the tree are empty
+  too (see `Merge tree`_).
+
 Clocks and domains
 ==================
 
