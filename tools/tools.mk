@@ -34,4 +34,16 @@ router_run = $(ROUTER_RUN) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 # $(call congestion_summary,LOG)
 congestion_summary = grep -E 'GRT-(9010|9011|0018)' $(1)
 
+# Clock tree options
+# The router bounds the skew of a tree only when -max_skew is given.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CLOCK_SKEW_BOUND_NS)
+
+# Repair on the extracted routes, a hook with the router's own command
+ROUTE_REPAIR_TCL = $(TOOLS_DIR)/route_repair.tcl
+
+# Summary lines of the route logs
+# $(call global_route_summary,LOG) and $(call detailed_route_summary,LOG)
+global_route_summary = grep -h -E 'GRT-(9010|9011|0018)|RSZ-0032|global route:' $(1)
+detailed_route_summary = grep -h -E 'DRT-0199|ANT-0002|detailed route:' $(1) | tail -12
+
 endif
