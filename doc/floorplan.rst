@@ -144,6 +144,72 @@ Every flop is swapped for its scan twin after the floorplan and before the
 grid, with its scan enable on ``scan_en``. The scan data pins stay open until
 the chains are stitched by location after the first global placement.
 
+Clock tree
+==========
+
+The ``clk`` pad drives a trunk of ``sg13g2_buf_16`` buffers up the middle of
+the west strip to the centre line of channel B, 65 um below the BUF4 and
+BUF5 halos, and east along it to the root. The root stands one channel width
+(130 um) east of BUF5, in the east column. The trunk is cut into equal steps
+of at most 550 um with a buffer at the end of each, the last one being the
+root, and the trunk buffers are kept out of the tree and of every repair.
+
+.. table:: Trunk and tree
+
+   ===========================  =============================  ==========================================
+   Quantity                     Value                          Derivation
+   ===========================  =============================  ==========================================
+   Trunk length                 2849 um                        1070 um north and 1779 um east
+   Trunk buffers                6                              Steps of at most 550 um (``CLOCK_TRUNK_STEP_UM``)
+   Root                         2202, 1433 um                  BUF5 east edge plus 130 um, channel B centre
+   Skew bound of the tree       0.3 ns                         Half the 0.6 ns target, since routing and
+                                                               repair added up to 0.19 ns (run
+                                                               c2_skew_bound, r2_merge_fix)
+   Leaf clusters                8 sinks                        The kit's fanout limit of 8
+   ===========================  =============================  ==========================================
+
+The tree reaches every core flop, clock gate and SRAM clock pin from the root.
+The SRAM pins are balanced with the flops, since their internal clock delay
+is already in their Liberty tables. The input of the ``out_clk`` forwarding
+chain sits on a leaf that also clocks output flops. ``flow/cts_repair.tcl``
+checks this after the tree is built and moves the input to the leaf with
+most output flops if it is not. The link and ring clocks get small trees of
+their own behind their clock muxes.
+
+A root under the middle of BUF5 in channel B gave the same insertion within
+0.07 ns at every stage (run c1_clock_root). You can build it with ``make cts
+FLOW_VARIANT=channel_b CLOCK_ROOT=channel_b`` and your own ``REPORT_DIR``.
+
+.. table:: Clock tree of run r2_merge_fix, detailed route, extracted, no derates
+
+   ===================================  ==========  ==========  =========
+   Quantity                             Slow        Fast        Limit
+   ===================================  ==========  ==========  =========
+   Insertion from the ``clk`` pad       3.231 ns    1.433 ns    3.5 ns
+   Skew over 7,934 flops and 8 SRAMs    0.433 ns    0.155 ns    0.6 ns
+   Link and ring trees from their pads  1.33 to     0.59 to
+                                        1.61 ns     0.72 ns
+   ===================================  ==========  ==========  =========
+
+Routing
+=======
+
+Signals route on Metal2 to Metal5. The global route keeps 5% of Metal2 and
+Metal3 in reserve and none of Metal4 and Metal5 (run g1_global_route). In
+front of the SRAM pins the routes need about 87% of the Metal2 tracks, and a
+reserve on Metal4 left one track over where nine nets pass BUF2's corner in
+the gap of the SRAM stack. These reserves are set in the global route's own
+hook, because the placer reads the floorplan's reserves as congestion.
+
+After the detailed route, antenna repair adds jumpers and diodes, and fill
+cells without decap close the rows. The kit's decap cells are left out
+because they break its Metal1 rule M1.b beside some cells.
+
+.. figure:: layout.png
+   :width: 640
+
+   Routed layout of run r2_merge_fix, written by ``make layout-picture``.
+
 Checks
 ======
 
@@ -156,3 +222,32 @@ the orientation and pin channel of every SRAM, BUF3 west of BUF2, every pad
 on its side in its order, routing on Metal2 to Metal5 and no flop without its
 scan twin. ``make check-cases`` shows that each check fails on the faulty
 inputs in ``tests/cases``.
+
+Later stages
+============
+
+``make cts``, ``make global-route`` and ``make route`` take the layout on
+through the clock tree, the global route and the detailed route. Each stage
+starts from the saved database of the one before, so a change to a stage's
+hook reruns that stage and the ones after it, while a change to
+``flow/config.mk`` reruns the whole flow. Each stage repairs setup and hold in modes
+``func`` and ``shift`` at the slow and fast corners, and each writes its
+timing and clock reports to ``build/flow/reports``:
+
+- ``STAGE_timing_MODE_CORNER.txt`` with the worst and total slack of setup
+  and hold, slew, capacitance and fanout violations, the hold buffer share
+  and the worst paths,
+- ``STAGE_clock_CORNER.txt`` with the insertion and spread of every flop
+  group and SRAM, the local link and ring trees, and the total insertion and
+  skew against their limits.
+
+The reports fail when the insertion exceeds 3.5 ns, the skew 0.6 ns or the
+hold buffers 8% of the cell area. ``make check-stage-cases`` shows both
+reports failing on the faulty inputs in ``tests/cases``: a clock made late
+by four delay cells at one SRAM, and a tenth of the cell area named as hold
+buffers.
+
+A saved global route keeps only its guides, so its reports route the layout
+again in a session of one corner. The flow's own figures for that stage are
+in its log, under ``global route:``. ``make layout-picture`` draws the routed
+layout into ``doc/layout.png``.

@@ -66,14 +66,34 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
 # Clock tree
 # The constraints are read again before the tree, without the placement-only
-# clock, and after it with the tree's latencies, where setup and hold are
+# clock, and after it with the tree's latencies, where both modes are
 # repaired by the project's own hook.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_clocks.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
+export SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/shift.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_ROOT ?= east_column
+export CLOCK_TRUNK_CELL = sg13g2_buf_16
+export CLOCK_TRUNK_STEP_UM = 550
+
+# Bound the tree's skew well under the 0.6 ns target
+# Routing and the later repairs widened the spread by about 0.15 ns, and the
+# tree builder spends any skew that it is allowed on timing.
+export CLOCK_SKEW_BOUND_NS = 0.3
 export CTS_CLUSTER_SIZE = 8
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Global route, with both modes read for the repair that follows it
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_repair.tcl
+
+# Detailed route, then repair on the extracted routes in both modes
+export POST_DETAIL_ROUTE_TCL = $(ROUTE_REPAIR_TCL)
+
+# Fill cells without decap
+# The kit's decap cells break its Metal1 rule M1.b beside some cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

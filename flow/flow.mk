@@ -1,4 +1,4 @@
-# Bivalve-ROC flow through placement
+# Bivalve-ROC layout flow
 
 ifndef PROJECT_ROOT
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -34,13 +34,17 @@ SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+FAST_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
 REPORT_DIR := $(FLOW_BUILD)/reports
 flow_setting = $(shell sed -n 's/^export $(1) *?*= *//p' $(FLOW_CONFIG))
 PLACED_DEF := $(FLOW_BUILD)/placed.def
 PICTURE    := $(PROJECT_ROOT)/doc/placed.png
 
-.PHONY: synth floorplan place place-picture check-floorplan congestion tool-versions
+.PHONY: synth floorplan place place-picture check-floorplan congestion tool-versions \
+	cts global-route route layout-picture
 
 # RTL file list from the design description
 $(FLOW_BUILD)/rtl_files.f: $(PROJECT_ROOT)/design.json
@@ -77,7 +81,7 @@ $(REPORT_DIR)/placed.ok: $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(
 # Picture of the placed layout
 place-picture: $(PICTURE)
 $(PICTURE): $(REPORT_DIR)/placed.ok $(PROJECT_ROOT)/flow/picture.tcl
-	cd $(PROJECT_ROOT) && QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) PICTURE=$@ PICTURE_WIDTH=640 \
+	cd $(PROJECT_ROOT) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) PICTURE=$@ PICTURE_WIDTH=640 \
 		openroad -exit -no_splash $(PROJECT_ROOT)/flow/picture.tcl > $(REPORT_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(REPORT_DIR)/picture.log; exit 1; }
 
@@ -126,3 +130,95 @@ check-cases: $(REPORT_DIR)/placed.ok
 		echo "check-cases: floorplan_bad.def failed as expected:"; grep FAIL $$log | head -8; passed=$$((passed + 1)); \
 	fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Timing of a saved stage in each mode and corner, and the clock report
+# $(call stage_reports,STAGE,ODB,PARASITICS)
+stage_reports = @mkdir -p $(REPORT_DIR) && cd $(PROJECT_ROOT) && export LAYOUT_ODB=$(2) PARASITICS=$(3) STAGE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+		MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
+		MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) && \
+	for corner in slow fast; do \
+		if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+		for mode in func shift; do \
+			log=$(REPORT_DIR)/$(1)_timing_$${mode}_$$corner; \
+			MODE=$$mode CORNER=$$corner LIBS="$$libs" SDC=constraints/$$mode.sdc TIMING_REPORT=$$log.txt \
+				$(ROUTER_RUN) flow/stage_timing.tcl > $$log.log 2>&1 || { tail -20 $$log.log; exit 1; }; \
+			grep -h 'stage_timing:' $$log.log; \
+		done; \
+		log=$(REPORT_DIR)/$(1)_clock_$$corner; \
+		CORNER=$$corner LIBS="$$libs" SDC=$(FUNC_SDC) CLOCK_REPORT=$$log.txt \
+			$(ROUTER_RUN) flow/clock_report.tcl > $$log.log 2>&1 || { tail -20 $$log.log; exit 1; }; \
+		grep -h 'clock_report:' $$log.log; \
+	done
+
+# Clock tree, then setup and hold repair in both modes
+CTS_INPUTS := $(PROJECT_ROOT)/flow/cts_clocks.tcl $(PROJECT_ROOT)/flow/cts_repair.tcl $(PROJECT_ROOT)/flow/modes.tcl \
+	$(SHIFT_SDC)
+cts: $(REPORT_DIR)/cts.ok
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb $(CTS_INPUTS)
+	$(ORFS_MAKE) do-cts
+	grep -h 'clock trunk:\|forwarded clock:\|repair:' $(ORFS_LOGS)/4_1_cts.log
+$(REPORT_DIR)/cts.ok: $(ORFS_RESULTS)/4_cts.odb $(PROJECT_ROOT)/flow/stage_timing.tcl \
+		$(PROJECT_ROOT)/flow/clock_report.tcl $(PROJECT_ROOT)/flow/parasitics.tcl
+	rm -f $@
+	$(call stage_reports,cts,$<,placement)
+	touch $@
+
+# Global route, with repair in both modes
+global-route: $(REPORT_DIR)/global_route.ok
+$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb $(PROJECT_ROOT)/flow/global_route.tcl \
+		$(PROJECT_ROOT)/flow/route_layers.tcl $(PROJECT_ROOT)/flow/modes.tcl $(PROJECT_ROOT)/flow/global_route_repair.tcl
+	$(ORFS_MAKE) do-grt
+	$(call global_route_summary,$(ORFS_LOGS)/5_1_grt.log)
+$(REPORT_DIR)/global_route.ok: $(ORFS_RESULTS)/5_1_grt.odb $(PROJECT_ROOT)/flow/stage_timing.tcl \
+		$(PROJECT_ROOT)/flow/clock_report.tcl $(PROJECT_ROOT)/flow/parasitics.tcl
+	rm -f $@
+	$(call stage_reports,global_route,$<,global_route)
+	touch $@
+
+# Detailed route with antenna repair, then fill cells
+route: $(REPORT_DIR)/route.ok
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb $(ROUTE_REPAIR_TCL) $(PROJECT_ROOT)/flow/modes.tcl
+	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call detailed_route_summary,$(ORFS_LOGS)/5_2_route.log)
+$(REPORT_DIR)/route.ok: $(ORFS_RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/stage_timing.tcl \
+		$(PROJECT_ROOT)/flow/clock_report.tcl $(PROJECT_ROOT)/flow/parasitics.tcl
+	rm -f $@
+	$(call stage_reports,route,$<,extracted)
+	touch $@
+
+# Picture of the routed layout
+ROUTED_DEF     := $(FLOW_BUILD)/routed.def
+LAYOUT_PICTURE := $(PROJECT_ROOT)/doc/layout.png
+layout-picture: $(LAYOUT_PICTURE)
+$(ROUTED_DEF): $(ORFS_RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/write_def.tcl
+	cd $(PROJECT_ROOT) && LAYOUT_ODB=$< LAYOUT_DEF=$@ $(call router_run,flow/write_def.tcl,$(REPORT_DIR)/write_def.log)
+$(LAYOUT_PICTURE): $(ROUTED_DEF) $(PROJECT_ROOT)/flow/picture.tcl
+	cd $(PROJECT_ROOT) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=$@ PICTURE_WIDTH=640 \
+		openroad -exit -no_splash $(PROJECT_ROOT)/flow/picture.tcl > $(REPORT_DIR)/layout_picture.log 2>&1 \
+		|| { tail -20 $(REPORT_DIR)/layout_picture.log; exit 1; }
+
+# Faults that the stage reports must find, from tests/cases
+.PHONY: check-stage-cases
+check-stage-cases: $(ORFS_RESULTS)/4_cts.odb
+	@mkdir -p $(REPORT_DIR)/cases
+	@cd $(PROJECT_ROOT) && export LAYOUT_ODB=$< PARASITICS=placement PLATFORM_DIR=$(PLATFORM_DIR) \
+		CORNER=slow MODE=func STAGE=case LIBS="$(SLOW_LIBS)" SDC=$(FUNC_SDC) && failed=0 && \
+	log=$(REPORT_DIR)/case_clock_late_sram.log; \
+	if CLOCK_REPORT_CASE=tests/cases/clock_late_sram.tcl CLOCK_REPORT=$(REPORT_DIR)/cases/clock_late_sram.txt \
+		$(ROUTER_RUN) flow/clock_report.tcl > $$log 2>&1; then \
+		echo "check-stage-cases: clock_late_sram.tcl passed, which it should not"; failed=1; \
+	elif grep -q 'FAIL.*skew MISSED' $$log; then \
+		echo "check-stage-cases: clock_late_sram.tcl failed as expected: $$(grep -m1 'skew' $$log)"; \
+	else \
+		echo "check-stage-cases: clock_late_sram.tcl failed without a skew miss"; tail -5 $$log; failed=1; \
+	fi; \
+	log=$(REPORT_DIR)/case_hold_share_high.log; \
+	if STAGE_TIMING_CASE=tests/cases/hold_share_high.tcl TIMING_REPORT=$(REPORT_DIR)/cases/hold_share_high.txt \
+		$(ROUTER_RUN) flow/stage_timing.tcl > $$log 2>&1; then \
+		echo "check-stage-cases: hold_share_high.tcl passed, which it should not"; failed=1; \
+	elif grep -q 'FAIL hold buffers' $$log; then \
+		echo "check-stage-cases: hold_share_high.tcl failed as expected: $$(grep -m1 'hold buffers' $$log)"; \
+	else \
+		echo "check-stage-cases: hold_share_high.tcl failed without a hold share miss"; tail -5 $$log; failed=1; \
+	fi; \
+	test $$failed -eq 0

@@ -1,6 +1,6 @@
-# Placed layout picture
+# Layout picture
 
-# Read the kit views, then the placed DEF
+# Read the kit views, then the layout
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
@@ -9,7 +9,7 @@ read_lef $platform/lef/bondpad_70x70.lef
 foreach lef [glob $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_*.lef] {
     read_lef $lef
 }
-read_def $::env(PLACED_DEF)
+read_def $::env(LAYOUT_DEF)
 
 # Show cells, macros and pads, without the grid, tracks and pins
 set options {}

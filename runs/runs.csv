@@ -11,3 +11,40 @@ p4_first_pass,WINDOW_DEPTH 16,placed,func,slow,0.592,0.000,-0.738,1,not run,4351
 p4_first_pass,WINDOW_DEPTH 16,placed,shift,slow,-8.817,-8.817,-0.738,1,not run,43517,1005212,49.2,p4_first_pass.rst
 p5_read_fences,WINDOW_DEPTH 16,placed,func,slow,0.497,0.000,-0.680,0,not run,43517,1004728,49.2,p5_read_fences.rst
 p5_read_fences,WINDOW_DEPTH 16,placed,shift,slow,-8.817,-8.817,-0.680,0,not run,43517,1004728,49.2,p5_read_fences.rst
+c1_root_from_pad,WINDOW_DEPTH 16,cts trial,func,slow,not run,not run,not run,not run,not run,43517,not recorded,not recorded,c1_clock_root.rst
+c1_root_east_column,WINDOW_DEPTH 16,cts trial,func,slow,not run,not run,not run,not run,not run,43517,not recorded,not recorded,c1_clock_root.rst
+c1_root_channel_b,WINDOW_DEPTH 16,cts trial,func,slow,not run,not run,not run,not run,not run,43517,not recorded,not recorded,c1_clock_root.rst
+c1_channel_b,WINDOW_DEPTH 16,cts,func,slow,0.032,0.000,0.155,not run,not run,43517,1047918,50.3,c1_clock_root.rst
+c1_channel_b,WINDOW_DEPTH 16,global route,func,slow,0.339,0.000,0.138,0,not run,43517,1057763,50.5,c1_clock_root.rst
+c2_skew_bound_045,WINDOW_DEPTH 16,cts,func,slow,0.079,0.000,0.135,not run,not run,43517,1046923,50.3,c2_skew_bound.rst
+c2_skew_bound_045,WINDOW_DEPTH 16,global route,func,slow,0.014,0.000,0.182,0,not run,43517,1055837,50.4,c2_skew_bound.rst
+g1_reserve_65_50_15,WINDOW_DEPTH 16,global route,func,slow,not recorded,not recorded,not recorded,875,not run,43517,not recorded,not recorded,g1_global_route.rst
+g1_reserve_5,WINDOW_DEPTH 16,global route,func,slow,not recorded,not recorded,not recorded,1,not run,43517,1052085,50.4,g1_global_route.rst
+g1_before_second_setup_repair,WINDOW_DEPTH 16,global route,func,slow,-0.525,not recorded,0.182,0,not run,43517,not recorded,not recorded,g1_global_route.rst
+r1_no_routed_repair,WINDOW_DEPTH 16,detailed route,func,slow,0.027,0.000,0.083,0,0,43517,1058107,50.5,r1_first_route.rst
+r1_no_routed_repair,WINDOW_DEPTH 16,detailed route,func,fast,0.324,0.000,0.028,0,0,43517,1058107,50.5,r1_first_route.rst
+r1_first_route,WINDOW_DEPTH 16,cts,func,slow,0.078,0.000,0.169,not run,not run,43517,1050893,50.3,r1_first_route.rst
+r1_first_route,WINDOW_DEPTH 16,cts,func,fast,0.160,0.000,0.100,not run,not run,43517,1050893,50.3,r1_first_route.rst
+r1_first_route,WINDOW_DEPTH 16,cts,shift,slow,4.479,0.000,0.169,not run,not run,43517,1050893,50.3,r1_first_route.rst
+r1_first_route,WINDOW_DEPTH 16,cts,shift,fast,10.121,0.000,0.100,not run,not run,43517,1050893,50.3,r1_first_route.rst
+r1_first_route,WINDOW_DEPTH 16,global route,func,slow,0.239,0.000,0.206,0,not run,43517,1058047,50.5,r1_first_route.rst
+r1_first_route,WINDOW_DEPTH 16,global route,func,fast,0.310,0.000,0.101,0,not run,43517,1058047,50.5,r1_first_route.rst
+r1_first_route,WINDOW_DEPTH 16,global route,shift,slow,4.484,0.000,0.206,0,not run,43517,1058047,50.5,r1_first_route.rst
+r1_first_route,WINDOW_DEPTH 16,global route,shift,fast,10.131,0.000,0.101,0,not run,43517,1058047,50.5,r1_first_route.rst
+r1_first_route,WINDOW_DEPTH 16,detailed route,func,slow,0.036,0.000,0.327,0,0,43517,1061326,50.5,r1_first_route.rst
+r1_first_route,WINDOW_DEPTH 16,detailed route,func,fast,0.305,0.000,0.143,0,0,43517,1061326,50.5,r1_first_route.rst
+r1_first_route,WINDOW_DEPTH 16,detailed route,shift,slow,4.153,0.000,0.327,0,0,43517,1061326,50.5,r1_first_route.rst
+r1_first_route,WINDOW_DEPTH 16,detailed route,shift,fast,10.058,0.000,0.143,0,0,43517,1061326,50.5,r1_first_route.rst
+r2_merge_fix,WINDOW_DEPTH 16 at 3a904dc,placed,func,slow,0.804,0.000,-0.694,not run,not run,43450,not recorded,not recorded,r2_merge_fix.rst
+r2_merge_fix,WINDOW_DEPTH 16 at 3a904dc,cts,func,slow,0.111,0.000,0.212,not run,not run,43450,1054136,50.4,r2_merge_fix.rst
+r2_merge_fix,WINDOW_DEPTH 16 at 3a904dc,cts,func,fast,0.248,0.000,0.100,not run,not run,43450,1054136,50.4,r2_merge_fix.rst
+r2_merge_fix,WINDOW_DEPTH 16 at 3a904dc,cts,shift,slow,4.506,0.000,0.212,not run,not run,43450,1054136,50.4,r2_merge_fix.rst
+r2_merge_fix,WINDOW_DEPTH 16 at 3a904dc,cts,shift,fast,10.000,0.000,0.100,not run,not run,43450,1054136,50.4,r2_merge_fix.rst
+r2_merge_fix,WINDOW_DEPTH 16 at 3a904dc,global route,func,slow,0.145,0.000,0.226,0,not run,43450,1062088,50.5,r2_merge_fix.rst
+r2_merge_fix,WINDOW_DEPTH 16 at 3a904dc,global route,func,fast,0.332,0.000,0.101,0,not run,43450,1062088,50.5,r2_merge_fix.rst
+r2_merge_fix,WINDOW_DEPTH 16 at 3a904dc,global route,shift,slow,4.543,0.000,0.226,0,not run,43450,1062088,50.5,r2_merge_fix.rst
+r2_merge_fix,WINDOW_DEPTH 16 at 3a904dc,global route,shift,fast,10.051,0.000,0.100,0,not run,43450,1062088,50.5,r2_merge_fix.rst
+r2_merge_fix,WINDOW_DEPTH 16 at 3a904dc,detailed route,func,slow,0.044,0.000,0.358,0,0,43450,1064839,50.6,r2_merge_fix.rst
+r2_merge_fix,WINDOW_DEPTH 16 at 3a904dc,detailed route,func,fast,0.365,0.000,0.141,0,0,43450,1064839,50.6,r2_merge_fix.rst
+r2_merge_fix,WINDOW_DEPTH 16 at 3a904dc,detailed route,shift,slow,4.296,0.000,0.358,0,0,43450,1064839,50.6,r2_merge_fix.rst
+r2_merge_fix,WINDOW_DEPTH 16 at 3a904dc,detailed route,shift,fast,10.070,0.000,0.141,0,0,43450,1064839,50.6,r2_merge_fix.rst
