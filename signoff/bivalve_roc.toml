@@ -6,7 +6,7 @@ patience = 3
 
 [files]
 synth = "build/synth/bivalve_roc.v"
-def = "build/flow/results/final.def"
+def = "build/flow/routed.def"
 gds = "build/flow/results/final.gds"
 
 [[mode]]
@@ -44,6 +44,20 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# pad ring cells without Liberty views of their own; the I/O LEF gives every
+# pad cell's abstract
+[[macro]]
+name = "sg13g2_Corner"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
+model = ["views/bondpad_70x70.v"]
 
 # The board's 8 pF lies above the output pads' own Liberty limit (2.6 pF at
 # slow), while their tables reach 30 pF; see the specification, board interface.
