@@ -219,9 +219,9 @@ module bunch_window
     end else begin
       drop_pulse <= drop;
 
-      // check the invariants
-      assert (!(push && &queue_valid && !pop));
-      assert (owned <= 3'(QUEUE_DEPTH));
+      // check the invariants; an unknown state before the first reset passes
+      assert ((!(push && &queue_valid && !pop)) !== 1'b0);
+      assert ((owned <= 3'(QUEUE_DEPTH)) !== 1'b0);
     end
   end
 

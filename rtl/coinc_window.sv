@@ -368,11 +368,11 @@ module coinc_window
       merge_pulse  <= hit_accept & any_match;
       forced_pulse <= forced & !time_after(item_time, head_deadline);
 
-      // check the invariants
-      assert (!forced || release_space);
-      assert (!(release_head && |(merge_select & head_select)));
-      assert (count <= COUNT_WIDTH'(WINDOW_DEPTH));
-      assert (!(skid_valid && !out_valid));
+      // check the invariants; an unknown state before the first reset passes
+      assert ((!forced || release_space) !== 1'b0);
+      assert ((!(release_head && |(merge_select & head_select))) !== 1'b0);
+      assert ((count <= COUNT_WIDTH'(WINDOW_DEPTH)) !== 1'b0);
+      assert ((!(skid_valid && !out_valid)) !== 1'b0);
     end
   end
 

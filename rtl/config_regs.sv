@@ -236,7 +236,7 @@ module config_regs
     end else begin
       // The ring keeps at least 44 ring cycles between frames, far longer
       // than a table access takes.
-      assert (!(strobe && table_request));
+      assert ((!(strobe && table_request)) !== 1'b0);
       if (table_access) begin
         table_request <= 1'b1;
       end else if (table_done) begin

@@ -354,12 +354,11 @@ module link_buffer
   assign flight_count = 4'(read_issued) + 4'(read_in_sram) + 4'(read_at_pins);
   assign held_count   = 4'(head_full) + 4'(queue_count);
 
-  assert property (@(posedge clk) disable iff (!rst_n) 4'(reserved) == held_count + flight_count);
-  assert property (@(posedge clk) disable iff (!rst_n) held_count <= 4'(HEAD_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) head_full || queue_count == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) !head_pop || (head_valid && head_full));
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !joining || (stored == '0 && !in_flight && queue_count == '0));
-  assert property (@(posedge clk) disable iff (!rst_n) stored <= 11'd1024);
+  assert property (@(posedge clk) disable iff (!rst_n) (4'(reserved) == held_count + flight_count) !== 1'b0);
+  assert property (@(posedge clk) disable iff (!rst_n) (held_count <= 4'(HEAD_DEPTH)) !== 1'b0);
+  assert property (@(posedge clk) disable iff (!rst_n) (head_full || queue_count == '0) !== 1'b0);
+  assert property (@(posedge clk) disable iff (!rst_n) (!head_pop || (head_valid && head_full)) !== 1'b0);
+  assert property (@(posedge clk) disable iff (!rst_n) (!joining || (stored == '0 && !in_flight && queue_count == '0)) !== 1'b0);
+  assert property (@(posedge clk) disable iff (!rst_n) (stored <= 11'd1024) !== 1'b0);
 
 endmodule

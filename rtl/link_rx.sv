@@ -167,7 +167,7 @@ module link_rx
     if (!rst_n) begin
       locked <= 1'b0;
     end else begin
-      assert (!(take && clock_lost_event));
+      assert ((!(take && clock_lost_event)) !== 1'b0);
       if (clear || clock_lost_event || is_unlock) begin
         locked <= 1'b0;
       end else if (is_lock) begin

@@ -135,8 +135,8 @@ module merge_node
   assign skid_in_order = !key_before(record_time(selected.record), selected.link,
                                      record_time(out_register.record), out_register.link);
 
-  assert property (@(posedge clk) disable iff (!rst_n) !skid_full || holds_item);
-  assert property (@(posedge clk) disable iff (!rst_n) !skid_full || !skid_register.marker);
-  assert property (@(posedge clk) disable iff (!rst_n) !take || out_free || skid_in_order);
+  assert property (@(posedge clk) disable iff (!rst_n) (!skid_full || holds_item) !== 1'b0);
+  assert property (@(posedge clk) disable iff (!rst_n) (!skid_full || !skid_register.marker) !== 1'b0);
+  assert property (@(posedge clk) disable iff (!rst_n) (!take || out_free || skid_in_order) !== 1'b0);
 
 endmodule

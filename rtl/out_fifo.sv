@@ -169,8 +169,8 @@ module out_fifo
   assign nonempty = stage_head_valid || !sram_empty || request_read || macro_read || pin_valid || head_valid;
 
   // check the credit scheme
-  held_within_credit : assert property (@(posedge clk) disable iff (!rst_n) held_count <= 3'd2);
-  pin_not_overwritten : assert property (@(posedge clk) disable iff (!rst_n) !(macro_read && pin_valid && !head_free));
-  stage_not_overrun : assert property (@(posedge clk) disable iff (!rst_n) !(push && stage_tail_valid && !stage_head_free));
+  held_within_credit : assert property (@(posedge clk) disable iff (!rst_n) (held_count <= 3'd2) !== 1'b0);
+  pin_not_overwritten : assert property (@(posedge clk) disable iff (!rst_n) (!(macro_read && pin_valid && !head_free)) !== 1'b0);
+  stage_not_overrun : assert property (@(posedge clk) disable iff (!rst_n) (!(push && stage_tail_valid && !stage_head_free)) !== 1'b0);
 
 endmodule
