@@ -78,13 +78,24 @@
   "bench": {
     "top": "bivalve_roc_tb",
     "files": [
+      "tb/roc_tb_pkg.sv",
+      "tb/link_driver.sv",
+      "tb/ring_driver.sv",
+      "tb/out_receiver.sv",
+      "tb/roc_model.sv",
       "tb/bivalve_roc_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=window",
+      "+test=merge",
+      "+test=links",
+      "+test=deframer",
+      "+test=ring",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",
