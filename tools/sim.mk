@@ -20,3 +20,20 @@ KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 # $(call simulate,TOP,FILES,SEED,LOG,EXTRA)
 simulate = $(SIM_TOOL) sim --threads $(SIM_THREADS) +define+FUNCTIONAL $(KIT_MODELS) \
 	-f $(PROJECT_ROOT)/rtl/files.f $(2) --top $(1) --seed $(3) $(5) > $(4) 2>&1
+
+# Four-state reset check of the chip, and the same on a copy with the
+# output port's reset dropped, which must fail
+XCHECK_DIR := $(BUILD)/xcheck
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@if $(call simulate,xcheck_tb,tests/xcheck/xcheck_tb.sv,1,$(XCHECK_DIR)/chip.log) \
+	  && grep -q '^1 passed, 0 failed' $(XCHECK_DIR)/chip.log; then \
+	  echo "xcheck: no control output unknown after reset"; \
+	else echo "xcheck: FAILED"; tail -5 $(XCHECK_DIR)/chip.log; exit 1; fi
+	@sh tests/cases/xcheck_drop_reset.sh rtl $(XCHECK_DIR)/bad
+	@-$(SIM_TOOL) sim --threads $(SIM_THREADS) +define+FUNCTIONAL $(KIT_MODELS) \
+	    $(addprefix $(XCHECK_DIR)/bad/,$(notdir $(shell cat rtl/files.f))) tests/xcheck/xcheck_tb.sv \
+	    --top xcheck_tb --seed 1 > $(XCHECK_DIR)/bad.log 2>&1
+	@if grep -q '^0 passed, 1 failed' $(XCHECK_DIR)/bad.log; then \
+	  echo "xcheck: the copy without the output port's reset fails, as it must"; \
+	else echo "xcheck: the copy without the output port's reset did not fail"; tail -5 $(XCHECK_DIR)/bad.log; exit 1; fi
