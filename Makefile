@@ -10,7 +10,11 @@ include flow/flow.mk
 include tools/equiv.mk
 -include model/model.mk
 
-.PHONY: ci unit signoff-function signoff-early lock
+.PHONY: test unit signoff-function signoff-early lock
+
+# every check of a landing
+test:
+	tests/run_all.sh
 
 # Unit benches of the RTL units, two seeds each
 UNIT_BENCHES := coinc_window_tb bunch_window_tb link_buffer_tb merge_tree_tb link_rx_tb config_tb out_path_tb roc_smoke_tb
