@@ -11,9 +11,9 @@ plan review and S1 to S5 from the second review. Every fix below is part of
 the design as the Bivalve-ROC specification describes it.
 
 The last column names the test or run that covers each finding. Testbench
-runs are named by their plusarg, and ``+test=TBD`` marks a run whose name is
-still to be assigned. Results are kept in the run records and the sign-off
-report, not here.
+runs are named by their plusarg, and the progress line of each test names its
+finding (for example ``[R1]``). Results are kept in the run records and the
+sign-off report, not here.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -34,7 +34,7 @@ report, not here.
      - When the window is full and a hit matches nothing, the oldest entry is
        released unmerged and counted, and the hit takes its place. The oldest
        entry is the earliest, so the order holds.
-     - ``+test=TBD``, a dense bunch of at least twice ``WINDOW_DEPTH``
+     - ``+test=window``, a dense bunch of at least twice ``WINDOW_DEPTH``
        non-neighbour hits. The output goes on, and the events and
        ``WINDOW_FORCED`` match the model.
    * - R2
@@ -46,7 +46,7 @@ report, not here.
      - The link's bound is the time of the newest hit or marker it delivered.
        It is shown only when the link holds nothing, renewed by every record
        and cleared by run arm.
-     - ``+test=TBD``, one link without markers for more than 256 orbits while
+     - ``+test=merge``, one link without markers for more than 256 orbits while
        the others send markers, output order checked against the model.
    * - R3
      - A run ends by disabling every link while the window holds entries.
@@ -56,7 +56,7 @@ report, not here.
      - serious
      - While no link is present and nothing is upstream, the window releases
        its entries in order. Run arm empties the window.
-     - ``+test=TBD``, every link disabled with entries in the window, each
+     - ``+test=window``, every link disabled with entries in the window, each
        entry seen to leave, then a new run more than 256 orbits later.
    * - R4
      - A front-end loses power while its link is locked. The lock flag in the
@@ -65,7 +65,7 @@ report, not here.
      - serious
      - A core-side monitor of each link clock declares the link unlocked after
        32 core cycles without a toggle, and counts it.
-     - ``+test=TBD``, one link clock stopped in mid-traffic. The other links'
+     - ``+test=links``, one link clock stopped in mid-traffic. The other links'
        records keep flowing in order and the clock-loss counter moves.
    * - R5
      - A link relocks after a burst of header errors with a backlog older than
@@ -75,7 +75,7 @@ report, not here.
      - A returning link stays absent until a hit or marker arrives whose key is
        after the tree's high mark. Earlier ones are dropped and counted as
        late. Unlock and disable clear the link's bound.
-     - ``+test=TBD``, a header error burst on one link and a re-enable of
+     - ``+test=links``, a header error burst on one link and a re-enable of
        another during traffic. Output order, late counts and events match the
        model.
    * - R6
@@ -85,7 +85,7 @@ report, not here.
      - Each link drops and counts hits and markers whose orbit is before
        ``START_ORBIT`` until the first one at or after it. Run arm clears the
        order-check predecessors.
-     - ``+test=TBD``, links with different latencies. The first output orbit is
+     - ``+test=merge``, links with different latencies. The first output orbit is
        the start orbit on every link.
    * - R7
      - With fewer than 1024 buckets, two neighbours on either side of an orbit
@@ -94,7 +94,7 @@ report, not here.
      - minor
      - Each entry's deadline is computed at insertion and carried into the next
        orbit at ``HARMONIC``.
-     - ``+test=TBD``, neighbour pairs across the orbit boundary at a harmonic
+     - ``+test=window``, neighbour pairs across the orbit boundary at a harmonic
        number below 1024.
    * - R8
      - Orbit words take output frames, so 50 M events per second cannot be
@@ -104,8 +104,8 @@ report, not here.
      - The port's figure counts frames, and the event capacity is stated as 50
        M per second less one frame per orbit. Reads have priority at the output
        FIFO.
-     - ``+test=workload`` (``output_mevents_per_s``), and ``+test=TBD``, no
-       idle cycle on the port while events are due.
+     - ``+test=workload`` (``output_mevents_per_s``), which also checks that the
+       port never idles while events are due.
    * - R9
      - A forwarded clock tapped at the tree root in the south-west corner
        reaches the east pads about 1.3 ns late, and a falling data bit at the
@@ -117,15 +117,16 @@ report, not here.
        corners, the ``clk`` pad's duty-cycle distortion included (Bivalve-ROC
        specification, section Output window).
      - Sign-off timing in mode ``func``, output setup and hold on every
-       ``out_`` port at slow and fast, with their slack in the run record.
+       ``out_`` port at slow and fast (run records r2_merge_fix and
+       s1_routed_timing; the full sign-off run is still to come).
    * - R10
      - The 30 mA output pad allows 2.6 pF on its pad pin at slow, and the board
        loads 8 pF, so every output fails the capacitance check.
      - serious
      - The outside pad pins are listed as macro pins with their reason and held
        to the pad tables' range. The 8 pF load stays in the constraints.
-     - Sign-off electrical check at every corner with the listed pins, and the
-       pads' slew and delay at 8 pF in the run record.
+     - Sign-off electrical check at every corner with the listed pins (run
+       record s1_routed_timing: passed).
    * - R11
      - The SRAMs' hold requirement on data and address at the slow corner
        exceeds a register's clock-to-output, leaving about -0.8 ns of hold
@@ -133,16 +134,18 @@ report, not here.
      - minor
      - Hold is repaired at both corners, with room for about two delay cells
        per SRAM input beside the pins.
-     - Sign-off hold at slow and fast in both modes, and the project's measure
-       of hold-buffer area against the 8% limit.
+     - Sign-off hold at slow and fast in both modes (s1_routed_timing: worst
+       +0.125 ns), and the flow's hold-buffer share against the 8% limit
+       (r2_merge_fix: 1.69%).
    * - R12
      - The core centre lies inside BUF5, and no vertical wire crosses the stack
        of BUF2 to BUF5, so the clock root cannot stand at the centre.
      - minor
      - The trunk runs from the south-west pad along channel B to a root in the
        east column (Bivalve-ROC specification, section Clock tree).
-     - The project's clock report on the routed layout, insertion from the pad
-       and skew over every core flop and SRAM clock pin.
+     - The flow's clock report on the routed layout, insertion from the pad
+       and skew over every core flop and SRAM clock pin (run records
+       c1_clock_root and r2_merge_fix: 3.23 ns and 0.43 ns at slow).
    * - R13
      - A payload nibble that carries slow orbit bits stays constant for many
        orbits and can pass 8 header checks in a row, so a hunt that steps one
@@ -151,7 +154,7 @@ report, not here.
      - All 13 positions are checked in parallel, and the deframer locks only
        when exactly one position shows 8 good headers in a row. Codes 0x0 and
        0xF are not headers, and each lock restarts the order check.
-     - ``+test=TBD``, a hunt started at each of the 13 positions with the orbit
+     - ``+test=deframer``, a hunt started at each of the 13 positions with the orbit
        bits set to each header code, and an idle-only stream.
    * - R14
      - If a merged entry took the larger pixel's time, it could be released
@@ -159,7 +162,7 @@ report, not here.
        would break.
      - serious
      - An entry keeps its first hit's time for comparing, releasing and output.
-     - ``+test=TBD``, the three-hit case of two links as a directed test.
+     - ``+test=window``, the three-hit case of two links as a directed test.
    * - R15
      - A held marker kept beside markers in the SRAM is forwarded twice, shown
        again after a later record has left, or shown while reads are in flight,
@@ -168,7 +171,7 @@ report, not here.
      - Markers never enter the SRAM. The bound is shown only when the SRAM, the
        reads in flight and the head FIFO are all empty, and every record renews
        it.
-     - ``+test=TBD``, the trace as a directed test, and the testbench's check
+     - ``+test=merge``, the trace as a directed test, and the testbench's check
        that output times never decrease.
    * - R16
      - The read loop of a link buffer takes four cycles, so a head FIFO of two
@@ -176,7 +179,7 @@ report, not here.
      - minor
      - The head storage holds at least four records, counting reads in flight.
        The design uses six.
-     - ``+test=workload`` (``merge_rate_pct``), and ``+test=TBD``, one link
+     - ``+test=workload`` (``merge_rate_pct``), and ``+test=merge``, one link
        holding the whole backlog.
    * - R17
      - A read is answered in the core after its load, too late to cross back
@@ -185,7 +188,7 @@ report, not here.
      - At each load the shift register takes the result of the previous read,
        so a read's data comes back one transaction later, with at least 44 ring
        cycles between loads.
-     - ``+test=TBD``, back-to-back ring frames with one-cycle loads, reads
+     - ``+test=ring``, back-to-back ring frames with one-cycle loads, reads
        mixed with writes and table writes during traffic.
    * - R18
      - The first sketch placed BUF2 west of BUF3, while link 2 enters on the
@@ -193,7 +196,8 @@ report, not here.
        channel A.
      - minor
      - BUF3 stands at the west end of the second row and BUF2 at its east end.
-     - The floorplan check script and the placed picture.
+     - The floorplan check (``make check-floorplan``, pad sides and SRAM
+       places) and the placed picture.
    * - S1
      - A start filter that compares every record with ``START_ORBIT`` for the
        whole run drops all records once the run is 256 orbits past the start,
@@ -201,7 +205,7 @@ report, not here.
      - serious
      - Each link's filter opens at its first hit or marker at or after
        ``START_ORBIT`` and stays open until the next arm.
-     - ``+test=TBD``, a run that lasts more than 256 orbits past
+     - ``+test=merge``, a run that lasts more than 256 orbits past
        ``START_ORBIT``.
    * - S2
      - A returning link compared with the last time the tree sent meets a stale
@@ -211,7 +215,7 @@ report, not here.
      - serious
      - The high mark has a valid bit, cleared by run arm and whenever no link
        is present and the tree is empty, and root markers renew it.
-     - ``+test=TBD``, a new run more than 256 orbits after every link was
+     - ``+test=window``, a new run more than 256 orbits after every link was
        disabled, and a link that returns after all others have gone.
    * - S3
      - A returning link compared only with the tree's output misses records of
@@ -222,7 +226,7 @@ report, not here.
      - The high mark follows the level-1 nodes' takes and the root's markers. A
        joining link claims presence first, which stops the tree, and the join
        is confirmed once every earlier take shows in the high mark.
-     - ``+test=TBD``, a link that returns while other links' records are inside
+     - ``+test=links``, a link that returns while other links' records are inside
        the tree, with the join check in the same cycle as a take.
    * - S4
      - A link that unlocks while records remain in its SRAM or head FIFO goes
@@ -231,7 +235,7 @@ report, not here.
      - serious
      - An unlocked link stays present until its SRAM, reads in flight and head
        FIFO are empty, and then goes absent and clears its bound.
-     - ``+test=TBD``, a lock loss with records still in the buffer.
+     - ``+test=links``, a lock loss with records still in the buffer.
    * - S5
      - When positions are judged as they reach 8 good headers, a payload
        position that imitates a header and is checked one slot earlier than the
@@ -243,5 +247,5 @@ report, not here.
        to lock on the imitating group (a burst of five bad headers, and a
        stream that stops), so a position must also be the only one at 4 or
        more, and must win two round ends in a row.
-     - ``+test=TBD``, a hunt started at each position with a payload nibble
+     - ``+test=deframer``, a hunt started at each position with a payload nibble
        that imitates a header.
