@@ -10,39 +10,48 @@ a 24-bit source-synchronous port. A daisy-chained register ring on its own
 flat level, `bivalve_roc`, in IHP SG13G2 at 100 MHz, with eight SRAMs and 90
 wire-bonded pads.
 
-![placed layout](doc/placed.png)
+![routed layout](doc/layout.png)
 
-The picture shows the placed layout of run p5_read_fences: the six link
-buffers in rows, the bunch table at the north-east, the output FIFO at the
-south-east, and the pad ring.
+The picture shows the routed layout of run r2_merge_fix: the six link buffers
+in rows at the north-west, the bunch table at the north-east, the output FIFO
+at the south-east, the logic in the channels and the east column, and the pad
+ring.
 
 ## Status
 
-The design is placed, not routed, and it is not signed off. Figures come from
-commit `COMMIT` unless a row names a run.
+The design is routed as a trial (clock trees, hold repair, global and detailed
+route), not stitched for scan, and not signed off. Each figure names the run
+that made it (records in [runs/](runs/)). The layout runs used the RTL of
+commit 3a904dc; later commits changed only the form of RTL assertions, the
+testbench and the documents.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | placed setup WNS +0.497 ns, TNS 0 (func, ideal clocks) | p5_read_fences |
-| scan shift | 20 MHz | placed setup WNS -8.817 ns on `out_clk` only, before the clock tree | p5_read_fences |
-| hold | 0.05 ns uncertainty, slow and fast | -0.680 ns at SRAM inputs before the tree; repaired only behind the tree | p5_read_fences |
-| merge rate | 100% | 100.0% (`FIGURE merge_rate_pct`) | bench run test=workload |
+| core clock | 100 MHz at slow, 5% OCV, 0.3 ns setup uncertainty | sign-off setup slack +0.260 ns (func, slow), +0.334 ns (fast) | s1_routed_timing |
+| scan shift | 20 MHz | sign-off setup slack +4.795 ns (shift, slow) | s1_routed_timing |
+| hold | 0.05 ns uncertainty, slow and fast | sign-off hold slack +0.125 ns (fast), +0.365 ns (slow) | s1_routed_timing |
+| clock insertion | at most 3.5 ns from the pad | 3.23 ns at slow (flow's clock report); sign-off latency 2.82 ns | r2_merge_fix, s1_routed_timing |
+| clock skew | at most 0.6 ns over core flops and SRAM clock pins | 0.43 ns at slow (flow's clock report); sign-off skew 0.29 ns | r2_merge_fix, s1_routed_timing |
+| hold buffers | under 8% of cell area | 1.69% | r2_merge_fix |
+| merge rate | 100% | 100.0 (`FIGURE merge_rate_pct`) | bench run test=workload |
 | output rate | 50 M frames/s | 50.00 (`FIGURE output_mevents_per_s`) | bench run test=workload |
-| cells | about 32,000 (estimate) | 43,517 synthesized at `WINDOW_DEPTH` 16 | first_synthesis |
-| utilization | 52% | 49.2% placed (core sized for 52% after the tree and repair) | p5_read_fences |
+| cells | about 32,000 (estimate) | 43,450 synthesized at `WINDOW_DEPTH` 16 | r2_merge_fix, first_synthesis |
+| utilization | 52% | 50.6% routed (core sized for 52%) | r2_merge_fix |
 | die | square, fixed at RTL freeze | 3.145 mm, core 2.419 mm (not frozen) | p5_read_fences |
-| clock insertion and skew | 3.5 ns, 0.6 ns | not built | |
+| routing | no overflow, no violations | 0 overflow, 0 router violations | r2_merge_fix |
 | IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 
-Closed: the RTL of every unit with unit benches, the chip's self-checking
-testbench, constraints for both modes, synthesis, the floorplan with its pad
-ring, SRAM rows and grid, placement with setup met at the slow corner, and
-equivalence of the synthesized and placed netlists with the RTL.
+Closed: the RTL of every unit with unit benches, the Murphi models of the
+merge and the window, the reference model, the chip's self-checking testbench
+(seven runs, passing in sign-off), constraints for both modes, synthesis, the
+floorplan with its pad ring, SRAM rows and grid, placement, and equivalence of
+the synthesized and placed netlists with the RTL.
 
-Open: scan stitching, the clock trees, hold repair, routing, GDS with seal ring
-and fill, the full sign-off, and the outline, which is frozen at RTL freeze.
-Every miss of the sign-off stands in `signoff/pending`.
+Open: scan stitching (sign-off's constrained check fails on the 10,064 open
+scan data pins), GDS with seal ring and fill, power and IR drop, DRC and LVS,
+the full sign-off run, and the outline, which is frozen at RTL freeze. Every
+known miss stands in `signoff/pending`.
 
 ## Use
 
