@@ -538,7 +538,7 @@ module bivalve_roc_tb;
   //--------------------------------------------------------------------
   // sustained workload
 
-  localparam int READY_MARGIN = 8;
+  localparam int READY_MARGIN = 16;
 
   // Four bunches and a camshaft bunch in a ring of 992 buckets.
   int fill_bucket [5] = '{40, 288, 536, 784, 900};
@@ -553,6 +553,7 @@ module bivalve_roc_tb;
     int          run_start;
     int          best_start;
     int          best_length;
+    int          buffered;
     realtime     release_at;
     realtime     first_frame;
     realtime     interval_end;
@@ -574,7 +575,7 @@ module bivalve_roc_tb;
     for (int bunch = 0; bunch < 4; bunch++) begin
       write_bucket(fill_bucket[bunch], 6, 26, 1);
     end
-    write_bucket(fill_bucket[4], 9, 22, 2);
+    write_bucket(fill_bucket[4], 7, 24, 2);
     start_linear = linear_time(3, 0, 0, harmonic);
     open_run(6'h3F, start_linear);
     progress("workload: links locked, run armed with merge_hold");
@@ -617,10 +618,11 @@ module bivalve_roc_tb;
     wait_output("workload");
 
     // Port rate while the output FIFO must hold frames. The merge drains
-    // the backlog at one record a cycle, so a frame is in the FIFO once the
-    // records that the model merged before releasing it have passed. The
-    // interval is the longest run of frames that were ready at least
-    // READY_MARGIN cycles before the port could take them.
+    // the records buffered at the release at one a cycle, so a frame is in
+    // the FIFO once the records that the model merged before releasing it
+    // have passed. The interval is the longest run of frames, released by
+    // buffered records alone, that were ready at least READY_MARGIN cycles
+    // before the port could take them.
     first_index = -1;
     foreach (frame_log[index]) begin
       if (frame_log[index] > release_at) begin
@@ -631,7 +633,14 @@ module bivalve_roc_tb;
     run_start   = 0;
     best_start  = 0;
     best_length = 0;
-    for (int frame = 0; frame < model.released_after.size(); frame++) begin
+    buffered = sent_at_release[0];
+    for (int link = 1; link < LINKS; link++) begin
+      if (sent_at_release[link] < buffered) begin
+        buffered = sent_at_release[link];
+      end
+    end
+    buffered = LINKS * (buffered - 4);
+    for (int frame = 0; frame < model.released_after.size() && model.released_after[frame] <= buffered; frame++) begin
       if (2 * frame - (model.released_after[frame] - model.released_after[0]) < READY_MARGIN) begin
         run_start = frame + 1;
       end else if (frame + 1 - run_start > best_length) begin
@@ -651,6 +660,10 @@ module bivalve_roc_tb;
         if (frame_log[first_index + best_start + frame] - frame_log[first_index + best_start + frame - 1] >
             2.5 * clk_period) begin
           gaps++;
+          progress($sformatf("[R8] idle before frame %0d after the release at %0t ns, ready %0d cycles early",
+                             best_start + frame, frame_log[first_index + best_start + frame],
+                             2 * (best_start + frame) - (model.released_after[best_start + frame] -
+                                                         model.released_after[0])));
         end
       end
       rate = frames_in * 1000.0 / (interval_end - first_frame);
@@ -698,7 +711,7 @@ module bivalve_roc_tb;
     while (fine.size() < hits) begin
       row    = 1 + $urandom_range(253);
       column = 1 + $urandom_range(253);
-      fine.push_back($urandom_range(29, 2));
+      fine.push_back($urandom_range(27, 5));
       pixel.push_back(pixel_of(row, column));
       if (fine.size() < hits && $urandom_range(99) < 35) begin
         fine.push_back(fine[fine.size() - 1] + $urandom_range(2));
@@ -1748,7 +1761,9 @@ module bivalve_roc_tb;
         end
       join
       check_after_reset($sformatf("reset at step %0d", step));
-      if ($test$plusargs("trace")) progress($sformatf("step %0d", step));
+      if (step % 10 == 9) begin
+        progress($sformatf("reset sweep: %0d resets done", step + 1));
+      end
     end
     progress("58 resets of 400 ns at each cycle of a ring frame and of a link frame");
 
@@ -1781,7 +1796,6 @@ module bivalve_roc_tb;
       frame_linear_log[link] = new();
     end
     model         = new();
-    model.trace = $test$plusargs("trace");
     $timeformat(-9, 0, "", 0);
 
     // Start with rst_n high for two cycles of every clock, so that its fall

@@ -75,7 +75,6 @@ package roc_model_pkg;
     // Queue changes made through an array element are lost in one
     // simulator, so every change goes through this handle.
     item_list    buffered;
-    bit          trace;
 
     function new();
       for (int link = 0; link < LINKS; link++) begin
@@ -439,9 +438,6 @@ package roc_model_pkg;
 
       // coincidence window
       release_before(hit.item_time);
-      if (trace) begin
-        $display("MODEL hit link %0d pixel %04h time %06h tot %0d window %0d", hit.link, hit.pixel, hit.item_time, hit.tot, window.size());
-      end
       foreach (window[index]) begin
         if (window[index].link == hit.link && neighbour(window[index].pixel, hit.pixel) &&
             !time_before(window[index].deadline, hit.item_time)) begin
