@@ -962,6 +962,7 @@ module bivalve_roc_tb;
     write_bucket(30, 0, 31, 3);
     write_bucket(31, 8, 20, 1);
     write_bucket(41, 0, 31, 5);
+    write_bucket(35, 0, 31, 6);
     open_run(6'h3F, at(4, 0, 0));
     wait_present(6'h3F);
     release_hold();
@@ -1015,6 +1016,7 @@ module bivalve_roc_tb;
     send_hit(1, at(5, 31, 8), pixel_of(7, 7), 8'd3);
     send_hit(1, at(5, 31, 20), pixel_of(9, 9), 8'd4);
     send_hit(1, at(5, 31, 21), pixel_of(11, 11), 8'd5);
+    send_hit(1, at(5, 35, 3), pixel_of(13, 13), 8'd6);
     close_links(at(5, 40, 0));
     wait_output("[R14] window rules");
     check_chip_counters("[R14] window rules");
@@ -1243,6 +1245,32 @@ module bivalve_roc_tb;
     end else begin
       progress($sformatf("[R16] one link delivered %0d records in %0d backlog cycles", values[0], values[1]));
     end
+
+    // [R15] new records of link 1 arrive while its buffer drains, so that at
+    // some phase one arrives while the last SRAM record is still being read;
+    // it must stay behind that record
+    open_run(6'h02, at(500, 0, 0));
+    wait_present(6'h02);
+    for (int round = 0; round < 13; round++) begin
+      write_control(6'h02, 1'b1, 1'b0);
+      for (int index = 0; index < 12; index++) begin
+        send_hit(1, at(501 + 20 * round + index / 2, (index % 2) ? 600 : 100, round), pixel_of(10 + 3 * index, 20 + round), 8'(index + 1));
+      end
+      set_idle_time(1, at(501 + 20 * round + 5, 600, round));
+      wait_link(1);
+      for (int index = 12; index < 36; index++) begin
+        send_hit(1, at(501 + 20 * round + index / 2, (index % 2) ? 600 : 100, round), pixel_of(10 + 3 * index, 20 + round), 8'(index + 1));
+      end
+      set_idle_time(1, at(501 + 20 * round + 17, 600, round));
+      #(10.0 * round);
+      release_hold();
+      wait_link(1);
+    end
+    close_links(at(770, 0, 0));
+    wait_links_sent();
+    wait_output("[R15] arrivals during a drain");
+    check_link_counters(1, "[R15] arrivals during a drain");
+    progress("[R15] records arriving during a drain stayed in order at 13 phases");
   endtask
 
   //--------------------------------------------------------------------
@@ -1345,6 +1373,38 @@ module bivalve_roc_tb;
     check_chip_counters("[R4] stopped link clock");
     check_link_counters(5, "[R4] stopped link clock");
     progress("[R4] a stopped link clock was declared lost, the other links kept flowing, the link returned");
+
+    // [R4] the same on link 4, after two frame errors that it counts
+    // without unlocking
+    slot = engine_front() + 41;
+    resume(slot, 6'h3F);
+    #3000;
+    engine_on[4] = 1'b0;
+    send_bad(4, 4'h0);
+    send_bad(4, 4'hF);
+    slot = engine_slot[4];
+    for (int index = 0; index < 3; index++) begin
+      send_marker(4, slot_linear(slot + index, 4), 1'b1);
+    end
+    set_idle_time(4, slot_linear(slot + 2, 4));
+    wait_link(4);
+    #50;
+    link_clock_stopped[4] = 1'b1;
+    model.clock_lost(4);
+    #4000;
+    read_status(status);
+    if (status[4] || status[12]) begin
+      fail($sformatf("[R4] link 4 still locked or present with its clock stopped, status %08h", status));
+    end
+    link_clock_stopped[4] = 1'b0;
+    #300;
+    return_link(4, 2);
+    #6000;
+    quiet(engine_front() + 40);
+    wait_output("[R4] stopped link 4 clock");
+    check_chip_counters("[R4] stopped link 4 clock");
+    check_link_counters(4, "[R4] stopped link 4 clock");
+    progress("[R4] link 4 counted its frame errors, lost its clock and returned");
 
     // link enable low for the shortest time the ring allows, link 1 alone
     // and then links 2 and 4 together
@@ -1699,6 +1759,38 @@ module bivalve_roc_tb;
     quiet(engine_front() + 1);
     wait_output("busy");
     progress("busy rose above the threshold and fell after the drain");
+
+    // busy of link 5 alone against a threshold of 4. The head holds the
+    // first six records, so nine leave three in the SRAM and keep busy low,
+    // and twelve raise it.
+    begin
+      int front;
+      front = engine_front() + 5;
+      write_setting(REG_BUSY_THRESHOLD, 4);
+      write_control(6'h3F, 1'b1, 1'b0);
+      for (int index = 0; index < 9; index++) begin
+        send_hit(5, slot_linear(front + index, 5), pixel_of(20 + 4 * index, 30), 8'(index + 1));
+      end
+      wait_link(5);
+      #2000;
+      if (busy !== 1'b0) begin
+        fail("busy high with 9 records on link 5 (3 in the SRAM) and a threshold of 4");
+      end
+      for (int index = 9; index < 12; index++) begin
+        send_hit(5, slot_linear(front + index, 5), pixel_of(20 + 4 * index, 30), 8'(index + 1));
+      end
+      wait_link(5);
+      #2000;
+      if (busy !== 1'b1) begin
+        fail("busy low with 12 records on link 5 (6 in the SRAM) and a threshold of 4");
+      end
+      set_idle_time(5, slot_linear(front + 12, 5));
+      release_hold();
+      quiet(front + 13);
+      wait_output("busy of link 5");
+      write_setting(REG_BUSY_THRESHOLD, 768);
+      progress("busy of one link follows a threshold of 4 exactly");
+    end
   endtask
 
   //--------------------------------------------------------------------
