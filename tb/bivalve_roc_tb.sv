@@ -80,8 +80,6 @@ module bivalve_roc_tb;
   int       auto_base [LINKS];
   int       harmonic;
   logic [5:0] enables;
-  bit       hold;
-  longint   horizon;
   time_list frame_linear_log [LINKS];
   longint   last_queued [LINKS];
 
@@ -105,6 +103,12 @@ module bivalve_roc_tb;
     forever begin
       #(clk_period / 2.0) clk = ~clk;
     end
+  end
+
+  // link 4's clock edges, for the phase of its clock monitor
+  int link4_edges = 0;
+  always @(posedge link_clk[4]) begin
+    link4_edges++;
   end
 
   // Link clocks lie within 0.5% of 10 ns and start at different phases.
@@ -161,9 +165,6 @@ module bivalve_roc_tb;
   //--------------------------------------------------------------------
   // ring access
 
-  logic [43:0] ring_expect;
-  bit          ring_expect_valid;
-
   // One transaction; the returned frame is the previous read's result.
   task automatic ring_transfer(bit write, logic [10:0] address, logic [31:0] data,
                                output logic [43:0] returned);
@@ -213,7 +214,6 @@ module bivalve_roc_tb;
       model.set_enable(link, link_enable[link], discard);
     end
     enables = link_enable;
-    hold    = merge_hold;
     if (run_arm) begin
       model.arm();
       order_valid = 1'b0;
@@ -462,7 +462,6 @@ module bivalve_roc_tb;
     model.chip_reset();
     harmonic = 1024;
     enables  = '0;
-    hold     = 1'b0;
     #(2.0 * clk_period);
     judge_outputs = 1'b1;
     expect_idle   = 1'b1;
@@ -1144,9 +1143,12 @@ module bivalve_roc_tb;
   //--------------------------------------------------------------------
   // merge order
 
+  localparam int OVERFLOW_HITS = 1064;
+
   task automatic test_merge();
     int          frames;
     int          orbit_number;
+    logic [31:0] overflow;
     logic [10:0] addresses [$];
     logic [31:0] values [$];
 
@@ -1271,6 +1273,34 @@ module bivalve_roc_tb;
     wait_output("[R15] arrivals during a drain");
     check_link_counters(1, "[R15] arrivals during a drain");
     progress("[R15] records arriving during a drain stayed in order at 13 phases");
+
+    // A full buffer drops the newest records. The head storage beside the
+    // SRAM holds 4 to 16 more, so the drop count is read back first and
+    // the model drops as many.
+    open_run(6'h04, at(8, 0, 0));
+    for (int index = 0; index < OVERFLOW_HITS; index++) begin
+      send_hit(2, at(8 + index / 8, (index % 8 < 4) ? 100 : 600, 1 + 8 * (index % 4)), random_pixel(),
+               8'(1 + $urandom_range(254)));
+    end
+    set_idle_time(2, at(8 + (OVERFLOW_HITS - 1) / 8, 600, 25));
+    wait_present(6'h04);
+    wait_link(2);
+    if (busy !== 1'b1) begin
+      fail("busy low with a full buffer and the threshold at 768");
+    end
+    ring_read_one(REG_LINK_COUNTERS + 11'(8 * 2 + LC_OVERFLOW), overflow);
+    if (overflow < OVERFLOW_HITS - 1024 - 16 || overflow > OVERFLOW_HITS - 1024 - 4) begin
+      fail($sformatf("%0d of %0d records dropped by a full buffer, expected %0d to %0d", overflow, OVERFLOW_HITS,
+                     OVERFLOW_HITS - 1024 - 16, OVERFLOW_HITS - 1024 - 4));
+    end
+    model.drop_newest(2, overflow);
+    release_hold();
+    close_links(at(8 + OVERFLOW_HITS / 8 + 1, 0, 0));
+    wait_output("buffer overflow");
+    check_chip_counters("buffer overflow");
+    check_link_counters(2, "buffer overflow");
+    progress($sformatf("a full buffer dropped the newest %0d records and kept %0d in order", overflow,
+                       OVERFLOW_HITS - overflow));
   endtask
 
   //--------------------------------------------------------------------
@@ -1375,36 +1405,46 @@ module bivalve_roc_tb;
     progress("[R4] a stopped link clock was declared lost, the other links kept flowing, the link returned");
 
     // [R4] the same on link 4, after two frame errors that it counts
-    // without unlocking
-    slot = engine_front() + 41;
-    resume(slot, 6'h3F);
-    #3000;
-    engine_on[4] = 1'b0;
-    send_bad(4, 4'h0);
-    send_bad(4, 4'hF);
-    slot = engine_slot[4];
-    for (int index = 0; index < 3; index++) begin
-      send_marker(4, slot_linear(slot + index, 4), 1'b1);
+    // without unlocking. The clock stops twice, two link cycles apart in the
+    // phase of the monitor's divide-by-4 toggle, so that the toggle freezes
+    // once high and once low.
+    for (int stop = 0; stop < 2; stop++) begin
+      slot = engine_front() + 41;
+      resume(slot, 6'h3F);
+      #3000;
+      engine_on[4] = 1'b0;
+      if (stop == 0) begin
+        send_bad(4, 4'h0);
+        send_bad(4, 4'hF);
+      end
+      slot = engine_slot[4];
+      for (int index = 0; index < 3; index++) begin
+        send_marker(4, slot_linear(slot + index, 4), 1'b1);
+      end
+      set_idle_time(4, slot_linear(slot + 2, 4));
+      wait_link(4);
+      #50;
+      @(posedge link_clk[4]);
+      while (link4_edges % 4 != 2 * stop) begin
+        @(posedge link_clk[4]);
+      end
+      link_clock_stopped[4] = 1'b1;
+      model.clock_lost(4);
+      #4000;
+      read_status(status);
+      if (status[4] || status[12]) begin
+        fail($sformatf("[R4] link 4 still locked or present with its clock stopped, status %08h", status));
+      end
+      link_clock_stopped[4] = 1'b0;
+      #300;
+      return_link(4, 2);
+      #6000;
+      quiet(engine_front() + 40);
+      wait_output("[R4] stopped link 4 clock");
+      check_chip_counters("[R4] stopped link 4 clock");
+      check_link_counters(4, "[R4] stopped link 4 clock");
+      progress($sformatf("[R4] link 4 lost its clock at toggle phase %0d and returned", 2 * stop));
     end
-    set_idle_time(4, slot_linear(slot + 2, 4));
-    wait_link(4);
-    #50;
-    link_clock_stopped[4] = 1'b1;
-    model.clock_lost(4);
-    #4000;
-    read_status(status);
-    if (status[4] || status[12]) begin
-      fail($sformatf("[R4] link 4 still locked or present with its clock stopped, status %08h", status));
-    end
-    link_clock_stopped[4] = 1'b0;
-    #300;
-    return_link(4, 2);
-    #6000;
-    quiet(engine_front() + 40);
-    wait_output("[R4] stopped link 4 clock");
-    check_chip_counters("[R4] stopped link 4 clock");
-    check_link_counters(4, "[R4] stopped link 4 clock");
-    progress("[R4] link 4 counted its frame errors, lost its clock and returned");
 
     // link enable low for the shortest time the ring allows, link 1 alone
     // and then links 2 and 4 together
