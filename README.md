@@ -50,8 +50,11 @@ the synthesized and placed netlists with the RTL.
 
 Open: scan stitching (sign-off's constrained check fails on the 10,064 open
 scan data pins), GDS with seal ring and fill, power and IR drop, DRC and LVS,
-the full sign-off run, and the outline, which is frozen at RTL freeze. Every
-known miss stands in `signoff/pending`.
+gate-level simulation, the full sign-off run, and the outline, which is
+frozen at RTL freeze. The sign-off mutant check passes with 26 of 30 and 17 of 20 caught; the six survivors are listed in runs/m1_mutants.rst. Every known
+miss, and a deframer weakness found by reasoning, stands in
+`signoff/pending`. The locked planned size of 64,000 cells is twice the
+requirements' estimate of about 32,000; that is listed there too.
 
 ## Use
 
