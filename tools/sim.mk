@@ -21,6 +21,11 @@ KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 simulate = $(SIM_TOOL) sim --threads $(SIM_THREADS) +define+FUNCTIONAL $(KIT_MODELS) \
 	-f $(PROJECT_ROOT)/rtl/files.f $(2) --top $(1) --seed $(3) $(5) > $(4) 2>&1
 
+# Scan shift simulation of a netlist, with the chain lengths as plusargs
+# $(call scan_simulate,NETLIST,PLUSARGS,LOG)
+scan_simulate = $(SIM_TOOL) sim --threads $(SIM_THREADS) +define+FUNCTIONAL $(KIT_MODELS) $(1) \
+	$(PROJECT_ROOT)/checks/scan_shift_tb.sv --top scan_shift_tb --seed 1 $(2) > $(3) 2>&1
+
 # Four-state reset check of the chip, and the same on a copy with the
 # output port's reset dropped, which must fail
 XCHECK_DIR := $(BUILD)/xcheck
