@@ -9,6 +9,7 @@ include tools/sim.mk
 include flow/flow.mk
 include tools/equiv.mk
 -include model/model.mk
+include checks/checks.mk
 
 .PHONY: test unit signoff-function signoff-early lock
 

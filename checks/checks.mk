@@ -1,0 +1,122 @@
+# Project's own sign-off checks
+
+ifndef ORFS_RESULTS
+$(error checks/checks.mk needs flow/flow.mk included first)
+endif
+
+CHECKS_BUILD   := $(PROJECT_ROOT)/build/checks
+SIGNOFF_OUT    := $(PROJECT_ROOT)/build/signoff/bivalve_roc
+FINAL_ODB      ?= $(ORFS_RESULTS)/5_route.odb
+FINAL_DEF      ?= $(ROUTED_DEF)
+IR_DIR         ?= $(SIGNOFF_OUT)/ir
+SCAN_ODB       ?= $(FINAL_ODB)
+SCAN_BUILD     := $(CHECKS_BUILD)/scan
+TECH_LEF       := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CASES          := $(PROJECT_ROOT)/tests/cases
+SMALL_NETLIST  := $(CASES)/scan_small_netlist.v
+
+OWN_CHECKS := utilization:check-utilization current-density:check-current-density pads:check-pads \
+	scan-shift:check-scan-shift
+SIGNOFF_CHECKS := build:signoff-build signoff:signoff-run stage-reports:signoff-stage-reports $(OWN_CHECKS) \
+	xcheck:xcheck
+
+.PHONY: signoff signoff-build signoff-checks signoff-run signoff-stage-reports check-utilization \
+	check-current-density check-pads check-scan-shift checks-cases
+
+# Everything from the sources to the GDS, then the command and every check
+# The build is the first check rather than a prerequisite, so that the
+# checks still run and report after a failed stage.
+signoff:
+	@MAKE="$(MAKE)" checks/run_checks.sh $(SIGNOFF_CHECKS)
+
+signoff-build: gds $(ROUTED_DEF)
+
+# The project's own scripts on the layout that exists
+signoff-checks:
+	@MAKE="$(MAKE)" checks/run_checks.sh $(OWN_CHECKS)
+
+# The sign-off command on the whole chip
+# Only SIGNOFF PASS counts, because an open item still stands in the way.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
+signoff-run:
+	@mkdir -p $(CHECKS_BUILD)
+	@{ signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS); echo $$? > $(CHECKS_BUILD)/signoff.rc; } 2>&1 \
+		| tee $(CHECKS_BUILD)/signoff.log
+	@verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(CHECKS_BUILD)/signoff.log | tail -1); \
+	echo "signoff-run: exit $$(cat $(CHECKS_BUILD)/signoff.rc), verdict '$${verdict:-none}'"; \
+	test "$$verdict" = "SIGNOFF PASS"
+
+# Timing in both modes and corners, hold-buffer share and clock report of the final database
+signoff-stage-reports: REPORT_DIR := $(CHECKS_BUILD)/reports
+signoff-stage-reports:
+	@test -f $(FINAL_ODB) || { echo "stage-reports: FAIL no database $(FINAL_ODB)"; exit 1; }
+	$(call stage_reports,final,$(FINAL_ODB),extracted)
+
+# Standard cells and macros over the core
+check-utilization:
+	python3 checks/utilization.py --def $(FINAL_DEF) --config $(FLOW_CONFIG)
+
+# Supply currents against the technology's DC limits
+check-current-density:
+	python3 checks/current_density.py --ir $(IR_DIR) --def $(FINAL_DEF) --tech-lef $(TECH_LEF)
+
+# Pad ring, pad list and bonding diagram
+check-pads:
+	python3 checks/pads.py --def $(FINAL_DEF) --pads flow/pads.csv --table doc/pads.rst --diagram doc/bonding.svg
+
+# Scan chains of the stitched netlist, traced and then shifted
+check-scan-shift:
+	@mkdir -p $(SCAN_BUILD)
+	@test -f $(SCAN_ODB) || { echo "scan-shift: FAIL no database $(SCAN_ODB)"; exit 1; }
+	@echo "scan-shift: writing the netlist of $(SCAN_ODB)"
+	@LAYOUT_ODB=$(SCAN_ODB) NETLIST=$(SCAN_BUILD)/netlist.v \
+		$(call router_run,checks/write_netlist.tcl,$(SCAN_BUILD)/write_netlist.log)
+	@$(call scan_check,$(SCAN_BUILD)/netlist.v,$(SCAN_BUILD))
+
+# Trace a netlist's chains, then simulate them
+# $(call scan_check,NETLIST,DIR)
+scan_check = python3 checks/scan_chains.py --netlist $(1) --table $(2)/chains.csv --plusargs $(2)/chains.args \
+	&& echo "scan-shift: simulating the chains of $(1)" \
+	&& { $(call scan_simulate,$(1),$$(cat $(2)/chains.args),$(2)/shift.log) ; \
+		grep '^scan_shift: \(chain\|FAIL\)' $(2)/shift.log; grep -q '^6 passed, 0 failed' $(2)/shift.log \
+		|| { echo "scan-shift: FAIL the shift simulation, see $(2)/shift.log"; tail -5 $(2)/shift.log; false; }; }
+
+# Each check must fail on its bad input from tests/cases
+# $(call expect_failure,NAME,COMMAND,PATTERN)
+expect_failure = if $(2) > $(CHECKS_BUILD)/cases/$(1).log 2>&1; then \
+		echo "checks-cases: $(1) passed, which it must not"; failed=$$((failed + 1)); \
+	elif grep -q "$(3)" $(CHECKS_BUILD)/cases/$(1).log; then \
+		echo "checks-cases: $(1) failed as it must: $$(grep -m1 "$(3)" $(CHECKS_BUILD)/cases/$(1).log)"; \
+		passed=$$((passed + 1)); \
+	else \
+		echo "checks-cases: $(1) failed without '$(3)'"; tail -5 $(CHECKS_BUILD)/cases/$(1).log; \
+		failed=$$((failed + 1)); \
+	fi
+
+# Bad inputs, and the small netlist that must pass
+# The pad case edits a copy of the placed layout, so it needs make place first.
+checks-cases:
+	@mkdir -p $(CHECKS_BUILD)/cases/scan_good $(CHECKS_BUILD)/cases/scan_cut $(CHECKS_BUILD)/cases/scan_enable
+	@passed=0; failed=0; \
+	$(call expect_failure,utilization_oblong,python3 checks/utilization.py \
+		--def $(CASES)/utilization_oblong.def --config $(FLOW_CONFIG),FAIL the core is not square); \
+	sed -f $(CASES)/pads_swapped.sed $(PLACED_DEF) > $(CHECKS_BUILD)/cases/pads_swapped.def; \
+	$(call expect_failure,pads_swapped,python3 checks/pads.py \
+		--def $(CHECKS_BUILD)/cases/pads_swapped.def --pads flow/pads.csv,FAIL the north pads are out of order); \
+	$(call expect_failure,current_over,python3 checks/current_density.py --ir $(CASES)/current_over \
+		--def $(CASES)/current_case.def --tech-lef $(TECH_LEF),FAIL Metal1: .* over the limit); \
+	$(call expect_failure,current_unparsed,python3 checks/current_density.py --ir $(CASES)/current_unparsed \
+		--def $(CASES)/current_case.def --tech-lef $(TECH_LEF),FAIL .*unparsed line); \
+	if ( $(call scan_check,$(SMALL_NETLIST),$(CHECKS_BUILD)/cases/scan_good) ) \
+		> $(CHECKS_BUILD)/cases/scan_good.log 2>&1; then \
+		echo "checks-cases: scan_small_netlist passed, as it must"; passed=$$((passed + 1)); \
+	else \
+		echo "checks-cases: scan_small_netlist failed, which it must not"; tail -5 $(CHECKS_BUILD)/cases/scan_good.log; \
+		failed=$$((failed + 1)); \
+	fi; \
+	sed -f $(CASES)/scan_cut_scd.sed $(SMALL_NETLIST) > $(CHECKS_BUILD)/cases/scan_cut/netlist.v; \
+	$(call expect_failure,scan_cut_scd,( $(call scan_check,$(CHECKS_BUILD)/cases/scan_cut/netlist.v,$(CHECKS_BUILD)/cases/scan_cut) ),FAIL chain .* broken); \
+	sed -f $(CASES)/scan_tie_sce.sed $(SMALL_NETLIST) > $(CHECKS_BUILD)/cases/scan_enable/netlist.v; \
+	$(call expect_failure,scan_tie_sce,( $(call scan_check,$(CHECKS_BUILD)/cases/scan_enable/netlist.v,$(CHECKS_BUILD)/cases/scan_enable) ),FAIL chain .* differ); \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
