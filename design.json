@@ -24,6 +24,7 @@
     "rtl/out_port.sv",
     "rtl/config_ring.sv",
     "rtl/config_regs.sv",
+    "rtl/scan_out_mux.sv",
     "rtl/roc_core.sv",
     "rtl/bivalve_roc.sv"
   ],

@@ -21,5 +21,6 @@ rtl/out_fifo.sv
 rtl/out_port.sv
 rtl/config_ring.sv
 rtl/config_regs.sv
+rtl/scan_out_mux.sv
 rtl/roc_core.sv
 rtl/bivalve_roc.sv

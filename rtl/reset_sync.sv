@@ -22,6 +22,14 @@ module reset_sync (
   end
 
   // scan controls the reset from the pin
-  assign rst_n = test_mode ? arst_n : stage_2;
+  // A kit mux keeps the pin out of the functional reset. Synthesis turns a
+  // plain select into a form with a redundant pin-and-stage term, which no
+  // case analysis on test_mode can cut.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (stage_2),
+    .A1 (arst_n),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule

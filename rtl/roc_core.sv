@@ -248,11 +248,18 @@ module roc_core
     .out_clk (out_clk)
   );
 
-  // scan outputs on out_data[5:0]; the chains are stitched after placement
-  logic [5:0] scan_out;
-  assign scan_out = '0;
+  // scan outputs on out_data[5:0]
+  // The scan inputs stay low here. The layout joins the end of each chain to
+  // its mux after placement.
   assign out_data[23:6] = port_data[23:6];
-  assign out_data[5:0]  = test_mode ? scan_out : port_data[5:0];
+  for (genvar chain = 0; chain < 6; chain++) begin : g_scan_out
+    scan_out_mux u_scan_out_mux (
+      .port_data (port_data[chain]),
+      .scan_data (1'b0),
+      .test_mode (test_mode),
+      .data_out  (out_data[chain])
+    );
+  end
 
   // configuration ring
   logic        ring_frame_toggle;
