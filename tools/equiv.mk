@@ -4,7 +4,7 @@ ifndef ORFS_RESULTS
 $(error tools/equiv.mk needs flow/flow.mk included first)
 endif
 
-EQUIV_DIR      := $(PROJECT_ROOT)/build/equiv
+EQUIV_DIR      ?= $(PROJECT_ROOT)/build/equiv
 EQUIV_TOP      := bivalve_roc
 EQUIV_THREADS  := 4
 EQUIV_WALL_S   := 300
@@ -72,10 +72,15 @@ $(EQUIV_DIR)/in/bad_gate.v: $(EQUIV_DIR)/in/synth.v $(EQUIV_CASE)
 	tclsh $(EQUIV_CASE) $< $@
 
 # Write the job files
-$(EQUIV_DIR)/%.yaml: $(TOOLS_DIR)/equiv_job.tcl $(EQUIV_DESIGN)
+# Scan shift is held off in every proof. The placed netlist also holds
+# test_mode low, because its scan output muxes select the chain ends where the
+# RTL's select a constant.
+EQUIV_CONSTANTS := scan_en 0
+$(EQUIV_DIR)/placed.yaml: EQUIV_CONSTANTS := scan_en 0 test_mode 0
+$(EQUIV_DIR)/%.yaml: $(TOOLS_DIR)/equiv_job.tcl $(EQUIV_DESIGN) $(TOOLS_DIR)/equiv.mk
 	mkdir -p $(@D)
 	tclsh $(TOOLS_DIR)/equiv_job.tcl -design $(EQUIV_DESIGN) -candidate in/$*.v -name $* \
-		-threads $(EQUIV_THREADS) -wall $(EQUIV_WALL_S) $(EQUIV_LIBS) > $@.part
+		-threads $(EQUIV_THREADS) -wall $(EQUIV_WALL_S) -constants "$(EQUIV_CONSTANTS)" $(EQUIV_LIBS) > $@.part
 	mv $@.part $@
 
 # Prove a netlist, which passes on exit 0 alone

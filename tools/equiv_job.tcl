@@ -10,6 +10,7 @@ set options {
     {threads.arg   4   "solver threads"}
     {wall.arg      300 "wall budget in seconds"}
     {memory.arg    8   "memory budget in GB"}
+    {constants.arg "scan_en 0" "input ports held constant, as name value pairs"}
 }
 set usage "tclsh equiv_job.tcl -design FILE -candidate NETLIST -name NAME ?options? LIBERTY..."
 if {[catch {array set setting [cmdline::getoptions argv $options $usage]} message]} {
@@ -62,8 +63,11 @@ puts "clock: [quoted_list $clocks]"
 # another. Glitches on clocks and resets and the crossings go unchecked here.
 puts "control_rule: off"
 
-# Hold scan shift off, because the netlists hold scan flops that the RTL lacks
-puts "constants: {scan_en: 0}"
+# Hold the scan inputs, because the netlists hold scan logic that the RTL lacks
+set held {}
+foreach {port value} $setting(constants) { lappend held "$port: $value" }
+if {[llength $held] == 0} { error "equiv_job.tcl: no constants" }
+puts "constants: {[join $held {, }]}"
 
 puts "threads: $setting(threads)"
 puts "budget_wall_s: $setting(wall)"

@@ -60,6 +60,15 @@ read_rtl -top $top {*}$files
 
 read_sdc $sdc
 
+# Keep the scan output muxes as instantiated
+# Their scan inputs are tied low until the layout stitches the chains, and
+# synthesis would otherwise fold each mux into an AND gate.
+set scan_out_muxes [get_cells -hierarchical *u_scan_out_mux.u_cell]
+if {[llength $scan_out_muxes] != 6} {
+    error "synth.tcl: [llength $scan_out_muxes] scan output muxes found, not 6"
+}
+set_dont_touch $scan_out_muxes
+
 # Leave the output port to layout
 # Synthesis times no clock network, so the forwarded clock would arrive about
 # 7 ns early and hold back the whole clock. The port flops drive their pads
