@@ -30,9 +30,9 @@ def read_config(path):
 
 
 def read_lef_sizes(paths):
-    sizes, classes = {}, {}
+    sizes, classes, outputs = {}, {}, set()
     for path in paths:
-        macro = None
+        macro = pin = None
         with open(path, errors="replace") as lef:
             for line in lef:
                 words = line.split()
@@ -40,13 +40,47 @@ def read_lef_sizes(paths):
                     continue
                 if words[0] == "MACRO":
                     macro = words[1]
-                elif macro and words[0] == "CLASS":
+                elif macro and words[0] == "CLASS" and pin is None:
                     classes[macro] = words[1]
                 elif macro and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                elif pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+                    outputs.add((macro, pin))
+                elif macro and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
                 elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
                     macro = None
-    return sizes, classes
+    return sizes, classes, outputs
+
+
+def read_def_connections(path):
+    nets, pin_net = {}, {}
+    section = None
+    text = ""
+    with open(path) as layout:
+        for line in layout:
+            if line.startswith(("NETS ", "SPECIALNETS ")):
+                section = line.split()[0]
+                continue
+            if line.startswith(("END NETS", "END SPECIALNETS")):
+                section = None
+                continue
+            if not section:
+                continue
+            text += line
+            if not line.rstrip().endswith(";"):
+                continue
+            words = text.split()
+            text = ""
+            if not words or words[0] != "-" or section == "SPECIALNETS" and "SIGNAL" not in words:
+                continue
+            pins = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+            nets[words[1]] = pins
+            for pin in pins:
+                pin_net[pin] = words[1]
+    return nets, pin_net
 
 
 def read_def(path):
@@ -91,12 +125,263 @@ def box_of(design, sizes, name):
     return (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
 
 
+SYNC_STAGE = re.compile(r"^(.*)\.stage_([12])(\\?\[\d+\\?\])?(\$.*)?$")
+LOCKUP_MASTER = "sg13g2_dllrq_1"
+PASS_THROUGH = {"sg13g2_buf_": ("A", "X", False), "sg13g2_dlygate": ("A", "X", False), "sg13g2_inv_": ("A", "Y", True)}
+
+
+def pass_through(master):
+    for prefix, pins in PASS_THROUGH.items():
+        if master.startswith(prefix):
+            return pins
+    return None
+
+
+def liberty_max_fanout():
+    path = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
+    with open(path, errors="replace") as liberty:
+        for line in liberty:
+            match = re.match(r"\s*default_max_fanout\s*:\s*([\d.]+)", line)
+            if match:
+                return float(match.group(1))
+    raise RuntimeError(f"no default_max_fanout in {path}")
+
+
+def check_scan(def_file, components, outputs, fail, chains_csv, case_file):
+    nets, pin_net = read_def_connections(def_file)
+    master = {name: value[0] for name, value in components.items()}
+
+    # Apply a fault from tests/cases, when the check itself is tested
+    if case_file:
+        with open(case_file) as case:
+            for line in case:
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if words[0] != "disconnect" or len(words) != 3:
+                    raise RuntimeError(f"unknown line in {case_file}: {line.strip()}")
+                pin = (words[1], words[2])
+                if pin not in pin_net:
+                    raise RuntimeError(f"{case_file}: {words[1]}/{words[2]} is on no net")
+                nets[pin_net.pop(pin)].remove(pin)
+                print(f"check_floorplan: case: {words[1]}/{words[2]} disconnected")
+
+    def driver(net):
+        found = [(i, p) for i, p in nets.get(net, []) if i != "PIN" and (master.get(i), p) in outputs]
+        return found[0] if len(found) == 1 else None
+
+    def pad_net(port, pad_pin):
+        for inst, pin in nets.get(pin_net.get(("PIN", port)), []):
+            if master.get(inst, "").startswith("sg13g2_IOPad"):
+                return pin_net.get((inst, pad_pin))
+        return None
+
+    # Trace each clock pin back to its domain root
+    roots = {}
+    for name in components:
+        match = re.search(r"g_link\\?\[(\d)\\?\]\.u_clock_mux\.u_cell$", name)
+        if match:
+            roots[pin_net.get((name, "X"))] = "link" + match.group(1)
+        elif name.endswith("u_ring_clock_mux.u_cell"):
+            roots[pin_net.get((name, "X"))] = "ring"
+    roots[pin_net.get(("u_pad_clk", "p2c"))] = "core"
+    domains = {}
+
+    def domain_of(net):
+        path = []
+        while net not in roots and net not in domains:
+            path.append(net)
+            source = driver(net)
+            if source is None:
+                domains.update((step, "unknown") for step in path)
+                return "unknown"
+            inst = source[0]
+            net = pin_net.get((inst, "CLK")) or pin_net.get((inst, "A"))
+        domain = roots.get(net) or domains[net]
+        domains.update((step, domain) for step in path)
+        return domain
+
+    # Find the next scan element after a net, through buffers and inverters
+    def successors(net, exits):
+        found, stack, seen = [], [(net, False)], set()
+        while stack:
+            net, inverted = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in nets.get(net, []):
+                kind = master.get(inst, "")
+                if pin == "SCD" and kind.startswith("sg13g2_sdf") or pin == "D" and kind == LOCKUP_MASTER \
+                        or pin == "A1" and inst in exits:
+                    found.append((inst, inverted))
+                elif pass_through(kind) and pin == pass_through(kind)[0]:
+                    after = pass_through(kind)
+                    stack.append((pin_net.get((inst, after[1])), inverted != after[2]))
+        return found
+
+    # Find the nets that a net reaches through buffers and inverter pairs
+    def buffered_nets(net):
+        reached, stack = set(), [(net, False)]
+        while stack:
+            net, inverted = stack.pop()
+            if net is None or (net, inverted) in reached:
+                continue
+            reached.add((net, inverted))
+            for inst, pin in nets.get(net, []):
+                after = pass_through(master.get(inst, ""))
+                if after and pin == after[0]:
+                    stack.append((pin_net.get((inst, after[1])), inverted != after[2]))
+        return {net for net, inverted in reached if not inverted}
+
+    scan_flops = {name for name, kind in master.items() if kind.startswith("sg13g2_sdf")}
+    exits = {}
+    for chain in range(6):
+        name = f"u_core.g_scan_out\\[{chain}\\].u_scan_out_mux.u_cell"
+        if name in components:
+            exits[name] = chain
+    if len(exits) != 6:
+        fail(f"{len(exits)} scan output muxes in the layout, not 6")
+
+    # Trace the chains from the link pads to the output muxes
+    rows, lengths, on_chain = [], {}, {}
+    for chain in range(6):
+        net = pad_net(f"link{chain}_data[0]", "p2c")
+        if net is None:
+            fail(f"chain {chain}: no core net behind link{chain}_data[0]")
+            continue
+        elements, visited = [], set()
+        while True:
+            after = successors(net, exits)
+            if len(after) != 1:
+                what = "ends" if not after else f"forks into {len(after)}"
+                fail(f"chain {chain} {what} at net {net} after {len(elements)} cells, before its output mux")
+                break
+            inst, inverted = after[0]
+            if inverted:
+                fail(f"chain {chain} is inverted ahead of {inst}")
+            if inst in exits:
+                if exits[inst] != chain:
+                    fail(f"chain {chain} leaves through the mux of out_data[{exits[inst]}]")
+                port_net = pad_net(f"out_data[{chain}]", "c2p")
+                if port_net not in buffered_nets(pin_net.get((inst, "X"))):
+                    fail(f"the scan output mux of chain {chain} does not drive the out_data[{chain}] pad")
+                break
+            if inst in visited:
+                fail(f"chain {chain} runs in a loop at {inst}")
+                break
+            visited.add(inst)
+            elements.append(inst)
+            net = pin_net.get((inst, "Q"))
+            if net is None:
+                fail(f"chain {chain}: {inst} has no output net")
+                break
+
+        # Check lockups and synchronizer pairs along the chain
+        flops = lockups = changes = 0
+        last_domain, pending_lockup = None, None
+        for position, inst in enumerate(elements):
+            if master[inst] == LOCKUP_MASTER:
+                kind = "lockup"
+                domain = domain_of(pin_net.get((inst, "GATE_N")))
+                if pending_lockup:
+                    fail(f"chain {chain}: two lockups in a row at {inst}")
+                if domain != last_domain:
+                    fail(f"chain {chain}: lockup {inst} is gated by {domain}, not by the launching {last_domain}")
+                tie = driver(pin_net.get((inst, "RESET_B")))
+                if tie is None or master[tie[0]] != "sg13g2_tiehi":
+                    fail(f"chain {chain}: lockup {inst} has no tie-high on RESET_B")
+                pending_lockup = inst
+                lockups += 1
+            else:
+                flops += 1
+                on_chain.setdefault(inst, []).append(chain)
+                domain = domain_of(pin_net.get((inst, "CLK")))
+                if domain == "unknown":
+                    fail(f"chain {chain}: the clock of {inst} reaches no domain root")
+                if last_domain is not None and domain != last_domain:
+                    changes += 1
+                    if not pending_lockup:
+                        fail(f"chain {chain}: {last_domain} to {domain} at {inst} without a lockup")
+                elif pending_lockup:
+                    fail(f"chain {chain}: lockup {pending_lockup} stands inside domain {domain}")
+                pending_lockup = None
+                last_domain = domain
+                kind = "flop"
+                stage = SYNC_STAGE.match(inst)
+                if stage:
+                    kind = f"sync_stage_{stage.group(2)}"
+                    key = (stage.group(1), stage.group(3))
+                    if stage.group(2) == "1":
+                        neighbour = elements[position + 1] if position + 1 < len(elements) else None
+                    else:
+                        neighbour = elements[position - 1] if position > 0 else None
+                    match = SYNC_STAGE.match(neighbour) if neighbour else None
+                    if not match or (match.group(1), match.group(3)) != key or match.group(2) == stage.group(2):
+                        fail(f"chain {chain}: synchronizer stage {inst} is not next to its other stage")
+            rows.append((chain, position, inst, domain, kind))
+        lengths[chain] = flops
+        sequence = []
+        for row in rows:
+            if row[0] == chain and row[4] != "lockup" and (not sequence or sequence[-1] != row[3]):
+                sequence.append(row[3])
+        print(f"check_floorplan: chain {chain}: {flops} flops, {lockups} lockups, {changes} domain changes,"
+              f" {' > '.join(sequence)}")
+
+    # Check the chains as a set
+    if len(lengths) == 6 and max(lengths.values()) - min(lengths.values()) > 1:
+        fail(f"chain lengths {min(lengths.values())} to {max(lengths.values())} differ by more than one")
+    missing = scan_flops - set(on_chain)
+    twice = [name for name, chains in on_chain.items() if len(chains) > 1]
+    if missing:
+        fail(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
+    if twice:
+        fail(f"{len(twice)} scan flops are on more than one chain, such as {twice[0]}")
+    print(f"check_floorplan: {sum(lengths.values())} of {len(scan_flops)} scan flops on {len(lengths)} chains")
+    if chains_csv:
+        os.makedirs(os.path.dirname(os.path.abspath(chains_csv)), exist_ok=True)
+        with open(chains_csv, "w", newline="") as table:
+            writer = csv.writer(table)
+            writer.writerow(["chain", "position", "instance", "domain", "kind"])
+            writer.writerows(rows)
+        print(f"check_floorplan: chain table in {chains_csv}")
+
+    # Check the scan enable tree: every scan flop reached, no net over the fanout limit
+    limit = liberty_max_fanout()
+    net = pad_net("scan_en", "p2c")
+    reached, buffers, worst, depth = set(), 0, 0, 0
+    stack = [(net, 0, False)] if net else []
+    if not net:
+        fail("no core net behind the scan_en pad")
+    while stack:
+        net, level, inverted = stack.pop()
+        depth = max(depth, level)
+        loads = [(i, p) for i, p in nets.get(net, []) if i != "PIN" and (master.get(i), p) not in outputs]
+        worst = max(worst, len(loads))
+        if len(loads) > limit:
+            fail(f"scan enable net {net} drives {len(loads)} pins, over the fanout limit of {limit:g}")
+        for inst, pin in loads:
+            after = pass_through(master.get(inst, ""))
+            if after and pin == after[0]:
+                buffers += 1
+                stack.append((pin_net.get((inst, after[1])), level + 1, inverted != after[2]))
+            elif pin == "SCE" and inst in scan_flops:
+                if inverted:
+                    fail(f"scan enable arrives inverted at {inst}")
+                reached.add(inst)
+    print(f"check_floorplan: scan enable tree: {buffers} buffers, {depth} levels, fanout at most {worst},"
+          f" {len(reached)} scan flops reached")
+    if scan_flops - reached:
+        fail(f"{len(scan_flops - reached)} scan flops get no scan enable from the scan_en pad")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--pads", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--chains-csv", help="table of the traced scan chains")
+    parser.add_argument("--scan-case", help="connections to cut before tracing the chains")
     args = parser.parse_args()
 
     failures = []
@@ -111,7 +396,7 @@ def main():
         [os.path.join(platform, name) for name in ("sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
         + glob.glob(os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef"))
     )
-    sizes, classes = read_lef_sizes(lefs)
+    sizes, classes, outputs = read_lef_sizes(lefs)
     print(f"check_floorplan: reading {args.def_file}")
     design = read_def(args.def_file)
     dbu = design["dbu"]
@@ -253,6 +538,9 @@ def main():
         fail("the layout holds no flops")
     for name in plain[:10]:
         fail(f"{name} is a plain flop ({components[name][0]})")
+
+    # Check the scan chains and the scan enable tree
+    check_scan(args.def_file, components, outputs, fail, args.chains_csv, args.scan_case)
 
     if failures:
         print(f"check_floorplan: {len(failures)} failures")

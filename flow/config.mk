@@ -58,6 +58,10 @@ export TAPCELL_TCL = $(PROJECT_ROOT)/flow/rows.tcl
 # Power grid
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 
+# Scan chains, stitched by location after a first placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export SCAN_COLUMN_UM = 40
+
 # Placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1

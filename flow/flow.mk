@@ -37,6 +37,9 @@ SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 FAST_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+TYP_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
 REPORT_DIR := $(FLOW_BUILD)/reports
 flow_setting = $(shell sed -n 's/^export $(1) *?*= *//p' $(FLOW_CONFIG))
@@ -66,7 +69,8 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(NETLIST) $(FUNC_SDC) $(FLOORPLAN_INPUTS)
 
 # Placement, then the placed checks and timing in both modes
 place: $(REPORT_DIR)/placed.ok
-$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb $(PROJECT_ROOT)/flow/place_repair.tcl
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb $(PROJECT_ROOT)/flow/scan_stitch.tcl \
+		$(PROJECT_ROOT)/flow/place_repair.tcl
 	$(ORFS_MAKE) do-place
 $(REPORT_DIR)/placed.ok: $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(PROJECT_ROOT)/flow/place_checks.tcl
 	mkdir -p $(REPORT_DIR)
@@ -100,7 +104,7 @@ tool-versions:
 # Floorplan and scan targets against the placed layout
 check-floorplan: $(REPORT_DIR)/placed.ok
 	python3 $(PROJECT_ROOT)/flow/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) \
-		--pads $(PROJECT_ROOT)/flow/pads.csv
+		--pads $(PROJECT_ROOT)/flow/pads.csv --chains-csv $(REPORT_DIR)/scan_chains.csv
 
 # Faults that the checks must find, from tests/cases
 PLACE_CASES := sdc_unmatched.sdc:matches.nothing sdc_unconstrained.sdc:unconstrained.endpoint \
@@ -129,6 +133,15 @@ check-cases: $(REPORT_DIR)/placed.ok
 	else \
 		echo "check-cases: floorplan_bad.def failed as expected:"; grep FAIL $$log | head -8; passed=$$((passed + 1)); \
 	fi; \
+	log=$(REPORT_DIR)/case_scan_broken_link.log; \
+	if python3 flow/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) --pads flow/pads.csv \
+		--scan-case tests/cases/scan_broken_link.txt > $$log 2>&1; then \
+		echo "check-cases: scan_broken_link.txt passed, which it should not"; failed=$$((failed + 1)); \
+	elif grep -q 'FAIL chain 3 ends' $$log; then \
+		echo "check-cases: scan_broken_link.txt failed as expected:"; grep FAIL $$log | head -4; passed=$$((passed + 1)); \
+	else \
+		echo "check-cases: scan_broken_link.txt failed without a broken chain"; grep FAIL $$log | head -4; failed=$$((failed + 1)); \
+	fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # Timing of a saved stage in each mode and corner, and the clock report
@@ -148,7 +161,11 @@ stage_reports = @mkdir -p $(REPORT_DIR) && cd $(PROJECT_ROOT) && export LAYOUT_O
 		CORNER=$$corner LIBS="$$libs" SDC=$(FUNC_SDC) CLOCK_REPORT=$$log.txt \
 			$(ROUTER_RUN) flow/clock_report.tcl > $$log.log 2>&1 || { tail -20 $$log.log; exit 1; }; \
 		grep -h 'clock_report:' $$log.log; \
-	done
+	done; \
+	log=$(REPORT_DIR)/$(1)_clock_typ; \
+	CORNER=typ LIBS="$(TYP_LIBS)" SDC=$(FUNC_SDC) CLOCK_REPORT=$$log.txt \
+		$(ROUTER_RUN) flow/clock_report.tcl > $$log.log 2>&1 || { tail -20 $$log.log; exit 1; }; \
+	grep -h 'clock_report:' $$log.log
 
 # Clock tree, then setup and hold repair in both modes
 CTS_INPUTS := $(PROJECT_ROOT)/flow/cts_clocks.tcl $(PROJECT_ROOT)/flow/cts_repair.tcl $(PROJECT_ROOT)/flow/modes.tcl \
@@ -222,3 +239,4 @@ check-stage-cases: $(ORFS_RESULTS)/4_cts.odb
 		echo "check-stage-cases: hold_share_high.tcl failed without a hold share miss"; tail -5 $$log; failed=1; \
 	fi; \
 	test $$failed -eq 0
+include $(PROJECT_ROOT)/flow/final.mk
