@@ -50,3 +50,4 @@ r2_merge_fix,WINDOW_DEPTH 16 at 3a904dc,detailed route,shift,slow,4.296,0.000,0.
 r2_merge_fix,WINDOW_DEPTH 16 at 3a904dc,detailed route,shift,fast,10.070,0.000,0.141,0,0,43450,1064839,50.6,r2_merge_fix.rst
 s1_routed_timing,WINDOW_DEPTH 16 at 3a904dc,routed (sign-off timing),func,slow,0.260,0.000,0.365,0,not run,43450,1064839,50.6,s1_routed_timing.rst
 m1_mutants,bench at the landing commit,function sign-off,,,,,,,,43450,,,m1_mutants.rst
+s2_checks_r2,WINDOW_DEPTH 16 at 3a904dc,routed (sign-off groups but decks),func,slow,0.260,0.000,0.125,0,not run,43418,1064839,50.2,s2_checks_r2.rst

@@ -65,5 +65,61 @@ model = ["views/bondpad_70x70.v"]
 name = ["u_pad_out_clk/pad", "u_pad_out_frame/pad", "g_out_pad*.u_pad/pad", "u_pad_busy/pad", "u_pad_ring_out/pad"]
 reason = "8 pF board load on the output pads, above their Liberty capacitance limit"
 
+[decks]
+extra_rules = false
+
 [power]
 workload = "test=workload"
+
+# Scan chains are stitched in the layout after the first placement. The scan
+# output muxes are in the RTL with their scan inputs low, so out_data[5:0]
+# compares with the RTL while test_mode is low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan chains and lockup latches are stitched after the first placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# Crossings and asynchronous inputs, as the specification's sections Clocks
+# and domains and Resets list them
+[[crossing]]
+scheme = "synchroniser"
+from = ["orbit"]
+reason = "orbit marker from the board, asynchronous to clk, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "chip reset pin, asserted at once and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_config_regs.link_enable", "u_core.u_core_reset.stage_2"]
+modes = ["func"]
+reason = "a link's reset is the core reset and its enable bit, released through the link domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_link[*].u_link_rx.u_fifo.write_gray", "u_core.g_link[*].u_link_rx.u_fifo.read_gray", "u_core.g_link[*].u_link_rx.relock_toggle", "u_core.g_link[*].u_link_rx.u_monitor.toggle", "u_core.u_config_ring.frame_toggle"]
+reason = "Gray FIFO pointers and toggle handshakes, two flops each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.g_link[*].u_link_rx.u_fifo.storage"]
+reason = "link FIFO words, read in the core only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_config_ring.frame"]
+reason = "ring frame, held from one load to the next and taken by the core behind the synchronized frame toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_config_regs.result"]
+to = ["u_core.u_config_ring.shift"]
+reason = "read result, held in the core from its execution to the next ring load, a whole ring transaction later (specification, Configuration ring and registers; bench test [R17])"
