@@ -31,7 +31,12 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export CORE_UTILIZATION_TARGET = 52
 export SCAN_FLOP_GROWTH_UM2 = 15
 export REPAIR_GROWTH = 0.15
-export CORE_SIDE_UM ?=
+
+# Outline frozen at RTL freeze
+# The routed cell area of the first full pass (1.074 mm2) and the macros
+# (1.874 mm2) fill 52% of a 2381 um square; the next side on the 30.24 um
+# site and row grid is 2388.96 um, so the die is 3114.72 um.
+export CORE_SIDE_UM ?= 2388.96
 export PAD_RING_DEPTH_UM = 360
 export PADS_ON_LONGEST_SIDE = 28
 
@@ -86,6 +91,14 @@ export CLOCK_TRUNK_STEP_UM = 550
 export CLOCK_SKEW_BOUND_NS = 0.3
 export CTS_CLUSTER_SIZE = 8
 export HOLD_SLACK_MARGIN = 0.1
+
+# Repair margins on slew and capacitance
+# Sign-off extracts its slow corner at 1.12 times the nominal capacitance of
+# the flow's rules. Without a margin, two long nets came out 11% over the
+# 300 fF limit after routing, and their slow edges cost a merge-tree path
+# 0.25 ns (run s3_first_signoff).
+export CAP_MARGIN = 30
+export SLEW_MARGIN = 30
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2

@@ -51,3 +51,5 @@ r2_merge_fix,WINDOW_DEPTH 16 at 3a904dc,detailed route,shift,fast,10.070,0.000,0
 s1_routed_timing,WINDOW_DEPTH 16 at 3a904dc,routed (sign-off timing),func,slow,0.260,0.000,0.365,0,not run,43450,1064839,50.6,s1_routed_timing.rst
 m1_mutants,bench at the landing commit,function sign-off,,,,,,,,43450,,,m1_mutants.rst
 s2_checks_r2,WINDOW_DEPTH 16 at 3a904dc,routed (sign-off groups but decks),func,slow,0.260,0.000,0.125,0,not run,43418,1064839,50.2,s2_checks_r2.rst
+s3_first_signoff,stitched at 861d797,full sign-off,func,slow,-0.156,-0.262,0.119,0,3166,43447,1074054,50.4,s3_first_signoff.rst
+s3_outline_trial,stitched; core 2388.96 um,sign-off slack and electrical,func,slow,0.241,0.000,0.118,0,not run,43447,1064280,not recorded,s3_first_signoff.rst
