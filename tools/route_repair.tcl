@@ -5,12 +5,12 @@ source [file join [file dirname [info script]] .. flow modes.tcl]
 
 # Repair setup and hold on extracted wires, routing each round again
 # Sign-off extracts at its own RC corners, about 11% from the nominal rules
-# used here, so the repair keeps 0.1 ns in hand at both checks. Slew and
-# capacitance are left alone here (-skip_design), because the only pins over
-# their limits are the output pads at the board load, and that repair stopped
-# the router with an internal error (LPN-0009).
+# used here, so the repair keeps 0.2 ns in hand at setup and 0.1 ns at hold.
+# Slew and capacitance are repaired before routing, with margins, because
+# this command's buffering stops with an internal error (LPN-0009), on the
+# output pads at the board load and also on the core's top row.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -setup_margin 0.1 -hold_margin 0.1 -skip_design -extract_args [list -ext_model_file $rules]
+repair_routed_timing -setup_margin 0.2 -hold_margin 0.1 -skip_design -extract_args [list -ext_model_file $rules]
 
 # Report each mode and corner on the extracted routes
 extract_parasitics -ext_model_file $rules
