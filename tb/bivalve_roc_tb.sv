@@ -97,11 +97,18 @@ module bivalve_roc_tb;
     end
   end
 
+  // core clock, stopped low on request
+  bit core_clock_stopped = 1'b0;
+
   initial begin
     clk = 1'b0;
     #1;
     forever begin
-      #(clk_period / 2.0) clk = ~clk;
+      #(clk_period / 2.0);
+      if (!clk) begin
+        wait (!core_clock_stopped);
+      end
+      clk = ~clk;
     end
   end
 
@@ -537,8 +544,6 @@ module bivalve_roc_tb;
   //--------------------------------------------------------------------
   // sustained workload
 
-  localparam int READY_MARGIN = 16;
-
   // Four bunches and a camshaft bunch in a ring of 992 buckets.
   int fill_bucket [5] = '{40, 288, 536, 784, 900};
 
@@ -547,18 +552,14 @@ module bivalve_roc_tb;
     longint      start_linear;
     longint      last_linear [LINKS];
     int          orbits;
-    int          sent_at_release [LINKS];
+    int          buffered_at_release;
     int          first_index;
-    int          run_start;
-    int          best_start;
-    int          best_length;
-    int          buffered;
-    realtime     release_at;
-    realtime     first_frame;
-    realtime     interval_end;
-    int          frames_in;
+    int          pairs;
     int          gaps;
-    real         rate;
+    int          idles;
+    realtime     release_at;
+    realtime     spacing;
+    realtime     paired_time;
     logic [10:0] addresses [$];
     logic [31:0] values [$];
 
@@ -567,14 +568,15 @@ module bivalve_roc_tb;
     chip_reset(500.0);
     progress("workload: reset done, ring at 100 ns");
 
-    // settings and fill pattern
+    // Settings and fill pattern. Hits spread over fine bins 2 to 29, so about
+    // 30% fall outside these windows and leave gaps in the window's input.
     write_setting(REG_HARMONIC, 992);
     write_setting(REG_COINC_TIME, 12);
     write_setting(REG_GATE_ENABLE, 32'hFF);
     for (int bunch = 0; bunch < 4; bunch++) begin
       write_bucket(fill_bucket[bunch], 6, 26, 1);
     end
-    write_bucket(fill_bucket[4], 7, 24, 2);
+    write_bucket(fill_bucket[4], 9, 22, 2);
     start_linear = linear_time(3, 0, 0, harmonic);
     open_run(6'h3F, start_linear);
     progress("workload: links locked, run armed with merge_hold");
@@ -607,21 +609,25 @@ module bivalve_roc_tb;
     release_hold();
     release_at = last_load_at;
     model.merge_until(linear_time(3 + orbits, 0, 32, harmonic));
-    for (int link = 0; link < LINKS; link++) begin
-      sent_at_release[link] = frames_sent[link] - auto_markers_sent[link];
+    buffered_at_release = frames_sent[0] - auto_markers_sent[0];
+    for (int link = 1; link < LINKS; link++) begin
+      if (frames_sent[link] - auto_markers_sent[link] < buffered_at_release) begin
+        buffered_at_release = frames_sent[link] - auto_markers_sent[link];
+      end
     end
     progress($sformatf("workload: merge_hold cleared at %0t ns, %0d records or more buffered per link",
-                       release_at, sent_at_release[0] - 2));
+                       release_at, buffered_at_release - 2));
 
     wait_links_sent();
     wait_output("workload");
 
-    // Port rate while the output FIFO must hold frames. The merge drains
-    // the records buffered at the release at one a cycle, so a frame is in
-    // the FIFO once the records that the model merged before releasing it
-    // have passed. The interval is the longest run of frames, released by
-    // buffered records alone, that were ready at least READY_MARGIN cycles
-    // before the port could take them.
+    // [R8] Events that one hit released were due in the window together, so
+    // the FIFO holds the next of them while the port sends one, however far
+    // the output has backed up into the window and the merge. The port must
+    // then send it at once. Only hits buffered at the release are judged,
+    // because later the links' own idle markers, which the model leaves out,
+    // can release part of a group early. The port rate is measured over the
+    // same pairs of frames, an orbit word and its event included.
     first_index = -1;
     foreach (frame_log[index]) begin
       if (frame_log[index] > release_at) begin
@@ -629,50 +635,43 @@ module bivalve_roc_tb;
         break;
       end
     end
-    run_start   = 0;
-    best_start  = 0;
-    best_length = 0;
-    buffered = sent_at_release[0];
-    for (int link = 1; link < LINKS; link++) begin
-      if (sent_at_release[link] < buffered) begin
-        buffered = sent_at_release[link];
-      end
-    end
-    buffered = LINKS * (buffered - 4);
-    for (int frame = 0; frame < model.released_after.size() && model.released_after[frame] <= buffered; frame++) begin
-      if (2 * frame - (model.released_after[frame] - model.released_after[0]) < READY_MARGIN) begin
-        run_start = frame + 1;
-      end else if (frame + 1 - run_start > best_length) begin
-        best_start  = run_start;
-        best_length = frame + 1 - run_start;
-      end
-    end
     log_frames = 1'b0;
-    if (first_index < 0 || best_length < 200 || first_index + best_start + best_length > frame_log.size()) begin
-      fail($sformatf("workload: only %0d frames were certainly held in the drain, too few to measure", best_length));
+    if (first_index < 0 || frame_log.size() - first_index != model.release_trigger.size()) begin
+      fail($sformatf("workload: %0d frames logged after the release, model %0d", frame_log.size() - first_index,
+                     model.release_trigger.size()));
     end else begin
-      frames_in    = best_length;
-      first_frame  = frame_log[first_index + best_start];
-      interval_end = frame_log[first_index + best_start + best_length - 1] + 2.0 * clk_period;
-      gaps         = 0;
-      for (int frame = 1; frame < best_length; frame++) begin
-        if (frame_log[first_index + best_start + frame] - frame_log[first_index + best_start + frame - 1] >
-            2.5 * clk_period) begin
+      pairs       = 0;
+      gaps        = 0;
+      idles       = 0;
+      paired_time = 0.0;
+      for (int frame = 1; frame < model.release_trigger.size(); frame++) begin
+        spacing = frame_log[first_index + frame] - frame_log[first_index + frame - 1];
+        if (spacing > 2.5 * clk_period) begin
+          idles++;
+        end
+        if (model.release_trigger[frame] < 0 || model.release_trigger[frame] > LINKS * (buffered_at_release - 4) ||
+            model.release_trigger[frame] != model.release_trigger[frame - 1]) begin
+          continue;
+        end
+        pairs++;
+        paired_time += spacing;
+        if (spacing > 2.5 * clk_period) begin
           gaps++;
-          progress($sformatf("[R8] idle before frame %0d after the release at %0t ns, ready %0d cycles early",
-                             best_start + frame, frame_log[first_index + best_start + frame],
-                             2 * (best_start + frame) - (model.released_after[best_start + frame] -
-                                                         model.released_after[0])));
+          progress($sformatf("[R8] idle of %0.0f cycles before frame %0d at %0t ns, released with the frame before it",
+                             spacing / clk_period - 2.0, frame, frame_log[first_index + frame]));
         end
       end
-      rate = frames_in * 1000.0 / (interval_end - first_frame);
-      if (gaps > 0) begin
-        fail($sformatf("[R8] workload: port idled %0d times in %0d frames the FIFO held", gaps, frames_in));
+      if (pairs < 200) begin
+        fail($sformatf("[R8] workload: only %0d frames were released together with the frame before them", pairs));
       end else begin
-        progress($sformatf("[R8] workload: no idle cycle in frames %0d to %0d after the release, which the FIFO held",
-                           best_start, best_start + best_length - 1));
+        $display("FIGURE output_mevents_per_s %0.2f", pairs * 1000.0 / paired_time);
       end
-      $display("FIGURE output_mevents_per_s %0.2f", rate);
+      if (gaps > 0) begin
+        fail($sformatf("[R8] workload: port idled %0d times in %0d frames the FIFO held", gaps, pairs));
+      end else begin
+        progress($sformatf("[R8] workload: no idle before any of %0d buffered frames released with the frame before them, %0d idles elsewhere",
+                           pairs, idles));
+      end
     end
 
     // merge rate from the backlog counters
@@ -710,7 +709,7 @@ module bivalve_roc_tb;
     while (fine.size() < hits) begin
       row    = 1 + $urandom_range(253);
       column = 1 + $urandom_range(253);
-      fine.push_back($urandom_range(27, 5));
+      fine.push_back($urandom_range(29, 2));
       pixel.push_back(pixel_of(row, column));
       if (fine.size() < hits && $urandom_range(99) < 35) begin
         fine.push_back(fine[fine.size() - 1] + $urandom_range(2));
@@ -744,16 +743,20 @@ module bivalve_roc_tb;
   // slot traffic: four crossings an orbit and one frame a slot on a link
 
   // Buckets and fine bins whose nibbles are never a header code, so that a
-  // hunting deframer can lock on a run of equal idle markers.
+  // hunting deframer can lock on a run of equal idle markers. The fine bins
+  // change with the crossing so that every node of the merge meets inputs
+  // two bins apart, the earlier one on either side.
   int     slot_bucket [4] = '{96, 400, 600, 900};
-  int     slot_fine [LINKS + 1] = '{1, 3, 7, 8, 12, 14, 20};
+  int     slot_fine [4][LINKS] = '{'{3, 1, 9, 7, 14, 12}, '{1, 3, 7, 9, 12, 14},
+                                   '{4, 8, 6, 11, 2, 13}, '{6, 11, 4, 8, 6, 15}};
   longint slot_orbit;
   bit     engine_on   [LINKS];
   int     engine_slot [LINKS];
   int     engine_hits = 50;
 
   function automatic longint slot_linear(int slot, int link);
-    return linear_time(slot_orbit + slot / 4, slot_bucket[slot % 4], slot_fine[link], harmonic);
+    return linear_time(slot_orbit + slot / 4, slot_bucket[slot % 4], (link < LINKS) ? slot_fine[slot % 4][link] : 20,
+                       harmonic);
   endfunction
 
   function automatic logic [15:0] random_pixel();
@@ -1308,6 +1311,8 @@ module bivalve_roc_tb;
 
   task automatic test_links();
     int slot;
+    int behind;
+    longint tie;
     int now;
     logic [31:0] status;
 
@@ -1375,34 +1380,74 @@ module bivalve_roc_tb;
     check_link_counters(4, "[R5] returning links");
     progress("[R5] returning links dropped their old records as late and joined in order");
 
-    // [R4] link 5's clock stops in mid-frame
+    // [R4] link 5's clock stops in mid-frame, twice, two link cycles apart
+    // in phase so that the divided toggle stops once at each level
+    for (int stop = 0; stop < 2; stop++) begin
+      slot = engine_front() + 41;
+      resume(slot, 6'h3F);
+      #3000;
+      engine_on[5] = 1'b0;
+      slot = engine_slot[5];
+      for (int index = 0; index < 3; index++) begin
+        send_marker(5, slot_linear(slot + index, 5), 1'b1);
+      end
+      set_idle_time(5, slot_linear(slot + 2, 5));
+      wait_link(5);
+      #(50.0 + 20.0 * stop);
+      link_clock_stopped[5] = 1'b1;
+      model.clock_lost(5);
+      #4000;
+      read_status(status);
+      if (status[5] || status[13]) begin
+        fail($sformatf("[R4] link 5 still locked or present with its clock stopped, status %08h", status));
+      end
+      link_clock_stopped[5] = 1'b0;
+      #300;
+      return_link(5, 2);
+      #6000;
+      quiet(engine_front() + 40);
+      wait_output("[R4] stopped link clock");
+      check_chip_counters("[R4] stopped link clock");
+      check_link_counters(5, "[R4] stopped link clock");
+      progress("[R4] a stopped link clock was declared lost, the other links kept flowing, the link returned");
+    end
+
+    // [R4] link 5 disabled and enabled again while its clock is stopped,
+    // just after two frame errors. The disable must reset the link domain at
+    // once, so that the core side finds the link FIFO empty and counts
+    // neither error again.
     slot = engine_front() + 41;
     resume(slot, 6'h3F);
     #3000;
     engine_on[5] = 1'b0;
-    slot = engine_slot[5];
-    for (int index = 0; index < 3; index++) begin
-      send_marker(5, slot_linear(slot + index, 5), 1'b1);
+    send_bad(5, 4'h3);
+    send_bad(5, 4'hC);
+    while (queued(5) > 0) begin
+      #10;
     end
-    set_idle_time(5, slot_linear(slot + 2, 5));
-    wait_link(5);
-    #50;
+    #200;
     link_clock_stopped[5] = 1'b1;
     model.clock_lost(5);
     #4000;
+    write_control(enables & ~6'h20, 1'b0, 1'b0);
+    #300;
+    write_control(enables | 6'h20, 1'b0, 1'b0);
+    model.clock_lost(5);
+    #2000;
     read_status(status);
     if (status[5] || status[13]) begin
-      fail($sformatf("[R4] link 5 still locked or present with its clock stopped, status %08h", status));
+      fail($sformatf("[R4] link 5 locked or present after its enable with the clock stopped, status %08h", status));
     end
+    check_link_counters(5, "[R4] link 5 enabled with its clock stopped");
     link_clock_stopped[5] = 1'b0;
     #300;
     return_link(5, 2);
     #6000;
     quiet(engine_front() + 40);
-    wait_output("[R4] stopped link clock");
-    check_chip_counters("[R4] stopped link clock");
-    check_link_counters(5, "[R4] stopped link clock");
-    progress("[R4] a stopped link clock was declared lost, the other links kept flowing, the link returned");
+    wait_output("[R4] link 5 enabled with its clock stopped");
+    check_chip_counters("[R4] link 5 enabled with its clock stopped");
+    check_link_counters(5, "[R4] link 5 enabled with its clock stopped");
+    progress("[R4] link 5 disabled and enabled with its clock stopped, no frame error counted twice");
 
     // [R4] the same on link 4, after two frame errors that it counts
     // without unlocking. The clock stops twice, two link cycles apart in the
@@ -1446,11 +1491,95 @@ module bivalve_roc_tb;
       progress($sformatf("[R4] link 4 lost its clock at toggle phase %0d and returned", 2 * stop));
     end
 
+    // [S3] a returning link's record at exactly the time of the high mark:
+    // with the other links idle, one link alone holds the earliest bound and
+    // the root's marker sets the high mark to its key. Link 3's record is
+    // late against link 5's key and joins after link 2's. In the third round
+    // node n1 last took link 2's hit two bins before the root's marker, so
+    // the high mark must pick the marker, and link 3's record between the
+    // two is late.
+    for (int round = 0; round < 3; round++) begin
+      slot = engine_front() + 41;
+      resume(slot, 6'h3F);
+      #2000;
+      engine_on[3] = 1'b0;
+      for (int index = 0; index < 4; index++) begin
+        send_bad(3, 4'h0);
+      end
+      send_gap(3, 12);
+      wait_unlocked_drain(3);
+      slot = engine_front() + 1;
+      tie  = slot_linear(slot, LINKS);
+      for (int link = 0; link < LINKS; link++) begin
+        engine_on[link] = 1'b0;
+      end
+      if (round == 2) begin
+        send_hit(2, tie - 2, pixel_of(230, 230), 8'd21);
+      end
+      for (int link = 0; link < LINKS; link++) begin
+        if (link != 3) begin
+          send_marker(link, (link == ((round == 1) ? 2 : 5)) ? tie : tie + 1);
+          set_idle_time(link, (link == ((round == 1) ? 2 : 5)) ? tie : tie + 1);
+        end
+      end
+      model.join_after[3] = (round == 1) ? tie : tie + 1;
+      behind = slot - 40;
+      while (imitates_header(to_time(slot_linear(behind, 3), harmonic))) begin
+        behind--;
+      end
+      relock(3, slot_linear(behind, 3));
+      send_hit(3, (round == 2) ? tie - 1 : tie, pixel_of(240, 240 - round), 8'd33);
+      send_marker(3, tie + 2);
+      set_idle_time(3, tie + 2);
+      wait_links_sent();
+      quiet(slot + 1);
+      wait_output("[S3] join at the high mark's time");
+      check_link_counters(3, "[S3] join at the high mark's time");
+      if (round == 0) begin
+        progress("[S3] a record at the high mark's time was late against link 5's key");
+      end else if (round == 1) begin
+        progress("[S3] a record at the high mark's time joined after link 2's key");
+      end else begin
+        progress("[S3] a record between the last taken hit and the root's later marker was late");
+      end
+    end
+
     // link enable low for the shortest time the ring allows, link 1 alone
     // and then links 2 and 4 together
     pulse_enables(6'h02);
     pulse_enables(6'h14);
     progress("link enables pulsed low for 108 ns, alone and together, in mid-traffic");
+
+    // Stop the core clock while the links run. Every link FIFO fills with
+    // idle markers, and what link 3 sends after that finds its FIFO full and
+    // is lost without a count, so the model is not told of it. The oldest
+    // entries must stay, and link 3's later idle markers must not overtake
+    // them (they would count as order errors).
+    slot = engine_front() + 41;
+    resume(slot, 6'h3F);
+    #2000;
+    quiet(engine_front() + 1);
+    wait_output("core clock stop");
+    slot = engine_front() + 4;
+    core_clock_stopped = 1'b1;
+    #1500;
+    for (int index = 0; index < 4; index++) begin
+      queue_frame(3, hit_frame(random_pixel(), to_time(slot_linear(slot + index, 3), harmonic), 8'd5),
+                  slot_linear(slot + index, 3));
+    end
+    set_idle_time(3, slot_linear(slot + 8, 3));
+    wait_link(3);
+    #1000;
+    core_clock_stopped = 1'b0;
+    progress("core clock stopped for 3 us while the links ran, link 3's hits sent into its full FIFO");
+    #1000;
+    resume(slot + 12, 6'h3F);
+    #4000;
+    quiet(engine_front() + 40);
+    wait_output("core clock stop");
+    check_chip_counters("core clock stop");
+    check_link_counters(3, "core clock stop");
+    progress("entries that found a full link FIFO were lost, and the oldest stayed in order");
 
     // [S3] returns whose first record races the merge: the record may
     // join or be late, so only order and counts are judged for it

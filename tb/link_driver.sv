@@ -54,7 +54,6 @@ module link_driver
       if (nibble >= current.nibbles) begin
         if (current.nibbles == FRAME_NIBBLES) begin
           frames_sent[LINK]++;
-          last_frame_end[LINK] = $realtime;
         end
         current = next_frame();
         nibble  = 0;

@@ -71,7 +71,6 @@ module out_receiver
       if (out_data != '0) begin
         fail($sformatf("idle cycle with out_data %h", out_data));
       end
-      idle_cycles_seen++;
     end
   end
 

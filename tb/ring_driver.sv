@@ -85,22 +85,4 @@ module ring_driver
     free_at   = $realtime;
   endtask
 
-  // shift a raw bit string without a load
-  task automatic shift_bits(input logic [63:0] pattern, input int count);
-    for (int index = count - 1; index >= 0; index--) begin
-      @(negedge ring_clk);
-      ring_in   = pattern[index];
-      ring_load = 1'b0;
-    end
-  endtask
-
-  task automatic load_only();
-    @(negedge ring_clk);
-    ring_load = 1'b1;
-    @(posedge ring_clk);
-    last_load_at = $realtime;
-    @(negedge ring_clk);
-    ring_load = 1'b0;
-  endtask
-
 endmodule

@@ -69,8 +69,12 @@ package roc_model_pkg;
     int          chip     [CHIP_COUNTERS];
     int          chip_optional [CHIP_COUNTERS];
 
-    // records merged when each predicted word was released, since the arm
-    int          released_after [$];
+    // The input that released each predicted word since the arm: the merge
+    // count of a hit that reached the window, or a negative number of its
+    // own for a marker or a flush, which never pairs with another release.
+    int          release_trigger [$];
+    int          trigger;
+    int          own_trigger;
 
     // Queue changes made through an array element are lost in one
     // simulator, so every change goes through this handle.
@@ -141,7 +145,7 @@ package roc_model_pkg;
       window.delete();
       orbit_sent_valid = 1'b0;
       clear_counters();
-      released_after.delete();
+      release_trigger.delete();
     endfunction
 
     function void set_hold(bit value);
@@ -381,6 +385,8 @@ package roc_model_pkg;
         merged_linear = item.linear;
         merged_link   = best;
         if (item.marker) begin
+          own_trigger--;
+          trigger = own_trigger;
           release_before(item.item_time);
         end else begin
           chip[CC_MERGE_RECORDS]++;
@@ -437,6 +443,7 @@ package roc_model_pkg;
       end
 
       // coincidence window
+      trigger = chip[CC_MERGE_RECORDS];
       release_before(hit.item_time);
       foreach (window[index]) begin
         if (window[index].link == hit.link && neighbour(window[index].pixel, hit.pixel) &&
@@ -484,6 +491,8 @@ package roc_model_pkg;
 
     function void flush();
       while (window.size() > 0) begin
+        own_trigger--;
+        trigger = own_trigger;
         emit(window.pop_front());
       end
     endfunction
@@ -496,7 +505,7 @@ package roc_model_pkg;
         expected.word     = orbit_word(orbit);
         expected.optional = 1'b0;
         expected_words.push_back(expected);
-        released_after.push_back(chip[CC_MERGE_RECORDS]);
+        release_trigger.push_back(trigger);
         orbit_sent_valid = 1'b1;
         orbit_sent       = orbit;
         chip[CC_OUT_ORBIT_WORDS]++;
@@ -509,7 +518,7 @@ package roc_model_pkg;
                            entry.gate_class, 11'(entry.sum)};
       expected.optional = entry.optional;
       expected_words.push_back(expected);
-      released_after.push_back(chip[CC_MERGE_RECORDS]);
+      release_trigger.push_back(trigger);
       chip[CC_OUT_EVENTS]++;
       chip[CC_OUT_FRAMES]++;
       if (entry.optional) begin

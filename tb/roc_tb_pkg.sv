@@ -5,7 +5,7 @@ package roc_tb_pkg;
   localparam int LINKS         = 6;
   localparam int FRAME_NIBBLES = 13;
 
-  // window depth of the design as built (roc_core default)
+  // match the window depth that roc_core builds by default
   localparam int WINDOW_DEPTH = 16;
 
   localparam logic [3:0] HEADER_HIT    = 4'hA;
@@ -70,8 +70,8 @@ package roc_tb_pkg;
     bit          optional;
   } expected_word_t;
 
-  // Per-link queues are held in objects: an unpacked array of queues
-  // indexed by a variable loses its pushes in Verilator.
+  // Hold per-link queues in objects. Pushes to an unpacked array of queues
+  // indexed by a variable are lost in one simulator.
   class frame_list;
     frame_t items [$];
   endclass
@@ -88,7 +88,6 @@ package roc_tb_pkg;
   realtime     link_phase         [LINKS];
   int          frames_sent        [LINKS];
   int          auto_markers_sent  [LINKS];
-  realtime     last_frame_end     [LINKS];
 
   // ring driver
   realtime ring_period = 100.0;
@@ -107,7 +106,6 @@ package roc_tb_pkg;
   int          frames_seen;
   int          events_seen;
   int          orbit_words_seen;
-  int          idle_cycles_seen;
   bit          log_frames;
   realtime     frame_log [$];
   int          errors;

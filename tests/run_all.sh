@@ -8,16 +8,27 @@ steps=(
   "unit benches:unit"
   "reference model tests:model-test"
   "four-state reset check:xcheck"
-  "sign-off function groups:signoff-function"
   "synthesis and placement:place"
   "floorplan and scan targets:check-floorplan"
   "checks seen to fail on bad inputs:check-cases"
+  "sign-off scripts seen to fail on bad inputs:checks-cases"
   "equivalence with the RTL:equiv"
   "sign-off constraints on the placed layout:signoff-early"
 )
 
 passed=0
 failed=0
+started=$(date +%s)
+
+# Start the sign-off function groups in the background. They need only the
+# sources and are the longest step, so they run alongside the others to keep
+# the whole near the 20 minutes that CI aims at.
+function_log=build/ci/signoff-function.log
+mkdir -p build/ci
+echo "checks: sign-off function groups (make signoff-function) started, log in $function_log"
+make --no-print-directory signoff-function > "$function_log" 2>&1 &
+function_pid=$!
+
 for step in "${steps[@]}"; do
   name=${step%%:*}
   target=${step##*:}
@@ -32,5 +43,17 @@ for step in "${steps[@]}"; do
   fi
 done
 
-echo "$passed passed, $failed failed"
+# collect the function groups
+echo "checks: waiting for the sign-off function groups"
+if wait "$function_pid"; then
+  tail -n 5 "$function_log"
+  echo "checks: sign-off function groups passed, $(( $(date +%s) - started )) s after the start"
+  passed=$((passed + 1))
+else
+  tail -n 40 "$function_log"
+  echo "checks: sign-off function groups FAILED, $(( $(date +%s) - started )) s after the start"
+  failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed in $(( $(date +%s) - started )) s"
 [ "$failed" -eq 0 ]
