@@ -240,3 +240,4 @@ check-stage-cases: $(ORFS_RESULTS)/4_cts.odb
 	fi; \
 	test $$failed -eq 0
 include $(PROJECT_ROOT)/flow/final.mk
+include $(PROJECT_ROOT)/flow/handoff.mk

@@ -1,0 +1,40 @@
+# Hand-off views of one corner
+
+set corner $::env(CORNER)
+set out_dir $::env(HANDOFF_DIR)
+set design bivalve_roc
+
+# Read the corner and the final layout
+foreach lib $::env(LIBS) { read_liberty $lib }
+read_db $::env(LAYOUT_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Extract the routed wires in the slow session
+# The platform has one set of extraction rules, so one SPEF serves every
+# corner, and the later sessions read it back.
+set spef_file [file join $out_dir $design.spef]
+if {$corner eq "slow"} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef_file
+    puts "handoff: wrote $spef_file"
+} elseif {![file exists $spef_file]} {
+    error "handoff: $spef_file is missing; write the slow corner first"
+}
+read_spef $spef_file
+
+# Write the timing model of this corner
+# Each corner gets a session of its own, so that no view takes another
+# corner's delays.
+set liberty_file [file join $out_dir ${design}_$corner.lib]
+write_timing_model -library_name ${design}_$corner -cell_name $design $liberty_file
+puts "handoff: wrote $liberty_file"
+
+# Write the abstract and the netlists once
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers [file join $out_dir $design.lef]
+    write_verilog [file join $out_dir $design.v]
+    write_verilog -include_pwr_gnd [file join $out_dir ${design}_power.v]
+    puts "handoff: wrote the LEF abstract and the netlists"
+}
