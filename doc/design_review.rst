@@ -105,7 +105,9 @@ sign-off report, not here.
        M per second less one frame per orbit. Reads have priority at the output
        FIFO.
      - ``+test=workload`` (``output_mevents_per_s``), which also checks that the
-       port never idles while events are due.
+       port sends the frames that one input released back to back, with 30%
+       of the hits outside their bunch window. Idles between frames released
+       by different inputs are not judged (listed in ``signoff/pending``).
    * - R9
      - A forwarded clock tapped at the tree root in the south-west corner
        reaches the east pads about 1.3 ns late, and a falling data bit at the

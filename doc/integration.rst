@@ -152,14 +152,51 @@ clock every domain and lets ``rst_n`` reset every domain directly, and set
 enters on ``linkK_data[0]`` and leaves on ``out_data[k]``, and the link and
 ring clock pins are unused. For a capture, clear ``scan_en`` with ``clk``
 stopped, pulse ``clk``, and set ``scan_en`` again with ``clk`` stopped,
-because capture cycles and changes of ``scan_en`` are not timed. The chain
-lengths are given by the scan-inserted netlist of the hand-off.
+because capture cycles and changes of ``scan_en`` are not timed.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 12 16 16 16 40
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops
+     - Domains in shift order
+   * - 0
+     - ``link0_data[0]``
+     - ``out_data[0]``
+     - 1678
+     - link 0, core
+   * - 1
+     - ``link1_data[0]``
+     - ``out_data[1]``
+     - 1678
+     - link 1, core
+   * - 2
+     - ``link2_data[0]``
+     - ``out_data[2]``
+     - 1677
+     - link 2, ring, core
+   * - 3 to 5
+     - ``linkK_data[0]``
+     - ``out_data[K]``
+     - 1677 each
+     - link K, core
+
+A lockup latch (``scan_lockup_K_N``, transparent while its clock is low)
+stands at each of the seven places where a chain passes from one domain's
+clock tree to another, and adds no shift cycle. The order of every chain is
+in the scan-inserted netlist and in the chain table that ``make
+check-floorplan`` writes (``build/flow/reports/scan_chains.csv``). A shift
+of six chains that differ by one flop needs 1678 cycles to load.
 
 Hand-off views
 ==============
 
-``make`` builds every view from a clean checkout of the repository and the
-installed tools.
+``make handoff`` builds every view from a clean checkout of the repository
+and the installed tools into ``build/handoff``, and ``make signoff`` builds
+the same layout and judges it.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -169,21 +206,30 @@ installed tools.
      - Content
    * - GDS
      - Full chip with pad ring, seal ring and fill on every layer
+       (``bivalve_roc.gds``)
    * - LEF
-     - Abstract of the die with its pads
+     - Abstract of the die with its pads (``bivalve_roc.lef``)
    * - Liberty
      - Timing model of the chip at the slow, typical and fast corners
+       (``bivalve_roc_slow.lib`` and so on), each written in a session of
+       its own corner
    * - Netlist
-     - Scan-inserted gate-level Verilog of ``bivalve_roc``
+     - Scan-inserted gate-level Verilog of ``bivalve_roc``, without and with
+       supply connections (``bivalve_roc.v``, ``bivalve_roc_power.v``)
    * - SPEF
-     - Extracted parasitics at each RC corner
+     - Parasitics extracted from the routed layout with the kit's nominal
+       extraction rules (``bivalve_roc.spef``). The kit has no corner rules,
+       so the sign-off timing scales the capacitance for its slow and fast
+       corners.
    * - SDC
      - Constraints of modes ``func`` and ``shift``
    * - Pad list and bonding diagram
      - Every pad with its side, position, cell and signal
+       (``doc/pads.rst``, ``doc/bonding.svg``)
    * - Clock report
-     - Insertion and skew per macro and per flop group, from the routed
-       layout
+     - Insertion and skew per macro and per flop group at the slow, typical
+       and fast corners, from the routed layout
+       (``build/checks/reports/final_clock_*.txt`` after ``make signoff``)
 
 The README of the repository states whether the chip is signed off and
 lists any target that is still open.

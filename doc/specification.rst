@@ -22,6 +22,11 @@ every access conflict are given in the Bivalve-ROC interface. This
 document describes how the chip works, its clocks and resets, its floorplan
 and clock tree, and the timing budgets behind its ports.
 
+The RTL is frozen at commit dbe905b, after the first full sign-off pass.
+From then on an RTL change needs a reason from a sign-off report, a review
+finding or a failing test, and the outline is fixed with it: a core of
+2388.96 um and a die of 3114.72 um, both square (see `Floorplan`_).
+
 Data flow
 =========
 
@@ -544,6 +549,14 @@ link domain's synchronizer both complete. Two ring writes are always further
 apart than that, so a disable followed by an enable through the ring always
 meets it.
 
+A link may also be disabled while its clock is stopped. The link domain's
+reset is then asserted at once, as always, and the core side is cleared on
+the core clock, so the link is absent and its buffer is empty after 10 core
+cycles. The link domain itself leaves reset only once its clock runs again,
+two rising edges after the enable returns. The core clock must run whenever
+a reset is asserted or released, because every domain's core side is
+cleared and released on it.
+
 Ports in reset
 --------------
 
@@ -582,6 +595,19 @@ synchronizer's first stage. The clock gates take their test enable from
 (20 MHz) with the same uncertainties as mode ``func``, and a scan shift
 simulation flushes every chain.
 
+The flow swaps every flop for its scan twin after the floorplan and joins
+its scan enable to the ``scan_en`` pad. After a first global placement it
+orders the 10,064 flops into the six chains. Chain k starts with the flops
+of link k's domain, nearest the pad first, and goes on through the core
+flops of one of six horizontal bands, walked in 40 um columns from west to
+east. The 102 ring flops join the chain whose link segment ends nearest to
+them. A lockup latch (``sg13g2_dllrq_1``, clocked by the launching flop's
+clock, reset tied inactive) stands at each domain change, seven in all, and
+each synchronizer keeps its two stages next to each other in stage order.
+The chain ends join the scan inputs of the six ``scan_out_mux`` cells, which
+the RTL ties low. The placement repair builds the ``scan_en`` buffer tree
+with a fanout of at most 8.
+
 Floorplan
 =========
 
@@ -611,6 +637,26 @@ room for the pads.
 The die is therefore set by the core, with about 100 um to spare on the
 busiest side, where the pad pitch comes to about 84 um. Core and die are
 fixed at RTL freeze from the first full pass's cell area.
+
+.. table:: Outline at RTL freeze
+
+   ====================  ================  ==========================================================
+   Quantity              Value             Derivation
+   ====================  ================  ==========================================================
+   Standard-cell area    1.074 mm2         Routed, with scan, clock trees and repair (run
+                                           s3_first_signoff)
+   Macro area            1.874 mm2         The eight SRAMs
+   Core at 52%           2381.0 um         Square root of (1.074 + 1.874) / 0.52 mm2
+   Core, frozen          2388.96 um        Next multiple of 30.24 um, which holds whole sites and
+                         square            rows (79 x 30.24 um)
+   Pad ring depth        362.88 um         360 um rounded up to the same grid
+   Die, frozen           3114.72 um        Core plus twice the pad ring depth
+                         square
+   ====================  ================  ==========================================================
+
+The frozen core gives 51.6% on the routed area of run s3_first_signoff. The
+flow reads it as ``CORE_SIDE_UM``, and without it derives the side from the
+synthesized area.
 
 Pads
 ----
