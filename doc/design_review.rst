@@ -119,8 +119,8 @@ sign-off report, not here.
        corners, the ``clk`` pad's duty-cycle distortion included (Bivalve-ROC
        specification, section Output window).
      - Sign-off timing in mode ``func``, output setup and hold on every
-       ``out_`` port at slow and fast (run records r2_merge_fix and
-       s1_routed_timing; the full sign-off run is still to come).
+       ``out_`` port at slow and fast, and port skew at the output flops
+       (run record s4_signoff).
    * - R10
      - The 30 mA output pad allows 2.6 pF on its pad pin at slow, and the board
        loads 8 pF, so every output fails the capacitance check.
@@ -128,7 +128,7 @@ sign-off report, not here.
      - The outside pad pins are listed as macro pins with their reason and held
        to the pad tables' range. The 8 pF load stays in the constraints.
      - Sign-off electrical check at every corner with the listed pins (run
-       record s1_routed_timing: passed).
+       record s4_signoff).
    * - R11
      - The SRAMs' hold requirement on data and address at the slow corner
        exceeds a register's clock-to-output, leaving about -0.8 ns of hold
@@ -136,9 +136,9 @@ sign-off report, not here.
      - minor
      - Hold is repaired at both corners, with room for about two delay cells
        per SRAM input beside the pins.
-     - Sign-off hold at slow and fast in both modes (s1_routed_timing: worst
-       +0.125 ns), and the flow's hold-buffer share against the 8% limit
-       (r2_merge_fix: 1.69%).
+     - Sign-off hold at slow and fast in both modes, and the hold-buffer
+       share against the 8% limit in the stage reports of ``make signoff``
+       (run record s4_signoff).
    * - R12
      - The core centre lies inside BUF5, and no vertical wire crosses the stack
        of BUF2 to BUF5, so the clock root cannot stand at the centre.
@@ -146,8 +146,8 @@ sign-off report, not here.
      - The trunk runs from the south-west pad along channel B to a root in the
        east column (Bivalve-ROC specification, section Clock tree).
      - The flow's clock report on the routed layout, insertion from the pad
-       and skew over every core flop and SRAM clock pin (run records
-       c1_clock_root and r2_merge_fix: 3.23 ns and 0.43 ns at slow).
+       and skew over every core flop and SRAM clock pin at each corner (run
+       records c1_clock_root and s4_signoff).
    * - R13
      - A payload nibble that carries slow orbit bits stays constant for many
        orbits and can pass 8 header checks in a row, so a hunt that steps one
@@ -199,7 +199,7 @@ sign-off report, not here.
      - minor
      - BUF3 stands at the west end of the second row and BUF2 at its east end.
      - The floorplan check (``make check-floorplan``, pad sides and SRAM
-       places) and the placed picture.
+       places) and the routed picture of run s4_signoff.
    * - S1
      - A start filter that compares every record with ``START_ORBIT`` for the
        whole run drops all records once the run is 256 orbits past the start,

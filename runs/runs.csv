@@ -53,3 +53,4 @@ m1_mutants,bench at the landing commit,function sign-off,,,,,,,,43450,,,m1_mutan
 s2_checks_r2,WINDOW_DEPTH 16 at 3a904dc,routed (sign-off groups but decks),func,slow,0.260,0.000,0.125,0,not run,43418,1064839,50.2,s2_checks_r2.rst
 s3_first_signoff,stitched at 861d797,full sign-off,func,slow,-0.156,-0.262,0.119,0,3166,43447,1074054,50.4,s3_first_signoff.rst
 s3_outline_trial,stitched; core 2388.96 um,sign-off slack and electrical,func,slow,0.241,0.000,0.118,0,not run,43447,1064280,not recorded,s3_first_signoff.rst
+s4_signoff,frozen at dbe905b; layout of 5031fcb,full sign-off,func,slow,0.241,0.000,0.118,0,0,43447,1064280,51.5,s4_signoff.rst

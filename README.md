@@ -12,49 +12,63 @@ wire-bonded pads.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed layout of run r2_merge_fix: the six link buffers
+The picture shows the routed layout of run s4_signoff: the six link buffers
 in rows at the north-west, the bunch table at the north-east, the output FIFO
 at the south-east, the logic in the channels and the east column, and the pad
 ring.
 
 ## Status
 
-The design is routed as a trial (clock trees, hold repair, global and detailed
-route), not stitched for scan, and not signed off. Each figure names the run
-that made it (records in [runs/](runs/)). The layout runs used the RTL of
-commit 3a904dc; later commits changed only the form of RTL assertions, the
-testbench and the documents.
+The RTL is frozen at commit dbe905b, with the outline (core 2388.96 um, die
+3114.72 um, both square). The full sign-off of the layout built at commit
+5031fcb (run s4_signoff) ends in **SIGNOFF OPEN, not signed off**: 28 checks
+pass, DRC and LVS among them, and one item stays open. The routing check
+counts the 66 signal ports, which are the TopMetal2 bond pads, against the
+locked top signal layer of Metal5. The requirements give signals both top
+metals on a wire-bonded chip, so the item stands in `signoff/pending` as a
+limit that misstates them. No signal wire runs above Metal5. Each figure
+names its run (records in [runs/](runs/)).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 100 MHz at slow, 5% OCV, 0.3 ns setup uncertainty | sign-off setup slack +0.260 ns (func, slow), +0.334 ns (fast) | s1_routed_timing |
-| scan shift | 20 MHz | sign-off setup slack +4.795 ns (shift, slow) | s1_routed_timing |
-| hold | 0.05 ns uncertainty, slow and fast | sign-off hold slack +0.125 ns (fast), +0.365 ns (slow) | s1_routed_timing |
-| clock insertion | at most 3.5 ns from the pad | 3.23 ns at slow (flow's clock report); sign-off latency 2.82 ns | r2_merge_fix, s1_routed_timing |
-| clock skew | at most 0.6 ns over core flops and SRAM clock pins | 0.43 ns at slow (flow's clock report); sign-off skew 0.29 ns | r2_merge_fix, s1_routed_timing |
-| hold buffers | under 8% of cell area | 1.69% | r2_merge_fix |
+| core clock | 100 MHz at slow, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.241 ns (func, slow), +0.247 ns (fast), TNS 0 | s4_signoff |
+| scan shift | 20 MHz | setup slack +4.996 ns (shift, slow) | s4_signoff |
+| hold | 0.05 ns uncertainty, slow and fast | hold slack +0.118 ns (fast), +0.372 ns (slow), both modes | s4_signoff |
+| clock insertion | at most 3.5 ns from the pad | 3.035 ns slow, 1.974 ns typ, 1.389 ns fast | s4_signoff (clock report) |
+| clock skew | at most 0.6 ns over core flops and SRAM clock pins | 0.400 ns slow, 0.267 ns typ, 0.202 ns fast | s4_signoff (clock report) |
+| hold buffers | under 8% of cell area | 1.99% | s4_signoff |
+| IR drop | 3% per rail | 0.47% (5.6 mV) | s4_signoff |
+| current density | DC limits of the technology LEF | worst 0.333 of 1 mA/um (Metal1) | s4_signoff |
+| power | none set | 77.1 mW on the workload (pads 29.2 mW) | s4_signoff |
+| DRC, LVS | clean, fill to density | 0 markers, LVS passed | s4_signoff |
+| routing | no overflow, no violations | 0 overflow, 0 router violations | s4_signoff |
 | merge rate | 100% | 100.0 (`FIGURE merge_rate_pct`) | bench run test=workload |
 | output rate | 50 M frames/s | 50.00 (`FIGURE output_mevents_per_s`) | bench run test=workload |
-| cells | about 32,000 (estimate) | 43,450 synthesized at `WINDOW_DEPTH` 16 | r2_merge_fix, first_synthesis |
-| utilization | 52% | 50.6% routed (core sized for 52%) | r2_merge_fix |
-| die | square, fixed at RTL freeze | 3.145 mm, core 2.419 mm (not frozen) | p5_read_fences |
-| routing | no overflow, no violations | 0 overflow, 0 router violations | r2_merge_fix |
-| IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches | s4_signoff |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | s4_signoff |
+| cells | about 32,000 (estimate) | 43,447 synthesized at `WINDOW_DEPTH` 16, 56,236 placed | s4_signoff |
+| utilization | 52% | 51.5% routed | s4_signoff |
+| die | square, fixed at RTL freeze | core 2388.96 um, die 3114.72 um | s4_signoff |
 
-Closed: the RTL of every unit with unit benches, the Murphi models of the
-merge and the window, the reference model, the chip's self-checking testbench
-(seven runs, passing in sign-off), constraints for both modes, synthesis, the
-floorplan with its pad ring, SRAM rows and grid, placement, and equivalence of
-the synthesized and placed netlists with the RTL.
+Closed: the RTL with unit benches, the Murphi models, the reference model,
+the chip's self-checking testbench, gate-level runs on the synthesized and
+final netlists, constraints for both modes, synthesis, six scan chains
+stitched by location with lockup latches, the floorplan, pad ring, SRAM rows
+and grid, clock trees, routing, the GDS with seal ring and fill, the
+hand-off views, and the project's own checks (utilization, current density,
+pad list and bonding diagram, scan shift, four-state reset, clock report and
+hold-buffer share), each seen to fail on a bad input.
 
-Open: scan stitching (sign-off's constrained check fails on the 10,064 open
-scan data pins), GDS with seal ring and fill, power and IR drop, DRC and LVS,
-gate-level simulation, the full sign-off run, and the outline, which is
-frozen at RTL freeze. The sign-off mutant check passes with 26 of 30 and 17 of 20 caught; the six survivors are listed in runs/m1_mutants.rst. Every known
-miss, and a deframer weakness found by reasoning, stands in
-`signoff/pending`. The locked planned size of 64,000 cells is twice the
-requirements' estimate of about 32,000; that is listed there too.
+Open, all in `signoff/pending`: the top-layer item above; the locked planned
+size of 64,000 cells, twice the requirements' estimate of about 32,000; a
+deframer weakness found by reasoning; and idle cycles between frames that
+different inputs released, which the bench does not judge. Also not done:
+`make signoff` was not run from a clean checkout in one piece (its steps
+were run one by one on this checkout), the kit's extra DRC rules were left
+out, as at a release of this size, and the reset and `scan_en` nets are
+buffered as long chains (recovery still meets timing, and the scan enable
+is static in both modes). The two remaining mutant survivors are SRAM read
+enables that no output can see (runs/m2_mutants.rst).
 
 ## Use
 
@@ -69,7 +83,11 @@ and their versions are listed in [tools/README.rst](tools/README.rst).
 | `make unit` | unit benches of the RTL units |
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan, placement with its checks |
 | `make equiv` | equivalence of the synthesized and placed netlists with the RTL |
-| `make signoff-function` | sign-off of the RTL, bench and mutants |
+| `make route`, `make gds` | clock trees, routing and the GDS with seal ring and fill |
+| `make signoff` | everything to the GDS, the `signoff` command and the project's own checks |
+| `make signoff-checks` | the project's own checks on the layout that exists |
+| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC in `build/handoff` |
+| `make signoff-function` | sign-off of the RTL, bench, coverage and mutants |
 | `make model` | the Murphi models of the merge and the window (outside CI) |
 
 ## Documents
@@ -79,4 +97,5 @@ and their versions are listed in [tools/README.rst](tools/README.rst).
 - [doc/design_review.rst](doc/design_review.rst): review findings and what covers them
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [doc/floorplan.rst](doc/floorplan.rst): floorplan sizes and places
+- [doc/pads.rst](doc/pads.rst) and [doc/bonding.svg](doc/bonding.svg): pad list and bonding diagram (generated)
 - [runs/](runs/): the run table and a record of each run that decided something
