@@ -6,7 +6,7 @@ cells = 64000
 ir_drop_pct = 3
 
 [routing]
-top_layer = "Metal5"
+top_layer = "TopMetal2"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -98,3 +98,8 @@ min = 100.0
 [[goal]]
 figure = "bench_output_mevents_per_s"
 min = 50.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 9701000.0
+max = 9702000.0

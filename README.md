@@ -59,8 +59,7 @@ hand-off views, and the project's own checks (utilization, current density,
 pad list and bonding diagram, scan shift, four-state reset, clock report and
 hold-buffer share), each seen to fail on a bad input.
 
-Open, all in `signoff/pending`: the top-layer item above; the locked planned
-size of 64,000 cells, twice the requirements' estimate of about 32,000; a
+Open, all in `signoff/pending`: the top-layer item above; a
 deframer weakness found by reasoning; and idle cycles between frames that
 different inputs released, which the bench does not judge. Also not done:
 `make signoff` was not run from a clean checkout in one piece (its steps
