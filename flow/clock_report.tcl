@@ -42,11 +42,132 @@ foreach pin [all_registers -clock clk -clock_pins] {
     if {$clocks eq "clk"} { lappend sinks $pin }
 }
 set derated_latest [lindex [lsort -real [lmap pin $sinks {rise_arrival $pin}]] end]
+
+# Read arrivals with the 5% derates
+# Skew with on-chip variation pairs the late arrival of one pin with the
+# early arrival of another, less the pessimism on the path that both share.
+# Each sink is traced back through the tree, and every pair is credited at
+# its last common pin with the smaller of the rise and fall differences.
+proc early_arrival {pin} {
+    set value [get_property $pin arrival_min_rise]
+    if {$value eq "" || ![string is double -strict $value]} {
+        error "clock_report: no early arrival at [get_full_name $pin]"
+    }
+    return $value
+}
+
+proc clock_input {cell} {
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+        if {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} { return $pin }
+    }
+    return ""
+}
+
+proc pin_credit {pin} {
+    set credit ""
+    foreach edge {rise fall} {
+        set late [get_property $pin arrival_max_$edge]
+        set early [get_property $pin arrival_min_$edge]
+        if {![string is double -strict $late] || ![string is double -strict $early]} continue
+        set difference [expr {$late - $early}]
+        if {$credit eq "" || $difference < $credit} { set credit $difference }
+    }
+    if {$credit eq ""} { error "clock_report: no arrival at tree pin [get_full_name $pin]" }
+    return $credit
+}
+
+# Trace the tree from every sink to the clock source
+set tree_parent [dict create]
+set tree_credit [dict create]
+set sink_node [dict create]
+set ocv_late [dict create]
+set ocv_early [dict create]
+foreach pin $sinks {
+    set name [get_full_name $pin]
+    dict set ocv_late $name [rise_arrival $pin]
+    dict set ocv_early $name [early_arrival $pin]
+    set child ""
+    set current $pin
+    while {1} {
+        set drivers [get_pins -of_objects [get_nets -of_objects $current] -filter "direction==output"]
+        if {[llength $drivers] != 1} {
+            set node "root"
+        } else {
+            set node [get_full_name $drivers]
+        }
+        if {$child eq ""} {
+            dict set sink_node $name $node
+        } else {
+            dict set tree_parent $child $node
+        }
+        if {$node eq "root" || [dict exists $tree_credit $node]} break
+        dict set tree_credit $node [pin_credit $drivers]
+        set input [clock_input [get_cells -of_objects $drivers]]
+        if {$input eq ""} {
+            dict set tree_parent $node "root"
+            break
+        }
+        set child $node
+        set current $input
+    }
+}
+dict set tree_credit root 0.0
+
+# Worst pair of a sink set, each pair credited at its last common pin
+proc ocv_skew {names} {
+    global tree_parent tree_credit sink_node ocv_late ocv_early
+    set children [dict create]
+    set stats [dict create]
+    foreach name $names {
+        set node [dict get $sink_node $name]
+        dict lappend children $node [list [dict get $ocv_late $name] [dict get $ocv_early $name]]
+        while {$node ne "root" && ![dict exists $stats $node]} {
+            dict set stats $node {}
+            set parent [dict get $tree_parent $node]
+            dict lappend children $parent [list node $node]
+            set node $parent
+        }
+    }
+    set worst -1e9
+    set memo [dict create]
+    set order [list root]
+    for {set index 0} {$index < [llength $order]} {incr index} {
+        foreach child [dict get $children [lindex $order $index]] {
+            if {[lindex $child 0] eq "node"} { lappend order [lindex $child 1] }
+        }
+    }
+    foreach node [lreverse $order] {
+        set lates {}
+        set earlies {}
+        foreach child [dict get $children $node] {
+            if {[lindex $child 0] eq "node"} { set child [dict get $memo [lindex $child 1]] }
+            lappend lates [lindex $child 0]
+            lappend earlies [lindex $child 1]
+        }
+        set count [llength $lates]
+        set late_order [lsort -real -decreasing -indices $lates]
+        set early_order [lsort -real -increasing -indices $earlies]
+        if {$count > 1} {
+            set top [lindex $late_order 0]
+            set bottom [lindex $early_order 0]
+            if {$top != $bottom} {
+                set pair [expr {[lindex $lates $top] - [lindex $earlies $bottom]}]
+            } else {
+                set pair [expr {max([lindex $lates $top] - [lindex $earlies [lindex $early_order 1]], \
+                    [lindex $lates [lindex $late_order 1]] - [lindex $earlies $bottom])}]
+            }
+            set worst [expr {max($worst, $pair - [dict get $tree_credit $node])}]
+        }
+        dict set memo $node [list [lindex $lates [lindex $late_order 0]] [lindex $earlies [lindex $early_order 0]]]
+    }
+    return [expr {max(0.0, $worst)}]
+}
 unset_timing_derate
 
 set sram_count 0
 set flop_count 0
 set groups [dict create]
+set ocv_groups [dict create]
 foreach pin $sinks {
     set inst [get_property $pin instance]
     set name [get_full_name $inst]
@@ -63,6 +184,7 @@ foreach pin $sinks {
         if {[regexp {u_out_port\.(out_data|out_frame)} $name]} { set group "output flops" }
     }
     dict lappend groups $group [rise_arrival $pin]
+    dict lappend ocv_groups $group [get_full_name $pin]
 }
 if {$sram_count != 8} {
     error "clock_report: found $sram_count SRAM clock pins on clk, expected 8"
@@ -92,15 +214,21 @@ foreach clock [concat [lmap link {0 1 2 3 4 5} {string cat link $link _clk}] rin
 
 # Report each group and the whole tree
 set channel [open $report_file w]
-puts $channel "Core clock clk, corner $corner, parasitics from $::env(PARASITICS), rising edge, no derates"
-puts $channel [format "%-48s %6s %8s %8s %8s" Group Pins Earliest Latest Spread]
+puts $channel "Core clock clk, corner $corner, parasitics from $::env(PARASITICS), rising edge; arrivals without derates, OCV columns with the 5% derates"
+puts $channel [format "%-48s %6s %8s %8s %8s %8s %8s %8s" Group Pins Earliest Latest Spread \
+    "OCV min" "OCV max" "OCV skew"]
 set all {}
 foreach group [lsort [dict keys $groups]] {
     set values [lsort -real [dict get $groups $group]]
     lappend all {*}$values
-    puts $channel [format "%-48s %6d %8.3f %8.3f %8.3f" $group [llength $values] \
-        [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+    set names [dict get $ocv_groups $group]
+    set early [lsort -real [lmap name $names {dict get $ocv_early $name}]]
+    set late [lsort -real [lmap name $names {dict get $ocv_late $name}]]
+    puts $channel [format "%-48s %6d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" $group [llength $values] \
+        [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}] \
+        [lindex $early 0] [lindex $late end] [ocv_skew $names]]
 }
+set ocv_skew [ocv_skew [dict keys $sink_node]]
 puts $channel ""
 foreach line $local_lines { puts $channel $line }
 set all [lsort -real $all]
@@ -116,10 +244,13 @@ set chain_offset [expr {$chain_arrival - [lindex $output_values end]}]
 
 set insertion_state [expr {$latest <= $insertion_limit ? "met" : "MISSED"}]
 set skew_state [expr {$skew <= $skew_limit ? "met" : "MISSED"}]
+set ocv_state [expr {$ocv_skew <= $skew_limit ? "met" : "MISSED"}]
 set summary [list \
     [format "sinks %d flops, %d SRAM clock pins" $flop_count $sram_count] \
     [format "insertion %.3f ns (limit %.1f, %s), %.3f ns with the late derate" $latest $insertion_limit $insertion_state $derated_latest] \
     [format "skew %.3f ns from %.3f to %.3f (limit %.1f, %s)" $skew $earliest $latest $skew_limit $skew_state] \
+    [format "skew with OCV %.3f ns, worst pair with pessimism removed at its last common pin (limit %.1f, %s)" \
+        $ocv_skew $skew_limit $ocv_state] \
     [format "forwarding chain input at %.3f ns, %.3f ns from the latest output flop" $chain_arrival $chain_offset]]
 puts $channel ""
 foreach line $summary {
@@ -129,6 +260,6 @@ foreach line $summary {
 close $channel
 
 # Fail on a missed target
-if {$insertion_state ne "met" || $skew_state ne "met"} {
-    error "clock_report: $corner: FAIL insertion $insertion_state, skew $skew_state"
+if {$insertion_state ne "met" || $skew_state ne "met" || $ocv_state ne "met"} {
+    error "clock_report: $corner: FAIL insertion $insertion_state, skew $skew_state, skew with OCV $ocv_state"
 }
