@@ -32,3 +32,11 @@ set_input_delay -clock clk -max 10.0 $tester_inputs
 set_input_delay -clock clk -min 0.0 $tester_inputs
 set_output_delay -clock clk -max 10.0 [all_outputs]
 set_output_delay -clock clk -min 0.0 [all_outputs]
+
+# Cut the lane data pins from the link data pads
+# scan_en holds SCE high at every scan flop, so a lane capture flop takes
+# SCD and its D pin is not sampled while shifting. The kit's Liberty gives the
+# D setup and hold checks no SCE condition, so without this the lane paths ask
+# for about 1.6 ns of hold delay that also slows them in func. The scan-in
+# paths from linkK_data[0] end on SCD pins and keep their checks.
+set_false_path -from [get_ports {link*_data[*]}] -to [get_pins -hierarchical {*u_link_rx.lanes*/D}]
