@@ -47,7 +47,7 @@ PLACED_DEF := $(FLOW_BUILD)/placed.def
 PICTURE    := $(PROJECT_ROOT)/doc/placed.png
 
 .PHONY: synth floorplan place place-picture check-floorplan congestion tool-versions \
-	cts global-route route layout-picture
+	cts global-route route eco layout-picture
 
 # RTL file list from the design description
 $(FLOW_BUILD)/rtl_files.f: $(PROJECT_ROOT)/design.json
@@ -70,7 +70,8 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(NETLIST) $(FUNC_SDC) $(FLOORPLAN_INPUTS)
 # Placement, then the placed checks and timing in both modes
 place: $(REPORT_DIR)/placed.ok
 $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb $(PROJECT_ROOT)/flow/scan_stitch.tcl \
-		$(PROJECT_ROOT)/flow/place_repair.tcl
+		$(PROJECT_ROOT)/flow/signal_trees.tcl \
+		$(PROJECT_ROOT)/flow/place_repair.tcl $(SHIFT_SDC)
 	$(ORFS_MAKE) do-place
 $(REPORT_DIR)/placed.ok: $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(PROJECT_ROOT)/flow/place_checks.tcl
 	mkdir -p $(REPORT_DIR)
@@ -203,11 +204,41 @@ $(REPORT_DIR)/route.ok: $(ORFS_RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/stage_t
 	$(call stage_reports,route,$<,extracted)
 	touch $@
 
+# Timing ECO on the routed database, saved as a stage of its own
+# A closed layout passes through unchanged; a missed check gets a repair
+# round with the changed nets routed again.
+ECO_ODB := $(ORFS_RESULTS)/6_eco.odb
+FINAL_ODB := $(ECO_ODB)
+eco: $(REPORT_DIR)/eco.ok
+$(ECO_ODB): $(ORFS_RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/eco.tcl $(PROJECT_ROOT)/flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	mkdir -p $(REPORT_DIR)
+	$(call eco_run,$<,$@,$(REPORT_DIR)/eco,)
+$(REPORT_DIR)/eco.ok: $(ECO_ODB) $(PROJECT_ROOT)/flow/stage_timing.tcl \
+		$(PROJECT_ROOT)/flow/clock_report.tcl $(PROJECT_ROOT)/flow/parasitics.tcl
+	rm -f $@
+	$(call stage_reports,eco,$<,extracted)
+	touch $@
+
+# $(call eco_run,ROUTED_ODB,ECO_ODB,REPORT_BASE,CASE)
+eco_run = cd $(PROJECT_ROOT) && export ROUTED_ODB=$(1) ECO_ODB=$(2) ECO_REPORT=$(3).txt ECO_CASE=$(4) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" CORNERS="slow fast" \
+	FLOW_SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
+	MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) && \
+	$(call router_run,flow/eco.tcl,$(3).log) && grep -h '^eco:' $(3).log
+
+# ECO round on a routed copy with hold buffers taken out, which must repair them
+ECO_CASE_DIR := $(FLOW_BUILD)/eco_case
+.PHONY: eco-case
+eco-case: $(ORFS_RESULTS)/5_route.odb
+	mkdir -p $(ECO_CASE_DIR)
+	$(call eco_run,$<,$(ECO_CASE_DIR)/6_eco.odb,$(ECO_CASE_DIR)/eco,tests/cases/eco_hold_removed.tcl)
+	grep -q 'changed: [1-9]' $(ECO_CASE_DIR)/eco.txt || { echo "eco-case: FAIL, no repair round ran"; exit 1; }
+
 # Picture of the routed layout
 ROUTED_DEF     := $(FLOW_BUILD)/routed.def
 LAYOUT_PICTURE := $(PROJECT_ROOT)/doc/layout.png
 layout-picture: $(LAYOUT_PICTURE)
-$(ROUTED_DEF): $(ORFS_RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/write_def.tcl
+$(ROUTED_DEF): $(ECO_ODB) $(PROJECT_ROOT)/flow/write_def.tcl
 	cd $(PROJECT_ROOT) && LAYOUT_ODB=$< LAYOUT_DEF=$@ $(call router_run,flow/write_def.tcl,$(REPORT_DIR)/write_def.log)
 $(LAYOUT_PICTURE): $(ROUTED_DEF) $(PROJECT_ROOT)/flow/picture.tcl
 	cd $(PROJECT_ROOT) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=$@ PICTURE_WIDTH=640 \

@@ -1,0 +1,109 @@
+# Timing ECO on the routed database
+
+set report_file $::env(ECO_REPORT)
+
+# Read both corners and the routed layout
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+read_db $::env(ROUTED_ODB)
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] modes.tcl]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PLATFORM_DIR)/make_tracks.tcl
+source [file join [file dirname [info script]] route_layers.tcl]
+
+# Apply a fault from tests/cases, when the stage itself is tested
+if {[info exists ::env(ECO_CASE)] && $::env(ECO_CASE) ne ""} {
+    puts "eco: applying $::env(ECO_CASE)"
+    source $::env(ECO_CASE)
+}
+
+# Find the worst setup and hold slack over every scene
+proc worst_slacks {} {
+    set worst [dict create setup Inf hold Inf]
+    foreach scene [get_scenes *] {
+        foreach {check delay} {setup max hold min} {
+            set path [lindex [find_timing_paths -path_delay $delay -scenes [get_name $scene] -sort_by_slack -group_path_count 1] 0]
+            if {$path eq ""} { error "eco: no $check path in scene [get_name $scene]" }
+            dict set worst $check [expr {min([dict get $worst $check], [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
+# Record each net's pins and their places
+# A net whose record changes in the repair is routed again.
+proc net_records {} {
+    set records [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y"
+        }
+        dict set records [$net getName] [lsort $pins]
+    }
+    return $records
+}
+
+# Extract the wires and read them at both corners
+proc extract_wires {} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef [file rootname $::env(ECO_REPORT)].spef
+    write_spef $spef
+    read_spef $spef
+}
+
+# Judge the routed layout on extracted wires
+extract_wires
+set before [worst_slacks]
+puts [format "eco: before, worst setup %.3f ns, worst hold %.3f ns" [dict get $before setup] [dict get $before hold]]
+set changed_nets 0
+set added_cells 0
+
+# Repair, place and route again what changed
+# Only missed checks start a round, so a closed layout passes through
+# unchanged. Filler cells come out for the placer and go back after.
+if {[dict get $before setup] < 0 || [dict get $before hold] < 0} {
+    set cells_before [llength [$block getInsts]]
+    remove_fillers
+    set records [net_records]
+    global_route -start_incremental
+    if {[dict get $before setup] < 0} { repair_timing -setup -setup_margin 0.05 }
+    repair_timing -hold -hold_margin 0.05
+    detailed_placement
+    set after_records [net_records]
+    dict for {name pins} $after_records {
+        if {[dict exists $records $name] && [dict get $records $name] eq $pins} continue
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr changed_nets
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -output_drc [file rootname $report_file]_drc.rpt
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    set added_cells [expr {[llength [$block getInsts]] - $cells_before}]
+    extract_wires
+}
+set after [worst_slacks]
+write_db $::env(ECO_ODB)
+
+# Report the round
+set channel [open $report_file w]
+foreach line [list \
+    [format "before: worst setup %.3f ns, worst hold %.3f ns" [dict get $before setup] [dict get $before hold]] \
+    [format "after: worst setup %.3f ns, worst hold %.3f ns" [dict get $after setup] [dict get $after hold]] \
+    [format "changed: %d nets routed again, %+d cells" $changed_nets $added_cells]] {
+    puts $channel $line
+    puts "eco: $line"
+}
+close $channel
+report_scene_slacks "eco"
+if {[dict get $after setup] < 0 || [dict get $after hold] < 0} {
+    error "eco: FAIL, timing still missed after the round"
+}
