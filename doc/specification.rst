@@ -27,6 +27,14 @@ From then on an RTL change needs a reason from a sign-off report, a review
 finding or a failing test, and the outline is fixed with it: a core of
 2388.96 um and a die of 3114.72 um, both square (see `Floorplan`_).
 
+The RTL changed after the freeze as follows:
+
+* The deframer judges each hunt position by its last 8 header checks
+  instead of a count of good headers in a row (see `Link receiver`_). The
+  reason is the pending sign-off item ``deframer-false-lock``. One bad header
+  within the last 8 rounds could leave an imitating payload group the only
+  position at 8 while the true header's count was below 4.
+
 Data flow
 =========
 
@@ -110,20 +118,40 @@ Link receiver
 The data lanes are sampled on the rising edge of the link clock by capture
 flops next to the pads. After the link-domain reset, an unlock or a relock
 request, the deframer hunts for the frame boundary. A round counter steps
-through the 13 positions of a frame, and each position keeps a count of the
-good headers (hit or marker code) seen there in a row. The count saturates at
-8 and a bad code clears it. The deframer decides only at the end of a round,
-and a count of 8 takes 8 complete rounds, so every position is judged over the
-same rounds. A position wins a round end when its count is 8 and every other
-position's count is below 4. The deframer locks when the same position wins
-two round ends in a row, and otherwise keeps hunting.
+through the 13 positions of a frame. Its first round starts with the nibble
+after the hunt starts, and every round ends at position 12. At each position
+the deframer checks whether the nibble is a header code (hit or marker) and
+keeps the results of the last 8 checks there. The hunt start sets all of them
+to bad.
 
-The second and third conditions guard against a payload group that imitates a
-header for many frames (the orbit bits). A true header that took a bad code
-trails such a group by a few rounds, so the group would be the only position
-at 8 for a while. When the stream stops, the true header position turns bad
-one round end before the group does. In both cases the lock waits until the
-imitation ends, which can take up to 32 orbits.
+.. table:: Hunt terms
+
+   =========  ===============================================
+   Term       Condition on a position's last 8 check results
+   =========  ===============================================
+   full       all 8 good
+   present    at least 6 good
+   =========  ===============================================
+
+The deframer decides only at a round end, after the check of position 12. A
+position wins a round end when it is full and no other position is present.
+The deframer locks when the same position wins two round ends in a row, and
+otherwise keeps hunting. A full position needs 8 checks, so nothing wins
+before the 8th round end, and a clean stream locks at the 9th. The first frame
+delivered is the one whose header falls in the 10th round.
+
+The presence test guards against a payload group that imitates a header for
+many frames (the orbit bits). While the imitation lasts, the group is full
+whenever the true header is, so neither wins. A true header with one or two
+bad codes among its last 8 checks is still present and keeps the group from
+winning. When the imitation ends, the group stays present through its first
+two bad checks. With clean headers the true header then wins at the end of the
+round of the group's third bad check and locks one round later. The lock
+waits until the imitation ends, which can take up to 32 orbits. A stream that
+stops cannot give a false lock, because the group fails within one round of
+the true header, while the true header stays present for two bad checks. A
+true header with three or more bad codes among its last 8 checks no longer
+blocks a full group, so a link with that error rate can lock on an imitation.
 
 While locked, every 13th nibble is a header. A good header makes the next 12
 nibbles a payload, which is pushed into the link FIFO as one hit or marker

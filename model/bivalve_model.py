@@ -11,7 +11,8 @@ HALF_RANGE = 1 << 23
 HEADER_HIT = 0xA
 HEADER_MARKER = 0x5
 FRAME_NIBBLES = 13
-LOCK_COUNT = 8
+HISTORY_CHECKS = 8
+PRESENT_CHECKS = 6
 UNLOCK_ERRORS = 4
 BUFFER_RECORDS = 1024
 SUM_MAX = 2047
@@ -70,36 +71,38 @@ class Deframer:
     """Frame lock and payload assembly on one link's nibble stream"""
 
     def __init__(self):
-        self.position = FRAME_NIBBLES - 1
         self.hunt()
 
     def hunt(self):
+        # the next nibble opens a round, and every position starts with bad checks
         self.locked = False
-        self.counts = [0] * FRAME_NIBBLES
-        # a round already begun when the hunt starts is not a complete round
-        self.rounds = 0 if self.position == FRAME_NIBBLES - 1 else -1
+        self.position = FRAME_NIBBLES - 1
+        self.history = [[False] * HISTORY_CHECKS for _ in range(FRAME_NIBBLES)]
+        self.candidate = None
         self.errors = 0
         self.header = None
         self.payload = []
 
     def push(self, nibble):
         self.position = (self.position + 1) % FRAME_NIBBLES
-        entries = []
         if self.locked:
-            entries = self.locked_nibble(nibble)
-        else:
-            good = nibble in (HEADER_HIT, HEADER_MARKER)
-            count = self.counts[self.position]
-            self.counts[self.position] = min(count + 1, LOCK_COUNT) if good else 0
-            if self.position == FRAME_NIBBLES - 1:
-                self.rounds += 1
-                full = [p for p, c in enumerate(self.counts) if c == LOCK_COUNT]
-                if self.rounds >= LOCK_COUNT and len(full) == 1:
-                    self.locked = True
-                    self.lock_position = full[0]
-                    self.errors = 0
-                    entries.append(("lock", None))
-        return entries
+            return self.locked_nibble(nibble)
+        good = nibble in (HEADER_HIT, HEADER_MARKER)
+        self.history[self.position] = self.history[self.position][1:] + [good]
+        if self.position != FRAME_NIBBLES - 1:
+            return []
+
+        # a full position wins a round end when no other position is present
+        full = [p for p, checks in enumerate(self.history) if all(checks)]
+        present = [p for p, checks in enumerate(self.history) if sum(checks) >= PRESENT_CHECKS]
+        winner = full[0] if full and len(present) == 1 else None
+        if winner is not None and winner == self.candidate:
+            self.locked = True
+            self.lock_position = winner
+            self.errors = 0
+            return [("lock", None)]
+        self.candidate = winner
+        return []
 
     def locked_nibble(self, nibble):
         if self.position == self.lock_position:

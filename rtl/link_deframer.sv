@@ -20,12 +20,14 @@ module link_deframer
   localparam logic [2:0] KIND_LOCK   = 3'b100;
 
   localparam int FRAME_CYCLES = 13;
-  localparam int LOCK_HEADERS = 8;
+  localparam int HISTORY_CHECKS = 8;
+  localparam int PRESENT_CHECKS = 6;
   localparam int UNLOCK_ERRORS = 4;
 
   logic       locked;
   logic [3:0] position;
-  logic [3:0] good_count [FRAME_CYCLES];
+  logic [HISTORY_CHECKS-1:0] history [FRAME_CYCLES];
+  logic [FRAME_CYCLES-1:0]   present_flag;
   logic       header_valid;
   logic       header_marker;
   logic [1:0] bad_headers;
@@ -33,15 +35,16 @@ module link_deframer
 
   logic        good;
   logic        round_end;
-  logic [3:0]  count_next;
-  logic [12:0] eight;
-  logic [12:0] half;
-  logic        contested;
-  logic        single;
+  logic [HISTORY_CHECKS-1:0] history_next;
+  logic [2:0]  kept_good;
+  logic        present_next;
+  logic [FRAME_CYCLES-1:0] full;
+  logic [FRAME_CYCLES-1:0] present;
   logic        candidate_valid;
   logic [3:0]  candidate_phase;
   logic        seen;
   logic        several;
+  logic        single;
   logic        lock_now;
   logic [3:0]  lock_phase;
   logic        header_cycle;
@@ -52,54 +55,53 @@ module link_deframer
   assign good = (nibble == HEADER_HIT) || (nibble == HEADER_MARKER);
   assign round_end = (position == 4'(FRAME_CYCLES - 1));
 
-  // count good headers at this position
+  // record this check in the history of this position
+  assign history_next = {history[0][HISTORY_CHECKS-2:0], good};
+
+  // count the good checks that stay in the history
   always_comb begin
-    if (!good) begin
-      count_next = '0;
-    end else if (good_count[0] == 4'(LOCK_HEADERS)) begin
-      count_next = good_count[0];
-    end else begin
-      count_next = good_count[0] + 4'd1;
+    kept_good = '0;
+    for (int check = 0; check < HISTORY_CHECKS - 1; check++) begin
+      kept_good = kept_good + 3'(history[0][check]);
     end
   end
 
-  // The counts rotate one place a cycle, so slot k holds position + k and only
-  // slot 0 is ever updated. At a round end slot 0 is position 12 and slot k is
-  // position k - 1.
+  // Both outcomes of the check are judged from registers, so the nibble
+  // only selects one of them on its way to the round-end decision.
+  assign present_next = good ? (kept_good >= 3'(PRESENT_CHECKS - 1)) : (kept_good >= 3'(PRESENT_CHECKS));
+
+  // The histories rotate one place a cycle, so slot k holds position + k and
+  // only slot 0 is ever updated. At a round end slot 0 is position 12 and
+  // slot k is position k - 1.
   always_comb begin
     for (int p = 0; p < FRAME_CYCLES - 1; p++) begin
-      eight[p] = good_count[p + 1][3];
-      half[p] = good_count[p + 1][3] | good_count[p + 1][2];
+      full[p] = &history[p + 1];
+      present[p] = present_flag[p + 1];
     end
-    eight[FRAME_CYCLES - 1] = count_next[3];
-    half[FRAME_CYCLES - 1] = count_next[3] | count_next[2];
+    full[FRAME_CYCLES - 1] = &history_next;
+    present[FRAME_CYCLES - 1] = present_next;
   end
 
-  // A true header that was hit by a recent bad code can trail a payload group
-  // that imitates a header, so no lock while another position holds 4 or more.
-  assign contested = |(half & ~eight);
-
-  // find exactly one full position
+  // A full position is present too, so a single present position that is
+  // full wins the round end.
   always_comb begin
     seen = 1'b0;
     several = 1'b0;
     lock_phase = '0;
     for (int p = 0; p < FRAME_CYCLES; p++) begin
-      several = several | (seen & eight[p]);
-      seen = seen | eight[p];
-      if (eight[p]) begin
+      several = several | (seen & present[p]);
+      seen = seen | present[p];
+      if (full[p]) begin
         lock_phase = lock_phase | 4'((FRAME_CYCLES - p) % FRAME_CYCLES);
       end
     end
   end
 
-  // A count of 8 takes 8 rounds from the start of the hunt, so no round count
-  // is needed to hold off the first decision.
-  assign single = seen && !several && !contested;
+  // A full history takes 8 rounds from the start of the hunt, so no round
+  // count is needed to hold off the first decision.
+  assign single = (|full) && !several;
 
-  // A stream that stops leaves the imitating group full for one round after
-  // the true header has gone bad, so the same single winner must stand at two
-  // round ends in a row.
+  // confirm the winner at a second round end
   assign lock_now = !restart && !locked && round_end && single && candidate_valid && (candidate_phase == lock_phase);
 
   // follow the locked frame
@@ -120,17 +122,19 @@ module link_deframer
     end
   end
 
-  // rotate the counts
+  // rotate the histories
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < FRAME_CYCLES; p++) begin
-        good_count[p] <= '0;
+        history[p] <= '0;
       end
+      present_flag <= '0;
     end else begin
       for (int p = 0; p < FRAME_CYCLES - 1; p++) begin
-        good_count[p] <= start_hunt ? 4'd0 : good_count[p + 1];
+        history[p] <= start_hunt ? '0 : history[p + 1];
       end
-      good_count[FRAME_CYCLES - 1] <= start_hunt ? 4'd0 : count_next;
+      history[FRAME_CYCLES - 1] <= start_hunt ? '0 : history_next;
+      present_flag <= start_hunt ? '0 : {present_next, present_flag[FRAME_CYCLES-1:1]};
     end
   end
 

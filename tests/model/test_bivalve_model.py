@@ -26,8 +26,8 @@ def marker(link, orbit, bucket=0, fine=0):
 
 
 def sync(link):
-    # eight frames for the hunt, which delivers none of them
-    return [{"link": link, "marker": 0}] * 8
+    # nine frames for the hunt, which delivers none of them
+    return [{"link": link, "marker": 0}] * 9
 
 
 def control(enable, hold=0, arm=0):
@@ -212,18 +212,49 @@ def test_r13_s5_hunt_from_every_position(offset, code):
     # orbit bits 8:5 sit in frame cycle 5; 0xB is not a header code
     same = frame(bm.HEADER_HIT, bm.hit_record(1, 2, code << 5, 1, 3, 0x11))
     changed = frame(bm.HEADER_HIT, bm.hit_record(1, 2, 0xB << 5, 1, 3, 0x11))
-    nibbles = same[bm.FRAME_NIBBLES - offset:] + same * 12 + changed * 4
+    nibbles = same[bm.FRAME_NIBBLES - offset:] + same * 12 + changed * 7
 
     deframer = bm.Deframer()
     entries = [entry for nibble in nibbles for entry in deframer.push(nibble)]
     kinds = [kind for kind, _ in entries]
     print(f"offset {offset} code {code:x}: {kinds}")
 
-    # the tail of a frame before the hunt holds the orbit nibble from offset 8
+    # The imitating position stays present for its first two bad checks, so
+    # the true header wins at the third round end from the change and locks
+    # at the fourth. The tail of a frame before the hunt holds the orbit
+    # nibble from offset 8, which moves the change one round later.
     delivered = 3 if offset <= 7 else 2
     assert kinds == ["lock"] + ["hit"] * delivered
     assert deframer.lock_position == offset
     assert all((payload >> 23) & 0x1FF == 0xB << 5 for kind, payload in entries if kind == "hit")
+
+
+# one or two bad headers in the last 8 rounds, which a run-length count missed
+@pytest.mark.parametrize("bad_frames", [[8], [5, 8]])
+def test_recent_header_errors_block_an_imitating_group(bad_frames):
+    record = bm.hit_record(1, 2, bm.HEADER_HIT << 5, 1, 3, 0x11)
+    same = frame(bm.HEADER_HIT, record)
+    bad = frame(0x0, record)
+    frames = [same] * 16
+    for index in bad_frames:
+        frames[index] = bad
+
+    deframer = bm.Deframer()
+    entries = [entry for nibbles in frames for nibble in nibbles for entry in deframer.push(nibble)]
+    assert entries == []
+    assert not deframer.locked
+
+
+def test_three_recent_header_errors_let_an_imitating_group_win():
+    record = bm.hit_record(1, 2, bm.HEADER_HIT << 5, 1, 3, 0x11)
+    same = frame(bm.HEADER_HIT, record)
+    bad = frame(0x0, record)
+    frames = [same] * 8 + [bad, same, bad, same, bad] + [same] * 3
+
+    deframer = bm.Deframer()
+    entries = [entry for nibbles in frames for nibble in nibbles for entry in deframer.push(nibble)]
+    assert [kind for kind, _ in entries] == ["lock", "hit"]
+    assert deframer.lock_position == 5
 
 
 def test_r13_idle_only_stream_locks():
@@ -232,7 +263,7 @@ def test_r13_idle_only_stream_locks():
     for k in range(12):
         for nibble in frame(bm.HEADER_MARKER, bm.marker_record(bm.make_time(3, k, 0))):
             entries += deframer.push(nibble)
-    assert [kind for kind, _ in entries] == ["lock"] + ["marker"] * 4
+    assert [kind for kind, _ in entries] == ["lock"] + ["marker"] * 3
 
 
 def test_deframer_unlocks_after_four_bad_headers():
@@ -240,7 +271,7 @@ def test_deframer_unlocks_after_four_bad_headers():
     bad = frame(0x0, 0)
     deframer = bm.Deframer()
     entries = []
-    for nibbles in [good] * 9 + [bad] * 3 + [good] + [bad] * 4:
+    for nibbles in [good] * 10 + [bad] * 3 + [good] + [bad] * 4:
         for nibble in nibbles:
             entries += deframer.push(nibble)
     kinds = [kind for kind, _ in entries]
@@ -363,17 +394,17 @@ def test_relock_while_present_drops_older_records():
     ]
 
 
-# S5 after an unlock: the round in which the hunt restarts is not a complete round
-def test_s5_hunt_after_unlock_ignores_partial_round():
+# S5 after an unlock: the hunt counts its rounds from the nibble after the bad header
+def test_s5_hunt_after_unlock_starts_a_round():
     record = bm.hit_record(1, 2, bm.HEADER_HIT << 5, 1, 3, 0x11)
     same = frame(bm.HEADER_HIT, record)
     bad = frame(0x0, record)
     changed = frame(bm.HEADER_HIT, bm.hit_record(1, 2, 0xB << 5, 1, 3, 0x11))
     deframer = bm.Deframer()
     entries = []
-    for nibbles in [changed] * 9 + [bad] * 4 + [same] * 10 + [changed] * 4:
+    for nibbles in [changed] * 10 + [bad] * 4 + [same] * 10 + [changed] * 8:
         for nibble in nibbles:
             entries += deframer.push(nibble)
     kinds = [kind for kind, _ in entries]
     assert kinds == ["lock", "hit"] + ["frame_error"] * 3 + ["unlock", "lock"] + ["hit"] * 3
-    assert deframer.lock_position == 0
+    assert deframer.lock_position == bm.FRAME_NIBBLES - 1
