@@ -225,9 +225,29 @@ event after reset or run arm, and before each event whose orbit differs from
 that of the last orbit word sent. The event follows in the next frame.
 
 A cycle in which ``out_frame`` is low and that does not follow a cycle with
-``out_frame`` high is idle, and ``out_data`` is 0 in it. Frames follow back to
-back while events wait, and the port never shows an idle cycle while the
-output FIFO holds an event.
+``out_frame`` high is idle, and ``out_data`` is 0 in it.
+
+Events leave in the order in which the output FIFO accepts them. The FIFO
+accepts an event in a cycle W in which ``in_valid`` and ``in_ready`` of
+``u_core.u_out_fifo`` are both high. The first cycle of the event's frames
+(``out_frame`` high), which is that of its orbit word when one precedes it,
+is the cycle
+
+   S = max(W + 7, P + 2)
+
+where P is the first cycle of the previous event's own frame. After reset
+only W + 7 counts. This holds exactly, whether the FIFO is empty, holds
+other events or is full. The port therefore idles in a cycle only when every
+event accepted 7 or more cycles before has already started, and an event
+accepted while others wait follows the previous frame without an idle cycle.
+A run arm in the second cycle of an event's orbit word puts another orbit
+word before the event, which delays the event's own frame, and so the next P,
+by two cycles.
+
+The window releases an event (``release_head`` of ``u_core.u_coinc_window``
+high in cycle R) into its output register, which offers it to the FIFO in the
+next cycle. W is R + 1 when the FIFO's ``in_ready`` is high in cycles R and
+R + 1. Once the FIFO has backed up, only W is exact.
 
 Configuration ring
 ==================

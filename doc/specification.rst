@@ -374,8 +374,33 @@ bursts while space remains.
 
 The output port sends each event as one frame of two core cycles, preceded by
 an orbit word whenever the event's orbit differs from the last orbit sent, and
-before the first event after reset or run arm. Frames follow back to back
-while events wait, and the port never idles while the FIFO holds an event.
+before the first event after reset or run arm. An event reaches the port's
+output flops 7 cycles after the FIFO accepts it, and frames follow back to
+back while accepted events wait. Bivalve-ROC interface, section Output port,
+gives the exact rule.
+
+.. table:: Output FIFO path of an event accepted in cycle W
+
+   =====  ====================================================================
+   Cycle  Stage
+   =====  ====================================================================
+   W      Accepted into the write stage
+   W+1    Write stage head, write issued unless a read takes the SRAM port
+   W+2    SRAM write (enable, address and data from their registers), read
+          issued
+   W+3    SRAM read
+   W+4    SRAM output
+   W+5    Read data register at the macro's pins
+   W+6    Head register, taken by the port
+   W+7    First word on ``out_frame`` and ``out_data``
+   =====  ====================================================================
+
+The head and pin registers and the reads in flight hold at most two words.
+While the port sends back to back, each take issues the next read, and that
+word reaches the head register in time for the following take. A write waits
+only for reads of words ahead of it, so the wait never delays its event
+beyond the later of W + 7 and the end of the previous frame.
+
 ``out_frame`` and ``out_data`` come straight from flops at the east edge.
 ``out_clk`` is the core clock at those flops' clock-tree leaf, inverted and
 delayed in the ``clock_forward`` wrapper (see `Output window`_). In RTL
