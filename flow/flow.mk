@@ -226,12 +226,12 @@ eco_run = cd $(PROJECT_ROOT) && export ROUTED_ODB=$(1) ECO_ODB=$(2) ECO_REPORT=$
 	MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) && \
 	$(call router_run,flow/eco.tcl,$(3).log) && grep -h '^eco:' $(3).log
 
-# ECO round on a routed copy with hold buffers taken out, which must repair them
+# ECO round on a routed copy with a raised hold target, which must repair it
 ECO_CASE_DIR := $(FLOW_BUILD)/eco_case
 .PHONY: eco-case
 eco-case: $(ORFS_RESULTS)/5_route.odb
 	mkdir -p $(ECO_CASE_DIR)
-	$(call eco_run,$<,$(ECO_CASE_DIR)/6_eco.odb,$(ECO_CASE_DIR)/eco,tests/cases/eco_hold_removed.tcl)
+	$(call eco_run,$<,$(ECO_CASE_DIR)/6_eco.odb,$(ECO_CASE_DIR)/eco,tests/cases/eco_hold_raised.tcl)
 	grep -q 'changed: [1-9]' $(ECO_CASE_DIR)/eco.txt || { echo "eco-case: FAIL, no repair round ran"; exit 1; }
 
 # Picture of the routed layout
