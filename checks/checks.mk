@@ -120,3 +120,41 @@ checks-cases:
 	sed -f $(CASES)/scan_tie_sce.sed $(SMALL_NETLIST) > $(CHECKS_BUILD)/cases/scan_enable/netlist.v; \
 	$(call expect_failure,scan_tie_sce,( $(call scan_check,$(CHECKS_BUILD)/cases/scan_enable/netlist.v,$(CHECKS_BUILD)/cases/scan_enable) ),FAIL chain .* differ); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Hand-off views against the layout they came from
+HANDOFF_CASES := $(CHECKS_BUILD)/handoff_cases
+handoff_views = python3 checks/handoff_views.py --dir $(HANDOFF_DIR) --def $(FINAL_DEF) --pads flow/pads.csv \
+	--final-gds $(FINAL_GDS) --constraints constraints
+
+.PHONY: check-handoff handoff-cases
+check-handoff:
+	@$(handoff_views)
+
+# Edit a copy of one view, then expect its check to fail
+# $(call handoff_case,CASE,CHECK,VIEW,SOURCE,PATTERN)
+handoff_case = if sed -f $(CASES)/$(1).sed $(4) > $(HANDOFF_CASES)/$(1).in; then \
+		$(call expect_failure,$(1),$(handoff_views) --only $(2) --view $(3)=$(HANDOFF_CASES)/$(1).in,$(5)); \
+	else \
+		echo "handoff-cases: $(1) could not edit $(4)"; failed=$$((failed + 1)); \
+	fi
+
+# Bad copies of the views in build/handoff, each of which must fail
+handoff-cases:
+	@test -f $(HANDOFF_DIR)/handoff.ok || { echo "handoff-cases: FAIL no hand-off views in $(HANDOFF_DIR)"; exit 1; }
+	@mkdir -p $(HANDOFF_CASES) $(CHECKS_BUILD)/cases
+	@passed=0; failed=0; \
+	$(call handoff_case,handoff_lef_side,lef,lef,$(HANDOFF_DIR)/bivalve_roc.lef,FAIL lef: pin link0_clk stands on the west side); \
+	$(call handoff_case,handoff_lef_size,lef,lef,$(HANDOFF_DIR)/bivalve_roc.lef,FAIL lef: macro size); \
+	$(call handoff_case,handoff_lef_layer,lef,lef,$(HANDOFF_DIR)/bivalve_roc.lef,FAIL lef: bond pad of busy .* is not a TopMetal2 shape); \
+	$(call handoff_case,handoff_lib_port,liberty,liberty_slow,$(HANDOFF_DIR)/bivalve_roc_slow.lib,FAIL liberty slow: port ring_out of the netlist is missing); \
+	$(call handoff_case,handoff_lib_clock,liberty,liberty_typ,$(HANDOFF_DIR)/bivalve_roc_typ.lib,FAIL liberty typ: pin ring_clk is not marked as a clock); \
+	$(call handoff_case,handoff_lib_slow_as_fast,liberty,liberty_fast,$(HANDOFF_DIR)/bivalve_roc_slow.lib,FAIL liberty: .* not slowest at slow and fastest at fast); \
+	$(call handoff_case,handoff_log_corners,liberty,log_slow,$(HANDOFF_DIR)/slow.log,FAIL liberty slow: its session also read); \
+	$(call handoff_case,handoff_spef_unknown,spef,spef,$(HANDOFF_DIR)/bivalve_roc.spef,FAIL spef: net _99005_ is unknown to the netlist); \
+	$(call handoff_case,handoff_spef_missing,spef,spef,$(HANDOFF_DIR)/bivalve_roc.spef,FAIL spef: net .* has wires in the layout but no parasitics); \
+	$(call handoff_case,handoff_netlist_port,netlist,netlist,$(HANDOFF_DIR)/bivalve_roc.v,FAIL netlist: rst_b is a port of only one); \
+	$(call handoff_case,handoff_sdc_changed,sdc,sdc_func,$(HANDOFF_DIR)/bivalve_roc_func.sdc,FAIL sdc: .* differs from); \
+	head -c 1048576 $(HANDOFF_DIR)/bivalve_roc.gds > $(HANDOFF_CASES)/handoff_gds_cut.in; \
+	$(call expect_failure,handoff_gds_cut,$(handoff_views) --only gds --view gds=$(HANDOFF_CASES)/handoff_gds_cut.in,FAIL gds: the hand-off GDS differs); \
+	rm -f $(HANDOFF_CASES)/*.in; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -3,9 +3,11 @@
 HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
 FINAL_ODB   ?= $(ORFS_RESULTS)/5_route.odb
 FINAL_GDS   ?= $(FLOW_BUILD)/results/final.gds
+FINAL_DEF   ?= $(ROUTED_DEF)
 
 .PHONY: handoff
-handoff: $(HANDOFF_DIR)/handoff.ok
+handoff: $(HANDOFF_DIR)/handoff.ok $(FINAL_DEF)
+	@$(MAKE) --no-print-directory check-handoff
 
 # Write each corner's views in a session of its own, slow first for the SPEF
 $(HANDOFF_DIR)/handoff.ok: $(FINAL_ODB) $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(PROJECT_ROOT)/flow/handoff.tcl

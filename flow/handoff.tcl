@@ -5,7 +5,10 @@ set out_dir $::env(HANDOFF_DIR)
 set design bivalve_roc
 
 # Read the corner and the final layout
-foreach lib $::env(LIBS) { read_liberty $lib }
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+    puts "handoff: corner $corner reads $lib"
+}
 read_db $::env(LAYOUT_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
