@@ -124,7 +124,7 @@ checks-cases:
 # Hand-off views against the layout they came from
 HANDOFF_CASES := $(CHECKS_BUILD)/handoff_cases
 handoff_views = python3 checks/handoff_views.py --dir $(HANDOFF_DIR) --def $(FINAL_DEF) --pads flow/pads.csv \
-	--final-gds $(FINAL_GDS) --constraints constraints
+	--final-gds $(HANDOFF_GDS) --constraints constraints
 
 .PHONY: check-handoff handoff-cases
 check-handoff:

@@ -1,16 +1,19 @@
 # Hand-off views of the final layout
 
+# To hand off a layout built in another folder, pass FINAL_ODB, FINAL_DEF and
+# HANDOFF_GDS. Passing FINAL_GDS instead would make the GDS rule rebuild that file.
 HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
 FINAL_ODB   ?= $(ORFS_RESULTS)/5_route.odb
 FINAL_GDS   ?= $(FLOW_BUILD)/results/final.gds
 FINAL_DEF   ?= $(ROUTED_DEF)
+HANDOFF_GDS ?= $(FINAL_GDS)
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/handoff.ok $(FINAL_DEF)
 	@$(MAKE) --no-print-directory check-handoff
 
 # Write each corner's views in a session of its own, slow first for the SPEF
-$(HANDOFF_DIR)/handoff.ok: $(FINAL_ODB) $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(PROJECT_ROOT)/flow/handoff.tcl
+$(HANDOFF_DIR)/handoff.ok: $(FINAL_ODB) $(HANDOFF_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(PROJECT_ROOT)/flow/handoff.tcl
 	mkdir -p $(HANDOFF_DIR)
 	rm -f $@
 	cd $(PROJECT_ROOT) && export LAYOUT_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF_DIR) SDC=$(FUNC_SDC) \
@@ -18,7 +21,7 @@ $(HANDOFF_DIR)/handoff.ok: $(FINAL_ODB) $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(
 	CORNER=slow LIBS="$(SLOW_LIBS)" $(call router_run,flow/handoff.tcl,$(HANDOFF_DIR)/slow.log) && \
 	CORNER=typ LIBS="$(TYP_LIBS)" $(call router_run,flow/handoff.tcl,$(HANDOFF_DIR)/typ.log) && \
 	CORNER=fast LIBS="$(FAST_LIBS)" $(call router_run,flow/handoff.tcl,$(HANDOFF_DIR)/fast.log)
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/bivalve_roc.gds
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/bivalve_roc.gds
 	cp $(FUNC_SDC) $(HANDOFF_DIR)/bivalve_roc_func.sdc
 	cp $(SHIFT_SDC) $(HANDOFF_DIR)/bivalve_roc_shift.sdc
 	cd $(HANDOFF_DIR) && ls -l bivalve_roc* && sha256sum bivalve_roc* > SHA256SUMS
