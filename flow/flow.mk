@@ -208,6 +208,7 @@ ROUTED_DEF     := $(FLOW_BUILD)/routed.def
 LAYOUT_PICTURE := $(PROJECT_ROOT)/doc/layout.png
 layout-picture: $(LAYOUT_PICTURE)
 $(ROUTED_DEF): $(ORFS_RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/write_def.tcl
+	mkdir -p $(REPORT_DIR)
 	cd $(PROJECT_ROOT) && LAYOUT_ODB=$< LAYOUT_DEF=$@ $(call router_run,flow/write_def.tcl,$(REPORT_DIR)/write_def.log)
 $(LAYOUT_PICTURE): $(ROUTED_DEF) $(PROJECT_ROOT)/flow/picture.tcl
 	cd $(PROJECT_ROOT) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=$@ PICTURE_WIDTH=640 \
