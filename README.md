@@ -72,9 +72,17 @@ enables that no output can see (runs/m2_mutants.rst).
 ## Use
 
 You need the machine's tools: the `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with the IHP SG13G2 kit under `$PDK_ROOT`, Verilator,
-KLayout and Python 3. The synthesis, layout, simulation and equivalence tools
-and their versions are listed in [tools/README.rst](tools/README.rst).
+OpenROAD-flow-scripts under `$FLOW_HOME` with the IHP SG13G2 kit under
+`$PDK_ROOT`, Verilator, KLayout and Python 3, and `$PYTHON_EXE` naming a
+Python that has the `klayout` module (the GDS merge and fill use it). The
+synthesis, layout, simulation and equivalence tools and their versions are
+listed in [tools/README.rst](tools/README.rst).
+
+The layout sessions take `NUM_CORES` threads (6 unless you set it), synthesis
+`SYNTH_THREADS` (6) and the fill `FILL_THREADS` (4). On a shared machine, pass
+them to make, for example `make handoff NUM_CORES=4 SYNTH_THREADS=4`. From a
+clean checkout that command runs synthesis, the whole layout and the GDS
+before it writes the views, in about 10 minutes with 4 threads.
 
 | command | what it does |
 |---|---|
@@ -85,7 +93,9 @@ and their versions are listed in [tools/README.rst](tools/README.rst).
 | `make route`, `make gds` | clock trees, routing and the GDS with seal ring and fill |
 | `make signoff` | everything to the GDS, the `signoff` command and the project's own checks |
 | `make signoff-checks` | the project's own checks on the layout that exists |
-| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC in `build/handoff`, then `make check-handoff` |
+| `make check-handoff` | the hand-off views against the layout they came from |
+| `make handoff-cases` | bad copies of the views, each of which the check must reject |
 | `make signoff-function` | sign-off of the RTL, bench, coverage and mutants |
 | `make model` | the Murphi models of the merge and the window (outside CI) |
 
