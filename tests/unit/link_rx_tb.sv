@@ -67,7 +67,7 @@ module link_rx_tb;
   task automatic fail(input string message);
     errors++;
     test_errors++;
-    if (errors <= 30) begin
+    if (test_errors <= 10) begin
       $display("ERROR %0t [%s] %s", $time, test_name, message);
     end
   endtask
@@ -187,9 +187,9 @@ module link_rx_tb;
   logic [2:0] model_kind;
   logic       model_push;
   logic [47:0] model_payload;
-  int  model_count [13];
+  logic [7:0] model_history [13];
   int  model_position = 0;
-  int  model_rounds = 0;
+  int  model_round = 0;
   int  model_candidate = -1;
   bit  model_locked = 0;
   int  model_lock_position = 0;
@@ -203,6 +203,13 @@ module link_rx_tb;
   int  restarts_seen = 0;
   int  last_lock_frame = -1;
   int  record_pushes = 0;
+  int  nibble_round [longint];
+  int  dut_locks = 0;
+  int  dut_lock_round = -1;
+  int  dut_errors = 0;
+  int  dut_misplaced = 0;
+  bit  dut_after_lock = 0;
+  int  judged_end_id = 0;
   int  toggle_age = 0;
   logic toggle_last = 0;
 
@@ -213,13 +220,17 @@ module link_rx_tb;
 
   entry_t pushed [$];
 
+  function automatic longint lanes_key(int id, int cycle);
+    return longint'(id) * 13 + cycle;
+  endfunction
+
   task automatic model_restart();
     model_locked = 0;
     model_position = 0;
-    model_rounds = 0;
+    model_round = 0;
     model_candidate = -1;
     for (int p = 0; p < 13; p++) begin
-      model_count[p] = 0;
+      model_history[p] = '0;
     end
   endtask
 
@@ -235,11 +246,14 @@ module link_rx_tb;
     logic good;
     logic restart;
     logic relock;
-    int full;
-    int contested;
+    int present;
     int previous_candidate;
     int which;
+    int round_now;
+    bit hunting_now;
     nibble = lanes_nibble;
+    round_now = model_round;
+    hunting_now = !model_locked;
     if (!dut.link_rst_n) begin
       model_restart();
       model_header_valid = 0;
@@ -265,32 +279,30 @@ module link_rx_tb;
       if (!model_locked) begin
         model_header_valid = 0;
         model_bad = 0;
-        model_count[model_position] = good ? ((model_count[model_position] == 8) ? 8 : model_count[model_position] + 1) : 0;
+        model_history[model_position] = {model_history[model_position][6:0], good};
+        if (!restart) begin
+          nibble_round[lanes_key(lanes_id, lanes_cycle)] = model_round;
+        end
         if (model_position == 12) begin
-          if (model_rounds < 8) begin
-            model_rounds++;
-          end
-          if (model_rounds >= 8 && !restart) begin
-            full = 0;
-            which = 0;
-            contested = 0;
+          if (!restart) begin
+            present = 0;
+            which = -1;
             for (int p = 0; p < 13; p++) begin
-              if (model_count[p] == 8) begin
-                full++;
+              if ($countones(model_history[p]) >= 6) begin
+                present++;
                 which = p;
-              end else if (model_count[p] >= 4) begin
-                contested = 1;
               end
             end
             previous_candidate = model_candidate;
-            model_candidate = (full == 1 && !contested) ? which : -1;
-            if (full == 1 && !contested && previous_candidate == which) begin
+            model_candidate = (present == 1 && model_history[which] == 8'hFF) ? which : -1;
+            if (model_candidate >= 0 && previous_candidate == model_candidate) begin
               model_locked = 1;
               model_lock_position = which;
               model_push = 1;
               model_kind = 3'b100;
             end
           end
+          model_round++;
         end
         model_position = (model_position + 1) % 13;
       end else begin
@@ -332,6 +344,20 @@ module link_rx_tb;
       if (model_push && model_kind == 3'b100) begin
         locks_seen++;
         last_lock_frame = lanes_id;
+      end
+
+      // Follow the deframer's own lock, so that a lock on a payload group
+      // shows as a frame error or a misaligned record just after it.
+      if (dut.u_deframer.push && dut.u_deframer.push_kind == 3'b100) begin
+        dut_locks++;
+        dut_lock_round = hunting_now ? round_now : -1;
+        dut_after_lock = 1;
+      end else if (dut.u_deframer.push && dut_after_lock && lanes_id >= 0 && lanes_id < judged_end_id) begin
+        if (dut.u_deframer.push_kind[1]) begin
+          dut_errors++;
+        end else if (lanes_cycle != 12 || sent[lanes_id].payload !== dut.u_deframer.push_payload) begin
+          dut_misplaced++;
+        end
       end
 
       // records must be whole frames that were sent
@@ -642,13 +668,73 @@ module link_rx_tb;
     end_test();
   endtask
 
+  // Lock round that the frame lock rule gives for a hunt in which every
+  // header is good from first_header_round on except the one in
+  // error_round (-1 for none), and one payload group imitates a header in
+  // every round up to imitation_round and in none after. The true position
+  // is full 8 rounds after its last bad check, and the group stops being
+  // present once 3 of its last 8 checks are bad. The lock follows at the
+  // next round end.
+  function automatic int rule_lock_round(int first_header_round, int error_round, int imitation_round);
+    int wins;
+    wins = first_header_round + 7;
+    if (error_round >= 0 && error_round + 8 > wins) begin
+      wins = error_round + 8;
+    end
+    if (imitation_round + 3 > wins) begin
+      wins = imitation_round + 3;
+    end
+    return wins + 1;
+  endfunction
+
+  // Judge one hunt by the deframer's own pushes: one lock, at the round end
+  // that the rule gives, and only whole frames after it.
+  task automatic judge_hunt(input int first_id, input int error_id, input int imitation_id, input int group,
+                            input int locks_before, input int errors_before, input int misplaced_before,
+                            output string verdict);
+    int header_round;
+    int error_round;
+    int imitation_round;
+    int expected;
+    verdict = "unjudged";
+    if (!nibble_round.exists(lanes_key(first_id, 0)) || !nibble_round.exists(lanes_key(imitation_id, group)) ||
+        (error_id >= 0 && !nibble_round.exists(lanes_key(error_id, 0)))) begin
+      fail("bench: a judged nibble was not seen in the hunt");
+      return;
+    end
+    header_round = nibble_round[lanes_key(first_id, 0)];
+    error_round = (error_id >= 0) ? nibble_round[lanes_key(error_id, 0)] : -1;
+    imitation_round = nibble_round[lanes_key(imitation_id, group)];
+    expected = rule_lock_round(header_round, error_round, imitation_round);
+    verdict = "ok";
+    if (dut_locks == locks_before + 1 && dut_lock_round != expected) begin
+      verdict = $sformatf("round %0d not %0d", dut_lock_round, expected);
+    end
+    if (dut_errors != errors_before || dut_misplaced != misplaced_before || dut_locks != locks_before + 1) begin
+      verdict = $sformatf("false lock, %0d locks", dut_locks - locks_before);
+    end
+    if (dut_errors != errors_before || dut_misplaced != misplaced_before) begin
+      fail($sformatf("false lock: %0d frame errors and %0d misaligned records after the lock in round %0d (error in round %0d, imitation to round %0d)",
+                     dut_errors - errors_before, dut_misplaced - misplaced_before, dut_lock_round, error_round, imitation_round));
+    end
+    if (dut_locks != locks_before + 1) begin
+      fail($sformatf("%0d locks, expected 1", dut_locks - locks_before));
+    end else if (dut_lock_round != expected) begin
+      fail($sformatf("lock at round end %0d, the rule gives %0d (error in round %0d, imitation to round %0d)",
+                     dut_lock_round, expected, error_round, imitation_round));
+    end
+  endtask
+
   // R13 and S5: payload nibble equal to a header code at every hunt position
   task automatic test_false_lock();
     logic [3:0] codes [2];
+    int first_id;
     int first_plain;
     int delivered_before;
+    string verdict;
     int locks_before;
-    int pushes_before;
+    int errors_before;
+    int misplaced_before;
     logic [47:0] payload;
     codes[0] = HEADER_HIT;
     codes[1] = HEADER_MARKER;
@@ -661,6 +747,7 @@ module link_rx_tb;
         align_frame.header = HEADER_HIT;
         align_frame.payload = payload;
         restart_link(position);
+        first_id = next_id;
         for (int n = 0; n < 24; n++) begin
           payload = plain_payload();
           payload[31:28] = codes[code];
@@ -671,21 +758,15 @@ module link_rx_tb;
           payload = plain_payload();
           queue_frame((n % 3 == 0) ? HEADER_MARKER : HEADER_HIT, payload);
         end
-        locks_before = locks_seen;
+        judged_end_id = next_id;
+        locks_before = dut_locks;
+        errors_before = dut_errors;
+        misplaced_before = dut_misplaced;
         delivered_before = delivered;
-        pushes_before = record_pushes;
         wait_sent();
-        if (locks_seen != locks_before + 1) begin
-          fail($sformatf("%0d locks", locks_seen - locks_before));
-        end else if (last_lock_frame < first_plain) begin
-          fail($sformatf("locked in frame %0d, before the first plain frame %0d", last_lock_frame, first_plain));
-        end
+        judge_hunt(first_id, -1, first_plain - 1, 5, locks_before, errors_before, misplaced_before, verdict);
         if (!locked) begin
           fail("not locked after the plain frames");
-        end
-        // the winner must stand at two round ends, so the lock comes in the third plain frame
-        if (record_pushes - pushes_before < 9) begin
-          fail($sformatf("only %0d records after lock in frame %0d, first plain frame %0d", record_pushes - pushes_before, last_lock_frame, first_plain));
         end
         for (int n = delivered_before; n < delivered; n++) begin
           if (delivered_data[n][31:28] == codes[code]) begin
@@ -694,6 +775,60 @@ module link_rx_tb;
         end
         end_test();
       end
+    end
+    align_frame.header = ZERO;
+    align_frame.payload = '0;
+  endtask
+
+  // A header error at the true position in each of the 10 rounds of the
+  // decision (8 rounds of checks and 2 round ends), while each payload
+  // group in turn imitates a header from the hunt start until at least 2
+  // rounds after the error. The hunt starts at a different frame cycle in
+  // every case.
+  task automatic test_header_error_lock();
+    logic [47:0] payload;
+    logic [3:0] code;
+    logic [3:0] header;
+    int first_id;
+    int imitation_frames;
+    int locks_before;
+    int errors_before;
+    int misplaced_before;
+    string verdict;
+    for (int offset = 0; offset < 10; offset++) begin
+      begin_test($sformatf("header error in frame %0d of an imitating payload group", offset));
+      imitation_frames = (offset + 3 > 10) ? offset + 3 : 10;
+      for (int group = 1; group <= 12; group++) begin
+        code = ((offset + group) % 2 == 0) ? HEADER_HIT : HEADER_MARKER;
+        filler_mode = 0;
+        payload = plain_payload();
+        payload[51 - 4 * group -: 4] = code;
+        align_frame.header = HEADER_HIT;
+        align_frame.payload = payload;
+        restart_link((group + 5 * offset) % 13);
+        first_id = next_id;
+        for (int n = 0; n < imitation_frames + 13; n++) begin
+          payload = plain_payload();
+          if (n < imitation_frames) begin
+            payload[51 - 4 * group -: 4] = code;
+          end
+          if (n == offset) begin
+            header = bad_header();
+          end else begin
+            header = (n % 3 == 0) ? HEADER_MARKER : HEADER_HIT;
+          end
+          queue_frame(header, payload);
+        end
+        judged_end_id = next_id;
+        locks_before = dut_locks;
+        errors_before = dut_errors;
+        misplaced_before = dut_misplaced;
+        wait_sent();
+        judge_hunt(first_id, first_id + offset, first_id + imitation_frames - 1, group,
+                   locks_before, errors_before, misplaced_before, verdict);
+        $display("%0t header error in frame %0d, payload group %0d: %s", $time, offset, group, verdict);
+      end
+      end_test();
     end
     align_frame.header = ZERO;
     align_frame.payload = '0;
@@ -1188,6 +1323,7 @@ module link_rx_tb;
     core_cycles(5);
     test_reset_state();
     test_false_lock();
+    test_header_error_lock();
     test_burst_false_lock();
     test_idle_stream();
     test_unlock();
