@@ -1665,9 +1665,15 @@ module bivalve_roc_tb;
   //--------------------------------------------------------------------
   // deframer lock
 
+  // Fine bins whose nibbles are no header code, so that orbit 336 at bucket 3
+  // imitates a header only in the orbit nibble
+  int imitating_fine [16] = '{1, 2, 3, 4, 6, 7, 8, 9, 11, 12, 13, 14, 15, 16, 17, 18};
+
   task automatic test_deframer();
     int imitate;
     int settle_orbit;
+    frame_t imitating;
+    int failures;
     logic [31:0] status;
 
     watchdog(600000.0);
@@ -1733,6 +1739,43 @@ module bivalve_roc_tb;
       fail($sformatf("link 0 lost lock after three bad headers, status %08h", status));
     end
     progress("three bad headers counted without losing lock");
+
+    // [R13] A header error in each of the 10 rounds of the decision while
+    // the orbit nibble of 16 records imitates a header (orbit 336). The frame
+    // lock rule gives the lock 4 rounds after the last imitating record, so
+    // the fifth frame after it is the first that must be delivered.
+    settle_orbit = 353;
+    for (int offset = 0; offset < 10; offset++) begin
+      do begin
+        settle_orbit++;
+      end while (imitates_header(to_time(at(settle_orbit, 3, 1), harmonic)));
+      for (int index = 0; index < 4; index++) begin
+        send_bad(0, 4'h3, {16'h1234, 24'(at(settle_orbit - 1, 3, 0)), 8'h11});
+      end
+      send_gap(0, (5 * offset) % 13);
+      for (int index = 0; index < 16; index++) begin
+        imitating = hit_frame(pixel_of(8'h12, 8'h34), to_time(at(336, 3, imitating_fine[index]), harmonic), 8'h11);
+        if (index == offset) begin
+          send_bad(0, 4'h0, imitating.payload);
+        end else begin
+          send_hit(0, at(336, 3, imitating_fine[index]), imitating.payload[47:32], imitating.payload[7:0]);
+        end
+      end
+      relock(0, at(settle_orbit, 3, 1), 5);
+      send_hit(0, at(settle_orbit, 3, 2), pixel_of(40 + offset, 20), 8'(offset + 1));
+      send_hit(0, at(settle_orbit, 3, 6), pixel_of(60, 20 + offset), 8'(offset + 2));
+      send_marker(0, at(settle_orbit, 5, 0));
+      set_idle_time(0, at(settle_orbit, 5, 0));
+      model.merge_until(at(settle_orbit, 5, 1));
+      wait_links_sent();
+      failures = errors;
+      wait_output($sformatf("[R13] header error in imitating record %0d", offset));
+      if (errors == failures) begin
+        progress($sformatf("[R13] header error in imitating record %0d: locked on the header in time", offset));
+      end
+    end
+    check_link_counters(0, "[R13] header errors");
+    progress("[R13] a header error in each of 10 rounds under an imitating orbit nibble, each hunt locked on the header in time");
   endtask
 
   //--------------------------------------------------------------------
