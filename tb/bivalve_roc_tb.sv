@@ -1141,6 +1141,46 @@ module bivalve_roc_tb;
       check_link_counters(link, "[S2] join after the high mark lapsed");
     end
     progress("[S2] links joined with earlier times after no link was present");
+
+    // [R8] Releases by different inputs that meet at the port. With the
+    // merge held, each link buffers one hit and a marker, so the window
+    // takes them on consecutive cycles. Link 2's hit releases link 0's
+    // entry, which goes out after an orbit word, and link 3's hit releases
+    // link 1's entry the cycle after. Link 4's hit releases both of those,
+    // and the markers release links 4 and 5 in orbit 314, which goes out
+    // after an orbit word while the port still sends orbit 313.
+    write_control(6'h3F, 1'b1, 1'b0);
+    send_hit(0, at(313, 5, 0), pixel_of(150, 10), 8'd21);
+    send_hit(1, at(313, 5, 2), pixel_of(150, 20), 8'd22);
+    send_hit(2, at(313, 5, 17), pixel_of(150, 30), 8'd23);
+    send_hit(3, at(313, 5, 19), pixel_of(150, 40), 8'd24);
+    send_hit(4, at(314, 5, 0), pixel_of(150, 50), 8'd25);
+    send_hit(5, at(314, 5, 1), pixel_of(150, 60), 8'd26);
+    close_links(at(314, 9, 0));
+    wait_links_sent();
+    log_frames = 1'b1;
+    frame_log.delete();
+    release_hold();
+    model.merge_until(at(314, 9, 1));
+    wait_output("[R8] releases by different inputs");
+    log_frames = 1'b0;
+    check_chip_counters("[R8] releases by different inputs");
+
+    // The six releases come within six cycles and the eight frames take
+    // sixteen, so the port must send them back to back.
+    if (frame_log.size() != 8) begin
+      fail($sformatf("[R8] releases by different inputs: %0d frames, expected 8", frame_log.size()));
+    end else begin
+      for (int frame = 1; frame < 8; frame++) begin
+        if (frame_log[frame] - frame_log[frame - 1] > 2.5 * clk_period) begin
+          fail($sformatf("[R8] releases by different inputs: idle of %0.0f cycles before frame %0d",
+                         (frame_log[frame] - frame_log[frame - 1]) / clk_period - 2.0, frame));
+        end
+      end
+      if (frame_log[7] - frame_log[0] < 14.5 * clk_period) begin
+        progress("[R8] events released by different inputs and orbit words met at the port without an idle cycle");
+      end
+    end
   endtask
 
   //--------------------------------------------------------------------
