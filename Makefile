@@ -11,7 +11,7 @@ include tools/equiv.mk
 -include model/model.mk
 include checks/checks.mk
 
-.PHONY: test unit signoff-function signoff-early lock
+.PHONY: test unit probe signoff-function signoff-early lock
 
 # every check of a landing
 test:
@@ -34,6 +34,24 @@ unit:
 	      echo "unit: $$bench seed $$seed FAILED (see $$log)"; tail -5 $$log; failed=1; \
 	    fi; \
 	  done; \
+	done; \
+	exit $$failed
+
+# Chip testbench runs with probes on the output FIFO and on every SRAM's pins
+PROBE_TESTS := workload window
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+probe:
+	@mkdir -p $(UNIT_DIR)
+	@failed=0; \
+	for test in $(PROBE_TESTS); do \
+	  log=$(UNIT_DIR)/chip_probe_tb.$$test.log; \
+	  if $(call simulate,chip_probe_tb,$(BENCH_FILES) tests/unit/chip_probe_tb.sv,1,$$log,+test=$$test) \
+	    && grep -q '^1 passed, 0 failed' $$log; then \
+	    echo "probe: test $$test passed"; grep -E '^chip_probe_tb: ([0-9]|oldest)' $$log; \
+	  else \
+	    echo "probe: test $$test FAILED (see $$log)"; grep 'BENCH FAIL' $$log | head -5; tail -3 $$log; failed=1; \
+	  fi; \
 	done; \
 	exit $$failed
 

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 
 steps=(
   "unit benches:unit"
+  "chip testbench probes:probe"
   "reference model tests:model-test"
   "four-state reset check:xcheck"
   "synthesis and placement:place"
