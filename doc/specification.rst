@@ -387,6 +387,28 @@ as long before the next one, to be seen.
 ``busy`` is a registered core output. It is high while the core is in reset
 and otherwise while any enabled link is busy.
 
+SRAM wrappers
+-------------
+
+Each SRAM stands behind a wrapper (``sram_1024x64``, ``sram_1024x32`` or
+``sram_512x64``) that ties the BIST port off, writes whole words and holds
+``A_DLY`` high. The unit drives an enable and a write select from registers,
+and the wrapper makes the macro's three controls from them. While ``A_MEN`` is
+high, exactly one of ``A_WEN`` and ``A_REN`` is high, so a write cycle holds
+``A_REN`` low and a read cycle holds ``A_WEN`` low. With both high the macro
+would also read during a write and pass the written word to its output, which
+no unit uses. While ``A_MEN`` is low the other two controls have no effect.
+
+.. table:: SRAM controls in each cycle (``A_MEN``, ``A_WEN``, ``A_REN``)
+
+   ==========================  ====================================  ====================  ===========================
+   SRAM                        Instance under ``u_core``             Write cycle           Read cycle
+   ==========================  ====================================  ====================  ===========================
+   Link buffer k (k = 0 to 5)  ``g_link[k].u_link_buffer.u_sram``    1, 1, 0 (hit stored)  1, 0, 1 (prefetch)
+   Bunch table                 ``u_bunch_window.u_bunch_table``      1, 1, 0 (ring write)  1, 0, 1 (hit or ring read)
+   Output FIFO                 ``u_out_fifo.u_out_fifo``             1, 1, 0 (event in)    1, 0, 1 (event out)
+   ==========================  ====================================  ====================  ===========================
+
 Pipeline and latency
 ====================
 
