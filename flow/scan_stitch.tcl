@@ -247,8 +247,23 @@ set tie_master [$db findMaster sg13g2_tiehi]
 set lockup_count 0
 set change_count 0
 set lengths {}
+set buffer_master [$db findMaster sg13g2_buf_2]
 foreach chain [lsort -integer [dict keys $segments]] {
-    set source [[dict get $entries $chain] getNet]
+    # Give the chain's entry a buffer of its own
+    # The pad's net then holds only lane 0 and this buffer, and repairs leave
+    # it alone. Shift mode needs about 3 ns of hold delay on the scan-in
+    # path, which then goes behind the buffer, off the lane's func path.
+    set entry_net [[dict get $entries $chain] getNet]
+    set scan_in [odb::dbInst_create $block $buffer_master scan_in_$chain]
+    set first_flop [lindex [lindex [lindex [lindex [dict get $segments $chain] 0] 1] 0] 0 0]
+    lassign [$first_flop getLocation] x y
+    $scan_in setLocation $x $y
+    $scan_in setPlacementStatus PLACED
+    [$scan_in findITerm A] connect $entry_net
+    set source [odb::dbNet_create $block scan_in_${chain}_net]
+    [$scan_in findITerm X] connect $source
+    $scan_in setDoNotTouch 1
+    $entry_net setDoNotTouch 1
     set length 0
     set lockups 0
     set previous ""
