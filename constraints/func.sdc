@@ -54,13 +54,6 @@ foreach link {0 1 2 3 4 5} {
     set_input_delay -clock link${link}_clk -min 1.0 $lanes
 }
 
-# Cut the scan inputs from the link data pads
-# scan_en holds SCE low at every scan flop, so the scan-in path from
-# linkK_data[0] to the first flop of chain K is not sampled here. The kit's
-# Liberty gives the SCD checks no SCE condition, and that path carries the
-# hold delay that shift mode needs, so without this it would bind func setup.
-set_false_path -from [get_ports {link*_data[*]}] -to [get_pins -hierarchical */SCD]
-
 # Time the output port against out_clk at the pins
 # The receiver needs 5.0 ns of setup and 1.0 ns of hold.
 set port_outputs [get_ports {out_data* out_frame}]

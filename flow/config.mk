@@ -72,8 +72,8 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Reset and scan enable trees, built on the final global placement
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/signal_trees.tcl
+# Lane cells by their pads, and reset and scan enable trees, on the final global placement
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_hooks.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
 # Clock tree

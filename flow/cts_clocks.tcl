@@ -61,4 +61,5 @@ puts "clock trunk: [join $trunk {, }]"
 
 # Keep the trunk out of the tree and of repair
 set_dont_touch [get_cells $trunk]
+
 detailed_placement

@@ -70,7 +70,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(NETLIST) $(FUNC_SDC) $(FLOORPLAN_INPUTS)
 # Placement, then the placed checks and timing in both modes
 place: $(REPORT_DIR)/placed.ok
 $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb $(PROJECT_ROOT)/flow/scan_stitch.tcl \
-		$(PROJECT_ROOT)/flow/signal_trees.tcl \
+		$(PROJECT_ROOT)/flow/signal_trees.tcl $(PROJECT_ROOT)/flow/lane_place.tcl $(PROJECT_ROOT)/flow/global_place_hooks.tcl \
 		$(PROJECT_ROOT)/flow/place_repair.tcl $(SHIFT_SDC)
 	$(ORFS_MAKE) do-place
 $(REPORT_DIR)/placed.ok: $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(PROJECT_ROOT)/flow/place_checks.tcl
