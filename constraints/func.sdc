@@ -54,6 +54,18 @@ foreach link {0 1 2 3 4 5} {
     set_input_delay -clock link${link}_clk -min 1.0 $lanes
 }
 
+# Cut the scan-in paths
+# scan_en holds SCE low at every scan flop here, so each chain's first flop
+# takes D and its SCD pin is not sampled (the kit cell's next state is SCD
+# only while SCE is high). The kit's Liberty gives the SCD checks no SCE
+# condition, and the scan-in path carries about 3 ns of hold delay for mode
+# shift, where clk reaches the link flops through the core tree and the link
+# clock mux. The chains' entry buffers exist once the chains are stitched.
+set scan_inputs [get_pins -quiet scan_in_*/X]
+if {[llength $scan_inputs] > 0} {
+    set_false_path -through $scan_inputs
+}
+
 # Time the output port against out_clk at the pins
 # The receiver needs 5.0 ns of setup and 1.0 ns of hold.
 set port_outputs [get_ports {out_data* out_frame}]

@@ -62,6 +62,7 @@ foreach clock [all_clocks] {
     }
 }
 set open_scan 0
+set cut_scan 0
 set section ""
 foreach line [split $setup_text \n] {
     if {[regexp {^Warning: (.*)} $line -> problem]} {
@@ -71,8 +72,20 @@ foreach line [split $setup_text \n] {
         if {$endpoint in $clock_ports} continue
         if {[regexp {^(.*)/SCD$} $endpoint -> owner]} {
             set inst [$block findInst $owner]
-            if {$inst ne "NULL" && [[$inst findITerm SCD] getNet] eq "NULL"} {
+            set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm SCD] getNet]}]
+            if {$inst ne "NULL" && $net eq "NULL"} {
                 incr open_scan
+                continue
+            }
+            # The constraints of func cut each chain's scan-in path
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+                   && ![string match scan_in_* [[$driver getInst] getName]]} {
+                set input [[[$driver getInst] findITerm A] getNet]
+                set driver [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+            }
+            if {$mode eq "func" && $driver ne "NULL" && [string match scan_in_* [[$driver getInst] getName]]} {
+                incr cut_scan
                 continue
             }
         }
@@ -80,6 +93,7 @@ foreach line [split $setup_text \n] {
     }
 }
 if {$open_scan} { puts "place_checks: $mode: $open_scan scan data pins open, to be stitched" }
+if {$cut_scan} { puts "place_checks: $mode: $cut_scan scan-in pins behind the chains' entry buffers, cut in func" }
 
 # Report the worst paths and totals
 set worst_setup [sta::worst_slack -max]

@@ -140,11 +140,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     dict set exits $chain [$exit_mux findITerm A1]
 }
 
-# Order each link domain from its own entry pad
+# Order each link domain from lane 0's capture flop
+# That flop stands by the entry pad and takes the link clock from the top of
+# its tree, so the scan-in path needs the least hold delay in mode shift.
 foreach chain [lsort -integer [dict keys $entries]] {
     if {![dict exists $units link$chain]} { error "scan_stitch: link $chain has no scan flops" }
-    lassign [[dict get $entries $chain] getAvgXY] found x y
-    set order [nearest_order [dict get $units link$chain] $x $y]
+    set first ""
+    set rest {}
+    foreach unit [dict get $units link$chain] {
+        if {[regexp {u_link_rx\.lanes\\?\[0\\?\]} [[lindex $unit 0 0] getName]]} {
+            set first $unit
+        } else {
+            lappend rest $unit
+        }
+    }
+    if {$first eq ""} { error "scan_stitch: no lane 0 capture flop in link $chain" }
+    lassign [lrange $first 1 2] x y
+    set order [concat [list $first] [nearest_order $rest $x $y]]
     dict set segments $chain [list [list link$chain $order]]
     set last [lindex $order end]
     dict set segment_end $chain [lrange $last 1 2]
