@@ -18,7 +18,7 @@ SMALL_NETLIST  := $(CASES)/scan_small_netlist.v
 OWN_CHECKS := utilization:check-utilization current-density:check-current-density pads:check-pads \
 	scan-shift:check-scan-shift
 SIGNOFF_CHECKS := build:signoff-build signoff:signoff-run stage-reports:signoff-stage-reports $(OWN_CHECKS) \
-	xcheck:xcheck
+	xcheck:xcheck handoff:handoff
 
 .PHONY: signoff signoff-build signoff-checks signoff-run signoff-stage-reports check-utilization \
 	check-current-density check-pads check-scan-shift checks-cases
