@@ -7,8 +7,10 @@ the refined behaviour of the link buffers, the merge tree, the start filter
 and the deframer was reviewed again in the same way. Each review worked
 concrete cases through the design, recomputed its budgets and reported only
 faults it could show with a failing case. Findings R1 to R18 come from the
-plan review and S1 to S5 from the second review. Every fix below is part of
-the design as the Bivalve-ROC specification describes it.
+plan review and S1 to S5 from the second review. C1 to C6 were found in the
+first full sign-off pass and the closure work after it, by reasoning or from
+the sign-off reports, and were worked the same way. Every fix below is part
+of the design as the Bivalve-ROC specification describes it.
 
 The last column names the test or run that covers each finding. Testbench
 runs are named by their plusarg, and the progress line of each test names its
@@ -107,7 +109,7 @@ sign-off report, not here.
      - ``+test=workload`` (``output_mevents_per_s``), which also checks that the
        port sends the frames that one input released back to back, with 30%
        of the hits outside their bunch window. Idles between frames released
-       by different inputs are not judged (listed in ``signoff/pending``).
+       by different inputs are judged by C2.
    * - R9
      - A forwarded clock tapped at the tree root in the south-west corner
        reaches the east pads about 1.3 ns late, and a falling data bit at the
@@ -157,7 +159,8 @@ sign-off report, not here.
        when exactly one position shows 8 good headers in a row. Codes 0x0 and
        0xF are not headers, and each lock restarts the order check.
      - ``+test=deframer``, a hunt started at each of the 13 positions with the orbit
-       bits set to each header code, and an idle-only stream.
+       bits set to each header code, and an idle-only stream. The lock rule
+       was changed again by C1.
    * - R14
      - If a merged entry took the larger pixel's time, it could be released
        after an entry of another link with a later time, and the output order
@@ -248,6 +251,73 @@ sign-off report, not here.
        judged over the same rounds. The unit bench then showed two more ways
        to lock on the imitating group (a burst of five bad headers, and a
        stream that stops), so a position must also be the only one at 4 or
-       more, and must win two round ends in a row.
+       more, and must win two round ends in a row. C1 replaced the counts.
      - ``+test=deframer``, a hunt started at each position with a payload nibble
-       that imitates a header.
+       that imitates a header, and the link receiver bench's R13 cases, which
+       now check the exact lock round of the rule in C1.
+   * - C1
+     - One bad header at the true position within the last rounds, while a
+       payload group imitates a header, leaves the true position's count of
+       good headers in a row below 4 and the imitating group the only one at
+       8, so the deframer can lock on the payload.
+     - serious
+     - Each position keeps its last 8 header checks. A position wins a round
+       end when all 8 are good and no other position has 6 or more, and the
+       lock needs two wins in a row. Three or more bad headers in 8 rounds at
+       the true position can still let an imitating group win, which the
+       specification states.
+     - The link receiver bench's 120 cases "header error in frame N of an
+       imitating payload group" (one bad header in each round of the decision
+       while each of the 12 payload positions imitates a header), and
+       ``+test=deframer`` of the chip bench with the same pattern on link 0.
+   * - C2
+     - The port idled between frames that different inputs released, and no
+       bound on such idles was stated, so a bench could not judge them.
+     - minor
+     - The Bivalve-ROC interface states the exact start of each event's frame
+       from its output FIFO write (the write cycle plus 7, or 2 cycles after
+       the previous event's frame began). No RTL change.
+     - ``make probe``, which runs ``+test=workload`` and ``+test=window`` with a
+       check that the port never idles once an event has waited 7 cycles in
+       the output FIFO, and ``+test=window``'s case of six events released by
+       four inputs with two orbit words, whose eight frames must leave back to
+       back.
+   * - C3
+     - Two mutants (an SRAM read enable held high while the wrapper writes)
+       change no output, so no bench that watches the pins can see them.
+     - minor
+     - The specification states that exactly one of ``A_WEN`` and ``A_REN`` is
+       high while ``A_MEN`` is high, at every SRAM.
+     - ``make probe``, which checks that rule at all eight SRAMs and was seen to
+       fail on copies with ``A_REN`` tied high. The sign-off's mutant check runs
+       only the chip bench, which may not look inside the design, so these two
+       mutants still survive there.
+   * - C4
+     - The clock report gave skew on arrivals without derates only, while the
+       targets are stated at slow with OCV.
+     - minor
+     - The report adds the skew with the 5% derates, with pessimism removed at
+       each pair's last common pin, per group and over every sink, and holds
+       it to 0.6 ns at each corner.
+     - The clock report of the final stage in ``make signoff`` (run records
+       c3_closure and s5_signoff).
+   * - C5
+     - The reset and ``scan_en`` nets were buffered as chains up to 42 levels
+       deep (core reset, recovery met by 0.40 ns in the first full pass).
+     - minor
+     - Both are built as trees on the final global placement, eight sinks a
+       buffer in groups of bounded span (Bivalve-ROC specification, section
+       Resets).
+     - Sign-off recovery and removal slack in both modes, and the tree figures
+       in run record c3_closure.
+   * - C6
+     - The lane inputs had the thinnest func setup margin (0.04 ns in the
+       flow's extraction) because hold delay that mode ``shift`` asked for sat
+       on the lane paths, and the capture flops sat up to 1 mm from their pads
+       at the leaves of deep link trees.
+     - serious
+     - The lane D paths are cut in mode ``shift``, where they are not sampled.
+       The capture flops and clock muxes stand by their pads and the flops are
+       clocked from the mux, and each chain enters through its own buffer.
+     - Sign-off setup and hold of the link inputs at every corner, and the lane
+       margins per link in both extractions in run record c3_closure.

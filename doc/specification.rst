@@ -12,10 +12,32 @@ through a daisy-chained register ring.
 
 The chip is built in IHP SG13G2 as one wire-bonded die with 90 pads. It is
 implemented flat, as one level named ``bivalve_roc`` whose core module is
-``roc_core``. It holds about 43,500 standard cells as synthesized, against
+``roc_core``. It holds about 44,300 standard cells as synthesized, against
 the requirements' estimate of about 32,000 (see `Coincidence window`_), and
 eight single-port SRAMs. The six link receivers are
 six instances of one module.
+
+The planned size below comes from trial syntheses of each unit at the
+slow corner with registers kept and no scan, with ``WINDOW_DEPTH`` at 16
+(run record First synthesis). The whole chip synthesized to 43,517 cells at
+RTL freeze and to 44,302 cells (10,442 registers) after the deframer change
+listed below, which added about 800 cells to the six link receivers. Scan,
+the clock trees, the reset and scan enable trees and repair add about 30% in
+layout.
+
+.. table:: Planned size by unit
+
+   ==========================================  ==============
+   Unit                                        Cells
+   ==========================================  ==============
+   Six link receivers                          about 9,900
+   Six link buffers                            about 13,000
+   Merge tree                                  about 3,900
+   Coincidence window (16 entries)             about 7,800
+   Configuration registers and counters        about 5,800
+   Bunch window, output FIFO and port, ring    about 3,300
+   Whole chip                                  about 44,300
+   ==========================================  ==============
 
 The bit-level formats of every port, the register map and the outcome of
 every access conflict are given in the Bivalve-ROC interface. This
@@ -583,6 +605,18 @@ after ``rst_n`` rises (the third when ``rst_n`` rises inside the setup window
 of an edge). In ``test_mode`` every synchronizer is bypassed and ``rst_n``
 drives each domain's reset directly.
 
+Each synchronizer's output reaches its domain through a buffer tree that
+the flow builds on the final global placement. Synthesis and timing-driven
+placement leave these nets as long chains, so the flow takes every buffer and
+inverter off them, splits the sinks by location into groups of at most eight,
+each group within 120 um (half perimeter), and buffers each group at its
+centre. The levels above group eight buffers each within 360 um and then
+1080 um. The core reset reaches 5,527 flops through four such levels. The
+router then adds repeaters about every 100 um on the upper levels of the
+reset trees, because a long wire into reset pins could be flipped by its
+switching neighbours. The ``scan_en`` tree is built the same way and keeps
+its four levels.
+
 Each link's enable bit is the reset of that link alone. The link domain is in
 reset while the chip reset is asserted or the link is disabled, with the same
 asynchronous assertion and synchronized release. The core side of the link is
@@ -672,16 +706,25 @@ simulation flushes every chain.
 
 The flow swaps every flop for its scan twin after the floorplan and joins
 its scan enable to the ``scan_en`` pad. After a first global placement it
-orders the 10,064 flops into the six chains. Chain k starts with the flops
-of link k's domain, nearest the pad first, and goes on through the core
+orders the 10,442 flops into the six chains. Chain k starts with the flops
+of link k's domain, lane 0's capture flop first and then each nearest flop
+in turn, and goes on through the core
 flops of one of six horizontal bands, walked in 40 um columns from west to
 east. The 102 ring flops join the chain whose link segment ends nearest to
 them. A lockup latch (``sg13g2_dllrq_1``, clocked by the launching flop's
 clock, reset tied inactive) stands at each domain change, seven in all, and
 each synchronizer keeps its two stages next to each other in stage order.
 The chain ends join the scan inputs of the six ``scan_out_mux`` cells, which
-the RTL ties low. The placement repair builds the ``scan_en`` buffer tree
-with a fanout of at most 8.
+the RTL ties low. Each chain enters through a buffer of its own behind the
+``linkK_data[0]`` pad, and the pad's net, which also feeds lane 0's capture
+flop, is kept from repairs. The hold delay that the scan-in path needs in
+mode ``shift`` (about 3 ns at slow, because ``clk`` reaches the link flops
+late in that mode) therefore stays behind that buffer and off the lane's
+path in mode ``func``.
+
+The ``scan_en`` pad drives every scan flop and clock gate through a tree
+that the flow builds on the final global placement, like the reset trees
+(see `Resets`_).
 
 Floorplan
 =========
@@ -806,7 +849,11 @@ and counters. The link and ring trees are local to their pads, behind their
 clock muxes.
 
 Insertion must stay within 3.5 ns from the ``clk`` pad and skew within 0.6 ns
-over every core flop and SRAM clock pin, output flops included. The longest
+over every core flop and SRAM clock pin, output flops included. The flow's
+clock report holds the skew to 0.6 ns twice at each corner: on the arrivals
+without derates, and with the 5% early and late derates, where each pair of
+sinks is credited with the pessimism on the path that both share (clock
+reconvergence pessimism removal at their last common tree pin). The longest
 path runs from the pad up to channel B and east along it to the root, then
 back through the east column and channel A to the north-west link receivers.
 The estimate below rests on that route and on buffered wire at about 0.45 ns
@@ -1002,6 +1049,20 @@ takes the fall and hold the rise.
 Setup has ample room. Hold sets the design rule, so the capture flops must
 sit within about 0.7 ns of insertion behind the clock mux, which leaves room
 for OCV.
+
+The flow keeps that rule in three steps. On the final global placement it
+moves each lane's capture flop and each link's clock mux to the core edge in
+front of their pads, because the placer pulls the flops towards the deframer
+that reads them, up to 1 mm away. Behind the clock tree it takes the four
+capture flops off the link's tree and clocks them from the clock mux through
+a buffer of their own, while a second buffer at the mux drives the rest of
+the tree. Their clock then arrives about 0.7 ns after the pad at typical, and
+the lane paths need no hold delay. In mode ``shift`` the lanes' D pins are not
+sampled, because ``scan_en`` holds every scan flop on its scan input. The
+kit's Liberty gives the D checks no condition on SCE, so the constraints of
+that mode cut the paths from the link data pads to the lane flops' D pins.
+Without that cut the repair would add about 1.6 ns of hold delay to each lane,
+which mode ``func`` would then carry.
 
 Ring
 ----
