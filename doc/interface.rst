@@ -227,22 +227,31 @@ that of the last orbit word sent. The event follows in the next frame.
 A cycle in which ``out_frame`` is low and that does not follow a cycle with
 ``out_frame`` high is idle, and ``out_data`` is 0 in it.
 
-Events leave in the order in which the output FIFO accepts them. The FIFO
-accepts an event in a cycle W in which ``in_valid`` and ``in_ready`` of
-``u_core.u_out_fifo`` are both high. The first cycle of the event's frames
-(``out_frame`` high), which is that of its orbit word when one precedes it,
-is the cycle
+Events leave in the order in which the output FIFO accepts them. Cycles are
+counted in core clock periods, and cycle n ends at the rising edge of ``clk``
+at which flops capture the values that signals hold in cycle n. The FIFO
+accepts an event in cycle W when ``in_valid`` and ``in_ready`` of
+``u_core.u_out_fifo`` are both high in cycle W. The event's frames start in
+cycle S, the first cycle in which ``out_frame`` is high for the event, so the
+edge that ends cycle S - 1 launches it. When an orbit word precedes the
+event, S is the orbit word's first cycle. The rule is
 
    S = max(W + 7, P + 2)
 
-where P is the first cycle of the previous event's own frame. After reset
-only W + 7 counts. This holds exactly, whether the FIFO is empty, holds
-other events or is full. The port therefore idles in a cycle only when every
-event accepted 7 or more cycles before has already started, and an event
-accepted while others wait follows the previous frame without an idle cycle.
-A run arm in the second cycle of an event's orbit word puts another orbit
-word before the event, which delays the event's own frame, and so the next P,
-by two cycles.
+where P is the first cycle of the previous event's own frame, not of its
+orbit word. For the first event after reset, S = W + 7. For example, an event
+that needs no orbit word and is accepted in cycle 100 by an empty FIFO behind
+an idle port is taken by the port in cycle 106, in which ``out_valid`` and
+``out_ready`` of the FIFO are both high, and shows ``out_frame`` high in
+cycle 107. The rule holds exactly, whether the FIFO is empty, holds other
+events or is full. The port therefore idles in a cycle only when every event
+accepted 7 or more cycles before has already started, and an event accepted
+while others wait follows the previous frame without an idle cycle.
+
+The first frame that starts after a cycle in which ``run_arm`` of ``u_core``
+is high is an orbit word. An arm in either cycle of an event's orbit word
+therefore sends the orbit word again at once, which moves the event's own
+frame, and with it the next P, two cycles later. S does not move.
 
 The window releases an event (``release_head`` of ``u_core.u_coinc_window``
 high in cycle R) into its output register, which offers it to the FIFO in the
