@@ -48,7 +48,7 @@ probe:
 	  log=$(UNIT_DIR)/chip_probe_tb.$$test.log; \
 	  if $(call simulate,chip_probe_tb,$(BENCH_FILES) tests/unit/chip_probe_tb.sv,1,$$log,+test=$$test) \
 	    && grep -q '^1 passed, 0 failed' $$log; then \
-	    echo "probe: test $$test passed"; grep -E '^chip_probe_tb: ([0-9]|oldest)' $$log; \
+	    echo "probe: test $$test passed"; grep '^chip_probe_tb: ' $$log; \
 	  else \
 	    echo "probe: test $$test FAILED (see $$log)"; grep 'BENCH FAIL' $$log | head -5; tail -3 $$log; failed=1; \
 	  fi; \
