@@ -47,6 +47,18 @@ signoff-run:
 	echo "signoff-run: exit $$(cat $(CHECKS_BUILD)/signoff.rc), verdict '$${verdict:-none}'"; \
 	test "$$verdict" = "SIGNOFF PASS"
 
+# The release bars on the layout that make signoff judged
+# Nothing may be open, and the figures are compared with runs/signoff.csv,
+# which make signoff SIGNOFF_ARGS=--record writes in a run of its own.
+.PHONY: release
+release:
+	@mkdir -p $(CHECKS_BUILD)
+	@{ signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --release --out build/signoff/release; echo $$? > $(CHECKS_BUILD)/release.rc; } 2>&1 \
+		| tee $(CHECKS_BUILD)/release.log
+	@verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(CHECKS_BUILD)/release.log | tail -1); \
+	echo "release: exit $$(cat $(CHECKS_BUILD)/release.rc), verdict '$${verdict:-none}'"; \
+	test "$$verdict" = "SIGNOFF PASS"
+
 # Timing in both modes and corners, hold-buffer share and clock report of the final database
 signoff-stage-reports: REPORT_DIR := $(CHECKS_BUILD)/reports
 signoff-stage-reports:

@@ -90,8 +90,11 @@ before it writes the views, in about 10 minutes with 4 threads.
 | `make unit` | unit benches of the RTL units |
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan, placement with its checks |
 | `make equiv` | equivalence of the synthesized and placed netlists with the RTL |
-| `make route`, `make gds` | clock trees, routing and the GDS with seal ring and fill |
-| `make signoff` | everything to the GDS, the `signoff` command and the project's own checks |
+| `make route`, `make eco`, `make gds` | clock trees and routing, the ECO stage on the routed database (`6_eco.odb`), and the GDS with seal ring and fill |
+| `make eco-case` | an ECO round on a routed copy with a raised hold target, which must repair it |
+| `make signoff SIGNOFF_ARGS=--record` | from a clean checkout: everything to the GDS, the `signoff` command (writing `runs/signoff.csv`), the project's own checks and the hand-off views |
+| `make release` | the `signoff` command with the release bars, after `make signoff` |
+| `make probe` | the chip testbench with probes on the output FIFO's frame starts and every SRAM's controls |
 | `make signoff-checks` | the project's own checks on the layout that exists |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC in `build/handoff`, then `make check-handoff` |
 | `make check-handoff` | the hand-off views against the layout they came from |
