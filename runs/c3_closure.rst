@@ -1,5 +1,5 @@
 c3: closure trials after the first full sign-off
-===============================================
+================================================
 
 These layout trials (t1 to t9) took the layout of run s4_signoff towards
 closure with the changes after RTL freeze (the deframer's lock rule, with

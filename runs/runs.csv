@@ -54,3 +54,6 @@ s2_checks_r2,WINDOW_DEPTH 16 at 3a904dc,routed (sign-off groups but decks),func,
 s3_first_signoff,stitched at 861d797,full sign-off,func,slow,-0.156,-0.262,0.119,0,3166,43447,1074054,50.4,s3_first_signoff.rst
 s3_outline_trial,stitched; core 2388.96 um,sign-off slack and electrical,func,slow,0.241,0.000,0.118,0,not run,43447,1064280,not recorded,s3_first_signoff.rst
 s4_signoff,frozen at dbe905b; layout of 5031fcb,full sign-off,func,slow,0.241,0.000,0.118,0,0,43447,1064280,51.5,s4_signoff.rst
+c3_t1_trees,after freeze (deframer); trees; lane D cut in shift,ECO stage (flow extraction),func,slow,0.391,0.000,0.321,0,not run,44302,not recorded,not recorded,c3_closure.rst
+c3_t9_lanes,after freeze (deframer); lane cells by pads; scan-in cut in func,ECO stage (flow extraction),func,slow,0.757,0.000,0.333,0,not run,44302,1116417,not recorded,c3_closure.rst
+c3_t9_lanes,after freeze (deframer); lane cells by pads; scan-in cut in func,ECO stage (flow extraction),func,fast,0.304,0.000,0.125,0,not run,44302,1116417,not recorded,c3_closure.rst
