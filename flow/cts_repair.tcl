@@ -71,9 +71,45 @@ foreach link {0 1 2 3 4 5} {
 }
 detailed_placement
 
+# Bring each link's lane clock to within 0.3 ns of its domain's mean
+# Sign-off holds the registers of a clocked port within 0.5 ns of the mean
+# arrival of their clock's registers, and the lane branch alone comes about
+# 0.7 ns early at slow. Buffers are added to the branch one at a time until
+# it is close enough, which still leaves the lanes' hold without delay cells.
+# The session holds mode func alone until both modes are read below, which
+# matters because the arrivals of mode shift come through the core tree.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach link {0 1 2 3 4 5} {
+    set registers [get_pins -of_objects [all_registers -clock link${link}_clk -edge_triggered] -filter "is_clock"]
+    set lanes {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical *g_link*${link}*u_link_rx*lanes*] -filter "lib_pin_name==CLK"] {
+        if {[regexp {u_link_rx\.lanes\[\d\]} [get_full_name $pin]]} { lappend lanes $pin }
+    }
+    if {[llength $lanes] != 4} { error "lane clocks: [llength $lanes] lane flops found in link $link, not 4" }
+    set total 0.0
+    foreach pin $registers { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+    set mean [expr {$total / [llength $registers]}]
+    for {set added 0} {$added < 12} {incr added} {
+        set lane_arrival [tcl::mathfunc::min {*}[lmap pin $lanes {get_property $pin arrival_max_rise}]]
+        if {$mean - $lane_arrival <= 0.3} break
+        set driver [get_pins -of_objects [get_nets -of_objects [lindex $lanes 0]] -filter "direction==output"]
+        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [lindex $lanes 0]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name lane_clock_delay_$link -net_name lane_clock_delay_$link
+        estimate_parasitics -placement
+    }
+    puts [format "lane clocks: link %d lanes at %.3f ns, domain mean %.3f ns, %d buffers added" \
+        $link $lane_arrival $mean $added]
+}
+detailed_placement
+
 # Read both modes with the tree's latencies
 source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
+
 report_scene_slacks "before repair"
 
 # Repair setup and hold in both modes at both corners, then legalize

@@ -5,7 +5,7 @@
 # flops must sit by the pads and take the clock straight from the link's
 # clock mux (specification, Link inputs). Placement pulls the flops towards
 # the deframer that reads them, up to 1 mm away, so they and the mux are
-# moved here, with each chain's entry buffer beside lane 0, and detailed
+# moved here, with each chain's two entry buffers beside lane 0, and detailed
 # placement makes them legal.
 set block [ord::get_db_block]
 
@@ -30,10 +30,10 @@ foreach inst [$block getInsts] {
     } elseif {[regexp {g_link\\?\[(\d)\\?\]\.u_clock_mux\.u_cell$} $name -> link]} {
         move_to_pad $inst u_pad_link${link}_clk
         incr moved
-    } elseif {[regexp {^scan_in_(\d)$} $name -> link]} {
+    } elseif {[regexp {^scan_(in|lane)_(\d)$} $name -> kind link]} {
         move_to_pad $inst "g_link_pad\\\[$link\\\].g_lane\\\[0\\\].u_pad"
         incr moved
     }
 }
-if {$moved != 36} { error "lane_place: moved $moved cells, not 24 lane flops, 6 clock muxes and 6 scan-in buffers" }
-puts "lane_place: 24 lane capture flops, 6 link clock muxes and 6 scan-in buffers moved to their pads"
+if {$moved != 42} { error "lane_place: moved $moved cells, not 24 lane flops, 6 clock muxes and 12 entry buffers" }
+puts "lane_place: 24 lane capture flops, 6 link clock muxes and 12 entry buffers moved to their pads"

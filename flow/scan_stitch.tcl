@@ -261,20 +261,35 @@ set change_count 0
 set lengths {}
 set buffer_master [$db findMaster sg13g2_buf_2]
 foreach chain [lsort -integer [dict keys $segments]] {
-    # Give the chain's entry a buffer of its own
-    # The pad's net then holds only lane 0 and this buffer, and repairs leave
-    # it alone. Shift mode needs about 3 ns of hold delay on the scan-in
-    # path, which then goes behind the buffer, off the lane's func path.
+    # Split the entry pad's net into a lane branch and a scan-in branch
+    # Each branch starts at a buffer of its own, and the pad's net between
+    # them is kept from repairs. Shift mode needs about 3 ns of hold delay on
+    # the scan-in path, which then stays on its own branch, while the lane
+    # branch can still take the little hold delay that func may need.
     set entry_net [[dict get $entries $chain] getNet]
-    set scan_in [odb::dbInst_create $block $buffer_master scan_in_$chain]
     set first_flop [lindex [lindex [lindex [lindex [dict get $segments $chain] 0] 1] 0] 0 0]
     lassign [$first_flop getLocation] x y
-    $scan_in setLocation $x $y
-    $scan_in setPlacementStatus PLACED
+    set lane_loads {}
+    foreach iterm [$entry_net getITerms] {
+        if {[$iterm isInputSignal]} { lappend lane_loads $iterm }
+    }
+    set lane_buffer [odb::dbInst_create $block $buffer_master scan_lane_$chain]
+    set lane_net [odb::dbNet_create $block scan_lane_${chain}_net]
+    [$lane_buffer findITerm X] connect $lane_net
+    foreach iterm $lane_loads {
+        $iterm disconnect
+        $iterm connect $lane_net
+    }
+    [$lane_buffer findITerm A] connect $entry_net
+    set scan_in [odb::dbInst_create $block $buffer_master scan_in_$chain]
     [$scan_in findITerm A] connect $entry_net
     set source [odb::dbNet_create $block scan_in_${chain}_net]
     [$scan_in findITerm X] connect $source
-    $scan_in setDoNotTouch 1
+    foreach cell [list $lane_buffer $scan_in] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        $cell setDoNotTouch 1
+    }
     $entry_net setDoNotTouch 1
     set length 0
     set lockups 0

@@ -22,7 +22,7 @@ def endpoints(tsv, check):
     rows = []
     with open(tsv, newline="") as handle:
         for fields in csv.reader(handle, delimiter="\t"):
-            if len(fields) >= 7 and fields[0] == "slack" and fields[2] == check:
+            if len(fields) >= 7 and fields[0] == "slack" and fields[2] in (check, "output " + check):
                 rows.append((float(fields[4]), fields[5], fields[6]))
     if not rows:
         sys.exit(f"worst_paths: no {check} slack in {tsv}")
