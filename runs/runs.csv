@@ -57,3 +57,4 @@ s4_signoff,frozen at dbe905b; layout of 5031fcb,full sign-off,func,slow,0.241,0.
 c3_t1_trees,after freeze (deframer); trees; lane D cut in shift,ECO stage (flow extraction),func,slow,0.391,0.000,0.321,0,not run,44302,not recorded,not recorded,c3_closure.rst
 c3_t9_lanes,after freeze (deframer); lane cells by pads; scan-in cut in func,ECO stage (flow extraction),func,slow,0.757,0.000,0.333,0,not run,44302,1116417,not recorded,c3_closure.rst
 c3_t9_lanes,after freeze (deframer); lane cells by pads; scan-in cut in func,ECO stage (flow extraction),func,fast,0.304,0.000,0.125,0,not run,44302,1116417,not recorded,c3_closure.rst
+s5_clean,after freeze at c71b053; clean make signoff,full sign-off (FAIL: port skew of the lanes),func,fast,0.241,0.000,0.116,0,0,44270,1116480,52.4,s5_clean.rst
