@@ -300,7 +300,7 @@ sign-off report, not here.
        each pair's last common pin, per group and over every sink, and holds
        it to 0.6 ns at each corner.
      - The clock report of the final stage in ``make signoff`` (run records
-       c3_closure and s5_signoff).
+       c3_closure and s6_signoff).
    * - C5
      - The reset and ``scan_en`` nets were buffered as chains up to 42 levels
        deep (core reset, recovery met by 0.40 ns in the first full pass).
@@ -317,7 +317,9 @@ sign-off report, not here.
        at the leaves of deep link trees.
      - serious
      - The lane D paths are cut in mode ``shift``, where they are not sampled.
-       The capture flops and clock muxes stand by their pads and the flops are
-       clocked from the mux, and each chain enters through its own buffer.
-     - Sign-off setup and hold of the link inputs at every corner, and the lane
-       margins per link in both extractions in run record c3_closure.
+       The capture flops and clock muxes stand by their pads, the flops are
+       clocked from a branch of their own at the mux, within 0.3 ns of their
+       domain's mean, and each chain enters through its own buffer.
+     - Sign-off setup and hold of the link inputs and port skew at every
+       corner (run s6_signoff), and the lane margins per link in both
+       extractions in run records c3_closure and s6_signoff.

@@ -716,8 +716,8 @@ clock, reset tied inactive) stands at each domain change, seven in all, and
 each synchronizer keeps its two stages next to each other in stage order.
 The chain ends join the scan inputs of the six ``scan_out_mux`` cells, which
 the RTL ties low. Each chain enters through a buffer of its own behind the
-``linkK_data[0]`` pad, and the pad's net, which also feeds lane 0's capture
-flop, is kept from repairs. The hold delay that the scan-in path needs in
+``linkK_data[0]`` pad, beside a second buffer that feeds lane 0's capture
+flop, and the pad's net between them is kept from repairs. The hold delay that the scan-in path needs in
 mode ``shift`` (about 3 ns at slow, because ``clk`` reaches the link flops
 late in that mode) therefore stays behind that buffer and off the lane's
 path in mode ``func``.
@@ -1055,9 +1055,14 @@ moves each lane's capture flop and each link's clock mux to the core edge in
 front of their pads, because the placer pulls the flops towards the deframer
 that reads them, up to 1 mm away. Behind the clock tree it takes the four
 capture flops off the link's tree and clocks them from the clock mux through
-a buffer of their own, while a second buffer at the mux drives the rest of
-the tree. Their clock then arrives about 0.7 ns after the pad at typical, and
-the lane paths need no hold delay. In mode ``shift`` the lanes' D pins are not
+a branch of their own, while a buffer at the mux drives the rest of the tree.
+The branch gets buffers until the lanes' clock is within 0.3 ns of the mean
+arrival of the link's registers at slow, because sign-off holds a clocked
+port's registers within 0.5 ns of that mean. The lanes are then captured
+ahead of the leaves of their deep local tree, and their paths need little
+hold delay. Lane 0's pad also feeds the scan input of its chain, so its net
+splits at once into a lane buffer and a scan-in buffer, and the hold delay of
+the scan-in path stays on its own branch. In mode ``shift`` the lanes' D pins are not
 sampled, because ``scan_en`` holds every scan flop on its scan input. The
 kit's Liberty gives the D checks no condition on SCE, so the constraints of
 that mode cut the paths from the link data pads to the lane flops' D pins.
