@@ -56,9 +56,78 @@ proc extract_wires {} {
     read_spef $spef
 }
 
+# Find loads over their limit as sign-off's slow corner sees them
+# Sign-off reads the platform's nominal rules with 1.12 times their
+# capacitance at slow, so loads are judged on a copy of the wires scaled so.
+# The pad pins that face the board carry its 8 pF and are left out.
+proc scaled_spef {source target factor} {
+    set input [open $source r]
+    set output [open $target w]
+    set section ""
+    while {[gets $input line] >= 0} {
+        if {[regexp {^(\*D_NET\s+\S+\s+)(\S+)(.*)$} $line -> head total tail]} {
+            set line "$head[expr {$total * $factor}]$tail"
+        } elseif {[regexp {^(\*[A-Z_]+)} $line -> keyword]} {
+            set section $keyword
+        } elseif {$section eq "*CAP" && [regexp {^(\d+\s.*\s)(\S+)\s*$} $line -> head value]} {
+            set line "$head[expr {$value * $factor}]"
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+}
+
+proc capacitance_violators {} {
+    set block [ord::get_db_block]
+    set spef [file rootname $::env(ECO_REPORT)].spef
+    set scaled [file rootname $::env(ECO_REPORT)]_slow_cap.spef
+    scaled_spef $spef $scaled 1.12
+    read_spef $scaled
+    with_output_to_variable text { report_check_types -max_capacitance -violators }
+    read_spef $spef
+    set pins {}
+    foreach {match pin} [regexp -all -inline -line {^(\S+)[ \t].*\(VIOLATED\)} $text] {
+        set owner [$block findInst [file dirname $pin]]
+        if {[file tail $pin] eq "pad" && $owner ne "NULL" && [[$owner getMaster] isPad]} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# Give an overloaded driver more drive
+# A cell takes the next stronger drive of its family. A cell of the
+# strongest, or a delay cell, keeps its delay and gets a buffer beside it
+# that takes over its load.
+proc relieve {pin} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [file dirname $pin]]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(.*_)(\d+)$} $master -> family strength] && ![string match sg13g2_dlygate* $master]} {
+        foreach next {2 4 8 16} {
+            if {$next <= $strength} continue
+            set stronger [[ord::get_db] findMaster $family$next]
+            if {$stronger ne "NULL"} {
+                $inst swapMaster $stronger
+                puts "eco: [$inst getName] from $master to $family$next"
+                return
+            }
+        }
+    }
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins $pin]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_load_$name -net_name eco_load_$name
+    puts "eco: [$inst getName] ($master) gets a buffer for its load"
+}
+
 # Judge the routed layout on extracted wires
 extract_wires
 set before [worst_slacks]
+set overloaded [capacitance_violators]
+puts "eco: before, [llength $overloaded] loads over their limit at 1.12 times the capacitance"
 puts [format "eco: before, worst setup %.3f ns, worst hold %.3f ns" [dict get $before setup] [dict get $before hold]]
 set changed_nets 0
 set added_cells 0
@@ -66,13 +135,14 @@ set added_cells 0
 # Repair, place and route again what changed
 # Only missed checks start a round, so a closed layout passes through
 # unchanged. Filler cells come out for the placer and go back after.
-if {[dict get $before setup] < 0 || [dict get $before hold] < 0} {
+if {[dict get $before setup] < 0 || [dict get $before hold] < 0 || [llength $overloaded] > 0} {
     set cells_before [llength [$block getInsts]]
     remove_fillers
     set records [net_records]
     global_route -start_incremental
+    foreach pin $overloaded { relieve $pin }
     if {[dict get $before setup] < 0} { repair_timing -setup -setup_margin 0.05 }
-    repair_timing -hold -hold_margin 0.05
+    if {[dict get $before hold] < 0} { repair_timing -hold -hold_margin 0.05 }
     detailed_placement
     set after_records [net_records]
     dict for {name pins} $after_records {
@@ -91,6 +161,7 @@ if {[dict get $before setup] < 0 || [dict get $before hold] < 0} {
     extract_wires
 }
 set after [worst_slacks]
+set still_overloaded [capacitance_violators]
 write_db $::env(ECO_ODB)
 
 # Report the round
@@ -98,12 +169,14 @@ set channel [open $report_file w]
 foreach line [list \
     [format "before: worst setup %.3f ns, worst hold %.3f ns" [dict get $before setup] [dict get $before hold]] \
     [format "after: worst setup %.3f ns, worst hold %.3f ns" [dict get $after setup] [dict get $after hold]] \
+    [format "loads over their limit at 1.12 times the capacitance: %d before, %d after" \
+        [llength $overloaded] [llength $still_overloaded]] \
     [format "changed: %d nets routed again, %+d cells" $changed_nets $added_cells]] {
     puts $channel $line
     puts "eco: $line"
 }
 close $channel
 report_scene_slacks "eco"
-if {[dict get $after setup] < 0 || [dict get $after hold] < 0} {
-    error "eco: FAIL, timing still missed after the round"
+if {[dict get $after setup] < 0 || [dict get $after hold] < 0 || [llength $still_overloaded] > 0} {
+    error "eco: FAIL, timing or loads still missed after the round"
 }
