@@ -26,6 +26,9 @@ the clock check's port skew::
    PASS  drc          3 of 3 items passed
    PASS  lvs          27 of 27 items passed
 
+Cause and fix
+-------------
+
 The lane capture flops were clocked straight from their link's clock mux
 (run record c3_closure), 0.6 to 0.85 ns ahead of the mean arrival of their
 domain's registers at slow. Sign-off holds the registers of a clocked port
@@ -55,6 +58,30 @@ scan-in buffer, and each branch can take its own hold delay.
    Utilization                             52.4%
    Mutants                                 93.3% overall, 100% of control
    ======================================  ==========================================
+
+Worst paths
+-----------
+
+``flow/worst_paths.py`` listed the ten worst endpoints of each mode, setup at
+slow and hold at fast, from the sign-off's path tables. Grouped by cause:
+
+* func setup at slow, 0.767 to 0.972 ns: link 1's receiver into its buffer's
+  head register, and link 1's buffer into link 0's head registers. Both run
+  under the SRAM stack, where the logic of the link buffers crowds. One output
+  path (``out_data[1]``, 0.872 ns) is the port's own budget. The worst func
+  setup of all was that output at fast, 0.241 ns, against the forwarded
+  clock.
+* func hold at fast, 0.116 to 0.126 ns: SRAM data and control inputs of the
+  bunch table, the output FIFO and the link buffers, a scan lockup latch and
+  coincidence window scan paths, each held to the repair's 0.1 ns margin.
+* shift setup at slow: ``out_clk`` at 4.615 ns, then the lockup latches'
+  paths above 20 ns.
+* shift hold at fast: ``ring_load`` into the ring frame register, 0.094 ns,
+  an input that the tester may change 0 ns after ``clk``, then the same
+  paths as in func.
+
+None missed, so the next run changed nothing for them; its changes were for
+the port skew above.
 
 The two mutant survivors were the SRAM read enables that the chip bench
 cannot see (design review C3). The project's own checks of that run were
