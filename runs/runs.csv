@@ -58,3 +58,5 @@ c3_t1_trees,after freeze (deframer); trees; lane D cut in shift,ECO stage (flow 
 c3_t9_lanes,after freeze (deframer); lane cells by pads; scan-in cut in func,ECO stage (flow extraction),func,slow,0.757,0.000,0.333,0,not run,44302,1116417,not recorded,c3_closure.rst
 c3_t9_lanes,after freeze (deframer); lane cells by pads; scan-in cut in func,ECO stage (flow extraction),func,fast,0.304,0.000,0.125,0,not run,44302,1116417,not recorded,c3_closure.rst
 s5_clean,after freeze at c71b053; clean make signoff,full sign-off (FAIL: port skew of the lanes),func,fast,0.241,0.000,0.116,0,0,44270,1116480,52.4,s5_clean.rst
+s6_signoff,after freeze at 2c7bdf9; clean make signoff,full sign-off (SIGNOFF PASS),func,slow,0.283,0.000,0.357,0,0,44270,1128419,52.6,s6_signoff.rst
+s6_signoff,after freeze at 2c7bdf9; clean make signoff,full sign-off (SIGNOFF PASS),func,fast,0.287,0.000,0.108,0,0,44270,1128419,52.6,s6_signoff.rst
