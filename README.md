@@ -12,62 +12,78 @@ wire-bonded pads.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed layout of run s4_signoff: the six link buffers
+The picture shows the routed layout of run s6_signoff: the six link buffers
 in rows at the north-west, the bunch table at the north-east, the output FIFO
 at the south-east, the logic in the channels and the east column, and the pad
 ring.
 
 ## Status
 
-The RTL is frozen at commit dbe905b, with the outline (core 2388.96 um, die
-3114.72 um, both square). The full sign-off of the layout built at commit
-5031fcb (run s4_signoff) ends in **SIGNOFF OPEN, not signed off**: 28 checks
-pass, DRC and LVS among them, and one item stays open. The routing check
-counts the 66 signal ports, which are the TopMetal2 bond pads, against the
-locked top signal layer of Metal5. The requirements give signals both top
-metals on a wire-bonded chip, so the item stands in `signoff/pending` as a
-limit that misstates them. No signal wire runs above Metal5. Each figure
-names its run (records in [runs/](runs/)).
+The chip is **signed off**. One `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of commit 2c7bdf9, with an empty build folder, rebuilt every
+result to the GDS (7.5 minutes with 10 threads), ran the `signoff` command
+and the project's own checks, and ended in **SIGNOFF PASS** (28 checks
+passed; lock, frozen, rebuilt, levels, faults and record not applicable) with
+all 9 steps passing (run s6_signoff, 44 minutes in all, record in
+[runs/s6_signoff.rst](runs/s6_signoff.rst)). The RTL was frozen at dbe905b
+and changed once after freeze, in the deframer's lock rule, for a reason the
+specification gives. The outline is the frozen one. The sign-off ran with
+`[decks] extra_rules = false`, which it allows for a design of over 10,000
+cells, as at a release. Each figure names its run (records in
+[runs/](runs/)).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 100 MHz at slow, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.241 ns (func, slow), +0.247 ns (fast), TNS 0 | s4_signoff |
-| scan shift | 20 MHz | setup slack +4.996 ns (shift, slow) | s4_signoff |
-| hold | 0.05 ns uncertainty, slow and fast | hold slack +0.118 ns (fast), +0.372 ns (slow), both modes | s4_signoff |
-| clock insertion | at most 3.5 ns from the pad | 3.035 ns slow, 1.974 ns typ, 1.389 ns fast | s4_signoff (clock report) |
-| clock skew | at most 0.6 ns over core flops and SRAM clock pins | 0.400 ns slow, 0.267 ns typ, 0.202 ns fast | s4_signoff (clock report) |
-| hold buffers | under 8% of cell area | 1.99% | s4_signoff |
-| IR drop | 3% per rail | 0.47% (5.6 mV) | s4_signoff |
-| current density | DC limits of the technology LEF | worst 0.333 of 1 mA/um (Metal1) | s4_signoff |
-| power | none set | 77.1 mW on the workload (pads 29.2 mW) | s4_signoff |
-| DRC, LVS | clean, fill to density | 0 markers, LVS passed | s4_signoff |
-| routing | no overflow, no violations | 0 overflow, 0 router violations | s4_signoff |
-| merge rate | 100% | 100.0 (`FIGURE merge_rate_pct`) | bench run test=workload |
-| output rate | 50 M frames/s | 50.00 (`FIGURE output_mevents_per_s`) | bench run test=workload |
-| coverage | 90% of lines and branches | 100% lines, 99.7% branches | s4_signoff |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | s4_signoff |
-| cells | about 32,000 (estimate) | 43,447 synthesized at `WINDOW_DEPTH` 16, 56,236 placed | s4_signoff |
-| utilization | 52% | 51.5% routed | s4_signoff |
-| die | square, fixed at RTL freeze | core 2388.96 um, die 3114.72 um | s4_signoff |
+| core clock | 100 MHz at slow, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.283 ns (func, slow), +0.553 ns (typ), +0.287 ns (fast), TNS 0 | s6_signoff |
+| scan shift | 20 MHz | setup slack +4.814 ns (shift, slow) | s6_signoff |
+| hold | 0.05 ns uncertainty, slow and fast | hold slack +0.108 ns (func, fast), +0.357 ns (slow); shift +0.108 ns (fast) | s6_signoff |
+| clock insertion | at most 3.5 ns from the pad | 3.132 ns slow, 2.030 ns typ, 1.413 ns fast | s6_signoff (clock report) |
+| clock skew | at most 0.6 ns over core flops and SRAM clock pins | 0.404 ns slow, 0.244 ns typ, 0.156 ns fast without derates; 0.548 ns slow, 0.338 ns typ, 0.218 ns fast with OCV | s6_signoff (clock report) |
+| link ports | registers within 0.5 ns of their clock's mean | 0.312 ns worst | s6_signoff |
+| hold buffers | under 8% of cell area | 1.59% | s6_signoff (stage reports) |
+| IR drop | 3% per rail | 0.49% (5.9 mV) | s6_signoff |
+| current density | DC limits of the technology LEF | worst 0.315 of 1 mA/um (Metal1) | s6_signoff |
+| power | none set | 80.9 mW on the workload (pads 29.2 mW) | s6_signoff |
+| DRC, LVS | clean, fill to density | 0 markers (check pass), LVS pass | s6_signoff |
+| routing | no overflow, no violations, signals up to Metal5, pads on TopMetal2 | 0 router violations, routing check pass | s6_signoff |
+| merge rate | 100% | 100.0 (`FIGURE merge_rate_pct`) | s6_signoff (bench) |
+| output rate | 50 M frames/s | 50.0 (`FIGURE output_mevents_per_s`) | s6_signoff (bench) |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches | s6_signoff |
+| mutants | 26 of 30, 14 of 20 control | 93.3% overall, 100% of control | s6_signoff |
+| cells | about 32,000 (estimate) | 44,270 synthesized at `WINDOW_DEPTH` 16, 58,351 placed | s6_signoff |
+| utilization | 52% | 52.6% routed | s6_signoff |
+| die | 3114.72 um square, fixed at RTL freeze | core 2388.96 um, die 3114.72 um (9,701,481 um2) | s6_signoff |
+
+The cell count is the requirements' estimate. At `WINDOW_DEPTH` 16, the
+smallest depth they accept, the design synthesizes to about 44,300 cells; the
+specification breaks the planned size down by unit.
 
 Closed: the RTL with unit benches, the Murphi models, the reference model,
-the chip's self-checking testbench, gate-level runs on the synthesized and
-final netlists, constraints for both modes, synthesis, six scan chains
-stitched by location with lockup latches, the floorplan, pad ring, SRAM rows
-and grid, clock trees, routing, the GDS with seal ring and fill, the
-hand-off views, and the project's own checks (utilization, current density,
-pad list and bonding diagram, scan shift, four-state reset, clock report and
-hold-buffer share), each seen to fail on a bad input.
+the chip's self-checking testbench and its probes of the output port and the
+SRAM controls, gate-level runs on the synthesized and final netlists,
+constraints for both modes, synthesis, six scan chains stitched by location
+with lockup latches, the floorplan, pad ring, SRAM rows and grid, the clock
+trees with the lane capture flops clocked near their pads, reset and
+`scan_en` trees built from the placement, routing, the ECO stage on the
+routed database, the GDS with seal ring and fill, the hand-off views with
+their check, and the project's own checks (utilization, current density, pad
+list and bonding diagram, scan shift, four-state reset, clock report with and
+without OCV, hold-buffer share), each seen to fail on a bad input. The
+design review's findings and the closure items C1 to C6 are covered as
+[doc/design_review.rst](doc/design_review.rst) lists.
 
-Open, all in `signoff/pending`: the top-layer item above; a
-deframer weakness found by reasoning; and idle cycles between frames that
-different inputs released, which the bench does not judge. Also not done:
-`make signoff` was not run from a clean checkout in one piece (its steps
-were run one by one on this checkout), the kit's extra DRC rules were left
-out, as at a release of this size, and the reset and `scan_en` nets are
-buffered as long chains (recovery still meets timing, and the scan enable
-is static in both modes). The two remaining mutant survivors are SRAM read
-enables that no output can see (runs/m2_mutants.rst).
+Open: nothing is in `signoff/pending`. Release 1.0 has not been cut: the
+`signoff` command's release bars (`make release`, a run of its own after
+`make signoff`) have not been run on this layout yet. Weaknesses that stay
+listed: three or more bad headers at the true position within 8 rounds can
+still let a payload group that imitates a header win the deframer's hunt
+(Bivalve-ROC specification, section Link receiver); the two mutants of the
+SRAM read enables survive the sign-off's mutant check, whose bench may not
+look inside the design, and only `make probe` sees them; the probe's run-arm
+case forces the port's input rather than writing the ring; and the
+south-west of the core stays nearly empty while the link buffers' logic
+crowds under the SRAM stack, where the worst setup paths (+0.283 ns at slow)
+run.
 
 ## Use
 
