@@ -131,7 +131,33 @@ checks-cases:
 	$(call expect_failure,scan_cut_scd,( $(call scan_check,$(CHECKS_BUILD)/cases/scan_cut/netlist.v,$(CHECKS_BUILD)/cases/scan_cut) ),FAIL chain .* broken); \
 	sed -f $(CASES)/scan_tie_sce.sed $(SMALL_NETLIST) > $(CHECKS_BUILD)/cases/scan_enable/netlist.v; \
 	$(call expect_failure,scan_tie_sce,( $(call scan_check,$(CHECKS_BUILD)/cases/scan_enable/netlist.v,$(CHECKS_BUILD)/cases/scan_enable) ),FAIL chain .* differ); \
+	mkdir -p $(CHECKS_BUILD)/cases/antenna; \
+	if $(PYTHON_EXE) $(CASES)/antenna_plate.py $(CHECKS_BUILD)/cases/antenna > $(CHECKS_BUILD)/cases/antenna_write.log 2>&1; then \
+		$(call expect_failure,antenna_plate,python3 checks/antenna_strict.py --gds $(CHECKS_BUILD)/cases/antenna/antenna_plate.gds \
+			--top antenna_case --out $(CHECKS_BUILD)/cases/antenna/plate --threads 1,Ant.b_Metal1: [0-9]* markers); \
+		if python3 checks/antenna_strict.py --gds $(CHECKS_BUILD)/cases/antenna/antenna_plain.gds --top antenna_case \
+			--out $(CHECKS_BUILD)/cases/antenna/plain --threads 1 > $(CHECKS_BUILD)/cases/antenna_plain.log 2>&1; then \
+			echo "checks-cases: antenna_plain passed, as it must"; passed=$$((passed + 1)); \
+		else \
+			echo "checks-cases: antenna_plain failed, which it must not"; tail -5 $(CHECKS_BUILD)/cases/antenna_plain.log; \
+			failed=$$((failed + 1)); \
+		fi; \
+	else \
+		echo "checks-cases: the antenna cases could not be written"; tail -5 $(CHECKS_BUILD)/cases/antenna_write.log; \
+		failed=$$((failed + 1)); \
+	fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Antenna rules on the whole final GDS, pad cells, bond pads and SRAMs
+# included, with a stricter copy of the kit's deck that counts a diode only
+# where the judged layer already reaches it (about 20 minutes, one thread
+# for most of it). Not part of make signoff.
+ANTENNA_GDS     ?= $(FLOW_BUILD)/results/final.gds
+ANTENNA_THREADS ?= 4
+.PHONY: antenna-strict
+antenna-strict:
+	python3 checks/antenna_strict.py --gds $(ANTENNA_GDS) --top bivalve_roc --out $(CHECKS_BUILD)/antenna \
+		--threads $(ANTENNA_THREADS)
 
 # Hand-off views against the layout they came from
 HANDOFF_CASES := $(CHECKS_BUILD)/handoff_cases
