@@ -12,47 +12,53 @@ wire-bonded pads.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed layout of run s6_signoff: the six link buffers
+The picture shows the routed layout of release 1.0 (run s6_signoff, whose
+layout the release build reproduced): the six link buffers
 in rows at the north-west, the bunch table at the north-east, the output FIFO
 at the south-east, the logic in the channels and the east column, and the pad
 ring.
 
 ## Status
 
-The chip is **signed off**. One `make signoff SIGNOFF_ARGS=--record` from a
-clean checkout of commit 2c7bdf9, with an empty build folder, rebuilt every
-result to the GDS (7.5 minutes with 10 threads), ran the `signoff` command
-and the project's own checks, and ended in **SIGNOFF PASS** (28 checks
-passed; lock, frozen, rebuilt, levels, faults and record not applicable) with
-all 9 steps passing (run s6_signoff, 44 minutes in all, record in
-[runs/s6_signoff.rst](runs/s6_signoff.rst)). The RTL was frozen at dbe905b
-and changed once after freeze, in the deframer's lock rule, for a reason the
-specification gives. The outline is the frozen one. The sign-off ran with
-`[decks] extra_rules = false`, which it allows for a design of over 10,000
-cells, as at a release. Each figure names its run (records in
-[runs/](runs/)).
+**Release 1.0 is commit 25b269a, signed off.** From a clean checkout of
+that commit with an empty build folder, `make signoff SIGNOFF_ARGS=--record`
+rebuilt every result to the GDS (10 minutes with 10 threads). It ran the
+`signoff` command and the project's own checks, and ended in **SIGNOFF
+PASS**, with all 9 steps passing. `make release`, the `signoff` command with
+the release bars, then judged the same layout and also ended in **SIGNOFF
+PASS**: 30 checks passed, with frozen, rebuilt, levels and faults not
+applicable. The locked limits and the committed `runs/signoff.csv` both
+passed too. These two runs form run release_1_0 (record in
+[runs/release_1_0.rst](runs/release_1_0.rst)). Every figure below comes
+from that run. They equal those of run s6_signoff, whose synthesized netlist
+and routed DEF the release build reproduced byte for byte.
+
+The RTL was frozen at dbe905b. It changed once after freeze, in the
+deframer's lock rule, for a reason the specification gives. The outline is
+the frozen one. The sign-off ran with `[decks] extra_rules = false`, which
+it allows for a design of over 10,000 cells, as at a release.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 100 MHz at slow, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.283 ns (func, slow), +0.553 ns (typ), +0.287 ns (fast), TNS 0 | s6_signoff |
-| scan shift | 20 MHz | setup slack +4.814 ns (shift, slow) | s6_signoff |
-| hold | 0.05 ns uncertainty, slow and fast | hold slack +0.108 ns (func, fast), +0.357 ns (slow); shift +0.108 ns (fast) | s6_signoff |
-| clock insertion | at most 3.5 ns from the pad | 3.132 ns slow, 2.030 ns typ, 1.413 ns fast | s6_signoff (clock report) |
-| clock skew | at most 0.6 ns over core flops and SRAM clock pins | 0.404 ns slow, 0.244 ns typ, 0.156 ns fast without derates; 0.548 ns slow, 0.338 ns typ, 0.218 ns fast with OCV | s6_signoff (clock report) |
-| link ports | registers within 0.5 ns of their clock's mean | 0.312 ns worst | s6_signoff |
-| hold buffers | under 8% of cell area | 1.59% | s6_signoff (stage reports) |
-| IR drop | 3% per rail | 0.49% (5.9 mV) | s6_signoff |
-| current density | DC limits of the technology LEF | worst 0.315 of 1 mA/um (Metal1) | s6_signoff |
-| power | none set | 80.9 mW on the workload (pads 29.2 mW) | s6_signoff |
-| DRC, LVS | clean, fill to density | 0 markers (check pass), LVS pass | s6_signoff |
-| routing | no overflow, no violations, signals up to Metal5, pads on TopMetal2 | 0 router violations, routing check pass | s6_signoff |
-| merge rate | 100% | 100.0 (`FIGURE merge_rate_pct`) | s6_signoff (bench) |
-| output rate | 50 M frames/s | 50.0 (`FIGURE output_mevents_per_s`) | s6_signoff (bench) |
-| coverage | 90% of lines and branches | 100% lines, 99.7% branches | s6_signoff |
-| mutants | 26 of 30, 14 of 20 control | 93.3% overall, 100% of control | s6_signoff |
-| cells | about 32,000 (estimate) | 44,270 synthesized at `WINDOW_DEPTH` 16, 58,351 placed | s6_signoff |
-| utilization | 52% | 52.6% routed | s6_signoff |
-| die | 3114.72 um square, fixed at RTL freeze | core 2388.96 um, die 3114.72 um (9,701,481 um2) | s6_signoff |
+| core clock | 100 MHz at slow, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.283 ns (func, slow), +0.553 ns (typ), +0.287 ns (fast), TNS 0 | release_1_0 |
+| scan shift | 20 MHz | setup slack +4.814 ns (shift, slow) | release_1_0 |
+| hold | 0.05 ns uncertainty, slow and fast | hold slack +0.108 ns (func, fast), +0.357 ns (slow); shift +0.108 ns (fast) | release_1_0 |
+| clock insertion | at most 3.5 ns from the pad | 3.132 ns slow, 2.030 ns typ, 1.413 ns fast | release_1_0 (clock report) |
+| clock skew | at most 0.6 ns over core flops and SRAM clock pins | 0.404 ns slow, 0.244 ns typ, 0.156 ns fast without derates; 0.548 ns slow, 0.338 ns typ, 0.218 ns fast with OCV | release_1_0 (clock report) |
+| link ports | registers within 0.5 ns of their clock's mean | 0.312 ns worst | release_1_0 |
+| hold buffers | under 8% of cell area | 1.59% | release_1_0 (stage reports) |
+| IR drop | 3% per rail | 0.49% (5.9 mV) | release_1_0 |
+| current density | DC limits of the technology LEF | worst 0.315 of 1 mA/um (Metal1) | release_1_0 |
+| power | none set | 80.9 mW on the workload (pads 29.2 mW) | release_1_0 |
+| DRC, LVS | clean, fill to density | 0 markers (check pass), LVS pass | release_1_0 |
+| routing | no overflow, no violations, signals up to Metal5, pads on TopMetal2 | 0 router violations, routing check pass | release_1_0 |
+| merge rate | 100% | 100.0 (`FIGURE merge_rate_pct`) | release_1_0 (bench) |
+| output rate | 50 M frames/s | 50.0 (`FIGURE output_mevents_per_s`) | release_1_0 (bench) |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches | release_1_0 |
+| mutants | 26 of 30, 14 of 20 control | 93.3% overall, 100% of control | release_1_0 |
+| cells | about 32,000 (estimate) | 44,270 synthesized at `WINDOW_DEPTH` 16, 58,351 placed | release_1_0 |
+| utilization | 52% | 52.6% routed | release_1_0 |
+| die | 3114.72 um square, fixed at RTL freeze | core 2388.96 um, die 3114.72 um (9,701,481 um2) | release_1_0 |
 
 The cell count is the requirements' estimate. At `WINDOW_DEPTH` 16, the
 smallest depth they accept, the design synthesizes to about 44,300 cells; the
@@ -68,22 +74,33 @@ trees with the lane capture flops clocked near their pads, reset and
 routed database, the GDS with seal ring and fill, the hand-off views with
 their check, and the project's own checks (utilization, current density, pad
 list and bonding diagram, scan shift, four-state reset, clock report with and
-without OCV, hold-buffer share), each seen to fail on a bad input. The
-design review's findings and the closure items C1 to C6 are covered as
+without OCV, hold-buffer share, and a stricter antenna deck on the whole
+GDS), each seen to fail on a bad input. The design review's findings and the
+closure items C1 to C6 are covered as
 [doc/design_review.rst](doc/design_review.rst) lists.
 
-Open: nothing is in `signoff/pending`. Release 1.0 has not been cut: the
-`signoff` command's release bars (`make release`, a run of its own after
-`make signoff`) have not been run on this layout yet. Weaknesses that stay
-listed: three or more bad headers at the true position within 8 rounds can
-still let a payload group that imitates a header win the deframer's hunt
-(Bivalve-ROC specification, section Link receiver); the two mutants of the
-SRAM read enables survive the sign-off's mutant check, whose bench may not
-look inside the design, and only `make probe` sees them; the probe's run-arm
-case forces the port's input rather than writing the ring; and the
-south-west of the core stays nearly empty while the link buffers' logic
-crowds under the SRAM stack, where the worst setup paths (+0.283 ns at slow)
-run.
+Open: nothing is in `signoff/pending`, and the release bars left nothing
+open. Checks left out or limited are listed in
+[doc/integration.rst](doc/integration.rst), section Checks not run: the
+kit's extra DRC rules, and DRC and LVS inside the SRAMs and pad cells, which
+are black boxes. The pad inputs have no gate area in the kit's LEF, so the
+antenna checks of the router and of the sign-off do not judge them.
+`make antenna-strict`, a stricter copy of the kit's KLayout antenna deck
+run over the whole release GDS, found 0 markers there.
+
+Weaknesses that stay listed:
+
+- Three or more bad headers at the true position within 8 rounds can still
+  let a payload group that imitates a header win the deframer's hunt
+  (Bivalve-ROC specification, section Link receiver).
+- The two mutants of the SRAM read enables survive the sign-off's mutant
+  check. Its bench may not look inside the design, and only `make probe`
+  sees them.
+- The probe's run-arm case forces the port's input rather than writing the
+  ring.
+- The south-west of the core stays nearly empty, while the link buffers'
+  logic crowds under the SRAM stack. The worst setup paths (+0.283 ns at
+  slow) run there.
 
 ## Use
 
