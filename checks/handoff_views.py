@@ -367,7 +367,13 @@ def check_session_log(path, corner):
         fail(f"liberty {corner}: no session log {path}")
         return
     with open(path) as log:
-        read = [line.split()[-1] for line in log if line.startswith(f"handoff: corner {corner} reads ")]
+        lines = log.readlines()
+    read = [line.split()[-1] for line in lines if line.startswith(f"handoff: corner {corner} reads ")]
+    parasitics = [os.path.basename(line.split()[-1]) for line in lines
+                  if line.startswith(f"handoff: corner {corner} parasitics ")]
+    if parasitics != [f"{DESIGN}_{corner}.spef"]:
+        fail(f"liberty {corner}: its session read the parasitics {', '.join(parasitics) or 'of no SPEF'}, "
+             f"not {DESIGN}_{corner}.spef alone")
     if not read:
         fail(f"liberty {corner}: the session log {path} names no library it read")
     others = [name for name in read if CORNERS[corner]["tag"] not in os.path.basename(name)]
@@ -398,9 +404,13 @@ def compare_corners(arcs):
 
 # SPEF
 
-def check_spef(path, nets, ports, wired):
-    report(f"spef: reading {path}")
-    names, spef_nets, zero = {}, {}, []
+SPEF_FACTORS = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
+
+
+def read_spef_nets(path, label):
+    """The header and each net's total capacitance of a SPEF."""
+    report(f"{label}: reading {path}")
+    names, spef_nets = {}, {}
     header = {}
     section = "header"
     with open(path) as spef:
@@ -421,12 +431,34 @@ def check_spef(path, nets, ports, wired):
                 name = names.get(words[1], plain(words[1]))
                 capacitance = float(words[2]) if len(words) > 2 else 0.0
                 if name in spef_nets:
-                    fail(f"spef: net {name} appears twice")
+                    fail(f"{label}: net {name} appears twice")
                 spef_nets[name] = capacitance
-                if capacitance <= 0.0:
-                    zero.append(name)
     if header.get("*DESIGN") != DESIGN:
-        fail(f"spef: design is {header.get('*DESIGN')!r}, not {DESIGN}")
+        fail(f"{label}: design is {header.get('*DESIGN')!r}, not {DESIGN}")
+    return header, spef_nets
+
+
+def check_spef_corner(path, corner, typical):
+    """A corner's SPEF: the typical one's nets, each at the corner's factor."""
+    label = f"spef {corner}"
+    factor = SPEF_FACTORS[corner]
+    _, spef_nets = read_spef_nets(path, label)
+    for name in sorted(set(typical) ^ set(spef_nets))[:10]:
+        fail(f"{label}: net {name} is in only one of the {corner} and typical SPEF")
+    off = [name for name in typical if name in spef_nets
+           and abs(spef_nets[name] - factor * typical[name]) > 1e-5 * typical[name] + 1e-9]
+    for name in off[:10]:
+        fail(f"{label}: net {name} has {spef_nets[name]:g} pF, not {factor:g} times the typical "
+             f"{typical[name]:g} pF")
+    if len(off) > 10:
+        fail(f"{label}: {len(off) - 10} more nets not {factor:g} times the typical capacitance")
+    if not off and set(typical) == set(spef_nets):
+        report(f"{label}: {len(spef_nets)} nets, each {factor:g} times the typical capacitance")
+
+
+def check_spef(path, nets, ports, wired):
+    _, spef_nets = read_spef_nets(path, "spef typ")
+    zero = [name for name, capacitance in spef_nets.items() if capacitance <= 0.0]
     report(f"spef: {len(spef_nets)} nets with parasitics, {len(wired)} nets with wires in the layout")
 
     # Every name must be a netlist net, and every wired net must be there
@@ -448,6 +480,7 @@ def check_spef(path, nets, ports, wired):
     report(f"spef: {len(spef_nets) - port_nets} wired nets and {port_nets} port nets with parasitics")
     for name in zero[:10]:
         fail(f"spef: net {name} has no capacitance")
+    return spef_nets
 
 
 def main():
@@ -459,14 +492,15 @@ def main():
     parser.add_argument("--constraints", required=True, help="folder of the project's SDC files")
     parser.add_argument("--only", default=",".join(VIEWS), help="views to check, comma-separated")
     parser.add_argument("--view", action="append", default=[], metavar="NAME=PATH",
-                        help="read this file in place of a view of --dir (lef, netlist, spef, gds, "
+                        help="read this file in place of a view of --dir (lef, netlist, spef_CORNER, gds, "
                              "liberty_CORNER, log_CORNER, sdc_MODE)")
     args = parser.parse_args()
     start = time.time()
 
     # Name every view, taking the replacements given
-    views = {"lef": f"{DESIGN}.lef", "netlist": f"{DESIGN}.v", "spef": f"{DESIGN}.spef", "gds": f"{DESIGN}.gds"}
+    views = {"lef": f"{DESIGN}.lef", "netlist": f"{DESIGN}.v", "gds": f"{DESIGN}.gds"}
     for corner in CORNERS:
+        views[f"spef_{corner}"] = f"{DESIGN}_{corner}.spef"
         views[f"liberty_{corner}"] = f"{DESIGN}_{corner}.lib"
         views[f"log_{corner}"] = f"{corner}.log"
     for mode in MODES:
@@ -530,7 +564,10 @@ def main():
             strangers = sorted(layout_nets - nets)
             for name in strangers[:10]:
                 fail(f"spef: layout net {name} is not in the netlist")
-            check_spef(views["spef"], nets, ports, wired)
+            typical = check_spef(views["spef_typ"], nets, ports, wired)
+            for corner in CORNERS:
+                if corner != "typ":
+                    check_spef_corner(views[f"spef_{corner}"], corner, typical)
 
         if "gds" in only:
             handed, judged = sha256(views["gds"]), sha256(args.final_gds)

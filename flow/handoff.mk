@@ -12,10 +12,12 @@ HANDOFF_GDS ?= $(FINAL_GDS)
 handoff: $(HANDOFF_DIR)/handoff.ok $(FINAL_DEF)
 	@$(MAKE) --no-print-directory check-handoff
 
-# Write each corner's views in a session of its own, slow first for the SPEF
-$(HANDOFF_DIR)/handoff.ok: $(FINAL_ODB) $(HANDOFF_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(PROJECT_ROOT)/flow/handoff.tcl
+# Write each corner's views in a session of its own, slow first, since it
+# extracts the SPEF and scales it for the other corners
+$(HANDOFF_DIR)/handoff.ok: $(FINAL_ODB) $(HANDOFF_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(PROJECT_ROOT)/flow/handoff.tcl \
+		$(PROJECT_ROOT)/flow/spef_scale.py
 	mkdir -p $(HANDOFF_DIR)
-	rm -f $@
+	rm -f $@ $(HANDOFF_DIR)/bivalve_roc*.spef
 	cd $(PROJECT_ROOT) && export LAYOUT_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF_DIR) SDC=$(FUNC_SDC) \
 		PLATFORM_DIR=$(PLATFORM_DIR) && \
 	CORNER=slow LIBS="$(SLOW_LIBS)" $(call router_run,flow/handoff.tcl,$(HANDOFF_DIR)/slow.log) && \

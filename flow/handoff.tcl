@@ -14,18 +14,27 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Extract the routed wires in the slow session
-# The platform has one set of extraction rules, so one SPEF serves every
-# corner, and the later sessions read it back.
-set spef_file [file join $out_dir $design.spef]
+# Extract the routed wires in the slow session, then scale them per corner
+# The kit's extraction rules are nominal only, so the typical SPEF is the
+# extraction itself, and the slow and fast SPEF take its capacitance times
+# 1.12 and 0.88, as the sign-off's timing does. Each session then reads its
+# own corner's SPEF.
+set spef_typ [file join $out_dir ${design}_typ.spef]
 if {$corner eq "slow"} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef_file
-    puts "handoff: wrote $spef_file"
-} elseif {![file exists $spef_file]} {
+    write_spef $spef_typ
+    puts "handoff: wrote $spef_typ"
+    foreach {scaled factor} {slow 1.12 fast 0.88} {
+        puts [exec python3 flow/spef_scale.py --in $spef_typ \
+                  --out [file join $out_dir ${design}_$scaled.spef] --factor $factor]
+    }
+}
+set spef_file [file join $out_dir ${design}_$corner.spef]
+if {![file exists $spef_file]} {
     error "handoff: $spef_file is missing; write the slow corner first"
 }
 read_spef $spef_file
+puts "handoff: corner $corner parasitics $spef_file"
 
 # Write the timing model of this corner
 # Each corner gets a session of its own, so that no view takes another

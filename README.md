@@ -130,7 +130,7 @@ before it writes the views, in about 10 minutes with 4 threads.
 | `make probe` | the chip testbench with probes on the output FIFO's frame starts and every SRAM's controls |
 | `make signoff-checks` | the project's own checks on the layout that exists |
 | `make antenna-strict` | a stricter copy of the kit's antenna deck on the whole final GDS, pad cells and SRAMs included (about 25 minutes) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC in `build/handoff`, then `make check-handoff` |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists and SDC in `build/handoff`, then `make check-handoff` |
 | `make check-handoff` | the hand-off views against the layout they came from |
 | `make handoff-cases` | bad copies of the views, each of which the check must reject |
 | `make signoff-function` | sign-off of the RTL, bench, coverage and mutants |
