@@ -30,6 +30,8 @@ CORNERS = {
     "fast": {"voltage": 1.32, "temperature": -40.0, "tag": "_fast_"},
 }
 DELAY_TABLES = ("cell_rise", "cell_fall")
+# Cut layers whose resistance the extraction takes from the technology LEF
+CUT_LAYERS = ("Cont", "Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2")
 
 failures = []
 
@@ -371,6 +373,11 @@ def check_session_log(path, corner):
     read = [line.split()[-1] for line in lines if line.startswith(f"handoff: corner {corner} reads ")]
     parasitics = [os.path.basename(line.split()[-1]) for line in lines
                   if line.startswith(f"handoff: corner {corner} parasitics ")]
+    if corner == "slow":
+        cuts = [line.split()[3] for line in lines if line.startswith("handoff: cut layer ")]
+        if sorted(cuts) != sorted(CUT_LAYERS):
+            fail(f"liberty slow: its session set the resistance of the cut layers {', '.join(cuts) or 'none'}, "
+                 f"not {', '.join(CUT_LAYERS)}, before the extraction")
     if parasitics != [f"{DESIGN}_{corner}.spef"]:
         fail(f"liberty {corner}: its session read the parasitics {', '.join(parasitics) or 'of no SPEF'}, "
              f"not {DESIGN}_{corner}.spef alone")

@@ -12,7 +12,41 @@ foreach lib $::env(LIBS) {
 read_db $::env(LAYOUT_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Cut resistances from the technology LEF
+# The layout database carries the via resistances that the flow's wire
+# estimates use (a tenth of the technology's), so the extraction would see
+# them too. Each cut layer gets its RESISTANCE from the technology LEF again
+# before the wires are extracted.
+set tech_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+set lef_file [open $tech_lef]
+set layer ""
+set cut 0
+set cuts 0
+foreach line [split [read $lef_file] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+        set layer $name
+        set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+        set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+        set db_layer [[ord::get_db_tech] findLayer $layer]
+        if {$db_layer eq "NULL" || $db_layer eq ""} {
+            error "handoff: cut layer $layer of $tech_lef is not in the layout"
+        }
+        puts "handoff: cut layer $layer [$db_layer getResistance] -> $ohms ohm"
+        $db_layer setResistance $ohms
+        incr cuts
+        set cut 0
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+        set layer ""
+        set cut 0
+    }
+}
+close $lef_file
+if {$cuts < 7} {
+    error "handoff: only $cuts cut layers with a resistance in $tech_lef"
+}
 
 # Extract the routed wires in the slow session, then scale them per corner
 # The kit's extraction rules are nominal only, so the typical SPEF is the
