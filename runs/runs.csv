@@ -60,5 +60,5 @@ c3_t9_lanes,after freeze (deframer); lane cells by pads; scan-in cut in func,ECO
 s5_clean,after freeze at c71b053; clean make signoff,full sign-off (FAIL: port skew of the lanes),func,fast,0.241,0.000,0.116,0,0,44270,1116480,52.4,s5_clean.rst
 s6_signoff,after freeze at 2c7bdf9; clean make signoff,full sign-off (SIGNOFF PASS),func,slow,0.283,0.000,0.357,0,0,44270,1128419,52.6,s6_signoff.rst
 s6_signoff,after freeze at 2c7bdf9; clean make signoff,full sign-off (SIGNOFF PASS),func,fast,0.287,0.000,0.108,0,0,44270,1128419,52.6,s6_signoff.rst
-release_1_0,release 1.0 at 25b269a; clean make signoff and make release,full sign-off and release bars (SIGNOFF PASS),func,slow,0.283,0.000,0.357,0,0,44270,1128419,52.6,release_1_0.rst
-release_1_0,release 1.0 at 25b269a; clean make signoff and make release,full sign-off and release bars (SIGNOFF PASS),func,fast,0.287,0.000,0.108,0,0,44270,1128419,52.6,release_1_0.rst
+release_1_0,release 1.0; clean make signoff at f06f094 and make release at 1a35cd4,full sign-off and release bars (SIGNOFF PASS),func,slow,0.283,0.000,0.357,0,0,44270,1128419,52.6,release_1_0.rst
+release_1_0,release 1.0; clean make signoff at f06f094 and make release at 1a35cd4,full sign-off and release bars (SIGNOFF PASS),func,fast,0.287,0.000,0.108,0,0,44270,1128419,52.6,release_1_0.rst

@@ -20,18 +20,21 @@ ring.
 
 ## Status
 
-**Release 1.0 is commit 25b269a, signed off.** From a clean checkout of
-that commit with an empty build folder, `make signoff SIGNOFF_ARGS=--record`
-rebuilt every result to the GDS (10 minutes with 10 threads). It ran the
-`signoff` command and the project's own checks, and ended in **SIGNOFF
-PASS**, with all 9 steps passing. `make release`, the `signoff` command with
-the release bars, then judged the same layout and also ended in **SIGNOFF
-PASS**: 30 checks passed, with frozen, rebuilt, levels and faults not
-applicable. The locked limits and the committed `runs/signoff.csv` both
-passed too. These two runs form run release_1_0 (record in
-[runs/release_1_0.rst](runs/release_1_0.rst)). Every figure below comes
-from that run. They equal those of run s6_signoff, whose synthesized netlist
-and routed DEF the release build reproduced byte for byte.
+**Release 1.0 is signed off.** It is the commit that adds
+[runs/release_1_0.rst](runs/release_1_0.rst). From a clean checkout of
+commit f06f094, which differs from it only in this README, doc/ and runs/,
+`make signoff SIGNOFF_ARGS=--record` rebuilt every result to the GDS. It
+ran the `signoff` command, the project's own checks and the hand-off views,
+and ended in **SIGNOFF PASS** with all 9 steps passing. `make release`, the
+`signoff` command with the release bars, ran at commit 1a35cd4 on a build
+whose synthesized netlist and routed DEF are byte-identical to f06f094's.
+Between those two commits only the hand-off extraction and its check
+changed. The release run also ended in **SIGNOFF PASS**: 30 checks passed,
+with frozen, rebuilt, levels and faults not applicable. The locked limits
+and the committed `runs/signoff.csv` both passed. These runs form run
+release_1_0, and every figure below comes from it. The figures equal those
+of run s6_signoff, whose netlist and routed DEF the release builds
+reproduced byte for byte.
 
 The RTL was frozen at dbe905b. It changed once after freeze, in the
 deframer's lock rule, for a reason the specification gives. The outline is
@@ -98,6 +101,13 @@ Weaknesses that stay listed:
   sees them.
 - The probe's run-arm case forces the port's input rather than writing the
   ring.
+- The flow's own extracted timing (stage reports, ECO stage) uses the via
+  resistances of the layout database, a tenth of the technology's. Its
+  setup slack is therefore optimistic and its hold slack pessimistic; only
+  the sign-off's extraction judges the chip. The
+  hand-off extraction resets them from the technology LEF. Its net
+  capacitance still reads a median 8.7% above the sign-off's, a difference
+  between the two extractors that was not traced.
 - The south-west of the core stays nearly empty, while the link buffers'
   logic crowds under the SRAM stack. The worst setup paths (+0.283 ns at
   slow) run there.
