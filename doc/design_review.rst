@@ -9,7 +9,10 @@ concrete cases through the design, recomputed its budgets and reported only
 faults it could show with a failing case. Findings R1 to R18 come from the
 plan review and S1 to S5 from the second review. C1 to C6 were found in the
 first full sign-off pass and the closure work after it, by reasoning or from
-the sign-off reports, and were worked the same way. Every fix below is part
+the sign-off reports, and were worked the same way. E1 to E10 come from the
+review of ECO 1 (busy hysteresis, release 1.1), which was given the
+requirements, the specification with the change and the ECO plan before the
+RTL patch was written. Every fix below is part
 of the design as the Bivalve-ROC specification describes it.
 
 The last column names the test or run that covers each finding. Testbench
@@ -323,3 +326,100 @@ sign-off report, not here.
      - Sign-off setup and hold of the link inputs and port skew at every
        corner (run s6_signoff), and the lane margins per link in both
        extractions in run records c3_closure and s6_signoff.
+   * - E1
+     - The copied cones join their inputs at the registers' outputs, so the
+       threshold and release mark buses and the read multiplexer's inputs
+       would run several millimetres without a repeater once the old cones'
+       buffers are swept, and the plan had no repair step to fix slew,
+       capacitance and setup.
+     - serious
+     - Each new input joins the nearest net of its source's buffer tree, so
+       old repeaters that now drive new cells stay. A repair step on the new
+       and changed nets alone (the rest is held with ``set_dont_touch``) then
+       fixes design rules, setup and hold, and its cells count against the
+       ECO's goals.
+     - The ECO stage's report (``make eco1``), and sign-off slew,
+       capacitance, fanout, setup and hold on the ECO layout (run record
+       eco1_busy_hysteresis).
+   * - E2
+     - Eleven new flops cannot keep six chains within one flop if they all go
+       into the chain nearest the settings: every chain must grow by one or
+       two, and chains whose bands lie far away get long scan wires.
+     - moderate
+     - Each chain takes its share before the core flop of its own that lies
+       nearest the new flops, and the repair step buffers the scan wires. The
+       chains are not reordered, which would route far more of release 1.0's
+       nets again.
+     - The scan shift simulation through every chain of the ECO netlist,
+       whose trace fails on lengths that differ by more than one flop.
+   * - E3
+     - The documents said "buffer" in one place and "SRAM" in another, gave
+       no floor at 0 for the release mark in the port table, and did not say
+       in which cycle a hit enters or leaves the fill, so the two-cycle
+       latency could not be verified from the ports.
+     - moderate
+     - The specification defines the fill (hits taken for the SRAM and not
+       yet chosen to read, head FIFO not counted) and the cycles in which it
+       changes. The interface says SRAM fill in every row and gives the floor
+       at 0.
+     - ``+test=hysteresis``.
+   * - E4
+     - New cells can only go where fill cells stand, so the fill is removed
+       and inserted again, and the placement comparison with release 1.0
+       would fail on it.
+     - moderate
+     - The ECO's ``[frozen]`` table lists the fill cells as an exception,
+       with that reason.
+     - The sign-off's frozen check on the ECO configuration.
+   * - E5
+     - The wording "does not end busy until the fill reaches the new release
+       mark" suggested that raising the threshold keeps a busy link busy,
+       while a fill of 800 with a hysteresis of 64 leaves busy when the
+       threshold goes from 768 to 1000.
+     - minor
+     - The specification states that a busy link stays busy only while its
+       fill is above the new release mark, with both outcomes as examples.
+     - ``+test=hysteresis``, a threshold write while busy.
+   * - E6
+     - The plan's cone sizes (350, 815 and 16 gates) did not add up to its
+       union of 1,160.
+     - minor
+     - The plan gives the counts that the ECO's change list reports, with
+       the gates shared between cones counted once.
+     - The change list's summary in the ECO stage's log.
+   * - E7
+     - A mutant that turns the release mark's "hysteresis below threshold"
+       into "not above" cannot be killed: at equal values both give 0.
+     - minor
+     - Such a mutant is listed as equivalent, with the reason, rather than
+       counted as killed.
+     - The run record eco1_busy_hysteresis.
+   * - E8
+     - Joining the new flops' reset and scan enable by register name would
+       put them on the roots of trees of thousands of sinks, and the plan did
+       not say where the new clock gate's test enable comes from.
+     - minor
+     - Every clock, reset and scan enable pin of a new cell joins the net of
+       a kept cell that shares its source, which in the layout is a tree leaf
+       near it: the ``BUSY_THRESHOLD`` flops and clock gate, and the scan
+       enable of the nearest scan flop.
+     - The ECO stage's log, sign-off recovery, removal and fanout on the ECO
+       layout, and the scan shift simulation.
+   * - E9
+     - Nothing showed that a hysteresis of 0 gives exactly release 1.0's
+       behaviour. A patched RTL that compared with "not below" would keep
+       a link busy at a fill equal to the threshold, and equivalence with the
+       patched RTL would not see it.
+     - minor
+     - With a hysteresis of 0 the release mark must equal the threshold for
+       every threshold, which makes each link's limit the threshold in both
+       states. A unit test checks that for all 2,048 thresholds, and every
+       existing chip test passes on the patched RTL.
+     - The unit bench ``busy_limit_tb`` and the chip testbench's existing
+       tests on the patched RTL.
+   * - E10
+     - The specification describes release 1.1 but still gave release 1.0's
+       cell count and flop count.
+     - minor
+     - The specification gives both releases' figures and lists the ECO.
+     - The run record eco1_busy_hysteresis.

@@ -118,8 +118,10 @@ Ports
      - ``sg13g2_IOPadOut16mA``
      - south
      - asynchronous
-     - High in reset and while any enabled link's buffer holds more hits than
-       ``BUSY_THRESHOLD``
+     - High in reset and while any enabled link is busy: from its SRAM fill
+       rising above ``BUSY_THRESHOLD`` until the fill is at or below
+       ``BUSY_THRESHOLD`` minus ``BUSY_HYSTERESIS``, or 0 where that
+       difference is not positive
    * - ``scan_en``
      - in
      - ``sg13g2_IOPadIn``
@@ -299,7 +301,9 @@ Register map
 
 Addresses are 11 bits. A write to a read-only or unmapped address is ignored,
 and a read of an unmapped address returns 0. Bits that the table does not
-list read as 0, and writes to them have no effect.
+list read as 0, and writes to them have no effect. ``BUSY_HYSTERESIS`` came
+with release 1.1. In release 1.0, address 0x406 is unmapped and a link is busy
+exactly while its buffer holds more hits than ``BUSY_THRESHOLD``.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -364,7 +368,15 @@ list read as 0, and writes to them have no effect.
      - [10:0]
      - RW
      - 768
-     - Hits in a link buffer above which it is busy
+     - SRAM fill of a link above which it becomes busy
+   * - 0x406
+     - ``BUSY_HYSTERESIS``
+     - [10:0]
+     - RW
+     - 0
+     - Hysteresis of busy. A busy link leaves busy at an SRAM fill at or below
+       ``BUSY_THRESHOLD`` minus this value, or at a fill of 0 where this value
+       is not below ``BUSY_THRESHOLD``
    * - 0x408
      - ``STATUS``
      - [5:0]
@@ -574,8 +586,18 @@ fixed as follows.
      - Used by the bunch window's check. Hits checked from the next cycle use
        it.
    * - ``BUSY_THRESHOLD``
-     - Compared with each buffer's fill every cycle. ``busy`` follows within
-       two core cycles.
+     - Compared every cycle with the SRAM fill of each link that is not busy,
+       and sets the release mark of each busy link. A link that is not busy
+       and whose fill is above the new value becomes busy. A busy link stays
+       busy only while its fill is above the new release mark, the new value
+       minus ``BUSY_HYSTERESIS`` (or 0). ``busy`` follows within two core
+       cycles.
+   * - ``BUSY_HYSTERESIS``
+     - Sets the release mark of each busy link, ``BUSY_THRESHOLD`` minus the
+       new value, or 0 where the value is not below the threshold. A busy link
+       whose fill is at or below the new mark leaves busy, and one above it
+       stays busy. Links that are not busy are not affected. ``busy`` follows
+       within two core cycles. At 0 the chip behaves as release 1.0.
    * - Table word
      - Used by every hit whose table read comes after the write.
 

@@ -269,8 +269,43 @@ or in the head FIFO, so that they are merged in order. Once all are empty it
 goes absent and its bound is cleared. Disabling a link empties its buffer at
 once and makes it absent.
 
-A link is backlogged while its SRAM holds an unread hit. It is busy while its
-SRAM holds more hits than ``BUSY_THRESHOLD``.
+A link is backlogged while its SRAM holds an unread hit.
+
+The fill of a link is the number of hits that its buffer has taken for the
+SRAM and not yet chosen to read, 0 to 1024. It goes up in the cycle after the
+buffer takes a hit for the SRAM and down in the cycle after the buffer decides
+to read one. Hits in the head FIFO, including those that bypass an empty SRAM,
+are not counted.
+
+A link becomes busy when its fill is above ``BUSY_THRESHOLD``, and it stays
+busy until its fill is at or below its release mark. The release mark is
+``BUSY_THRESHOLD`` minus ``BUSY_HYSTERESIS``, or 0 where ``BUSY_HYSTERESIS`` is
+not below ``BUSY_THRESHOLD``, in which case a busy link stays busy until its
+SRAM is empty (up to six records can still wait in the head FIFO). The fill
+therefore has to fall by more than the hysteresis before busy ends, and a fill
+that hovers at the threshold no longer toggles ``busy`` every few cycles. For
+example, with ``BUSY_THRESHOLD`` at 768 and ``BUSY_HYSTERESIS`` at 16, a link
+becomes busy at a fill of 769 and leaves busy at 752.
+
+Each link keeps its busy state in one flop, updated every core cycle. A link
+that is not busy compares its fill with ``BUSY_THRESHOLD``, and a busy link
+compares it with the release mark, both as the registers stand in that cycle.
+A disabled link is never busy, and disabling it clears its state. Core reset
+clears every link's state, and a run arm leaves them as they are. With
+``BUSY_HYSTERESIS`` at 0 the release mark equals the threshold, and a link is
+busy exactly while its SRAM holds more hits than ``BUSY_THRESHOLD``, as in
+release 1.0.
+
+A write to either register takes effect in the cycle after its execution, and
+each link's state is judged against the new values from then on. A busy link
+stays busy only while its fill is above the new release mark, and leaves busy
+one cycle later if its fill is at or below it. For example, a busy link with a
+fill of 800 and ``BUSY_HYSTERESIS`` at 64 leaves busy when ``BUSY_THRESHOLD``
+is raised from 768 to 1000, because its new release mark is 936, but stays
+busy when the threshold is raised to only 900 (release mark 836). A link that
+is not busy becomes busy one cycle later if its fill is above the new
+threshold, so lowering the threshold below a link's fill raises busy even
+though the fill did not change.
 
 Merge tree
 ----------
@@ -460,7 +495,9 @@ front-ends' orbit fields. A pulse must stay high for at least 20 ns, and low for
 as long before the next one, to be seen.
 
 ``busy`` is a registered core output. It is high while the core is in reset
-and otherwise while any enabled link is busy.
+and otherwise while any enabled link is busy. It follows a change of a link's
+fill, or the execution of a register write, within two core cycles: the link's
+state flop takes the change in the first and the output flop in the second.
 
 SRAM wrappers
 -------------
