@@ -17,9 +17,11 @@ KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # Four-state simulation of TOP from the RTL list and further files
+# An ECO's targets set SIM_RTL_LIST to the list of its patched copy.
 # $(call simulate,TOP,FILES,SEED,LOG,EXTRA)
+SIM_RTL_LIST ?= $(PROJECT_ROOT)/rtl/files.f
 simulate = $(SIM_TOOL) sim --threads $(SIM_THREADS) +define+FUNCTIONAL $(KIT_MODELS) \
-	-f $(PROJECT_ROOT)/rtl/files.f $(2) --top $(1) --seed $(3) $(5) > $(4) 2>&1
+	-f $(SIM_RTL_LIST) $(2) --top $(1) --seed $(3) $(5) > $(4) 2>&1
 
 # Scan shift simulation of a netlist, with the chain lengths as plusargs
 # $(call scan_simulate,NETLIST,PLUSARGS,LOG)

@@ -41,6 +41,9 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CLOCK_SK
 # Repair on the extracted routes, a hook with the router's own command
 ROUTE_REPAIR_TCL = $(TOOLS_DIR)/route_repair.tcl
 
+# Extraction engine of the hand-off views and the ECO's timing
+export EXTRACTION_TCL = $(TOOLS_DIR)/extraction.tcl
+
 # Summary lines of the route logs
 # $(call global_route_summary,LOG) and $(call detailed_route_summary,LOG)
 global_route_summary = grep -h -E 'GRT-(9010|9011|0018)|RSZ-0032|global route:' $(1)
