@@ -189,6 +189,7 @@ handoff-cases:
 	$(call handoff_case,handoff_lib_slow_as_fast,liberty,liberty_fast,$(HANDOFF_DIR)/bivalve_roc_slow.lib,FAIL liberty: .* not slowest at slow and fastest at fast); \
 	$(call handoff_case,handoff_log_corners,liberty,log_slow,$(HANDOFF_DIR)/slow.log,FAIL liberty slow: its session also read); \
 	$(call handoff_case,handoff_log_cuts,liberty,log_slow,$(HANDOFF_DIR)/slow.log,FAIL liberty slow: its session set the resistance of the cut layers); \
+	$(call handoff_case,handoff_log_engine,liberty,log_slow,$(HANDOFF_DIR)/slow.log,FAIL liberty slow: its session did not choose the extraction engine); \
 	$(call handoff_case,handoff_log_spef,liberty,log_slow,$(HANDOFF_DIR)/slow.log,FAIL liberty slow: its session read the parasitics bivalve_roc_typ.spef); \
 	$(call handoff_case,handoff_spef_unknown,spef,spef_typ,$(HANDOFF_DIR)/bivalve_roc_typ.spef,FAIL spef: net _99005_ is unknown to the netlist); \
 	$(call handoff_case,handoff_spef_missing,spef,spef_typ,$(HANDOFF_DIR)/bivalve_roc_typ.spef,FAIL spef: net .* has wires in the layout but no parasitics); \

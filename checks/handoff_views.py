@@ -378,6 +378,8 @@ def check_session_log(path, corner):
         if sorted(cuts) != sorted(CUT_LAYERS):
             fail(f"liberty slow: its session set the resistance of the cut layers {', '.join(cuts) or 'none'}, "
                  f"not {', '.join(CUT_LAYERS)}, before the extraction")
+        if not any(line.startswith("extraction: engine ") for line in lines):
+            fail("liberty slow: its session did not choose the extraction engine before the extraction")
     if parasitics != [f"{DESIGN}_{corner}.spef"]:
         fail(f"liberty {corner}: its session read the parasitics {', '.join(parasitics) or 'of no SPEF'}, "
              f"not {DESIGN}_{corner}.spef alone")

@@ -52,9 +52,11 @@ if {$cuts < 7} {
 # The kit's extraction rules are nominal only, so the typical SPEF is the
 # extraction itself, and the slow and fast SPEF take its capacitance times
 # 1.12 and 0.88, as the sign-off's timing does. Each session then reads its
-# own corner's SPEF.
+# own corner's SPEF. The extraction engine is the one that matches the
+# sign-off's coupling (see the integration notes, Hand-off views).
 set spef_typ [file join $out_dir ${design}_typ.spef]
 if {$corner eq "slow"} {
+    source $::env(EXTRACTION_TCL)
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $spef_typ
     puts "handoff: wrote $spef_typ"
