@@ -10,6 +10,7 @@ include flow/flow.mk
 include tools/equiv.mk
 -include model/model.mk
 include checks/checks.mk
+include eco/eco1.mk
 
 .PHONY: test unit probe signoff-function signoff-early lock
 

@@ -17,19 +17,38 @@ SMALL_NETLIST  := $(CASES)/scan_small_netlist.v
 
 OWN_CHECKS := utilization:check-utilization current-density:check-current-density pads:check-pads \
 	scan-shift:check-scan-shift
-SIGNOFF_CHECKS := build:signoff-build signoff:signoff-run stage-reports:signoff-stage-reports $(OWN_CHECKS) \
-	xcheck:xcheck handoff:handoff
+ECO1_OWN_CHECKS := eco1-stage-reports:eco1-stage-reports eco1-utilization:eco1-utilization \
+	eco1-current-density:eco1-current-density eco1-pads:eco1-pads eco1-scan-shift:eco1-scan-shift \
+	eco1-xcheck:eco1-xcheck eco1-bench:eco1-bench eco1-equiv:eco1-equiv eco1-handoff:eco1-handoff
+SIGNOFF_CHECKS := build:signoff-build signoff:signoff-runs stage-reports:signoff-stage-reports $(OWN_CHECKS) \
+	xcheck:xcheck handoff:handoff $(ECO1_OWN_CHECKS)
 
-.PHONY: signoff signoff-build signoff-checks signoff-run signoff-stage-reports check-utilization \
+.PHONY: signoff signoff-build signoff-checks signoff-run signoff-runs signoff-stage-reports check-utilization \
 	check-current-density check-pads check-scan-shift checks-cases
 
-# Everything from the sources to the GDS, then the command and every check
+# Everything from the sources to the GDS, release 1.0 and ECO 1, then the
+# command on both and every check
 # The build is the first check rather than a prerequisite, so that the
 # checks still run and report after a failed stage.
 signoff:
 	@MAKE="$(MAKE)" checks/run_checks.sh $(SIGNOFF_CHECKS)
 
-signoff-build: gds $(ROUTED_DEF)
+signoff-build: gds $(ROUTED_DEF) eco1
+
+# The command on release 1.0 and on ECO 1 side by side, half the cores each
+SIGNOFF_CORES ?= $(NUM_CORES)
+SIGNOFF_HALF := $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
+signoff-runs:
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "signoff-runs: release 1.0 and ECO 1 on $(SIGNOFF_HALF) cores each, logs in $(CHECKS_BUILD)"
+	@$(MAKE) --no-print-directory signoff-run SIGNOFF_CORES=$(SIGNOFF_HALF) > $(CHECKS_BUILD)/signoff-run.out 2>&1 & \
+	release=$$!; \
+	$(MAKE) --no-print-directory eco1-signoff-run ECO1_SIGNOFF_CORES=$(SIGNOFF_HALF) > $(CHECKS_BUILD)/eco1-signoff-run.out 2>&1 & \
+	eco=$$!; \
+	wait $$release; release_status=$$?; wait $$eco; eco_status=$$?; \
+	grep -h -A1000 '^signoff ' $(CHECKS_BUILD)/signoff-run.out | grep -v '^        note' | tail -25; \
+	grep -h -A1000 '^signoff ' $(CHECKS_BUILD)/eco1-signoff-run.out | grep -v '^        note' | tail -25; \
+	test $$release_status -eq 0 -a $$eco_status -eq 0
 
 # The project's own scripts on the layout that exists
 signoff-checks:
@@ -41,7 +60,7 @@ signoff-checks:
 SIGNOFF_ARGS ?=
 signoff-run:
 	@mkdir -p $(CHECKS_BUILD)
-	@{ signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS); echo $$? > $(CHECKS_BUILD)/signoff.rc; } 2>&1 \
+	@{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); echo $$? > $(CHECKS_BUILD)/signoff.rc; } 2>&1 \
 		| tee $(CHECKS_BUILD)/signoff.log
 	@verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(CHECKS_BUILD)/signoff.log | tail -1); \
 	echo "signoff-run: exit $$(cat $(CHECKS_BUILD)/signoff.rc), verdict '$${verdict:-none}'"; \
@@ -146,6 +165,8 @@ checks-cases:
 		echo "checks-cases: the antenna cases could not be written"; tail -5 $(CHECKS_BUILD)/cases/antenna_write.log; \
 		failed=$$((failed + 1)); \
 	fi; \
+	$(call expect_failure,eco1_removed_short,python3 eco/frozen_except.py --report $(CASES)/eco1_removed_report.txt \
+		--toml $(CASES)/eco1_removed_short.toml,FAIL .* 1 removed cells not listed (_10002_)); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # Antenna rules on the whole final GDS, pad cells, bond pads and SRAMs
