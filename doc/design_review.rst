@@ -362,7 +362,10 @@ sign-off report, not here.
        yet chosen to read, head FIFO not counted) and the cycles in which it
        changes. The interface says SRAM fill in every row and gives the floor
        at 0.
-     - ``+test=hysteresis``.
+     - ``+test=hysteresis``, cases [H2] and [H4] to [H9] (fills at, above
+       and below both marks). The fill's own cycle cannot be seen at the
+       ports, so the bench checks busy after the fill settles; the two-cycle
+       bound is checked for register writes only ([H10] to [H13]).
    * - E4
      - New cells can only go where fill cells stand, so the fill is removed
        and inserted again, and the placement comparison with release 1.0
@@ -379,7 +382,8 @@ sign-off report, not here.
      - minor
      - The specification states that a busy link stays busy only while its
        fill is above the new release mark, with both outcomes as examples.
-     - ``+test=hysteresis``, a threshold write while busy.
+     - ``+test=hysteresis``, case [H11] (threshold writes while busy and
+       while not busy).
    * - E6
      - The plan's cone sizes (350, 815 and 16 gates) did not add up to its
        union of 1,160.
@@ -393,7 +397,9 @@ sign-off report, not here.
      - minor
      - Such a mutant is listed as equivalent, with the reason, rather than
        counted as killed.
-     - The run record eco1_busy_hysteresis.
+     - The run record eco1_busy_hysteresis and the ECO's sign-off
+       configuration, whose twelve faults are the other mutants of the new
+       lines.
    * - E8
      - Joining the new flops' reset and scan enable by register name would
        put them on the roots of trees of thousands of sinks, and the plan did
@@ -415,8 +421,8 @@ sign-off report, not here.
        every threshold, which makes each link's limit the threshold in both
        states. A unit test checks that for all 2,048 thresholds, and every
        existing chip test passes on the patched RTL.
-     - The unit bench ``busy_limit_tb`` and the chip testbench's existing
-       tests on the patched RTL.
+     - The unit bench ``busy_limit_tb``, case [H2] of ``+test=hysteresis``,
+       and the chip testbench's existing tests on the patched RTL.
    * - E10
      - The specification describes release 1.1 but still gave release 1.0's
        cell count and flop count.

@@ -56,6 +56,13 @@ The RTL changed after the freeze as follows:
   reason is the pending sign-off item ``deframer-false-lock``. One bad header
   within the last 8 rounds could leave an imitating payload group the only
   position at 8 while the true header's count was below 4.
+* Release 1.1 adds the hysteresis of busy and the register
+  ``BUSY_HYSTERESIS`` (see `Link buffer`_), as a functional ECO on the routed
+  layout of release 1.0. Release 1.0's RTL stays as it is, and the change is
+  a patch in ``eco/`` that the build applies to a copy. The patched RTL
+  synthesizes to 44,613 cells (10,453 registers), and the layout gains 11
+  scan flops, one clock gate and its two leaf buffers (ECO 1, in the document
+  of that name).
 
 Data flow
 =========
@@ -743,7 +750,10 @@ simulation flushes every chain.
 
 The flow swaps every flop for its scan twin after the floorplan and joins
 its scan enable to the ``scan_en`` pad. After a first global placement it
-orders the 10,442 flops into the six chains. Chain k starts with the flops
+orders the 10,442 flops of release 1.0 into the six chains (1741, 1741 and
+four of 1740). ECO 1 adds its 11 flops to release 1.1's chains, two each to
+chains 0 and 2 to 5 and one to chain 1, so that chain 0 holds 1743 flops and
+the others 1742. Chain k starts with the flops
 of link k's domain, lane 0's capture flop first and then each nearest flop
 in turn, and goes on through the core
 flops of one of six horizontal bands, walked in 40 um columns from west to

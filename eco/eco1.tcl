@@ -229,13 +229,17 @@ if {[llength $clock_buffers]} { detailed_placement }
 
 # Move each new input onto the nearest net of its source's buffer tree
 # Repeaters of the old cones that now drive new cells stay, and the rest of
-# them fall dead below. Clock pins keep the net they were given.
+# them fall dead below. Only kept buffers count as the tree, since a new
+# buffer's input could otherwise land on its own output. Clock pins keep the
+# net they were given.
 proc tree_root {net} {
     while {1} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return $net }
         set inst [$driver getInst]
-        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { return $net }
+        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || ![dict exists $::kept [$inst getName]]} {
+            return $net
+        }
         set net [[find_iterm $inst A] getNet]
     }
 }
@@ -248,7 +252,8 @@ proc tree_nets {root} {
         incr index
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
+                && [dict exists $::kept [$inst getName]]} {
                 set output [[find_iterm $inst X] getNet]
                 if {$output ne "NULL"} { lappend nets $output }
             }
