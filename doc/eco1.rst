@@ -111,7 +111,9 @@ No tool computes the functional patch. The stage:
    reset and scan enable pin on the tree leaf of a kept cell that shares its
    source;
 3. takes the fill out, places the new cells at the centre of their
-   connections and legalizes them with every other cell locked;
+   connections and legalizes them with every other cell locked, and gives
+   the new clock gate two leaf buffers, since the tree's leaves drive eight
+   sinks at most;
 4. moves each new input onto the nearest net of its source's buffer tree;
 5. connects the changed registers' inputs to their new cones and removes the
    gates and buffers that drive nothing any more;
@@ -120,15 +122,19 @@ No tool computes the functional patch. The stage:
    within one flop;
 7. repairs slew, capacitance, fanout, setup and hold on the new and changed
    nets only, with every other net and cell held;
-8. routes the new and changed nets incrementally, then fills the rows again;
-9. times itself at the slow and fast corners with the via resistances of the
-   technology LEF, writes the DEF, the GDS with seal ring and fill, and the
-   hand-off views.
+8. routes the new and changed nets incrementally;
+9. extracts the wires with the via resistances of the technology LEF and the
+   router's extraction engine that matches the sign-off's, reads them at the
+   sign-off's capacitance factors (1.12 at slow, 0.88 at fast), and repairs
+   and routes again what still misses, up to two rounds, with the same
+   holds;
+10. fills the rows again and writes the database, the DEF, the GDS with seal
+    ring and fill, and the hand-off views.
 
 The new clock gate takes its clock from the same clock-tree net as the
 ``BUSY_THRESHOLD`` gate, and its eleven flops form a branch of their own
-behind it. The clock tree is otherwise untouched: no tree buffer is added,
-moved or resized.
+behind it and its two leaf buffers. The clock tree is otherwise untouched: no
+tree buffer is added, moved or resized.
 
 What stays frozen
 =================
@@ -136,13 +142,21 @@ What stays frozen
 The ECO's sign-off configuration compares the final layout with release 1.0's
 routed DEF and keeps the ports, pin shapes and order, the outline, the
 placement of every cell and the clock tree. The exceptions are named in its
-``[frozen]`` table with their reasons: the removed cells of the old cones and
-their buffers (placement) and the new flops and clock gate as sinks of the
-tree (clock tree), and the fill cells, which are taken out for the placer
-and inserted again. Every mask from the front-end layers up to the top metal
-can change, because new cells are placed: active, poly, implants, contacts
-and the metal and via layers of the routed nets. The record of the run lists
-the masks that did change.
+``[frozen]`` table with their reason: the 690 removed cells of the old cones
+(placement), and the eleven new flops, the new clock gate and its two leaf
+buffers (clock tree). ``eco/frozen_except.py`` writes the removed cells'
+names into the table from the ECO stage's report, and ``make eco1`` fails
+when the layout removes any other cell. The fill cells are taken out for
+the placer and inserted again by position, under the same names where
+nothing new stands, and the comparison does not count them.
+
+The ECO changes the masks of the front end and of the routed layers: Activ,
+GatPoly, pSD, NWell, Cont, Metal1 to Metal5 with their fill, and Via1 to
+Via4. nSD, the Activ and GatPoly fill, TopVia1, TopMetal1, TopVia2 and
+TopMetal2 stay as in release 1.0 (``eco/mask_diff.py`` on the two final GDS
+files, run record eco1_busy_hysteresis). A metal-only change was not an
+option, because the change needs new flops and a clock gate, and no spare
+cells were placed in release 1.0.
 
 Checks
 ======
@@ -151,9 +165,16 @@ Checks
   with every existing test passing on the patched RTL, and a unit test that
   the release mark equals the threshold for every threshold while the
   hysteresis is 0, which makes the chip behave as release 1.0.
-* Equivalence of the ECO's final netlist with the patched RTL, and
-  gate-level simulation, the four-state reset simulation and mutants on the
-  patched design, with every mutant of the new code killed.
+* Equivalence of the ECO's final netlist with the patched RTL
+  (``make eco1-equiv``), and gate-level simulation, the four-state reset
+  simulation and mutants on the patched design. The sign-off's mutants are
+  drawn over the whole design and seldom fall on the new lines, so twelve
+  mutants of the new lines stand in the ECO's configuration as faults
+  (``tests/cases/eco1_fault_*.patch``), and the hysteresis cases or the
+  settings benches must catch each one (``make eco1-faults``). The mutant
+  that turns the release mark's "hysteresis below threshold" into "not
+  above" is left out: at equal values both give 0, so no input tells them
+  apart.
 * The scan shift simulation through every chain of the ECO netlist.
 * ``signoff run signoff/bivalve_roc_eco1.toml`` with the same locked limits
   as release 1.0, and the project's own checks on the ECO layout.
