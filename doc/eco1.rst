@@ -92,7 +92,10 @@ with release 1.0's, and each changed cone is copied whole. The old cones of
 the same registers hold 986 gates, of which those not shared with the cones
 of ``result[31:11]`` and other registers become dead and are removed. The
 repair of the new nets adds buffers on top, mainly on the release mark bus,
-which runs from the settings to all six link buffers, and on the scan wires.
+which runs from the settings to all six link buffers, and on the scan wires,
+and takes out synthesis buffers that the new cones do not need. In run
+release_1_1 the ECO added 1,136 cells in all and removed 690, and no kept
+cell was moved or resized (record eco1_busy_hysteresis).
 
 The ECO's own goals bound it: at most 1,700 cells added, 1,200 removed, 50
 resized, none of release 1.0's cells moved, and at most 4,000 nets routed

@@ -26,6 +26,50 @@ have a SPEF for each corner, and each corner's Liberty is written from its
 own SPEF. Their extraction also takes the via resistances from the
 technology LEF.
 
+Run release_1_1 built both releases from a clean checkout of commit be96fb7
+and signed both off, release 1.1 with the release bars too (record in
+``runs/release_1_1.rst``). Its release 1.0 equals run release_1_0 byte for
+byte in the synthesized netlist and routed DEF and in every sign-off figure.
+Tables and figures marked release_1_1 come from its release 1.1 layout.
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with ECO 1, which adds the hysteresis of
+``busy`` and the register ``BUSY_HYSTERESIS`` at 0x406 (Bivalve-ROC
+specification, section Link buffer, and Bivalve-ROC interface, section
+Register map). With the register at its reset value of 0 the chip behaves
+as release 1.0. The ECO was made on release 1.0's routed layout, and the
+sign-off's frozen check holds the ports, pin shapes and order, the outline,
+the place of every kept cell and the clock tree to release 1.0's (ECO 1
+plan, section What stays frozen). The pads, the bonding diagram, the power
+grid, the board timing and the clocking below are therefore the same for
+both releases. What changes for you:
+
+* the register ``BUSY_HYSTERESIS`` and the release of ``busy``;
+* the scan chains, each one or two flops longer (section Scan);
+* the timing models, SPEF and netlists of the hand-off, which come from the
+  ECO layout (``make eco1-handoff`` writes them into
+  ``build/eco1/handoff``; ``make handoff`` still writes release 1.0's into
+  ``build/handoff``);
+* the masks below.
+
+.. table:: Masks of release 1.1 against release 1.0 (two final GDS files, ``eco/mask_diff.py``)
+
+   ======================================  ==========================================
+   Masks                                   Release 1.1
+   ======================================  ==========================================
+   Activ, GatPoly, pSD, NWell, Cont        Changed where cells were added or removed
+   Metal1 to Metal5, Via1 to Via4          Changed on the rerouted nets, fill included
+   nSD, Activ and GatPoly fill             Unchanged
+   TopVia1, TopMetal1, TopVia2, TopMetal2  Unchanged
+   ======================================  ==========================================
+
+``make`` still builds release 1.0 from the frozen RTL and scripts, and
+``make eco1`` builds release 1.1 on top of it in ``build/eco1``. The run
+records release_1_1 and eco1_busy_hysteresis give the figures of the ECO
+layout and how they compare with release 1.0's.
+
 Pads
 ====
 
@@ -332,7 +376,7 @@ input, so each branch can take its own hold delay. In shift the lane capture
 flops are clocked by ``clk`` through their link's clock mux, like the rest of
 the link domain.
 
-.. list-table:: Scan chains (s6_signoff layout)
+.. list-table:: Scan chains of release 1.1 (release_1_1 layout)
    :header-rows: 1
    :widths: 12 16 16 16 40
 
@@ -344,36 +388,40 @@ the link domain.
    * - 0
      - ``link0_data[0]``
      - ``out_data[0]``
-     - 1741
+     - 1743 (1741 in release 1.0)
      - link 0, core
    * - 1
      - ``link1_data[0]``
      - ``out_data[1]``
-     - 1741
+     - 1742 (1741)
      - link 1, core
    * - 2
      - ``link2_data[0]``
      - ``out_data[2]``
-     - 1740
+     - 1742 (1740)
      - link 2, ring, core
    * - 3 to 5
      - ``linkK_data[0]``
      - ``out_data[K]``
-     - 1740 each
+     - 1742 each (1740)
      - link K, core
 
-The six chains hold all 10,442 flops, which ``make check-scan-shift``
-counted in the routed netlist of run s6_signoff. A lockup latch
+The six chains hold all 10,453 flops of release 1.1 (10,442 in release 1.0),
+which ``make eco1-scan-shift`` counted in the routed netlist of the ECO. ECO 1
+put its eleven flops into the core part of the chains, before the core flop
+of each chain nearest to them. A lockup latch
 (``scan_lockup_K_N``, transparent while its clock is low) stands at each of
 the seven places where a chain passes from one domain's clock tree to
 another: one in each chain after the link domain, and a second in chain 2
 after the ring domain. A latch adds no shift cycle. A load of all six chains
-therefore takes 1741 shift cycles, 87.05 us at 20 MHz. The order of every
-chain is in the scan-inserted netlist and in the chain table that ``make
-check-floorplan`` writes (``build/flow/reports/scan_chains.csv``). ``make
-check-scan-shift`` traces the chains in the routed netlist and shifts a
-pattern through each of them in simulation, and it passed on the s6_signoff
-layout. In mode ``shift`` the sign-off found 4.814 ns of setup slack at the
+therefore takes 1743 shift cycles in release 1.1, 87.15 us at 20 MHz (1741
+cycles in release 1.0). The order of every
+chain is in the scan-inserted netlist and in the chain table that the scan
+check writes (``build/eco1/checks/scan/chains.csv`` for release 1.1 and
+``build/checks/scan/chains.csv`` for release 1.0). ``make
+check-scan-shift`` and ``make eco1-scan-shift`` trace the chains in the
+routed netlist and shift a pattern through each of them in simulation, and
+both passed in run release_1_1. In mode ``shift`` the sign-off found 4.814 ns of setup slack at the
 slow corner (at ``out_clk``) and 0.108 ns of hold slack at the fast corner.
 
 Power, IR drop and current density
@@ -429,54 +477,60 @@ Clock report
 The core clock enters at the ``clk`` pad in the south-west corner and reaches
 every core flop and SRAM clock pin through one tree. Its insertion must stay
 within 3.5 ns of the pad and its skew within 0.6 ns. The figures below come
-from ``flow/clock_report.tcl`` on the final database of run s6_signoff
-(``6_eco.odb``), with the flow's extraction, one corner a session. The skew
+from ``flow/clock_report.tcl`` on the final database of release 1.1
+(``7_eco1.odb``, run release_1_1), with the flow's extraction, one corner a
+session. That database carries the technology's cut resistances, which the
+ECO stage sets before it judges its timing, where release 1.0's database
+carries the flow's, a tenth of them. On release 1.0's database the same
+report gives an insertion of 3.132 ns and a skew of 0.404 ns (0.548 ns with
+OCV) at slow. The new register's eleven flops and two leaf buffers are the
+only change in the tree. The skew
 with OCV takes the 5% late derate on one sink and the early derate on the
 other, and credits each pair with the pessimism of the tree path that both
 share.
 
-.. table:: Core clock over every core flop and SRAM clock pin, in ns (s6_signoff layout)
+.. table:: Core clock over every core flop and SRAM clock pin, in ns (release_1_1 layout)
 
    ======  =========  ==================  =====  =============
    Corner  Insertion  Insertion, late 5%  Skew   Skew with OCV
    ======  =========  ==================  =====  =============
-   slow    3.132      3.288               0.404  0.548
-   typ     2.030      2.131               0.244  0.338
-   fast    1.413      1.483               0.156  0.218
+   slow    3.140      3.297               0.406  0.551
+   typ     2.035      2.137               0.246  0.340
+   fast    1.416      1.487               0.157  0.219
    ======  =========  ==================  =====  =============
 
-.. table:: Clock groups of ``clk``: latest arrival, spread without derates / skew with OCV, in ns (s6_signoff layout)
+.. table:: Clock groups of ``clk``: latest arrival, spread without derates / skew with OCV, in ns (release_1_1 layout)
 
    ================================================  =====  ======================  ======================  ======================
    Group                                             Pins   Slow                    Typ                     Fast
    ================================================  =====  ======================  ======================  ======================
-   SRAM ``u_core.g_link[0].u_link_buffer.u_sram``    1      2.786                   1.822                   1.284
-   SRAM ``u_core.g_link[1].u_link_buffer.u_sram``    1      2.852                   1.860                   1.307
-   SRAM ``u_core.g_link[2].u_link_buffer.u_sram``    1      2.812                   1.836                   1.293
-   SRAM ``u_core.g_link[3].u_link_buffer.u_sram``    1      2.980                   1.946                   1.362
-   SRAM ``u_core.g_link[4].u_link_buffer.u_sram``    1      2.758                   1.794                   1.257
-   SRAM ``u_core.g_link[5].u_link_buffer.u_sram``    1      2.810                   1.822                   1.276
-   SRAM ``u_core.u_bunch_window.u_bunch_table``      1      2.728                   1.785                   1.260
-   SRAM ``u_core.u_out_fifo.u_out_fifo``             1      2.790                   1.812                   1.264
-   output flops                                      25     3.029, 0.085 / 0.161    1.968, 0.056 / 0.105    1.369, 0.032 / 0.071
-   ``u_core.g_link[0]``                              581    3.083, 0.151 / 0.264    2.007, 0.092 / 0.180    1.406, 0.079 / 0.137
-   ``u_core.g_link[1]``                              581    3.085, 0.163 / 0.311    2.010, 0.101 / 0.188    1.406, 0.065 / 0.133
-   ``u_core.g_link[2]``                              581    3.086, 0.152 / 0.273    2.008, 0.089 / 0.179    1.407, 0.065 / 0.134
-   ``u_core.g_link[3]``                              581    3.108, 0.143 / 0.296    2.009, 0.084 / 0.173    1.390, 0.048 / 0.107
-   ``u_core.g_link[4]``                              581    3.095, 0.152 / 0.289    2.001, 0.093 / 0.181    1.384, 0.054 / 0.113
-   ``u_core.g_link[5]``                              581    3.099, 0.171 / 0.299    2.008, 0.110 / 0.192    1.398, 0.076 / 0.131
-   ``u_core.u_bunch_window``                         523    3.083, 0.171 / 0.322    1.999, 0.098 / 0.196    1.395, 0.060 / 0.125
-   ``u_core.u_coinc_window``                         1637   3.132, 0.234 / 0.347    2.030, 0.145 / 0.222    1.413, 0.099 / 0.149
-   ``u_core.u_config_regs``                          1228   3.043, 0.191 / 0.279    1.977, 0.117 / 0.167    1.380, 0.080 / 0.116
-   ``u_core.u_core_reset``                           2      2.953, 0.025 / 0.062    1.916, 0.017 / 0.041    1.334, 0.011 / 0.026
-   ``u_core.u_merge_tree``                           676    3.063, 0.137 / 0.287    1.993, 0.096 / 0.194    1.396, 0.075 / 0.142
-   ``u_core.u_out_fifo``                             322    3.103, 0.159 / 0.269    2.011, 0.098 / 0.168    1.400, 0.063 / 0.109
-   ``u_core.u_out_port``                             35     3.013, 0.063 / 0.149    1.955, 0.039 / 0.090    1.358, 0.019 / 0.055
+   SRAM ``u_core.g_link[0].u_link_buffer.u_sram``    1      2.787                   1.823                   1.285
+   SRAM ``u_core.g_link[1].u_link_buffer.u_sram``    1      2.857                   1.863                   1.309
+   SRAM ``u_core.g_link[2].u_link_buffer.u_sram``    1      2.818                   1.839                   1.295
+   SRAM ``u_core.g_link[3].u_link_buffer.u_sram``    1      2.981                   1.947                   1.363
+   SRAM ``u_core.g_link[4].u_link_buffer.u_sram``    1      2.762                   1.797                   1.259
+   SRAM ``u_core.g_link[5].u_link_buffer.u_sram``    1      2.814                   1.825                   1.278
+   SRAM ``u_core.u_bunch_window.u_bunch_table``      1      2.734                   1.789                   1.263
+   SRAM ``u_core.u_out_fifo.u_out_fifo``             1      2.796                   1.817                   1.267
+   output flops                                      25     3.036, 0.085 / 0.160    1.972, 0.056 / 0.105    1.372, 0.032 / 0.071
+   ``u_core.g_link[0]``                              581    3.089, 0.154 / 0.267    2.010, 0.095 / 0.182    1.408, 0.080 / 0.138
+   ``u_core.g_link[1]``                              581    3.094, 0.166 / 0.318    2.014, 0.100 / 0.193    1.408, 0.062 / 0.130
+   ``u_core.g_link[2]``                              581    3.091, 0.151 / 0.287    2.011, 0.089 / 0.180    1.409, 0.065 / 0.134
+   ``u_core.g_link[3]``                              581    3.110, 0.142 / 0.297    2.010, 0.083 / 0.173    1.391, 0.048 / 0.106
+   ``u_core.g_link[4]``                              581    3.097, 0.149 / 0.286    2.002, 0.092 / 0.179    1.384, 0.054 / 0.112
+   ``u_core.g_link[5]``                              581    3.106, 0.173 / 0.302    2.013, 0.111 / 0.193    1.401, 0.077 / 0.132
+   ``u_core.u_bunch_window``                         523    3.094, 0.177 / 0.329    2.007, 0.102 / 0.200    1.400, 0.063 / 0.128
+   ``u_core.u_coinc_window``                         1637   3.140, 0.236 / 0.352    2.035, 0.146 / 0.225    1.416, 0.100 / 0.151
+   ``u_core.u_config_regs``                          1239   3.083, 0.221 / 0.299    2.002, 0.135 / 0.185    1.391, 0.087 / 0.119
+   ``u_core.u_core_reset``                           2      2.957, 0.025 / 0.062    1.919, 0.017 / 0.041    1.336, 0.011 / 0.026
+   ``u_core.u_merge_tree``                           676    3.068, 0.138 / 0.289    1.996, 0.097 / 0.194    1.398, 0.075 / 0.143
+   ``u_core.u_out_fifo``                             322    3.110, 0.159 / 0.269    2.015, 0.098 / 0.168    1.402, 0.063 / 0.109
+   ``u_core.u_out_port``                             35     3.019, 0.063 / 0.149    1.959, 0.039 / 0.091    1.361, 0.019 / 0.055
    ================================================  =====  ======================  ======================  ======================
 
 Each SRAM is a single clock pin, so only its arrival is given. The forwarded
-clock's chain takes its input at the output flops' leaf, 0.050 ns (slow),
-0.033 ns (typical) and 0.020 ns (fast) before the latest output flop, so
+clock's chain takes its input at the output flops' leaf, 0.042 ns (slow),
+0.028 ns (typical) and 0.017 ns (fast) before the latest output flop, so
 ``out_clk`` and the port data leave the tree together.
 
 The link and ring trees are local to their pads. Each link's four lane
@@ -626,7 +680,7 @@ landing checks, which stop before routing.
 Checks not run
 ==============
 
-.. table:: Checks left out of runs s6_signoff and release_1_0, or limited in them
+.. table:: Checks left out of runs s6_signoff, release_1_0 and release_1_1, or limited in them
 
    ====================================  ==================================================================
    Check                                 Reason
@@ -644,13 +698,23 @@ Checks not run
                                          judged layer already reaches it, over the whole GDS with the pad
                                          cells, bond pads and SRAMs drawn in full. It ran on the GDS of
                                          run s6_signoff and twice on the layout of release 1.0, once from
-                                         the first pass and once from run release_1_0. Each time it found
-                                         0 markers in 31 rule categories, in 22 to 25 minutes.
-   The flow's own extracted timing       The stage reports and the ECO stage extract with the via
-                                         resistances of the layout database, which are the flow's
-                                         wire-estimate values, a tenth of the technology LEF's. Their
-                                         setup slack is therefore optimistic and their hold slack
-                                         pessimistic. Only the sign-off's extraction judges the chip.
+                                         the first pass and once from run release_1_0, and once on the
+                                         GDS of release 1.1 from a build equal to run release_1_1's. Each
+                                         time it found 0 markers in 31 rule categories, in 22 to 25
+                                         minutes.
+   The flow's own extracted timing       Release 1.0's stage reports and timing ECO stage extract with the
+                                         via resistances of the layout database, which are the flow's
+                                         wire-estimate values, a tenth of the technology LEF's, on the
+                                         router's current extraction engine. Their setup slack is
+                                         therefore optimistic. ECO 1's stage extracts with the
+                                         technology's via resistances and the engine of the hand-off, at
+                                         the sign-off's capacitance factors, and read its worst setup
+                                         slack 0.06 ns below the sign-off's. Only the sign-off's
+                                         extraction judges the chip.
+   Mutants of ECO 1's new lines in the   The sign-off draws its mutants over the whole design, so twelve
+   sign-off's draw                       mutants of the new lines stand as faults in the ECO's
+                                         configuration instead. One more, an equivalent one, is left out
+                                         (ECO 1 plan, section Checks).
    IR drop on IOVDD and IOVSS            These rails feed no logic cell or macro. The pads' own current is
                                          left out of the VDD and VSS drop too.
    Equivalence and RTL comparison in     Compared only with ``scan_en`` and ``test_mode`` low. Mode

@@ -62,3 +62,7 @@ s6_signoff,after freeze at 2c7bdf9; clean make signoff,full sign-off (SIGNOFF PA
 s6_signoff,after freeze at 2c7bdf9; clean make signoff,full sign-off (SIGNOFF PASS),func,fast,0.287,0.000,0.108,0,0,44270,1128419,52.6,s6_signoff.rst
 release_1_0,release 1.0; clean make signoff at f06f094 and make release at 1a35cd4,full sign-off and release bars (SIGNOFF PASS),func,slow,0.283,0.000,0.357,0,0,44270,1128419,52.6,release_1_0.rst
 release_1_0,release 1.0; clean make signoff at f06f094 and make release at 1a35cd4,full sign-off and release bars (SIGNOFF PASS),func,fast,0.287,0.000,0.108,0,0,44270,1128419,52.6,release_1_0.rst
+eco1_scratch_1,ECO 1 patched RTL; scratch build,ECO layout (sign-off slack; fanout and clock slew failed),func,slow,0.091,0.000,not run,not run,not run,44581,not recorded,not recorded,eco1_busy_hysteresis.rst
+eco1_scratch_2,ECO 1 patched RTL; scratch build with leaf buffers,ECO layout (sign-off slack failed),func,slow,-0.076,-0.076,not run,not run,not run,44581,not recorded,not recorded,eco1_busy_hysteresis.rst
+release_1_1,release 1.1 (ECO 1); clean make signoff at be96fb7 and the release bars on the ECO,full sign-off and release bars (SIGNOFF PASS),func,slow,0.269,0.000,0.357,0,0,44581,1132637,52.7,release_1_1.rst
+release_1_1,release 1.1 (ECO 1); clean make signoff at be96fb7 and the release bars on the ECO,full sign-off and release bars (SIGNOFF PASS),func,fast,0.290,0.000,0.108,0,0,44581,1132637,52.7,release_1_1.rst

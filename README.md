@@ -10,62 +10,76 @@ a 24-bit source-synchronous port. A daisy-chained register ring on its own
 flat level, `bivalve_roc`, in IHP SG13G2 at 100 MHz, with eight SRAMs and 90
 wire-bonded pads.
 
-![routed layout](doc/layout.png)
+![routed layout of release 1.1](doc/layout_eco1.png)
 
-The picture shows the routed layout of release 1.0 (run s6_signoff, whose
-layout the release build reproduced): the six link buffers
-in rows at the north-west, the bunch table at the north-east, the output FIFO
-at the south-east, the logic in the channels and the east column, and the pad
-ring.
+The picture shows the routed layout of release 1.1 (`make eco1-picture`, run
+release_1_1): the six link buffers in rows at the north-west, the bunch table
+at the north-east, the output FIFO at the south-east, the logic in the
+channels and the east column, and the pad ring. ECO 1's cells stand in the
+east half of the core, around the settings, and the picture cannot tell them
+from release 1.0's.
 
 ## Status
 
-**Release 1.0 is signed off.** It is the commit that adds
-[runs/release_1_0.rst](runs/release_1_0.rst). From a clean checkout of
-commit f06f094, which differs from it only in this README, doc/ and runs/,
-`make signoff SIGNOFF_ARGS=--record` rebuilt every result to the GDS. It
-ran the `signoff` command, the project's own checks and the hand-off views,
-and ended in **SIGNOFF PASS** with all 9 steps passing. `make release`, the
-`signoff` command with the release bars, ran at commit 1a35cd4 on a build
-whose synthesized netlist and routed DEF are byte-identical to f06f094's.
-Between those two commits only the hand-off extraction and its check
-changed. The release run also ended in **SIGNOFF PASS**: 30 checks passed,
-with frozen, rebuilt, levels and faults not applicable. The locked limits
-and the committed `runs/signoff.csv` both passed. These runs form run
-release_1_0, and every figure below comes from it. The figures equal those
-of run s6_signoff, whose netlist and routed DEF the release builds
-reproduced byte for byte.
+**Release 1.1 is signed off.** It is release 1.0 with ECO 1, which adds the
+hysteresis of `busy` and the register `BUSY_HYSTERESIS` at 0x406
+([doc/eco1.rst](doc/eco1.rst)). It is the commit that adds
+[runs/release_1_1.rst](runs/release_1_1.rst). From a clean checkout of
+commit be96fb7, `make signoff SIGNOFF_ARGS=--record` rebuilt release
+1.0 and the ECO to their GDS, ran the `signoff` command on both
+configurations side by side, and ran the project's own checks on both
+layouts, which all passed. Release 1.0's configuration
+ended in **SIGNOFF PASS**. The ECO's failed only its fault check, whose copies
+of the project filled the disk; with space freed, its sign-off ran again on
+the same build with `--record` and ended in **SIGNOFF PASS** (30 checks).
+`make eco1-release`, the command with the release bars on the ECO's
+configuration, ran at the same time from the project on that build and ended
+in **SIGNOFF PASS** too: 32 checks passed, the locked limits and the
+committed `runs/signoff.csv` included. These runs form run release_1_1,
+and every figure below comes from it. [runs/eco1_busy_hysteresis.rst](runs/eco1_busy_hysteresis.rst)
+records the ECO itself: what changed, the figures before and after, and what
+failed on the way.
 
-The RTL was frozen at dbe905b. It changed once after freeze, in the
-deframer's lock rule, for a reason the specification gives. The outline is
-the frozen one. The sign-off ran with `[decks] extra_rules = false`, which
-it allows for a design of over 10,000 cells, as at a release.
+Release 1.0 stays as it was released. Its RTL, constraints and scripts are
+unchanged, and `make` (or `make gds`, `make handoff`) still builds it from
+them: the clean build of run release_1_1 gave the synthesized netlist and
+routed DEF of run release_1_0 byte for byte. ECO 1 is a patch in `eco/`
+that `make eco1` applies to a copy of the RTL and tests, and a scripted
+stage on release 1.0's routed database; its sign-off configuration is
+`signoff/bivalve_roc_eco1.toml`, with a `[frozen]` table and goals that bound
+the change. To rebuild release 1.0 alone, check out the tag `release-1.0`
+(commit faec5d0), or run `make gds` here, which builds it in `build/flow`;
+`make release` applies the release bars to it.
 
-| target | specification | measured | run |
+| target | specification | release 1.1, measured | run |
 |---|---|---|---|
-| core clock | 100 MHz at slow, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.283 ns (func, slow), +0.553 ns (typ), +0.287 ns (fast), TNS 0 | release_1_0 |
-| scan shift | 20 MHz | setup slack +4.814 ns (shift, slow) | release_1_0 |
-| hold | 0.05 ns uncertainty, slow and fast | hold slack +0.108 ns (func, fast), +0.357 ns (slow); shift +0.108 ns (fast) | release_1_0 |
-| clock insertion | at most 3.5 ns from the pad | 3.132 ns slow, 2.030 ns typ, 1.413 ns fast | release_1_0 (clock report) |
-| clock skew | at most 0.6 ns over core flops and SRAM clock pins | 0.404 ns slow, 0.244 ns typ, 0.156 ns fast without derates; 0.548 ns slow, 0.338 ns typ, 0.218 ns fast with OCV | release_1_0 (clock report) |
-| link ports | registers within 0.5 ns of their clock's mean | 0.312 ns worst | release_1_0 |
-| hold buffers | under 8% of cell area | 1.59% | release_1_0 (stage reports) |
-| IR drop | 3% per rail | 0.49% (5.9 mV) | release_1_0 |
-| current density | DC limits of the technology LEF | worst 0.315 of 1 mA/um (Metal1) | release_1_0 |
-| power | none set | 80.9 mW on the workload (pads 29.2 mW) | release_1_0 |
-| DRC, LVS | clean, fill to density | 0 markers (check pass), LVS pass | release_1_0 |
-| routing | no overflow, no violations, signals up to Metal5, pads on TopMetal2 | 0 router violations, routing check pass | release_1_0 |
-| merge rate | 100% | 100.0 (`FIGURE merge_rate_pct`) | release_1_0 (bench) |
-| output rate | 50 M frames/s | 50.0 (`FIGURE output_mevents_per_s`) | release_1_0 (bench) |
-| coverage | 90% of lines and branches | 100% lines, 99.7% branches | release_1_0 |
-| mutants | 26 of 30, 14 of 20 control | 93.3% overall, 100% of control | release_1_0 |
-| cells | about 32,000 (estimate) | 44,270 synthesized at `WINDOW_DEPTH` 16, 58,351 placed | release_1_0 |
-| utilization | 52% | 52.6% routed | release_1_0 |
-| die | 3114.72 um square, fixed at RTL freeze | core 2388.96 um, die 3114.72 um (9,701,481 um2) | release_1_0 |
+| core clock | 100 MHz at slow, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.269 ns (func, slow), +0.558 ns (typ), +0.290 ns (fast), TNS 0 (release 1.0: +0.283 ns at slow) | release_1_1 |
+| scan shift | 20 MHz | setup slack +4.798 ns (shift, slow) | release_1_1 |
+| hold | 0.05 ns uncertainty, slow and fast | hold slack +0.108 ns (func, fast), +0.357 ns (slow); shift +0.108 ns (fast) | release_1_1 |
+| clock insertion | at most 3.5 ns from the pad | 3.140 ns slow, 2.035 ns typ, 1.416 ns fast | release_1_1 (clock report) |
+| clock skew | at most 0.6 ns over core flops and SRAM clock pins | 0.406 ns slow, 0.246 ns typ, 0.157 ns fast without derates; 0.551 ns slow, 0.340 ns typ, 0.219 ns fast with OCV | release_1_1 (clock report) |
+| link ports | registers within 0.5 ns of their clock's mean | 0.312 ns worst | release_1_1 |
+| hold buffers | under 8% of cell area | 1.59% | release_1_1 (stage reports) |
+| IR drop | 3% per rail | 0.49% (5.9 mV) | release_1_1 |
+| current density | DC limits of the technology LEF | worst 0.316 of 1 mA/um (Metal1) | release_1_1 |
+| power | none set | 80.9 mW on the workload (pads 29.2 mW) | release_1_1 |
+| DRC, LVS | clean, fill to density | 0 markers (check pass), LVS pass | release_1_1 |
+| routing | no overflow, no violations, signals up to Metal5, pads on TopMetal2 | 0 router violations, routing check pass | release_1_1 |
+| merge rate | 100% | 100.0 (`FIGURE merge_rate_pct`) | release_1_1 (bench) |
+| output rate | 50 M frames/s | 50.0 (`FIGURE output_mevents_per_s`) | release_1_1 (bench) |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches | release_1_1 |
+| mutants | 26 of 30, 14 of 20 control; every mutant of the ECO's new lines | 93.3% overall, 100% of control; 12 of 12 new-line mutants caught (faults) | release_1_1 |
+| ECO frozen items | ports, pins, pin order, outline, placement and clock tree of release 1.0, exceptions named | frozen check pass: 690 removed cells and 14 new clock-tree cells excepted | release_1_1 |
+| ECO size (goals) | at most 1,700 cells added, 1,200 removed, 50 resized, 0 moved, 4,000 nets rerouted | 1,136 added, 690 removed, 0 resized, 0 moved, 3,304 nets rerouted | release_1_1 |
+| ECO equivalence | ECO netlist equal to the patched RTL | proved (`make eco1-equiv`, and the sign-off's equiv and rtl checks) | release_1_1 |
+| cells | about 32,000 (estimate) | 44,581 synthesized (44,270 in release 1.0) at `WINDOW_DEPTH` 16, 58,797 placed | release_1_1 |
+| utilization | 52% | 52.7% routed | release_1_1 |
+| die | 3114.72 um square, fixed at RTL freeze | core 2388.96 um, die 3114.72 um (9,701,481 um2) | release_1_1 |
 
 The cell count is the requirements' estimate. At `WINDOW_DEPTH` 16, the
-smallest depth they accept, the design synthesizes to about 44,300 cells; the
-specification breaks the planned size down by unit.
+smallest depth they accept, the design synthesizes to about 44,300 cells in
+release 1.0 and 44,613 with ECO 1; the specification breaks the planned size
+down by unit.
 
 Closed: the RTL with unit benches, the Murphi models, the reference model,
 the chip's self-checking testbench and its probes of the output port and the
@@ -73,14 +87,20 @@ SRAM controls, gate-level runs on the synthesized and final netlists,
 constraints for both modes, synthesis, six scan chains stitched by location
 with lockup latches, the floorplan, pad ring, SRAM rows and grid, the clock
 trees with the lane capture flops clocked near their pads, reset and
-`scan_en` trees built from the placement, routing, the ECO stage on the
-routed database, the GDS with seal ring and fill, the hand-off views with
+`scan_en` trees built from the placement, routing, the timing ECO stage on
+the routed database, the GDS with seal ring and fill, the hand-off views with
 their check, and the project's own checks (utilization, current density, pad
 list and bonding diagram, scan shift, four-state reset, clock report with and
 without OCV, hold-buffer share, and a stricter antenna deck on the whole
-GDS), each seen to fail on a bad input. The design review's findings and the
-closure items C1 to C6 are covered as
-[doc/design_review.rst](doc/design_review.rst) lists.
+GDS), each seen to fail on a bad input. For release 1.1: the specification
+of the change and its review (findings E1 to E10 in
+[doc/design_review.rst](doc/design_review.rst)), the RTL and test patch,
+the functional ECO stage with its own sign-off configuration, the ECO
+netlist proved equal to the patched RTL, twelve mutants of the new lines
+caught, and the hand-off views written from the ECO layout. The hand-off
+SPEF's capacitance was traced against the sign-off's extraction and now
+reads a median 4.1% above it (was 8.7%), with the cause in
+[doc/integration.rst](doc/integration.rst), section Hand-off views.
 
 Open: nothing is in `signoff/pending`, and the release bars left nothing
 open. Checks left out or limited are listed in
@@ -88,8 +108,8 @@ open. Checks left out or limited are listed in
 kit's extra DRC rules, and DRC and LVS inside the SRAMs and pad cells, which
 are black boxes. The pad inputs have no gate area in the kit's LEF, so the
 antenna checks of the router and of the sign-off do not judge them.
-`make antenna-strict`, a stricter copy of the kit's KLayout antenna deck
-run over the whole release GDS, found 0 markers there.
+`make antenna-strict`, a stricter copy of the kit's KLayout antenna deck,
+found 0 markers on the GDS of both releases.
 
 Weaknesses that stay listed:
 
@@ -101,16 +121,20 @@ Weaknesses that stay listed:
   sees them.
 - The probe's run-arm case forces the port's input rather than writing the
   ring.
-- The flow's own extracted timing (stage reports, ECO stage) uses the via
-  resistances of the layout database, a tenth of the technology's. Its
-  setup slack is therefore optimistic and its hold slack pessimistic; only
-  the sign-off's extraction judges the chip. The
-  hand-off extraction resets them from the technology LEF. Its net
-  capacitance still reads a median 8.7% above the sign-off's, a difference
-  between the two extractors that was not traced.
+- The hysteresis cases check `busy` after the fill settles, because the
+  cycle in which the fill changes cannot be seen at the ports; the two-cycle
+  bound is checked for register writes only. Only one link fills in them.
+- The release flow's own extracted timing (stage reports, timing ECO stage)
+  uses the via resistances of the layout database, a tenth of the
+  technology's, and the router's current extraction engine. Its setup slack
+  is therefore optimistic. ECO 1's stage and the hand-off views use the
+  technology's via resistances and the engine that matches the sign-off's
+  coupling; the remaining 4% of capacitance is via and patch metal that the
+  router's extractor counts and the sign-off's does not.
 - The south-west of the core stays nearly empty, while the link buffers'
-  logic crowds under the SRAM stack. The worst setup paths (+0.283 ns at
-  slow) run there.
+  logic crowds under the SRAM stack. The worst setup path of release 1.1
+  (+0.269 ns at slow) runs from the settings to a link's busy flop through the new
+  release mark.
 
 ## Use
 
@@ -135,8 +159,11 @@ before it writes the views, in about 10 minutes with 4 threads.
 | `make equiv` | equivalence of the synthesized and placed netlists with the RTL |
 | `make route`, `make eco`, `make gds` | clock trees and routing, the ECO stage on the routed database (`6_eco.odb`), and the GDS with seal ring and fill |
 | `make eco-case` | an ECO round on a routed copy with a raised hold target, which must repair it |
-| `make signoff SIGNOFF_ARGS=--record` | from a clean checkout: everything to the GDS, the `signoff` command (writing `runs/signoff.csv`), the project's own checks and the hand-off views |
-| `make release` | the `signoff` command with the release bars, after `make signoff` |
+| `make signoff SIGNOFF_ARGS=--record` | from a clean checkout: release 1.0 and ECO 1 to their GDS, the `signoff` command on both configurations side by side (writing `runs/signoff.csv`), the project's own checks on both and the hand-off views of both |
+| `make eco1` | ECO 1 on release 1.0's routed database: the patched RTL in `build/eco1/src`, its synthesis, the ECO stage, DEF and GDS in `build/eco1/flow` |
+| `make eco1-bench`, `make eco1-faults` | every chip test and unit bench on the patched RTL, and the sign-off's fault check on the twelve mutants of the new lines |
+| `make eco1-equiv`, `make eco1-handoff` | the ECO's routed netlist proved equal to the patched RTL, and the hand-off views of release 1.1 in `build/eco1/handoff` |
+| `make release`, `make eco1-release` | the `signoff` command with the release bars on release 1.0 or on release 1.1, after `make signoff` |
 | `make probe` | the chip testbench with probes on the output FIFO's frame starts and every SRAM's controls |
 | `make signoff-checks` | the project's own checks on the layout that exists |
 | `make antenna-strict` | a stricter copy of the kit's antenna deck on the whole final GDS, pad cells and SRAMs included (about 25 minutes) |
