@@ -10,7 +10,6 @@ include flow/flow.mk
 include tools/equiv.mk
 -include model/model.mk
 include checks/checks.mk
-include eco/eco1.mk
 
 .PHONY: test unit probe signoff-function signoff-early lock
 
@@ -19,7 +18,7 @@ test:
 	tests/run_all.sh
 
 # Unit benches of the RTL units, two seeds each
-UNIT_BENCHES := coinc_window_tb bunch_window_tb link_buffer_tb merge_tree_tb link_rx_tb config_tb out_path_tb roc_smoke_tb
+UNIT_BENCHES := coinc_window_tb bunch_window_tb link_buffer_tb merge_tree_tb link_rx_tb config_tb out_path_tb roc_smoke_tb busy_limit_tb
 UNIT_SEEDS := 1 2
 UNIT_DIR := $(BUILD)/unit
 
@@ -66,3 +65,25 @@ signoff-early: place
 
 lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff/lock
+
+# The hysteresis cases of the chip bench and the settings benches, on the
+# sources as they are (the sign-off's faults plant a mutant first)
+.PHONY: hysteresis-tests
+hysteresis-tests:
+	@mkdir -p $(UNIT_DIR)/hysteresis
+	@failed=0; \
+	log=$(UNIT_DIR)/hysteresis/chip.log; \
+	if $(call simulate,bivalve_roc_tb,$(BENCH_FILES),1,$$log,+test=hysteresis) && tail -1 $$log | grep -q 'BENCH PASS'; then \
+		echo "hysteresis-tests: +test=hysteresis passed"; \
+	else \
+		echo "hysteresis-tests: +test=hysteresis failed: $$(grep -m1 'BENCH FAIL\|rror' $$log)"; failed=1; \
+	fi; \
+	for bench in config_tb busy_limit_tb; do \
+		log=$(UNIT_DIR)/hysteresis/$$bench.log; \
+		if $(call simulate,$$bench,tests/unit/$$bench.sv,1,$$log) && grep -q ' 0 failed' $$log; then \
+			echo "hysteresis-tests: $$bench passed"; \
+		else \
+			echo "hysteresis-tests: $$bench failed: $$(grep -m1 'FAIL\|rror' $$log)"; failed=1; \
+		fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "hysteresis-tests: FAILED"; exit 1; fi

@@ -96,7 +96,8 @@
       "+test=links",
       "+test=deframer",
       "+test=ring",
-      "+test=resets"
+      "+test=resets",
+      "+test=hysteresis"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,38 +17,21 @@ SMALL_NETLIST  := $(CASES)/scan_small_netlist.v
 
 OWN_CHECKS := utilization:check-utilization current-density:check-current-density pads:check-pads \
 	scan-shift:check-scan-shift
-ECO1_OWN_CHECKS := eco1-stage-reports:eco1-stage-reports eco1-utilization:eco1-utilization \
-	eco1-current-density:eco1-current-density eco1-pads:eco1-pads eco1-scan-shift:eco1-scan-shift \
-	eco1-xcheck:eco1-xcheck eco1-bench:eco1-bench eco1-equiv:eco1-equiv eco1-handoff:eco1-handoff
-SIGNOFF_CHECKS := build:signoff-build signoff:signoff-runs stage-reports:signoff-stage-reports $(OWN_CHECKS) \
-	xcheck:xcheck handoff:handoff $(ECO1_OWN_CHECKS)
+SIGNOFF_CHECKS := build:signoff-build signoff:signoff-run stage-reports:signoff-stage-reports $(OWN_CHECKS) \
+	xcheck:xcheck handoff:handoff
 
-.PHONY: signoff signoff-build signoff-checks signoff-run signoff-runs signoff-stage-reports check-utilization \
-	check-current-density check-pads check-scan-shift checks-cases
+.PHONY: signoff signoff-build signoff-checks signoff-run signoff-stage-reports check-utilization \
+	check-current-density check-pads check-scan-shift checks-cases hysteresis-tests
 
-# Everything from the sources to the GDS, release 1.0 and ECO 1, then the
-# command on both and every check
+# Everything from the sources to the GDS, then the command and every check
 # The build is the first check rather than a prerequisite, so that the
 # checks still run and report after a failed stage.
 signoff:
 	@MAKE="$(MAKE)" checks/run_checks.sh $(SIGNOFF_CHECKS)
 
-signoff-build: gds $(ROUTED_DEF) eco1
+signoff-build: gds $(ROUTED_DEF)
 
-# The command on release 1.0 and on ECO 1 side by side, half the cores each
 SIGNOFF_CORES ?= $(NUM_CORES)
-SIGNOFF_HALF := $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
-signoff-runs:
-	@mkdir -p $(CHECKS_BUILD)
-	@echo "signoff-runs: release 1.0 and ECO 1 on $(SIGNOFF_HALF) cores each, logs in $(CHECKS_BUILD)"
-	@$(MAKE) --no-print-directory signoff-run SIGNOFF_CORES=$(SIGNOFF_HALF) > $(CHECKS_BUILD)/signoff-run.out 2>&1 & \
-	release=$$!; \
-	$(MAKE) --no-print-directory eco1-signoff-run ECO1_SIGNOFF_CORES=$(SIGNOFF_HALF) > $(CHECKS_BUILD)/eco1-signoff-run.out 2>&1 & \
-	eco=$$!; \
-	wait $$release; release_status=$$?; wait $$eco; eco_status=$$?; \
-	grep -h -A1000 '^signoff ' $(CHECKS_BUILD)/signoff-run.out | grep -v '^        note' | tail -25; \
-	grep -h -A1000 '^signoff ' $(CHECKS_BUILD)/eco1-signoff-run.out | grep -v '^        note' | tail -25; \
-	test $$release_status -eq 0 -a $$eco_status -eq 0
 
 # The project's own scripts on the layout that exists
 signoff-checks:

@@ -49,9 +49,8 @@ both releases. What changes for you:
 * the register ``BUSY_HYSTERESIS`` and the release of ``busy``;
 * the scan chains, each one or two flops longer (section Scan);
 * the timing models, SPEF and netlists of the hand-off, which come from the
-  ECO layout (``make eco1-handoff`` writes them into
-  ``build/eco1/handoff``; ``make handoff`` still writes release 1.0's into
-  ``build/handoff``);
+  ECO layout (``make eco1-handoff`` at commit 2dd6a05 writes them into
+  ``build/eco1/handoff``);
 * the masks below.
 
 .. table:: Masks of release 1.1 against release 1.0 (two final GDS files, ``eco/mask_diff.py``)
@@ -65,10 +64,11 @@ both releases. What changes for you:
    TopVia1, TopMetal1, TopVia2, TopMetal2  Unchanged
    ======================================  ==========================================
 
-``make`` still builds release 1.0 from the frozen RTL and scripts, and
-``make eco1`` builds release 1.1 on top of it in ``build/eco1``. The run
-records release_1_1 and eco1_busy_hysteresis give the figures of the ECO
-layout and how they compare with release 1.0's.
+Release 1.1 is built from commit 2dd6a05 (``make eco1`` there builds it on
+top of release 1.0 in ``build/eco1``) and release 1.0 from commit faec5d0.
+The main line now holds ECO 1 in its RTL and builds release 2.0 on a new
+layout. The run records release_1_1 and eco1_busy_hysteresis give the
+figures of the ECO layout and how they compare with release 1.0's.
 
 Pads
 ====

@@ -15,6 +15,7 @@ HISTORY_CHECKS = 8
 PRESENT_CHECKS = 6
 UNLOCK_ERRORS = 4
 BUFFER_RECORDS = 1024
+HEAD_RECORDS = 6
 SUM_MAX = 2047
 ORBIT_WORD_LINK = 7
 
@@ -30,8 +31,22 @@ DEFAULT_SETTINGS = {
     "coinc_time": 16,
     "harmonic": 1024,
     "gate_enable": 0xFF,
+    "busy_threshold": 768,
+    "busy_hysteresis": 0,
     "window_depth": 16,
 }
+
+# settings registers by address, with their width; CONTROL reads back without
+# the run arm bit
+REGISTERS = {
+    0x401: ("start_orbit", 9),
+    0x402: ("coinc_time", 8),
+    0x403: ("harmonic", 11),
+    0x404: ("gate_enable", 8),
+    0x405: ("busy_threshold", 11),
+    0x406: ("busy_hysteresis", 11),
+}
+CONTROL = 0x400
 
 
 # time and key order
@@ -146,6 +161,7 @@ class Link:
         self.records = []
         self.bound = None
         self.present = False
+        self.busy = False
 
     def count(self, name):
         self.counters[name] = (self.counters[name] + 1) & 0xFFFF
@@ -156,6 +172,10 @@ class Link:
         if self.bound is not None:
             return ("bound", marker_record(self.bound))
         return None
+
+    def fill(self):
+        # hits in the SRAM once the merge has settled: those beyond the head
+        return max(len(self.records) - HEAD_RECORDS, 0)
 
     def leave_if_drained(self):
         if self.present and not self.locked and not self.records:
@@ -207,6 +227,7 @@ class BivalveModel:
         else:
             raise ValueError(f"unknown step {step}")
         self.merge()
+        self.judge_busy()
 
     def run(self, steps):
         for step in steps:
@@ -217,6 +238,8 @@ class BivalveModel:
         kind = step["event"]
         if kind == "control":
             self.control(step.get("link_enable", 0), step.get("merge_hold", 0), step.get("arm", 0))
+        elif kind == "write" and "address" in step:
+            self.write_register(step["address"], step["value"])
         elif kind == "write":
             self.settings[step["setting"]] = step["value"]
         elif kind == "clock_loss":
@@ -228,6 +251,37 @@ class BivalveModel:
                 link.leave_if_drained()
         else:
             raise ValueError(f"unknown event {kind}")
+
+    def write_register(self, address, value):
+        if address == CONTROL:
+            self.control(value & 0x3F, (value >> 6) & 1, (value >> 7) & 1)
+        elif address in REGISTERS:
+            name, width = REGISTERS[address]
+            self.settings[name] = value & ((1 << width) - 1)
+
+    def read_register(self, address):
+        # unmapped addresses read 0
+        if address == CONTROL:
+            return (self.settings["merge_hold"] << 6) | self.settings["link_enable"]
+        if address in REGISTERS:
+            name, width = REGISTERS[address]
+            return self.settings[name] & ((1 << width) - 1)
+        return 0
+
+    # busy, judged on the settled fill after every step
+    def release_mark(self):
+        threshold = self.settings["busy_threshold"]
+        hysteresis = self.settings["busy_hysteresis"]
+        return threshold - hysteresis if hysteresis < threshold else 0
+
+    def judge_busy(self):
+        for link in self.links:
+            limit = self.release_mark() if link.busy else self.settings["busy_threshold"]
+            link.busy = self.enabled(link) and link.fill() > limit
+
+    @property
+    def busy(self):
+        return any(link.busy and self.enabled(link) for link in self.links)
 
     def enabled(self, link):
         return bool((self.settings["link_enable"] >> link.number) & 1)
@@ -430,6 +484,7 @@ class BivalveModel:
             "links": [dict(link.counters) for link in self.links],
             "present": [link.present for link in self.links],
             "locked": [link.locked for link in self.links],
+            "busy": self.busy,
         }
 
 

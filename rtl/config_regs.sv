@@ -33,6 +33,7 @@ module config_regs
   localparam logic [10:0] ADDRESS_HARMONIC       = 11'h403;
   localparam logic [10:0] ADDRESS_GATE_ENABLE    = 11'h404;
   localparam logic [10:0] ADDRESS_BUSY_THRESHOLD = 11'h405;
+  localparam logic [10:0] ADDRESS_BUSY_HYSTERESIS = 11'h406;
   localparam logic [10:0] ADDRESS_STATUS         = 11'h408;
   localparam logic [10:0] ADDRESS_ORBIT_COUNT    = 11'h409;
   localparam logic [10:0] ADDRESS_CHIP_COUNTERS  = 11'h40A;
@@ -93,6 +94,7 @@ module config_regs
   logic write_harmonic;
   logic write_gate_enable;
   logic write_busy_threshold;
+  logic write_busy_hysteresis;
 
   assign table_access = execute && !command_address[10];
   assign register_write = execute && command_address[10] && command_write;
@@ -103,6 +105,7 @@ module config_regs
   assign write_harmonic = register_write && (command_address == ADDRESS_HARMONIC);
   assign write_gate_enable = register_write && (command_address == ADDRESS_GATE_ENABLE);
   assign write_busy_threshold = register_write && (command_address == ADDRESS_BUSY_THRESHOLD);
+  assign write_busy_hysteresis = register_write && (command_address == ADDRESS_BUSY_HYSTERESIS);
 
   // hold the settings
   logic [5:0]  link_enable;
@@ -112,6 +115,7 @@ module config_regs
   logic [10:0] harmonic;
   logic [7:0]  gate_enable;
   logic [10:0] busy_threshold;
+  logic [10:0] busy_hysteresis;
 
   assign settings.link_enable = link_enable;
   assign settings.merge_hold = merge_hold;
@@ -121,12 +125,16 @@ module config_regs
   assign settings.gate_enable = gate_enable;
   assign settings.busy_threshold = busy_threshold;
 
+  // release mark of a busy link
+  assign settings.busy_release = (busy_hysteresis < busy_threshold) ? busy_threshold - busy_hysteresis : 11'd0;
+
   logic control_clk;
   logic start_orbit_clk;
   logic coinc_time_clk;
   logic harmonic_clk;
   logic gate_enable_clk;
   logic busy_threshold_clk;
+  logic busy_hysteresis_clk;
 
   clock_gate u_control_gate (
     .clk         (clk),
@@ -217,6 +225,21 @@ module config_regs
       busy_threshold <= 11'd768;
     end else begin
       busy_threshold <= command_data[10:0];
+    end
+  end
+
+  clock_gate u_busy_hysteresis_gate (
+    .clk         (clk),
+    .enable      (write_busy_hysteresis),
+    .test_enable (scan_en),
+    .gated_clk   (busy_hysteresis_clk)
+  );
+
+  always_ff @(posedge busy_hysteresis_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_hysteresis <= '0;
+    end else begin
+      busy_hysteresis <= command_data[10:0];
     end
   end
 
@@ -367,6 +390,9 @@ module config_regs
     end
     if (command_address == ADDRESS_BUSY_THRESHOLD) begin
       read_value |= 32'(busy_threshold);
+    end
+    if (command_address == ADDRESS_BUSY_HYSTERESIS) begin
+      read_value |= 32'(busy_hysteresis);
     end
     if (command_address == ADDRESS_STATUS) begin
       read_value |= {15'd0, fifo_nonempty, 2'd0, link_present, 2'd0, link_locked};

@@ -55,6 +55,7 @@ module roc_core
   logic [5:0]             link_present_flags;
   logic [5:0]             link_locked_flags;
   logic [5:0]             link_busy_flags;
+  logic [10:0]            busy_limit        [NUM_LINKS];
 
   logic      high_valid;
   roc_time_t high_time;
@@ -89,6 +90,10 @@ module roc_core
       .counts      (link_rx_counts[link])
     );
 
+    // A busy link is compared with the release mark, so that its own busy
+    // flop holds the hysteresis state.
+    assign busy_limit[link] = link_busy[link] ? settings.busy_release : settings.busy_threshold;
+
     link_buffer #(
       .LINK (3'(link))
     ) u_link_buffer (
@@ -96,7 +101,7 @@ module roc_core
       .rst_n          (core_rst_n),
       .enable         (settings.link_enable[link]),
       .run_arm        (run_arm),
-      .busy_threshold (settings.busy_threshold),
+      .busy_threshold (busy_limit[link]),
       .rec_valid      (link_rec_valid[link]),
       .rec_marker     (link_rec_marker[link]),
       .rec_data       (link_rec_data[link]),

@@ -38,6 +38,7 @@ package roc_pkg;
     logic [10:0] harmonic;
     logic [7:0]  gate_enable;
     logic [10:0] busy_threshold;
+    logic [10:0] busy_release;
   } settings_t;
 
   // per-link counter pulses

@@ -123,3 +123,68 @@ scheme = "other"
 from = ["u_core.u_config_regs.result"]
 to = ["u_core.u_config_ring.shift"]
 reason = "read result, held in the core from its execution to the next ring load, a whole ring transaction later (specification, Configuration ring and registers; bench test [R17])"
+
+# Mutants of the busy hysteresis lines (specification, Link buffers and busy).
+# The hysteresis cases or the settings benches must catch every one. The mutant
+# that turns the release mark's "below" into "not above" is left out: at equal
+# values both give 0, so no input tells them apart.
+
+[[fault]]
+patch = "tests/cases/hysteresis_fault_address.patch"
+command = "make --no-print-directory hysteresis-tests"
+says = "hysteresis-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/hysteresis_fault_clamp.patch"
+command = "make --no-print-directory hysteresis-tests"
+says = "hysteresis-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/hysteresis_fault_compare.patch"
+command = "make --no-print-directory hysteresis-tests"
+says = "hysteresis-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/hysteresis_fault_difference.patch"
+command = "make --no-print-directory hysteresis-tests"
+says = "hysteresis-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/hysteresis_fault_gate.patch"
+command = "make --no-print-directory hysteresis-tests"
+says = "hysteresis-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/hysteresis_fault_other_link.patch"
+command = "make --no-print-directory hysteresis-tests"
+says = "hysteresis-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/hysteresis_fault_read.patch"
+command = "make --no-print-directory hysteresis-tests"
+says = "hysteresis-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/hysteresis_fault_release_only.patch"
+command = "make --no-print-directory hysteresis-tests"
+says = "hysteresis-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/hysteresis_fault_reset.patch"
+command = "make --no-print-directory hysteresis-tests"
+says = "hysteresis-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/hysteresis_fault_swapped.patch"
+command = "make --no-print-directory hysteresis-tests"
+says = "hysteresis-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/hysteresis_fault_threshold_only.patch"
+command = "make --no-print-directory hysteresis-tests"
+says = "hysteresis-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/hysteresis_fault_write.patch"
+command = "make --no-print-directory hysteresis-tests"
+says = "hysteresis-tests: FAILED"

@@ -215,14 +215,15 @@ module bivalve_roc_tb;
     value = values[0];
   endtask
 
-  task automatic write_control(logic [5:0] link_enable, bit merge_hold, bit run_arm, bit discard = 1'b0);
+  task automatic write_control(logic [5:0] link_enable, bit merge_hold, bit run_arm, bit discard = 1'b0,
+                               bit keep_records = 1'b0);
     ring_write(REG_CONTROL, {24'h0, run_arm, merge_hold, link_enable});
     for (int link = 0; link < LINKS; link++) begin
       model.set_enable(link, link_enable[link], discard);
     end
     enables = link_enable;
     if (run_arm) begin
-      model.arm();
+      model.arm(keep_records);
       order_valid = 1'b0;
       orbit_known = 1'b0;
       for (int link = 0; link < LINKS; link++) begin
@@ -242,6 +243,8 @@ module bivalve_roc_tb;
         harmonic       = int'(value[10:0]);
       end
       REG_GATE_ENABLE: model.gate_enable = value[7:0];
+      REG_BUSY_THRESHOLD: model.busy_threshold = int'(value[10:0]);
+      REG_BUSY_HYSTERESIS: model.busy_hysteresis = int'(value[10:0]);
       default: ;
     endcase
   endtask
@@ -2125,6 +2128,363 @@ module bivalve_roc_tb;
   endtask
 
   //--------------------------------------------------------------------
+  // busy hysteresis
+
+  // Link 2 holds the records and link 3 gates the drain. The tree takes a
+  // record of link 2 only once link 3's bound has passed it, so each marker
+  // of link 3 moves one record out of link 2's SRAM, and each hit on link 2
+  // beyond the six that the head holds adds one.
+  localparam int FILL_LINK    = 2;
+  localparam int GATE_LINK    = 3;
+  localparam int HEAD_RECORDS = 6;
+
+  int      busy_changes = 0;
+  realtime busy_changed_at = 0.0;
+  int      fill_orbit;
+  int      fill_sent;
+  int      fill_taken;
+
+  always @(busy) begin
+    busy_changes++;
+    busy_changed_at = $realtime;
+  end
+
+  // four hits an orbit, one in each filled bucket
+  function automatic longint fill_time(int index, int fine);
+    return at(fill_orbit + index / 4, 100 + 200 * (index % 4), fine);
+  endfunction
+
+  function automatic int fill();
+    int held;
+    held = fill_sent - fill_taken;
+    return (held > HEAD_RECORDS) ? held - HEAD_RECORDS : 0;
+  endfunction
+
+  // Move link 2's SRAM fill to the target and let it settle.
+  task automatic fill_to(int target);
+    int held;
+    held = fill_sent - fill_taken;
+    if (target > 0) begin
+      held = target + HEAD_RECORDS;
+    end else if (held > HEAD_RECORDS) begin
+      held = HEAD_RECORDS;
+    end
+    while (fill_sent - fill_taken < held) begin
+      send_hit(FILL_LINK, fill_time(fill_sent, 5), random_pixel(), 8'(1 + fill_sent % 250));
+      set_idle_time(FILL_LINK, fill_time(fill_sent, 5));
+      fill_sent++;
+    end
+    while (fill_sent - fill_taken > held) begin
+      send_marker(GATE_LINK, fill_time(fill_taken, 6));
+      set_idle_time(GATE_LINK, fill_time(fill_taken, 6));
+      fill_taken++;
+    end
+    wait_link(FILL_LINK);
+    wait_link(GATE_LINK);
+    #200;
+    model.judge_busy(FILL_LINK, fill());
+  endtask
+
+  // The pin must agree with the case and the model, and stay for 150 ns.
+  task automatic expect_busy(bit expected, string label);
+    int changes;
+    changes = busy_changes;
+    #150;
+    if (model.busy_pin() != expected) begin
+      fail($sformatf("bench: %s: model gives busy %b, the case %b", label, model.busy_pin(), expected));
+    end
+    if (busy !== expected) begin
+      fail($sformatf("%s: busy is %b at fill %0d, expected %b", label, busy, fill(), expected));
+    end else if (busy_changes != changes) begin
+      fail($sformatf("%s: busy changed at %0t ns with the fill steady at %0d", label, busy_changed_at, fill()));
+    end
+  endtask
+
+  task automatic check_fill(int target, bit expected, string tag);
+    fill_to(target);
+    expect_busy(expected, $sformatf("%s fill %0d", tag, target));
+  endtask
+
+  // Judge the pin after a register write from the load edge. The frame
+  // executes once its toggle has passed the two-flop synchronizer, and busy
+  // follows the execution by two cycles, so a change must come after the
+  // 4th and by the 7th core cycle from the load.
+  task automatic judge_write(bit previous, int changes, bit expected, string label);
+    realtime load;
+    load = last_load_at;
+    #(load + 12.0 * clk_period - $realtime);
+    model.judge_busy(FILL_LINK, fill());
+    if (model.busy_pin() != expected) begin
+      fail($sformatf("bench: %s: model gives busy %b, the case %b", label, model.busy_pin(), expected));
+    end
+    if (busy !== expected) begin
+      fail($sformatf("%s: busy is %b at fill %0d after the write, expected %b", label, busy, fill(), expected));
+    end else if (expected == previous && busy_changes != changes) begin
+      fail($sformatf("%s: busy changed at %0t ns, %0.1f ns after the load, and should not", label,
+                     busy_changed_at, busy_changed_at - load));
+    end else if (expected != previous && (busy_changes != changes + 1 || busy_changed_at <= load + 4.0 * clk_period ||
+                                        busy_changed_at > load + 7.0 * clk_period)) begin
+      fail($sformatf("%s: busy changed %0d times, last %0.1f ns after the load, expected once after 4 to 7 core cycles",
+                     label, busy_changes - changes, busy_changed_at - load));
+    end else if (expected != previous) begin
+      progress($sformatf("%s: busy went to %b %0.1f ns after the load", label, expected, busy_changed_at - load));
+    end
+    expect_busy(expected, label);
+  endtask
+
+  task automatic write_busy_setting(logic [10:0] address, logic [31:0] value, bit expected, string label);
+    bit previous;
+    int changes;
+    previous = busy;
+    changes = busy_changes;
+    write_setting(address, value);
+    judge_write(previous, changes, expected, label);
+  endtask
+
+  // a start orbit whose idle markers before it imitate no header
+  function automatic int clean_orbit(int orbit_number);
+    while (imitates_header(to_time(at(orbit_number - 1, 0, 0), harmonic))) begin
+      orbit_number++;
+    end
+    return orbit_number;
+  endfunction
+
+  task automatic open_fill_run(int orbit_number);
+    open_run(6'h0C, at(orbit_number, 0, 0));
+    wait_present(6'h0C);
+    release_hold();
+    fill_orbit = orbit_number + 1;
+    fill_sent  = 0;
+    fill_taken = 0;
+  endtask
+
+  function automatic int next_orbit();
+    return clean_orbit(fill_orbit + fill_sent / 4 + 2);
+  endfunction
+
+  task automatic test_hysteresis();
+    logic [10:0] addresses [$];
+    logic [31:0] values [$];
+    ring_op_t    ops [$];
+    int          changes;
+    bit          previous;
+
+    watchdog(600000.0);
+    ring_period = 25.0;
+    chip_reset(500.0);
+
+    // [H1] reset values
+    addresses = '{REG_BUSY_THRESHOLD, REG_BUSY_HYSTERESIS};
+    ring_read(addresses, values);
+    if (values[0] != 32'd768 || values[1] != 32'd0) begin
+      fail($sformatf("[H1] after reset BUSY_THRESHOLD reads %0d and BUSY_HYSTERESIS %0d, expected 768 and 0",
+                     values[0], values[1]));
+    end
+    progress("[H1] BUSY_THRESHOLD reads 768 and BUSY_HYSTERESIS 0 after reset");
+
+    write_setting(REG_HARMONIC, 1024);
+    write_setting(REG_COINC_TIME, 16);
+    write_setting(REG_GATE_ENABLE, 32'hFF);
+    write_setting(REG_BUSY_THRESHOLD, 4);
+    for (int bucket = 100; bucket < 1024; bucket += 200) begin
+      write_bucket(bucket, 0, 31, 0);
+    end
+    open_fill_run(4);
+    progress("links 2 and 3 present, link 3 gates the drain of link 2");
+
+    // [H2] hysteresis at its reset value: busy exactly while the fill is above
+    // the threshold, so a hovering fill toggles it
+    changes = busy_changes;
+    check_fill(3, 1'b0, "[H2]");
+    check_fill(4, 1'b0, "[H2]");
+    check_fill(5, 1'b1, "[H2]");
+    check_fill(4, 1'b0, "[H2]");
+    check_fill(5, 1'b1, "[H2]");
+    check_fill(4, 1'b0, "[H2]");
+    check_fill(3, 1'b0, "[H2]");
+    check_fill(6, 1'b1, "[H2]");
+    check_fill(0, 1'b0, "[H2]");
+    if (busy_changes - changes != 6) begin
+      fail($sformatf("[H2] busy changed %0d times over three crossings each way, expected 6", busy_changes - changes));
+    end
+    progress("[H2] with BUSY_HYSTERESIS at its reset value busy follows fill > 4 exactly, 6 edges");
+
+    // [H3] read-back of both registers, each write decoded to its own address
+    ops.delete();
+    ops.push_back(op(1, REG_BUSY_HYSTERESIS, 32'hFFFF_FFFF, 0));
+    ops.push_back(op(0, REG_BUSY_HYSTERESIS, 0, 32'h7FF));
+    ops.push_back(op(0, REG_BUSY_THRESHOLD, 0, 32'd4));
+    ops.push_back(op(1, REG_BUSY_THRESHOLD, 32'hFFFF_F2AA, 0));
+    ops.push_back(op(0, REG_BUSY_HYSTERESIS, 0, 32'h7FF));
+    ops.push_back(op(0, REG_BUSY_THRESHOLD, 0, 32'h2AA));
+    ops.push_back(op(1, REG_BUSY_HYSTERESIS, 32'h0000_0555, 0));
+    ops.push_back(op(0, REG_BUSY_HYSTERESIS, 0, 32'h555));
+    ops.push_back(op(0, REG_BUSY_THRESHOLD, 0, 32'h2AA));
+    ops.push_back(op(1, REG_GATE_ENABLE, 32'hFF, 0));
+    ops.push_back(op(1, 11'h407, 32'h0000_0123, 0));
+    ops.push_back(op(0, REG_BUSY_HYSTERESIS, 0, 32'h555));
+    ops.push_back(op(0, 11'h407, 0, 32'h0));
+    ops.push_back(op(1, REG_BUSY_HYSTERESIS, 32'h0000_02AB, 0));
+    ops.push_back(op(0, REG_BUSY_HYSTERESIS, 0, 32'h2AB));
+    ops.push_back(op(0, REG_GATE_ENABLE, 0, 32'hFF));
+    ring_sequence(ops, "[H3] BUSY_HYSTERESIS read-back");
+    write_setting(REG_BUSY_THRESHOLD, 4);
+    write_setting(REG_BUSY_HYSTERESIS, 2);
+    progress("[H3] 0x406 reads back 11 bits, and writes to 0x405, 0x406, 0x404 and 0x407 change only their own register");
+
+    // [H4] rising through the threshold at a hysteresis of 2: the release mark
+    // plays no part while the link is not busy
+    check_fill(2, 1'b0, "[H4]");
+    check_fill(3, 1'b0, "[H4]");
+    check_fill(4, 1'b0, "[H4]");
+    check_fill(5, 1'b1, "[H4]");
+    progress("[H4] threshold 4, hysteresis 2: busy low at fills 2 to 4, high at 5");
+
+    // [H5] a fill hovering at the threshold leaves busy alone
+    changes = busy_changes;
+    check_fill(4, 1'b1, "[H5]");
+    check_fill(5, 1'b1, "[H5]");
+    check_fill(4, 1'b1, "[H5]");
+    check_fill(3, 1'b1, "[H5]");
+    check_fill(4, 1'b1, "[H5]");
+    check_fill(5, 1'b1, "[H5]");
+    check_fill(3, 1'b1, "[H5]");
+    if (busy_changes != changes) begin
+      fail($sformatf("[H5] busy toggled %0d times while the fill hovered between 3 and 5", busy_changes - changes));
+    end
+    progress("[H5] fill hovering between 3 and 5 kept busy high without an edge");
+
+    // [H6] falling to the release mark, then rising again from below it
+    check_fill(3, 1'b1, "[H6]");
+    check_fill(2, 1'b0, "[H6]");
+    check_fill(1, 1'b0, "[H6]");
+    check_fill(0, 1'b0, "[H6]");
+    check_fill(3, 1'b0, "[H6]");
+    check_fill(4, 1'b0, "[H6]");
+    check_fill(5, 1'b1, "[H6]");
+    progress("[H6] busy high at fill 3 (mark + 1), low at 2 (the mark) and below, and low again up to the threshold");
+
+    // [H7] hysteresis one below the threshold: release mark 1
+    check_fill(3, 1'b1, "[H7]");
+    write_busy_setting(REG_BUSY_HYSTERESIS, 3, 1'b1, "[H7] hysteresis 3 written at fill 3");
+    check_fill(2, 1'b1, "[H7]");
+    check_fill(1, 1'b0, "[H7]");
+    check_fill(4, 1'b0, "[H7]");
+    check_fill(5, 1'b1, "[H7]");
+    progress("[H7] threshold 4, hysteresis 3: busy until fill 1");
+
+    // [H8] hysteresis equal to the threshold: busy until empty
+    write_busy_setting(REG_BUSY_HYSTERESIS, 4, 1'b1, "[H8] hysteresis 4 written at fill 5");
+    check_fill(1, 1'b1, "[H8]");
+    check_fill(0, 1'b0, "[H8]");
+    check_fill(4, 1'b0, "[H8]");
+    check_fill(5, 1'b1, "[H8]");
+    progress("[H8] threshold 4, hysteresis 4: busy until the SRAM is empty");
+
+    // [H9] hysteresis above the threshold: busy until empty
+    write_busy_setting(REG_BUSY_HYSTERESIS, 5, 1'b1, "[H9] hysteresis 5 written at fill 5");
+    check_fill(1, 1'b1, "[H9]");
+    check_fill(0, 1'b0, "[H9]");
+    check_fill(4, 1'b0, "[H9]");
+    check_fill(5, 1'b1, "[H9]");
+    write_busy_setting(REG_BUSY_HYSTERESIS, 32'h7FF, 1'b1, "[H9] hysteresis 2047 written at fill 5");
+    check_fill(1, 1'b1, "[H9]");
+    check_fill(0, 1'b0, "[H9]");
+    progress("[H9] threshold 4, hysteresis 5 and 2047: busy until the SRAM is empty");
+
+    // [H10] hysteresis writes while busy and while not busy
+    write_busy_setting(REG_BUSY_HYSTERESIS, 2, 1'b0, "[H10] hysteresis 2 written at fill 0");
+    check_fill(5, 1'b1, "[H10]");
+    check_fill(3, 1'b1, "[H10]");
+    write_busy_setting(REG_BUSY_HYSTERESIS, 1, 1'b0, "[H10] hysteresis 1 written while busy at fill 3 (new mark 3)");
+    write_busy_setting(REG_BUSY_HYSTERESIS, 3, 1'b0, "[H10] hysteresis 3 written while not busy at fill 3");
+    write_busy_setting(REG_BUSY_HYSTERESIS, 0, 1'b0, "[H10] hysteresis 0 written while not busy at fill 3");
+    check_fill(5, 1'b1, "[H10]");
+    write_busy_setting(REG_BUSY_HYSTERESIS, 2, 1'b1, "[H10] hysteresis 2 written while busy at fill 5 (new mark 2)");
+    check_fill(4, 1'b1, "[H10]");
+    write_busy_setting(REG_BUSY_HYSTERESIS, 1, 1'b1, "[H10] hysteresis 1 written while busy at fill 4 (new mark 3)");
+    write_busy_setting(REG_BUSY_HYSTERESIS, 0, 1'b0, "[H10] hysteresis 0 written while busy at fill 4 (new mark 4)");
+    progress("[H10] a hysteresis write ends busy in time at or below the new mark, keeps it above, and leaves an idle link alone");
+
+    // [H11] threshold writes while busy and while not busy
+    write_busy_setting(REG_BUSY_HYSTERESIS, 2, 1'b0, "[H11] hysteresis 2 written at fill 4");
+    check_fill(5, 1'b1, "[H11]");
+    write_busy_setting(REG_BUSY_THRESHOLD, 6, 1'b1, "[H11] threshold 6 written while busy at fill 5 (new mark 4)");
+    check_fill(4, 1'b0, "[H11]");
+    write_busy_setting(REG_BUSY_THRESHOLD, 4, 1'b0, "[H11] threshold 4 written while not busy at fill 4");
+    write_busy_setting(REG_BUSY_THRESHOLD, 3, 1'b1, "[H11] threshold 3 written while not busy at fill 4");
+    write_busy_setting(REG_BUSY_THRESHOLD, 7, 1'b0, "[H11] threshold 7 written while busy at fill 4 (new mark 5)");
+    write_busy_setting(REG_BUSY_THRESHOLD, 3, 1'b1, "[H11] threshold 3 written while not busy at fill 4");
+    write_busy_setting(REG_BUSY_THRESHOLD, 2, 1'b1, "[H11] threshold 2 written while busy at fill 4 (new mark 0)");
+    check_fill(1, 1'b1, "[H11]");
+    check_fill(0, 1'b0, "[H11]");
+    write_busy_setting(REG_BUSY_THRESHOLD, 4, 1'b0, "[H11] threshold 4 written at fill 0");
+    progress("[H11] a threshold write keeps busy above the new mark, ends it in time at or below, and raises it above a lower threshold");
+
+    // [H12] run arm while busy keeps the state
+    check_fill(5, 1'b1, "[H12]");
+    check_fill(3, 1'b1, "[H12]");
+    model.merge_until(merge_horizon());
+    previous = busy;
+    changes = busy_changes;
+    write_control(6'h0C, 1'b0, 1'b1, 1'b0, 1'b1);
+    judge_write(previous, changes, 1'b1, "[H12] run arm while busy at fill 3");
+    check_fill(2, 1'b0, "[H12]");
+    check_fill(4, 1'b0, "[H12]");
+    model.merge_until(merge_horizon());
+    previous = busy;
+    changes = busy_changes;
+    write_control(6'h0C, 1'b0, 1'b1, 1'b0, 1'b1);
+    judge_write(previous, changes, 1'b0, "[H12] run arm while not busy at fill 4");
+    check_fill(5, 1'b1, "[H12]");
+    progress("[H12] a run arm left busy high at fill 3 and low at fill 4, and the mark still applied");
+
+    close_links(fill_time(fill_sent, 10));
+    fill_taken = fill_sent;
+    wait_links_sent();
+    wait_output("[H12] hysteresis run");
+    progress("records of the hysteresis run matched the model on the output port");
+
+    // [H13] disabling a busy link ends busy, and the link comes back not busy
+    fill_orbit = next_orbit();
+    fill_sent  = 0;
+    fill_taken = 0;
+    check_fill(5, 1'b1, "[H13]");
+    previous = busy;
+    changes = busy_changes;
+    write_control(6'h08, 1'b0, 1'b0, 1'b1);
+    fill_taken = fill_sent;
+    judge_write(previous, changes, 1'b0, "[H13] link 2 disabled while busy");
+    open_fill_run(next_orbit());
+    check_fill(3, 1'b0, "[H13] after the enable");
+    check_fill(4, 1'b0, "[H13] after the enable");
+    check_fill(5, 1'b1, "[H13] after the enable");
+    close_links(fill_time(fill_sent, 10));
+    fill_taken = fill_sent;
+    wait_links_sent();
+    wait_output("[H13] after the enable");
+    progress("[H13] disabling a busy link dropped busy in time, and after the enable the link was not busy at fills 3 and 4");
+
+    // [H14] core reset while busy clears the state and both registers
+    fill_orbit = next_orbit();
+    fill_sent  = 0;
+    fill_taken = 0;
+    check_fill(5, 1'b1, "[H14]");
+    chip_reset(400.0);
+    #200;
+    if (busy !== 1'b0) begin
+      fail($sformatf("[H14] busy is %b after the core reset with every link disabled", busy));
+    end
+    addresses = '{REG_BUSY_THRESHOLD, REG_BUSY_HYSTERESIS};
+    ring_read(addresses, values);
+    if (values[0] != 32'd768 || values[1] != 32'd0) begin
+      fail($sformatf("[H14] after a reset in a run BUSY_THRESHOLD reads %0d and BUSY_HYSTERESIS %0d, expected 768 and 0",
+                     values[0], values[1]));
+    end
+    progress("[H14] core reset while busy: busy high in reset, low after it, registers back at 768 and 0");
+  endtask
+
+  //--------------------------------------------------------------------
   // run selection
 
   initial begin
@@ -2155,6 +2515,7 @@ module bivalve_roc_tb;
       "deframer": test_deframer();
       "ring": test_ring();
       "resets": test_resets();
+      "hysteresis": test_hysteresis();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();

@@ -39,6 +39,8 @@ package roc_model_pkg;
     logic [31:0] table_word    [1024];
     bit          table_written [1024];
     bit          hold;
+    int          busy_threshold;
+    int          busy_hysteresis;
 
     // links
     bit          enabled           [LINKS];
@@ -51,6 +53,7 @@ package roc_model_pkg;
     int          bad_run           [LINKS];
     longint      join_after        [LINKS];
     item_list    pending           [LINKS];
+    bit          busy              [LINKS];
 
     // merge
     bit          high_valid;
@@ -107,8 +110,11 @@ package roc_model_pkg;
       gate_enable = 8'hFF;
       start_orbit = 9'd0;
       hold        = 1'b0;
+      busy_threshold  = 768;
+      busy_hysteresis = 0;
       for (int link = 0; link < LINKS; link++) begin
         enabled[link]           = 1'b0;
+        busy[link]              = 1'b0;
         locked[link]            = 1'b0;
         present[link]           = 1'b0;
         leaving[link]           = 1'b0;
@@ -126,16 +132,21 @@ package roc_model_pkg;
       clear_counters();
     endfunction
 
-    // Arm the run. The buffers must hold no record, because arm keeps them.
-    function void arm();
+    // Arm the run. The buffers must hold no record, because arm keeps them,
+    // unless the caller keeps them too; their markers are dropped either way.
+    function void arm(bit keep_records = 1'b0);
       for (int link = 0; link < LINKS; link++) begin
         foreach (pending[link].items[index]) begin
-          if (!pending[link].items[index].marker) begin
+          if (!pending[link].items[index].marker && !keep_records) begin
             fail($sformatf("bench: run armed with records of link %0d still buffered", link));
           end
         end
         buffered = pending[link];
-        buffered.items.delete();
+        for (int index = buffered.items.size() - 1; index >= 0; index--) begin
+          if (buffered.items[index].marker) begin
+            buffered.items.delete(index);
+          end
+        end
         predecessor_valid[link] = 1'b0;
         filter_open[link]       = 1'b0;
         join_after[link]        = -1;
@@ -153,6 +164,26 @@ package roc_model_pkg;
       if (!hold && any_present()) begin
         high_valid = 1'b1;
       end
+    endfunction
+
+    // release mark of a busy link
+    function int busy_release();
+      return (busy_hysteresis < busy_threshold) ? busy_threshold - busy_hysteresis : 0;
+    endfunction
+
+    // Judge a link's busy state against the hits in its SRAM, as the link
+    // does every cycle.
+    function void judge_busy(int link, int fill);
+      busy[link] = enabled[link] && fill > (busy[link] ? busy_release() : busy_threshold);
+    endfunction
+
+    function bit busy_pin();
+      for (int link = 0; link < LINKS; link++) begin
+        if (enabled[link] && busy[link]) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     function void write_table(int bucket, logic [31:0] word);
@@ -183,6 +214,7 @@ package roc_model_pkg;
         end
         buffered = pending[link];
         buffered.items.delete();
+        busy[link]              = 1'b0;
         locked[link]            = 1'b0;
         present[link]           = 1'b0;
         leaving[link]           = 1'b0;

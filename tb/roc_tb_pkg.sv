@@ -18,6 +18,7 @@ package roc_tb_pkg;
   localparam logic [10:0] REG_HARMONIC        = 11'h403;
   localparam logic [10:0] REG_GATE_ENABLE     = 11'h404;
   localparam logic [10:0] REG_BUSY_THRESHOLD  = 11'h405;
+  localparam logic [10:0] REG_BUSY_HYSTERESIS = 11'h406;
   localparam logic [10:0] REG_STATUS          = 11'h408;
   localparam logic [10:0] REG_ORBIT_COUNT     = 11'h409;
   localparam logic [10:0] REG_MERGE_RECORDS   = 11'h40A;

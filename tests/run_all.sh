@@ -9,8 +9,6 @@ steps=(
   "chip testbench probes:probe"
   "reference model tests:model-test"
   "four-state reset check:xcheck"
-  "ECO 1 benches on the patched RTL:eco1-bench"
-  "ECO 1 mutants caught:eco1-faults"
   "synthesis and placement:place"
   "floorplan and scan targets:check-floorplan"
   "checks seen to fail on bad inputs:check-cases"

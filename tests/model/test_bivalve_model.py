@@ -408,3 +408,92 @@ def test_s5_hunt_after_unlock_starts_a_round():
     kinds = [kind for kind, _ in entries]
     assert kinds == ["lock", "hit"] + ["frame_error"] * 3 + ["unlock", "lock"] + ["hit"] * 3
     assert deframer.lock_position == bm.FRAME_NIBBLES - 1
+
+
+# busy hysteresis: link 0 holds hits, and markers of link 1 release them one
+# at a time, so the fill is the hits held beyond the six of the head
+class FillDriver:
+    def __init__(self, **settings):
+        self.model = run(open_run([0, 1], 1), **settings)
+        self.sent = 0
+        self.taken = 0
+
+    def step(self, step):
+        self.model.apply(step)
+        return self.model
+
+    def fill_to(self, target):
+        held = target + bm.HEAD_RECORDS if target > 0 else min(self.sent - self.taken, bm.HEAD_RECORDS)
+        while self.sent - self.taken < held:
+            self.step(hit(0, 1 + self.sent % 200, 5, 2 + self.sent // 4, 100 + 200 * (self.sent % 4), 5, 9))
+            self.sent += 1
+        while self.sent - self.taken > held:
+            self.step(marker(1, 2 + self.taken // 4, 100 + 200 * (self.taken % 4), 6))
+            self.taken += 1
+        assert self.model.links[0].fill() == target
+        return self.model.busy
+
+    def write(self, address, value):
+        return self.step({"event": "write", "address": address, "value": value}).busy
+
+
+def test_busy_registers_read_back():
+    model = bm.BivalveModel()
+    assert model.read_register(0x405) == 768
+    assert model.read_register(0x406) == 0
+    model.write_register(0x406, 0xFFFFFFFF)
+    assert model.read_register(0x406) == 0x7FF
+    assert model.read_register(0x405) == 768
+    model.write_register(0x405, 0x2AA)
+    model.write_register(0x407, 0x123)
+    assert model.read_register(0x406) == 0x7FF
+    assert model.read_register(0x405) == 0x2AA
+    assert model.read_register(0x407) == 0
+
+
+def test_busy_without_hysteresis_follows_threshold():
+    driver = FillDriver(busy_threshold=4)
+    assert [driver.fill_to(fill) for fill in (3, 4, 5, 4, 5, 4, 6, 0)] == [
+        False, False, True, False, True, False, True, False]
+
+
+def test_busy_hovering_fill_keeps_busy():
+    driver = FillDriver(busy_threshold=4, busy_hysteresis=2)
+    assert [driver.fill_to(fill) for fill in (4, 5, 4, 3, 4, 5, 3, 2, 3, 4, 5)] == [
+        False, True, True, True, True, True, True, False, False, False, True]
+
+
+@pytest.mark.parametrize("hysteresis, mark", [(0, 4), (1, 3), (3, 1), (4, 0), (5, 0), (2047, 0)])
+def test_busy_ends_at_release_mark(hysteresis, mark):
+    driver = FillDriver(busy_threshold=4, busy_hysteresis=hysteresis)
+    assert driver.fill_to(5)
+    for fill in range(4, mark, -1):
+        assert driver.fill_to(fill), f"busy ended at fill {fill}"
+    assert not driver.fill_to(mark)
+
+
+def test_busy_register_writes_while_busy():
+    driver = FillDriver(busy_threshold=4, busy_hysteresis=2)
+    assert driver.fill_to(5)
+    assert driver.fill_to(3)
+    assert not driver.write(0x406, 1)
+    assert not driver.write(0x406, 3)
+    assert not driver.write(0x406, 2)
+    assert driver.fill_to(5)
+    assert driver.write(0x405, 6)
+    assert not driver.fill_to(4)
+    assert driver.write(0x405, 3)
+    assert not driver.write(0x405, 7)
+    assert driver.write(0x405, 2)
+    assert driver.fill_to(1)
+    assert not driver.fill_to(0)
+
+
+def test_busy_cleared_by_disable_and_kept_by_arm():
+    driver = FillDriver(busy_threshold=4, busy_hysteresis=2)
+    assert driver.fill_to(5)
+    assert driver.fill_to(3)
+    assert driver.step(control(3, arm=1)).busy
+    assert not driver.step(control(1)).busy
+    assert not driver.model.links[1].busy
+    assert driver.model.status()["busy"] is False

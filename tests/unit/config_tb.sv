@@ -11,6 +11,7 @@ module config_tb;
   localparam logic [10:0] HARMONIC       = 11'h403;
   localparam logic [10:0] GATE_ENABLE    = 11'h404;
   localparam logic [10:0] BUSY_THRESHOLD = 11'h405;
+  localparam logic [10:0] BUSY_HYSTERESIS = 11'h406;
   localparam logic [10:0] STATUS         = 11'h408;
   localparam logic [10:0] ORBIT_COUNT    = 11'h409;
   localparam logic [10:0] CHIP_COUNTERS  = 11'h40A;
@@ -178,6 +179,7 @@ module config_tb;
   logic [10:0] model_harmonic;
   logic [7:0]  model_gate_enable;
   logic [10:0] model_busy_threshold;
+  logic [10:0] model_busy_hysteresis;
   logic [31:0] model_orbit_count;
   logic [31:0] model_chip_counter [CHIP_COUNTS];
   logic [15:0] model_link_counter [NUM_LINKS][LINK_COUNTS];
@@ -207,6 +209,7 @@ module config_tb;
     model_harmonic = 11'd1024;
     model_gate_enable = 8'hFF;
     model_busy_threshold = 11'd768;
+    model_busy_hysteresis = 11'd0;
     model_orbit_count = '0;
     for (int n = 0; n < CHIP_COUNTS; n++) begin
       model_chip_counter[n] = '0;
@@ -233,6 +236,7 @@ module config_tb;
       HARMONIC:       value = 32'(model_harmonic);
       GATE_ENABLE:    value = 32'(model_gate_enable);
       BUSY_THRESHOLD: value = 32'(model_busy_threshold);
+      BUSY_HYSTERESIS: value = 32'(model_busy_hysteresis);
       STATUS:         value = {15'd0, fifo_nonempty, 2'd0, link_present, 2'd0, link_locked};
       ORBIT_COUNT:    value = model_orbit_count;
       default:        value = '0;
@@ -259,7 +263,9 @@ module config_tb;
       if (settings.link_enable !== model_link_enable || settings.merge_hold !== model_merge_hold ||
           settings.start_orbit !== model_start_orbit || settings.coinc_time !== model_coinc_time ||
           settings.harmonic !== model_harmonic || settings.gate_enable !== model_gate_enable ||
-          settings.busy_threshold !== model_busy_threshold) begin
+          settings.busy_threshold !== model_busy_threshold ||
+          settings.busy_release !== ((model_busy_hysteresis < model_busy_threshold) ?
+                                     model_busy_threshold - model_busy_hysteresis : 11'd0)) begin
         fail("settings differ from the model");
       end
       if (run_arm !== model_run_arm) begin
@@ -295,6 +301,7 @@ module config_tb;
               HARMONIC:       model_harmonic = executing.data[10:0];
               GATE_ENABLE:    model_gate_enable = executing.data[7:0];
               BUSY_THRESHOLD: model_busy_threshold = executing.data[10:0];
+              BUSY_HYSTERESIS: model_busy_hysteresis = executing.data[10:0];
               default: begin
               end
             endcase
@@ -475,6 +482,7 @@ module config_tb;
     read_expect(HARMONIC, 32'd1024);
     read_expect(GATE_ENABLE, 32'hFF);
     read_expect(BUSY_THRESHOLD, 32'd768);
+    read_expect(BUSY_HYSTERESIS, 32'd0);
     read_expect(ORBIT_COUNT, 32'd0);
     read_expect(CHIP_COUNTERS, 32'd0);
     read_expect(LINK_COUNTERS + 11'd47, 32'd0);
@@ -488,12 +496,14 @@ module config_tb;
     ring_write(HARMONIC, 32'hFFFF_FBE0);
     ring_write(GATE_ENABLE, 32'h1234_5696);
     ring_write(BUSY_THRESHOLD, 32'h0000_0401);
+    ring_write(BUSY_HYSTERESIS, 32'hFFFF_F9A5);
     ring_write(CONTROL, 32'hFFFF_FF6B);
     read_expect(START_ORBIT, 32'h1FF);
     read_expect(COINC_TIME, 32'h5A);
     read_expect(HARMONIC, 32'h3E0);
     read_expect(GATE_ENABLE, 32'h96);
     read_expect(BUSY_THRESHOLD, 32'h401);
+    read_expect(BUSY_HYSTERESIS, 32'h1A5);
     read_expect(CONTROL, 32'h6B);
     ring_write(CONTROL, 32'h0000_0015);
     read_expect(CONTROL, 32'h15);
@@ -512,11 +522,10 @@ module config_tb;
     ring_write(ORBIT_COUNT, 32'hFFFF_FFFF);
     ring_write(CHIP_COUNTERS + 11'd3, 32'hFFFF_FFFF);
     ring_write(LINK_COUNTERS + 11'd9, 32'hFFFF_FFFF);
-    ring_write(11'h406, 32'hFFFF_FFFF);
+    ring_write(11'h407, 32'hFFFF_FFFF);
     read_expect(ORBIT_COUNT, 32'd0);
     read_expect(CHIP_COUNTERS + 11'd3, 32'd0);
     read_expect(LINK_COUNTERS + 11'd9, 32'd0);
-    read_expect(11'h406, 32'd0);
     read_expect(11'h407, 32'd0);
     read_expect(11'h413, 32'd0);
     read_expect(11'h41F, 32'd0);

@@ -12,46 +12,42 @@ wire-bonded pads.
 
 ![routed layout of release 1.1](doc/layout_eco1.png)
 
-The picture shows the routed layout of release 1.1 (`make eco1-picture`, run
-release_1_1): the six link buffers in rows at the north-west, the bunch table
+The picture shows the routed layout of release 1.1 (run release_1_1, commit
+2dd6a05): the six link buffers in rows at the north-west, the bunch table
 at the north-east, the output FIFO at the south-east, the logic in the
-channels and the east column, and the pad ring. ECO 1's cells stand in the
-east half of the core, around the settings, and the picture cannot tell them
-from release 1.0's.
+channels and the east column, and the pad ring.
 
 ## Status
 
-**Release 1.1 is signed off.** It is release 1.0 with ECO 1, which adds the
-hysteresis of `busy` and the register `BUSY_HYSTERESIS` at 0x406
-([doc/eco1.rst](doc/eco1.rst)). It is the commit that adds
-[runs/release_1_1.rst](runs/release_1_1.rst). From a clean checkout of
-commit be96fb7, `make signoff SIGNOFF_ARGS=--record` rebuilt release
-1.0 and the ECO to their GDS, ran the `signoff` command on both
-configurations side by side, and ran the project's own checks on both
-layouts, which all passed. Release 1.0's configuration
-ended in **SIGNOFF PASS**. The ECO's failed only its fault check, whose copies
-of the project filled the disk; with space freed, its sign-off ran again on
-the same build with `--record` and ended in **SIGNOFF PASS** (30 checks).
-`make eco1-release`, the command with the release bars on the ECO's
-configuration, ran at the same time from the project on that build and ended
-in **SIGNOFF PASS** too: 32 checks passed, the locked limits and the
-committed `runs/signoff.csv` included. These runs form run release_1_1,
-and every figure below comes from it. [runs/eco1_busy_hysteresis.rst](runs/eco1_busy_hysteresis.rst)
-records the ECO itself: what changed, the figures before and after, and what
-failed on the way.
+**Release 1.1 is the last signed-off release** (commit 2dd6a05, run
+[release_1_1](runs/release_1_1.rst)). It is release 1.0 with ECO 1, which
+adds the hysteresis of `busy` and the register `BUSY_HYSTERESIS` at 0x406
+([doc/eco1.rst](doc/eco1.rst)); [runs/eco1_busy_hysteresis.rst](runs/eco1_busy_hysteresis.rst)
+records the ECO. The figures in the table below are release 1.1's, from run
+release_1_1 at commit be96fb7.
 
-Release 1.0 stays as it was released. Its RTL, constraints and scripts are
-unchanged, and `make` (or `make gds`, `make handoff`) still builds it from
-them: the clean build of run release_1_1 gave the synthesized netlist and
-routed DEF of run release_1_0 byte for byte. ECO 1 is a patch in `eco/`
-that `make eco1` applies to a copy of the RTL and tests, and a scripted
-stage on release 1.0's routed database; its sign-off configuration is
-`signoff/bivalve_roc_eco1.toml`, with a `[frozen]` table and goals that bound
-the change. To rebuild release 1.0 alone, check out the tag `release-1.0`
-(commit faec5d0), or run `make gds` here, which builds it in `build/flow`;
-`make release` applies the release bars to it.
+**The main line now builds release 2.0, which is not signed off yet.** ECO 1
+is merged into the RTL, the chip testbench, the reference models and the
+unit benches, so `make` builds the busy hysteresis from the RTL on a new
+layout. Release 2.0 recovers power on that new base layout (specification,
+section Power). Until it passes, the items that stand open are rows of
+`tb/pending`.
 
-| target | specification | release 1.1, measured | run |
+How to rebuild the earlier releases (a clone holds no tags, so name the
+commits):
+
+- Release 1.0: `git checkout faec5d0`, then `make signoff SIGNOFF_ARGS=--record`
+  or `make gds`.
+- Release 1.1: `git checkout 2dd6a05`, then `make signoff`, which builds
+  release 1.0 and ECO 1 on top of it; `make eco1` builds the ECO layout
+  alone in `build/eco1`.
+
+At both commits the sign-off's lock check fails beside the current locked
+limits, which hold release 1.1's chip testbench: their `tb/` is release
+1.0's, without the hysteresis cases. Their other checks are as their run
+records give them.
+
+| target | specification | release 1.1, measured (commit be96fb7) | run |
 |---|---|---|---|
 | core clock | 100 MHz at slow, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.269 ns (func, slow), +0.558 ns (typ), +0.290 ns (fast), TNS 0 (release 1.0: +0.283 ns at slow) | release_1_1 |
 | scan shift | 20 MHz | setup slack +4.798 ns (shift, slow) | release_1_1 |
@@ -102,8 +98,10 @@ SPEF's capacitance was traced against the sign-off's extraction and now
 reads a median 4.1% above it (was 8.7%), with the cause in
 [doc/integration.rst](doc/integration.rst), section Hand-off views.
 
-Open: nothing is in `signoff/pending`, and the release bars left nothing
-open. Checks left out or limited are listed in
+Open: release 2.0's power recovery (specification, section Power). The
+project's list of open items is `tb/pending`, which holds the row `*` while
+that work stands open; at release 1.1 the list was empty and the release
+bars left nothing open. Checks left out or limited are listed in
 [doc/integration.rst](doc/integration.rst), section Checks not run: the
 kit's extra DRC rules, and DRC and LVS inside the SRAMs and pad cells, which
 are black boxes. The pad inputs have no gate area in the kit's LEF, so the
@@ -159,11 +157,9 @@ before it writes the views, in about 10 minutes with 4 threads.
 | `make equiv` | equivalence of the synthesized and placed netlists with the RTL |
 | `make route`, `make eco`, `make gds` | clock trees and routing, the ECO stage on the routed database (`6_eco.odb`), and the GDS with seal ring and fill |
 | `make eco-case` | an ECO round on a routed copy with a raised hold target, which must repair it |
-| `make signoff SIGNOFF_ARGS=--record` | from a clean checkout: release 1.0 and ECO 1 to their GDS, the `signoff` command on both configurations side by side (writing `runs/signoff.csv`), the project's own checks on both and the hand-off views of both |
-| `make eco1` | ECO 1 on release 1.0's routed database: the patched RTL in `build/eco1/src`, its synthesis, the ECO stage, DEF and GDS in `build/eco1/flow` |
-| `make eco1-bench`, `make eco1-faults` | every chip test and unit bench on the patched RTL, and the sign-off's fault check on the twelve mutants of the new lines |
-| `make eco1-equiv`, `make eco1-handoff` | the ECO's routed netlist proved equal to the patched RTL, and the hand-off views of release 1.1 in `build/eco1/handoff` |
-| `make release`, `make eco1-release` | the `signoff` command with the release bars on release 1.0 or on release 1.1, after `make signoff` |
+| `make signoff SIGNOFF_ARGS=--record` | from a clean checkout: the chip to its GDS, the `signoff` command (writing `runs/signoff.csv`), the project's own checks and the hand-off views |
+| `make release` | the `signoff` command with the release bars, after `make signoff` |
+| `make hysteresis-tests` | the chip bench's hysteresis cases and the settings benches (the sign-off's faults run it on each mutant of the hysteresis lines) |
 | `make probe` | the chip testbench with probes on the output FIFO's frame starts and every SRAM's controls |
 | `make signoff-checks` | the project's own checks on the layout that exists |
 | `make antenna-strict` | a stricter copy of the kit's antenna deck on the whole final GDS, pad cells and SRAMs included (about 25 minutes) |
