@@ -63,6 +63,9 @@ The RTL changed after the freeze as follows:
   synthesizes to 44,613 cells (10,453 registers), and the layout gains 11
   scan flops, one clock gate and its two leaf buffers (ECO 1, in the document
   of that name).
+* Release 2.0 merges ECO 1 into the RTL and gates the clocks of the register
+  groups that `Power`_ lists, on a new layout in the same outline. The RTL
+  is frozen again at that layout's first full pass.
 
 Data flow
 =========
@@ -823,6 +826,15 @@ The frozen core gives 51.6% on the routed area of run s3_first_signoff. The
 flow reads it as ``CORE_SIDE_UM``, and without it derives the side from the
 synthesized area.
 
+Release 2.0's base layout carries spare cells, so that a later fix can be a
+metal-only change. They stand in groups at the points of an 8 by 8 grid over
+the core, less the points on a macro or its halo. Each group holds two
+``inv_1``, one ``inv_4``, two ``nand2_1``, two ``nor2_1``, one ``mux2_1``,
+one ``buf_1``, one ``buf_4`` and one scan flop (``sdfrbpq_1``), with their
+inputs tied low by the group's own tie cells, at most eight inputs to a tie
+cell. The groups come to about 1% of the placed cells and count in the
+utilization and the power.
+
 Pads
 ----
 
@@ -927,6 +939,147 @@ group and replaces them. If the routed insertion comes out above the limit,
 moving the root west along channel B to below BUF5 shortens the longest path
 to about 4.3 mm, because the north-west and north-east receivers are then
 about equally far.
+
+Power
+=====
+
+Release 1.1 draws 80.9 mW on the sustained workload at the typical corner
+(the sign-off's power figure, run release_1_1). Release 2.0 must draw at
+most 68.0 mW there, with every other target unchanged, so 12.9 mW must go.
+The pads take 29.2 mW, most of it the forwarded clock and data into the
+board's 8 pF, and that part is fixed by the board interface. The saving
+therefore comes from inside the pad ring, where registers and the clock
+tree take 46.2 of 51.7 mW.
+
+Power by unit
+-------------
+
+The table splits the sign-off's instance power of the release 1.1 layout
+(``power/instances.tsv`` of run release_1_1, workload activity) by the
+instance names. Clock tree buffers and gates are counted as the clock tree,
+whatever unit they serve.
+
+.. table:: Power of release 1.1 on the workload, typical corner (mW)
+
+   ==================  =========  =====  =====  =====
+   Unit                Registers  Logic  SRAMs  Total
+   ==================  =========  =====  =====  =====
+   Link receivers (6)  13.41                    13.41
+   Link buffers (6)    10.66             2.30   12.96
+   Bunch window        2.22              0.77   3.00
+   Merge tree          2.62                     2.62
+   Output FIFO         1.28              1.16   2.44
+   Coincidence window  1.07                     1.07
+   Output port         0.26                     0.26
+   Settings and ring   0.20                     0.20
+   Other logic                    1.74          1.74
+   Clock tree                                   13.99
+   Pads                                         29.17
+   Total                                        80.89
+   ==================  =========  =====  =====  =====
+
+An ungated register costs about 3.8 uW on the workload, almost all of it
+the internal power of its clock pin, whether its value changes or not. A
+register behind a closed clock gate costs about 0.26 uW (the coincidence
+window's gated entries), and a gate (``sg13g2_slgcp_1``) about 1.5 uW. The
+synthesis register report lists 5,331 registers that have an enable and no
+gate. They take 20.3 mW.
+
+Gated register groups
+---------------------
+
+Each group below gets one gate for each set of registers that load together,
+through the ``clock_gate`` wrapper. The gate's enable is the OR of every
+condition under which a register of the set can change in release 1.1:
+loads, synchronous clears on a link disable, a late confirmation or a run
+arm, and the FIFO read clear. Asynchronous resets stay on the registers and
+need no enable. The open share is the share of workload cycles in which the
+enable is high, read from the sign-off's activity of release 1.1 at the
+registers' hold multiplexers.
+
+.. table:: Register groups to gate
+
+   ========================================  =========  ========  ===========  ===========================================
+   Registers                                 Registers  Gates     Open share   Enable
+   ========================================  =========  ========  ===========  ===========================================
+   Link buffer queue entries                 1,440      30        0.5%         entry written (queue put at this entry)
+   Link FIFO words (link clock domain)       1,224      24        1.3%         word written (write valid, not full, at
+                                                                               this address)
+   Link buffer head record                   288        6         2.5%         head free and a record taken or arriving
+   Link buffer bound, receiver predecessor   288        12        5.3%         record accepted
+   Bunch window queue and SRAM write data    about 350  by entry  below 16%    entry or word loaded
+   Output FIFO stages, head and write data   228        4         7% to 8%     stage loaded
+   Coincidence window output and skid        138        3         below 11%    output or skid loaded
+   Merge tree node and skid registers        about 600  by node   not traced   register loaded (gated only where the
+                                                                               node is stalled or idle for a good share)
+   Output port low word, ring frame          about 80   3         below 9%     word loaded
+   ========================================  =========  ========  ===========  ===========================================
+
+The smallest group worth a gate has four registers whose enable is open in
+under half of the cycles. Four such registers save about 7 uW against the
+gate's 1.5 uW. A group of more than eight registers gets leaf buffers behind
+its gate, and these switch only in the cycles in which the gate is open,
+which saves clock tree power too.
+
+These registers stay ungated:
+
+* the deframer's header history and payload, which shift in every link
+  cycle;
+* registers that load in every cycle (the link receiver's record, the
+  buffer's SRAM write data and read pins), since no enable exists;
+* synchronizers and the flops of every reset synchronizer, which must see
+  every clock edge;
+* FIFO and buffer pointers, the busy flags and counters that move in most
+  cycles, where a gate saves less than it costs.
+
+Gates in the tree
+-----------------
+
+Gates stand beside their registers, and the clock tree is built through
+them, so that each gate is a node of the tree and its registers are leaves
+below it. Skew and insertion are measured over every core flop and SRAM
+clock pin, gated or not, and the clock report lists gated and free sinks per
+unit. A gate's clock arrives ahead of its registers' by its own delay and
+that of its leaf buffers, so its enable has that much less time at the slow
+corner. The enable paths are short (a pointer compare and a valid bit), and
+the stage reports show the worst of them.
+
+Every gate takes ``scan_en`` as its test enable, as the existing gates do, so
+that every register shifts while ``scan_en`` is high. The link FIFO words are
+gated on their link clock, with the enable from that domain. The gates of a
+link domain come out of reset with that domain's reset synchronizer, and the
+words have no reset, as before.
+
+SRAM selection
+--------------
+
+An SRAM draws power only in cycles in which it is selected. Each link
+buffer selects its SRAM for a write of a routed record or for a read of a
+stored one, and the bunch table and the output FIFO for a lookup or a word.
+No SRAM is selected in a cycle whose read data nothing uses.
+
+Saving estimate
+---------------
+
+.. table:: Estimated saving on the workload (mW)
+
+   ========================================  ======
+   Part                                      Saving
+   ========================================  ======
+   Link buffer queue entries                 4.9
+   Link FIFO words                           4.3
+   Head record, bound and predecessor        1.9
+   Bunch window, output FIFO, output port    2.3
+   Coincidence window                        0.4
+   Leaf buffers behind the gates             about 3
+   Gates themselves                          -0.2
+   Total, merge tree left out                about 16.6
+   ========================================  ======
+
+The estimate leaves out the merge tree, whose enables the activity did not
+trace, and takes the leaf buffers at their share of the clock tree's sinks.
+It clears the 12.9 mW that the goal needs by about 3.7 mW. The spare cells
+(see `Floorplan`_) have their inputs tied and draw only leakage.
 
 Timing budgets
 ==============
