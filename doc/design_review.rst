@@ -12,7 +12,10 @@ first full sign-off pass and the closure work after it, by reasoning or from
 the sign-off reports, and were worked the same way. E1 to E10 come from the
 review of ECO 1 (busy hysteresis, release 1.1), which was given the
 requirements, the specification with the change and the ECO plan before the
-RTL patch was written. Every fix below is part
+RTL patch was written. P1 to P10 come from the review of release 2.0's power
+plan (specification, section Power, and the spare cells), given the
+requirements, the specification and the interface before the gated RTL was
+written. Every fix below is part
 of the design as the Bivalve-ROC specification describes it.
 
 The last column names the test or run that covers each finding. Testbench
@@ -429,3 +432,101 @@ sign-off report, not here.
      - minor
      - The specification gives both releases' figures and lists the ECO.
      - The run record eco1_busy_hysteresis.
+   * - P1
+     - The plan's baseline contradicted itself. The clock tree section
+       said that gates already sat on FIFO words, while the power plan
+       counted the link FIFO words and the queue entries as new savings.
+       Under either reading the estimate missed the 12.9 mW.
+     - serious
+     - The clock tree section lists release 1.1's gates from its netlist
+       (window entries, settings, counters, ring command and result).
+       The instance table shows the link FIFO words and queue entries
+       ungated, at 3.8 uW a register. Each saving is priced from the
+       measured instance power.
+     - The synthesis register report (7,300 registers behind a gate
+       against 2,653 in release 1.1), and the sign-off's power figure
+       against its goal of 68.0 mW.
+   * - P2
+     - The saving estimate mixed two clock tree figures, priced the ring
+       frame at 100 MHz and did not derive the leaf buffers' share, so
+       its margin could not be reproduced.
+     - moderate
+     - The plan quotes the sign-off's groups, prices the ring at 10 MHz,
+       derives the leaf buffers' share and names the reserve of about 3
+       mW. The layout's sign-off figure decides.
+     - The sign-off's power figure and its groups in the power record.
+   * - P3
+     - The head record's enable, written as "head free and a record
+       taken or arriving", could be read as the tree's take of the head,
+       which would load the head twice and lose the next record.
+     - moderate
+     - The enable is the link enabled, no late confirmation, the head
+       free, and a record taken from the queue or arriving, as the RTL's
+       head register loads it.
+     - ``equiv-gating`` (the gated netlist proved equal to the ungated
+       RTL register by register) and the chip bench's merge and links
+       runs.
+   * - P4
+     - The list of clears left out the predecessor's clear on a lock
+       entry and the bound's clear when a drained link leaves.
+     - minor
+     - Those clears reset the valid flags, which stay ungated. The gated
+       data registers hold while the flag is low.
+     - ``equiv-gating``.
+   * - P5
+     - The insertion estimate had no stage for the gates at the far end
+       of the longest path (link 0's receiver and buffer).
+     - moderate
+     - The plan quotes release 1.1's routed insertion and measures the
+       gated layout's at the slow corner against 3.5 ns, with the root's
+       move west as the fallback.
+     - The clock report of the release 2.0 layout (insertion per unit,
+       gated and free).
+   * - P6
+     - Gates on the link FIFO words add a stage to half of each link
+       domain's registers, which moves the mean arrival that the lane
+       capture flops must stay near while their insertion stays short
+       enough for hold at the link inputs.
+     - moderate
+     - The link trees are judged after the tree by the sign-off's port
+       check and the link input hold at both corners. The words stay
+       ungated if those cannot both be met.
+     - The sign-off's clocks and slack checks on the release 2.0 layout.
+   * - P7
+     - The plan did not say when the spare cells come in. Too early,
+       synthesis or repair removes them, or the scan chains take the
+       spare flops, whose clock is tied low. The tied flops would also
+       fail the placed checks as unclocked registers.
+     - moderate
+     - Spares come in after the final global placement, once the chains
+       are stitched, with every input, the clock included, tied low by
+       tie cells of at most eight loads. The placed checks count such
+       flops apart and fail on any other unclocked register (case
+       ``spare_clock_open.tcl``).
+     - The placed checks and their case, the scan shift simulation, and
+       the sign-off's structure, constrained and equiv checks on the
+       layout.
+   * - P8
+     - "No SRAM is selected in a cycle whose read data nothing uses" is
+       false when a link is disabled with a read in flight.
+     - minor
+     - The plan states that exception. No SRAM selection changes.
+     - ``make probe``, which checks every SRAM's controls (the workload
+       used every read).
+   * - P9
+     - Not every enable path is short: the head and queue entry enables
+       depend on the merge tree's take of the head in the same cycle,
+       and the window's output on its forced release.
+     - minor
+     - The plan names them, and the stage reports and the sign-off's
+       setup check judge them at the slow corner.
+     - The sign-off's slack check at the slow corner.
+   * - P10
+     - Several choices were left to the RTL author: which merge
+       registers to gate, the bunch window's gates, and whether enable
+       multiplexers stay.
+     - minor
+     - The specification lists the gates of the RTL with their enables
+       and open shares, and the registers left ungated with the reason.
+     - The synthesis register report (no enable multiplexer behind a
+       gate) and ``equiv-gating``.

@@ -833,7 +833,11 @@ the core, less the points on a macro or its halo. Each group holds two
 one ``buf_1``, one ``buf_4`` and one scan flop (``sdfrbpq_1``), with their
 inputs tied low by the group's own tie cells, at most eight inputs to a tie
 cell. The groups come to about 1% of the placed cells and count in the
-utilization and the power.
+utilization and the power. They serve no function until a fix uses them.
+They are added after the final global placement, when the scan chains are
+already stitched, so they join no chain. The spare flop's clock, like its
+other inputs, is tied low. The placed checks count such flops apart from
+unclocked registers, and fail on any other unclocked register.
 
 Pads
 ----
@@ -903,8 +907,9 @@ sinks of the same tree as the flops and are balanced with them. Their
 internal clock delay is part of their Liberty clock-to-output and constraint
 tables, so the tree does not offset them. Clock gates (``sg13g2_slgcp_1``
 behind the ``clock_gate`` wrapper, test enable from ``scan_en``) sit on
-registers that load in groups, which are window entries, FIFO words, settings
-and counters. The link and ring trees are local to their pads, behind their
+registers that load in groups. Release 1.1 gates the coincidence window's
+entries (insert, pixel and sum), the settings, the counters and the ring's
+command and result. Release 2.0 adds the groups that `Power`_ lists. The link and ring trees are local to their pads, behind their
 clock muxes.
 
 Insertion must stay within 3.5 ns from the ``clk`` pad and skew within 0.6 ns
@@ -948,8 +953,9 @@ Release 1.1 draws 80.9 mW on the sustained workload at the typical corner
 most 68.0 mW there, with every other target unchanged, so 12.9 mW must go.
 The pads take 29.2 mW, most of it the forwarded clock and data into the
 board's 8 pF, and that part is fixed by the board interface. The saving
-therefore comes from inside the pad ring, where registers and the clock
-tree take 46.2 of 51.7 mW.
+therefore comes from inside the pad ring, where the sign-off counts 31.8 mW
+in registers, 14.4 mW in the clock tree, 4.2 mW in the SRAMs and 1.3 mW in
+other logic.
 
 Power by unit
 -------------
@@ -957,7 +963,8 @@ Power by unit
 The table splits the sign-off's instance power of the release 1.1 layout
 (``power/instances.tsv`` of run release_1_1, workload activity) by the
 instance names. Clock tree buffers and gates are counted as the clock tree,
-whatever unit they serve.
+whatever unit they serve. This split puts 0.4 mW of the sign-off's clock
+tree figure, the clock nets' own switching, under other logic.
 
 .. table:: Power of release 1.1 on the workload, typical corner (mW)
 
@@ -982,8 +989,11 @@ An ungated register costs about 3.8 uW on the workload, almost all of it
 the internal power of its clock pin, whether its value changes or not. A
 register behind a closed clock gate costs about 0.26 uW (the coincidence
 window's gated entries), and a gate (``sg13g2_slgcp_1``) about 1.5 uW. The
-synthesis register report lists 5,331 registers that have an enable and no
-gate. They take 20.3 mW.
+ring's registers run at 10 MHz and cost a tenth of that. The synthesis
+register report of release 1.0 lists 5,331 registers that have an enable and
+no gate, and the instance table puts 20.3 mW on them. Each group's saving
+below is its measured instance power times the share of cycles in which its
+gate is closed, less 0.26 uW a register and 1.5 uW a gate.
 
 Gated register groups
 ---------------------
@@ -991,46 +1001,72 @@ Gated register groups
 Each group below gets one gate for each set of registers that load together,
 through the ``clock_gate`` wrapper. The gate's enable is the OR of every
 condition under which a register of the set can change in release 1.1:
-loads, synchronous clears on a link disable, a late confirmation or a run
-arm, and the FIFO read clear. Asynchronous resets stay on the registers and
-need no enable. The open share is the share of workload cycles in which the
+loads, synchronous clears on a link disable, a late confirmation, a run arm,
+a lock entry or a drained link's leave, and the FIFO read clear. Asynchronous
+resets stay on the registers and need no enable. The valid flags that these
+clears reset are single registers and stay ungated, so that only the data
+registers hold while a gate is closed. The open share is the share of workload cycles in which the
 enable is high, read from the sign-off's activity of release 1.1 at the
 registers' hold multiplexers.
 
-.. table:: Register groups to gate
+.. table:: Clock gates of release 2.0, with the enables' open share on the workload
 
-   ========================================  =========  ========  ===========  ===========================================
-   Registers                                 Registers  Gates     Open share   Enable
-   ========================================  =========  ========  ===========  ===========================================
-   Link buffer queue entries                 1,440      30        0.5%         entry written (queue put at this entry)
-   Link FIFO words (link clock domain)       1,224      24        1.3%         word written (write valid, not full, at
-                                                                               this address)
-   Link buffer head record                   288        6         2.5%         head free and a record taken or arriving
-   Link buffer bound, receiver predecessor   288        12        5.3%         record accepted
-   Bunch window queue and SRAM write data    about 350  by entry  below 16%    entry or word loaded
-   Output FIFO stages, head and write data   228        4         7% to 8%     stage loaded
-   Coincidence window output and skid        138        3         below 11%    output or skid loaded
-   Merge tree node and skid registers        about 600  by node   not traced   register loaded (gated only where the
-                                                                               node is stalled or idle for a good share)
-   Output port low word, ring frame          about 80   3         below 9%     word loaded
-   ========================================  =========  ========  ===========  ===========================================
+   ====================================  ========  ==========  ============================================================================================  ==========
+   Registers                             Gates     Flops       Enable                                                                                        Open
+   ====================================  ========  ==========  ============================================================================================  ==========
+   Link buffer queue entry               5 a link  48 each     queue put at this entry                                                                       0.5%
+   Link buffer head record               1 a link  48          link enabled, no late confirmation, head free, and a record taken from the queue or arriving  2.5%
+   Link buffer bound                     1 a link  24          record accepted                                                                               5%
+   Link buffer SRAM address              1 a link  10          link enabled, and a hit routed to the SRAM or a read                                          4%
+   Link buffer pointers and fill         3 a link  10, 10, 11  link disabled, or a store (write pointer), a read (read pointer) or either (fill)             2% enabled
+   Link receiver predecessor             1 a link  24          record delivered                                                                              5%
+   Link FIFO word (link clock)           4 a link  51 each     write valid, not full, at this address                                                        1.3%
+   Merge node skid register              5         52 each     record taken while the output register is not free                                            1% to 3%
+   Merge tree last taken key             3         27 each     level-one take, no clear                                                                      5%
+   Merge tree root bound                 1         27          bound shown and taken, no clear                                                               0.7%
+   Bunch window queue entry              5         55 each     item written here, or a pop (not the last entry)                                              12%
+   Bunch window address item             1         52          hit accepted                                                                                  16%
+   Bunch window table write data         1         32          table write taken                                                                             0%
+   Window output and skid event          2         57 each     output free and an event from the skid or a release; a release                                9%
+   Window newest time                    1         24          hit accepted                                                                                  12%
+   Output FIFO stages, head, write data  4         57 each     stage or head loaded, SRAM write issued                                                       8% to 9%
+   Output port low word                  1         24          orbit word or event sent                                                                      9%
+   Ring frame (ring clock)               1         44          ring load                                                                                     2%
+   ====================================  ========  ==========  ============================================================================================  ==========
+
+The 121 new gates (96 in the links, 25 in the core) take 4,647 registers,
+so that 7,300 of the 10,453 registers stand behind a gate, against 2,653 in
+release 1.1. The synthesized netlist keeps an enable multiplexer on 684
+registers, those listed below as ungated, and on none behind a gate.
+The open shares were counted on the chip testbench's workload run in
+simulation. The link buffer's pointers and fill are open in 31% to 33% of
+the workload's cycles, almost all of them while the links are still
+disabled at its start, and in about 2% once the links are enabled.
 
 The smallest group worth a gate has four registers whose enable is open in
 under half of the cycles. Four such registers save about 7 uW against the
 gate's 1.5 uW. A group of more than eight registers gets leaf buffers behind
 its gate, and these switch only in the cycles in which the gate is open,
-which saves clock tree power too.
+which saves clock tree power too. The RTL gives the final list of gates.
 
 These registers stay ungated:
 
 * the deframer's header history and payload, which shift in every link
   cycle;
-* registers that load in every cycle (the link receiver's record, the
-  buffer's SRAM write data and read pins), since no enable exists;
+* registers that load in every cycle in release 1.1 (the link receiver's
+  record, the buffer's SRAM write data and read pins). Their values are read
+  only behind a valid bit, so a gate on that bit would save about 3 mW, but
+  their contents would then differ from release 1.1 in cycles where nothing
+  reads them. They are kept as a reserve should the goal be missed;
+* the merge nodes' output registers, whose enable is the node's free output
+  and is open in 84% to 99% of cycles, and the tree's high time, which loads
+  in every cycle but a clear;
 * synchronizers and the flops of every reset synchronizer, which must see
   every clock edge;
-* FIFO and buffer pointers, the busy flags and counters that move in most
-  cycles, where a gate saves less than it costs.
+* the link FIFO pointers, the buffer's queue pointers and join count, which
+  have fewer than four flops each, and counters that move in most cycles,
+  such as the link monitor's quiet count;
+* the ring's read address, 11 flops at 10 MHz.
 
 Gates in the tree
 -----------------
@@ -1041,8 +1077,25 @@ below it. Skew and insertion are measured over every core flop and SRAM
 clock pin, gated or not, and the clock report lists gated and free sinks per
 unit. A gate's clock arrives ahead of its registers' by its own delay and
 that of its leaf buffers, so its enable has that much less time at the slow
-corner. The enable paths are short (a pointer compare and a valid bit), and
-the stage reports show the worst of them.
+corner. Most enable paths are short (a pointer compare and a valid bit). The
+link buffer's head and queue entries depend on the merge tree's take of the
+head in the same cycle, the bound and predecessor on a record's acceptance,
+and the window's output on its forced release. The stage reports show the
+worst of them at the slow corner.
+
+Release 1.1's routed insertion is 3.140 ns at slow against the 3.5 ns limit.
+A gate over a group of more than eight registers adds a stage above its leaf
+buffers, and the far end of the longest path, link 0's receiver and buffer,
+now carries such gates. The clock report after the tree measures the
+insertion to those registers against the limit. Should it be missed, the
+root moves west along channel B as `Clock tree`_ describes.
+
+Each link's FIFO words are about half of that link domain's registers. Their
+gates raise the link tree's mean arrival, against which the lane capture
+flops must stay within 0.5 ns while their insertion stays short enough for
+hold at the link inputs. The sign-off's port check and the link input hold
+at both corners judge the link trees after the tree is built, and the words
+stay ungated if those cannot both be met.
 
 Every gate takes ``scan_en`` as its test enable, as the existing gates do, so
 that every register shifts while ``scan_en`` is high. The link FIFO words are
@@ -1056,7 +1109,9 @@ SRAM selection
 An SRAM draws power only in cycles in which it is selected. Each link
 buffer selects its SRAM for a write of a routed record or for a read of a
 stored one, and the bunch table and the output FIFO for a lookup or a word.
-No SRAM is selected in a cycle whose read data nothing uses.
+An SRAM is selected in a cycle whose read data nothing uses only when a link
+is disabled with a read in flight, which drops that one read. The RTL
+changes no SRAM selection.
 
 Saving estimate
 ---------------
@@ -1077,9 +1132,13 @@ Saving estimate
    ========================================  ======
 
 The estimate leaves out the merge tree, whose enables the activity did not
-trace, and takes the leaf buffers at their share of the clock tree's sinks.
-It clears the 12.9 mW that the goal needs by about 3.7 mW. The spare cells
-(see `Floorplan`_) have their inputs tied and draw only leakage.
+trace. The leaf buffers are taken at about a third of the share of sinks
+that stand behind closed gates (5,000 of 13,000 sinks, on 14.4 mW), since
+the gates replace only the lowest level of buffers. The estimate clears the
+12.9 mW that the goal needs by a few mW, and without the leaf buffers by
+very little, so the sign-off's power figure after the first layout decides
+whether the reserve above is needed. The spare cells (see `Floorplan`_) have
+their inputs tied and draw only leakage.
 
 Timing budgets
 ==============
