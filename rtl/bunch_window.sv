@@ -5,6 +5,7 @@ module bunch_window
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic [7:0]             gate_enable,
   input  logic                   in_valid,
   input  item_t                  in_item,
@@ -72,15 +73,45 @@ module bunch_window
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      address_item <= in_item;
-    end
     if (table_take) begin
-      sram_address    <= table_address;
-      sram_write_data <= table_write_data;
+      sram_address <= table_address;
     end else if (accept) begin
       sram_address <= in_item.record[22:13];
     end
+  end
+
+  // gate the address stage item
+  logic address_item_clk;
+  logic address_item_load;
+
+  assign address_item_load = accept;
+
+  clock_gate u_address_item_gate (
+    .clk         (clk),
+    .enable      (address_item_load),
+    .test_enable (scan_en),
+    .gated_clk   (address_item_clk)
+  );
+
+  always_ff @(posedge address_item_clk) begin
+    address_item <= in_item;
+  end
+
+  // gate the table write data
+  logic sram_write_data_clk;
+  logic sram_write_data_load;
+
+  assign sram_write_data_load = table_take;
+
+  clock_gate u_sram_write_data_gate (
+    .clk         (clk),
+    .enable      (sram_write_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (sram_write_data_clk)
+  );
+
+  always_ff @(posedge sram_write_data_clk) begin
+    sram_write_data <= table_write_data;
   end
 
   // read the fill-pattern table
@@ -149,16 +180,21 @@ module bunch_window
   assign valid_above = {1'b0, queue_valid[QUEUE_DEPTH-1:1]};
 
   for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_queue
-    item_t      shifted_item;
-    logic [2:0] shifted_class;
+    item_t      next_item;
+    logic [2:0] next_class;
     logic       previous_valid;
+    logic       queue_clk;
+    logic       queue_load;
 
+    // A pop moves an entry down from the one above, and the last entry has none.
     if (index == QUEUE_DEPTH - 1) begin : g_last
-      assign shifted_item  = queue_item[index];
-      assign shifted_class = queue_class[index];
+      assign queue_load = write_here[index];
+      assign next_item  = check_item;
+      assign next_class = table_class;
     end else begin : g_inner
-      assign shifted_item  = pop ? queue_item[index + 1] : queue_item[index];
-      assign shifted_class = pop ? queue_class[index + 1] : queue_class[index];
+      assign queue_load = write_here[index] | pop;
+      assign next_item  = write_here[index] ? check_item : queue_item[index + 1];
+      assign next_class = write_here[index] ? table_class : queue_class[index + 1];
     end
 
     if (index == 0) begin : g_first
@@ -178,14 +214,17 @@ module bunch_window
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (write_here[index]) begin
-        queue_item[index]  <= check_item;
-        queue_class[index] <= table_class;
-      end else if (pop) begin
-        queue_item[index]  <= shifted_item;
-        queue_class[index] <= shifted_class;
-      end
+    // gate the entry
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_load),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue_item[index]  <= next_item;
+      queue_class[index] <= next_class;
     end
   end
 

@@ -311,12 +311,31 @@ module coinc_window
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       newest_valid <= 1'b0;
-      newest_time  <= '0;
     end else if (run_arm) begin
       newest_valid <= 1'b0;
     end else if (accept) begin
       newest_valid <= 1'b1;
-      newest_time  <= item_time;
+    end
+  end
+
+  // An arm already holds in_ready low, so accept alone opens this gate.
+  logic newest_time_clk;
+  logic newest_time_load;
+
+  assign newest_time_load = accept;
+
+  clock_gate u_newest_time_gate (
+    .clk         (clk),
+    .enable      (newest_time_load),
+    .test_enable (scan_en),
+    .gated_clk   (newest_time_clk)
+  );
+
+  always_ff @(posedge newest_time_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      newest_time <= '0;
+    end else begin
+      newest_time <= item_time;
     end
   end
 
@@ -330,20 +349,51 @@ module coinc_window
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
-      out_event  <= '0;
       skid_valid <= 1'b0;
-      skid_event <= '0;
     end else begin
       skid_valid <= skid_valid_next;
       if (output_load) begin
         out_valid <= skid_valid | release_head;
       end
-      if (output_load && (skid_valid || release_head)) begin
-        out_event <= skid_valid ? skid_event : release_event;
-      end
-      if (release_head) begin
-        skid_event <= release_event;
-      end
+    end
+  end
+
+  // gate the event registers
+  logic out_event_clk;
+  logic out_event_load;
+  logic skid_event_clk;
+  logic skid_event_load;
+
+  assign out_event_load  = output_load & (skid_valid | release_head);
+  assign skid_event_load = release_head;
+
+  clock_gate u_out_event_gate (
+    .clk         (clk),
+    .enable      (out_event_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_event_clk)
+  );
+
+  clock_gate u_skid_event_gate (
+    .clk         (clk),
+    .enable      (skid_event_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_event_clk)
+  );
+
+  always_ff @(posedge out_event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_event <= '0;
+    end else begin
+      out_event <= skid_valid ? skid_event : release_event;
+    end
+  end
+
+  always_ff @(posedge skid_event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_event <= '0;
+    end else begin
+      skid_event <= release_event;
     end
   end
 

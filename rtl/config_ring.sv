@@ -3,6 +3,7 @@
 module config_ring (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        scan_en,
   input  logic        ring_in,
   input  logic        ring_load,
   output logic        ring_out,
@@ -28,12 +29,30 @@ module config_ring (
   assign ring_out = shift[43];
 
   // hold the frame for the core
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  logic frame_clk;
+  logic frame_load;
+
+  assign frame_load = ring_load;
+
+  clock_gate u_frame_gate (
+    .clk         (ring_clk),
+    .enable      (frame_load),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       frame <= '0;
+    end else begin
+      frame <= shift;
+    end
+  end
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       frame_toggle <= 1'b0;
     end else if (ring_load) begin
-      frame <= shift;
       frame_toggle <= !frame_toggle;
     end
   end

@@ -7,6 +7,7 @@ module link_buffer
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   enable,
   input  logic                   run_arm,
   input  logic [10:0]            busy_threshold,
@@ -154,57 +155,137 @@ module link_buffer
   end
 
   // renew the bound
+  logic bound_clk;
+
+  clock_gate u_bound_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (bound_clk)
+  );
+
+  always_ff @(posedge bound_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bound_time <= '0;
+    end else begin
+      bound_time <= arrival_time;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bound_valid <= 1'b0;
-      bound_time  <= '0;
-    end else begin
-      if (accept) begin
-        bound_time <= arrival_time;
-      end
-      if (!enable || run_arm || leave || confirm_late) begin
-        bound_valid <= 1'b0;
-      end else if (accept) begin
-        bound_valid <= 1'b1;
-      end
+    end else if (!enable || run_arm || leave || confirm_late) begin
+      bound_valid <= 1'b0;
+    end else if (accept) begin
+      bound_valid <= 1'b1;
     end
   end
 
   // drive the SRAM
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sram_enable   <= 1'b0;
-      sram_write    <= 1'b0;
-      sram_address  <= '0;
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      stored        <= '0;
-      read_in_sram  <= 1'b0;
-      read_at_pins  <= 1'b0;
+      sram_enable  <= 1'b0;
+      sram_write   <= 1'b0;
+      read_in_sram <= 1'b0;
+      read_at_pins <= 1'b0;
     end else if (!enable) begin
-      sram_enable   <= 1'b0;
-      sram_write    <= 1'b0;
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      stored        <= '0;
-      read_in_sram  <= 1'b0;
-      read_at_pins  <= 1'b0;
+      sram_enable  <= 1'b0;
+      sram_write   <= 1'b0;
+      read_in_sram <= 1'b0;
+      read_at_pins <= 1'b0;
     end else begin
       sram_enable  <= sram_route | read;
       sram_write   <= sram_route;
       read_in_sram <= read_issued;
       read_at_pins <= read_in_sram;
-      if (sram_route) begin
-        sram_address <= write_pointer;
-      end
-      if (store) begin
-        write_pointer <= write_pointer + 10'd1;
-        stored        <= stored + 11'd1;
-      end else if (read) begin
-        sram_address  <= read_pointer;
-        read_pointer  <= read_pointer + 10'd1;
-        stored        <= stored - 11'd1;
-      end
+    end
+  end
+
+  // gate the address, pointers and fill
+  // A read is decided only in cycles that route no hit to the SRAM, so the
+  // address takes one pointer or the other.
+  logic sram_address_load;
+  logic write_pointer_load;
+  logic read_pointer_load;
+  logic stored_load;
+  logic sram_address_clk;
+  logic write_pointer_clk;
+  logic read_pointer_clk;
+  logic stored_clk;
+
+  assign sram_address_load  = enable & (sram_route | read);
+  assign write_pointer_load = !enable | store;
+  assign read_pointer_load  = !enable | read;
+  assign stored_load        = !enable | store | read;
+
+  clock_gate u_sram_address_gate (
+    .clk         (clk),
+    .enable      (sram_address_load),
+    .test_enable (scan_en),
+    .gated_clk   (sram_address_clk)
+  );
+
+  always_ff @(posedge sram_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_address <= '0;
+    end else if (sram_route) begin
+      sram_address <= write_pointer;
+    end else begin
+      sram_address <= read_pointer;
+    end
+  end
+
+  clock_gate u_write_pointer_gate (
+    .clk         (clk),
+    .enable      (write_pointer_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_pointer_clk)
+  );
+
+  always_ff @(posedge write_pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else if (!enable) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + 10'd1;
+    end
+  end
+
+  clock_gate u_read_pointer_gate (
+    .clk         (clk),
+    .enable      (read_pointer_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_pointer_clk)
+  );
+
+  always_ff @(posedge read_pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else if (!enable) begin
+      read_pointer <= '0;
+    end else begin
+      read_pointer <= read_pointer + 10'd1;
+    end
+  end
+
+  clock_gate u_stored_gate (
+    .clk         (clk),
+    .enable      (stored_load),
+    .test_enable (scan_en),
+    .gated_clk   (stored_clk)
+  );
+
+  always_ff @(posedge stored_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored <= '0;
+    end else if (!enable) begin
+      stored <= '0;
+    end else if (store) begin
+      stored <= stored + 11'd1;
+    end else begin
+      stored <= stored - 11'd1;
     end
   end
 
@@ -255,30 +336,56 @@ module link_buffer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_full   <= 1'b0;
-      head_record <= '0;
+      head_full <= 1'b0;
     end else if (!enable || confirm_late) begin
-      head_full   <= 1'b0;
+      head_full <= 1'b0;
     end else if (head_free) begin
       head_full <= queue_take | incoming;
-      if (queue_take) begin
-        head_record <= queue_record;
-      end else if (incoming) begin
-        head_record <= incoming_record;
-      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // gate the head register
+  logic head_record_load;
+  logic head_record_clk;
+
+  assign head_record_load = enable & !confirm_late & head_free & (queue_take | incoming);
+
+  clock_gate u_head_record_gate (
+    .clk         (clk),
+    .enable      (head_record_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_record_clk)
+  );
+
+  always_ff @(posedge head_record_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        queue_entries[entry] <= '0;
-      end
+      head_record <= '0;
+    end else if (queue_take) begin
+      head_record <= queue_record;
     end else begin
-      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        if (queue_put && queue_next == 3'(entry)) begin
-          queue_entries[entry] <= incoming_record;
-        end
+      head_record <= incoming_record;
+    end
+  end
+
+  // gate each queue entry
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = queue_put & (queue_next == 3'(entry));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_entries[entry] <= '0;
+      end else begin
+        queue_entries[entry] <= incoming_record;
       end
     end
   end

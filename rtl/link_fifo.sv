@@ -10,6 +10,7 @@ module link_fifo #(
   input  logic [WIDTH-1:0] write_data,
   input  logic             read_clk,
   input  logic             read_rst_n,
+  input  logic             scan_en,
   input  logic             read_clear,
   input  logic             read_pop,
   output logic             read_valid,
@@ -46,9 +47,22 @@ module link_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_valid && !full) begin
-      storage[write_binary[ADDRESS_BITS-1:0]] <= write_data;
+  // gate each entry on the link clock
+  for (genvar index = 0; index < DEPTH; index++) begin : g_storage
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = write_valid && !full && (write_binary[ADDRESS_BITS-1:0] == ADDRESS_BITS'(index));
+
+    clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[index] <= write_data;
     end
   end
 

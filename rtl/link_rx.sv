@@ -9,6 +9,7 @@ module link_rx
   input  logic                   rst_n,
   input  logic                   chip_rst_n,
   input  logic                   test_mode,
+  input  logic                   scan_en,
   input  logic                   enable,
   input  logic                   run_arm,
   input  logic [8:0]             start_orbit,
@@ -104,6 +105,7 @@ module link_rx
     .write_data  ({push_kind, push_payload}),
     .read_clk    (clk),
     .read_rst_n  (rst_n),
+    .scan_en     (scan_en),
     .read_clear  (clear),
     .read_pop    (1'b1),
     .read_valid  (entry_valid),
@@ -198,10 +200,17 @@ module link_rx
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (deliver) begin
-      predecessor <= entry_time;
-    end
+  logic predecessor_clk;
+
+  clock_gate u_predecessor_gate (
+    .clk         (clk),
+    .enable      (deliver),
+    .test_enable (scan_en),
+    .gated_clk   (predecessor_clk)
+  );
+
+  always_ff @(posedge predecessor_clk) begin
+    predecessor <= entry_time;
   end
 
   // request a new hunt after a clock loss

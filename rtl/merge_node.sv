@@ -7,6 +7,7 @@ module merge_node
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       hold,
   input  logic       clear,
   input  logic       a_present,
@@ -79,14 +80,33 @@ module merge_node
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         last_valid <= 1'b0;
-        last_time  <= '0;
-        last_link  <= '0;
       end else if (clear) begin
         last_valid <= 1'b0;
       end else if (show_bound && out_free) begin
         last_valid <= 1'b1;
-        last_time  <= record_time(selected.record);
-        last_link  <= selected.link;
+      end
+    end
+
+    // gate the last marker key
+    logic last_clk;
+    logic last_load;
+
+    assign last_load = show_bound & out_free & !clear;
+
+    clock_gate u_last_gate (
+      .clk         (clk),
+      .enable      (last_load),
+      .test_enable (scan_en),
+      .gated_clk   (last_clk)
+    );
+
+    always_ff @(posedge last_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_time <= '0;
+        last_link <= '0;
+      end else begin
+        last_time <= record_time(selected.record);
+        last_link <= selected.link;
       end
     end
 
@@ -103,10 +123,9 @@ module merge_node
   // load output and skid
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_full      <= 1'b0;
-      out_register  <= '0;
-      skid_full     <= 1'b0;
-      skid_register <= '0;
+      out_full     <= 1'b0;
+      out_register <= '0;
+      skid_full    <= 1'b0;
     end else if (out_free) begin
       if (skid_full) begin
         out_full     <= 1'b1;
@@ -117,7 +136,27 @@ module merge_node
         out_register <= selected;
       end
     end else if (take) begin
-      skid_full     <= 1'b1;
+      skid_full <= 1'b1;
+    end
+  end
+
+  // gate the skid register
+  logic skid_clk;
+  logic skid_load;
+
+  assign skid_load = take & !out_free;
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_register <= '0;
+    end else begin
       skid_register <= selected;
     end
   end

@@ -5,6 +5,7 @@ module merge_tree
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   run_arm,
   input  logic                   merge_hold,
   input  logic                   link_present    [NUM_LINKS],
@@ -46,6 +47,7 @@ module merge_tree
     ) u_node (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .hold         (merge_hold),
       .clear        (1'b0),
       .a_present    (link_present[2 * node]),
@@ -79,6 +81,7 @@ module merge_tree
   ) u_middle (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .hold         (merge_hold),
     .clear        (1'b0),
     .a_present    (level_present[0]),
@@ -114,6 +117,7 @@ module merge_tree
   ) u_root (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .hold         (merge_hold),
     .clear        (clear),
     .a_present    (middle_present),
@@ -173,14 +177,33 @@ module merge_tree
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         candidate_valid[node] <= 1'b0;
-        candidate_time[node]  <= '0;
-        candidate_link[node]  <= '0;
       end else if (clear) begin
         candidate_valid[node] <= 1'b0;
       end else if (taken) begin
         candidate_valid[node] <= 1'b1;
-        candidate_time[node]  <= taken_time;
-        candidate_link[node]  <= taken_link;
+      end
+    end
+
+    // gate the taken key
+    logic candidate_clk;
+    logic candidate_load;
+
+    assign candidate_load = taken & !clear;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (candidate_load),
+      .test_enable (scan_en),
+      .gated_clk   (candidate_clk)
+    );
+
+    always_ff @(posedge candidate_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        candidate_time[node] <= '0;
+        candidate_link[node] <= '0;
+      end else begin
+        candidate_time[node] <= taken_time;
+        candidate_link[node] <= taken_link;
       end
     end
   end

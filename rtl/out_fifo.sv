@@ -5,6 +5,7 @@ module out_fifo
 (
   input  logic   clk,
   input  logic   rst_n,
+  input  logic   scan_en,
   input  logic   in_valid,
   input  event_t in_event,
   output logic   in_ready,
@@ -77,22 +78,52 @@ module out_fifo
   assign stage_tail_next_valid = (stage_tail_valid && !stage_head_free) || (push && !push_to_head);
 
   // fill the write stage
+  logic stage_head_clk;
+  logic stage_head_load;
+  logic stage_tail_clk;
+  logic stage_tail_load;
+
+  assign stage_head_load = (stage_head_free && stage_tail_valid) || push_to_head;
+  assign stage_tail_load = push && !push_to_head;
+
+  clock_gate u_stage_head_gate (
+    .clk         (clk),
+    .enable      (stage_head_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_head_clk)
+  );
+
+  clock_gate u_stage_tail_gate (
+    .clk         (clk),
+    .enable      (stage_tail_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_tail_clk)
+  );
+
+  always_ff @(posedge stage_head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_head <= '0;
+    end else if (stage_head_free && stage_tail_valid) begin
+      stage_head <= stage_tail;
+    end else begin
+      stage_head <= in_event[WORD_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge stage_tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_tail <= '0;
+    end else begin
+      stage_tail <= in_event[WORD_BITS-1:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_head       <= '0;
-      stage_tail       <= '0;
       stage_head_valid <= 1'b0;
       stage_tail_valid <= 1'b0;
       in_ready         <= 1'b0;
     end else begin
-      if (stage_head_free && stage_tail_valid) begin
-        stage_head <= stage_tail;
-      end else if (push_to_head) begin
-        stage_head <= in_event[WORD_BITS-1:0];
-      end
-      if (push && !push_to_head) begin
-        stage_tail <= in_event[WORD_BITS-1:0];
-      end
       stage_head_valid <= stage_head_next_valid;
       stage_tail_valid <= stage_tail_next_valid;
       in_ready         <= !(stage_head_next_valid && stage_tail_next_valid);
@@ -102,12 +133,11 @@ module out_fifo
   // issue one macro access
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sram_enable     <= 1'b0;
-      sram_write      <= 1'b0;
-      sram_address    <= '0;
-      sram_write_data <= '0;
-      write_pointer   <= '0;
-      read_pointer    <= '0;
+      sram_enable   <= 1'b0;
+      sram_write    <= 1'b0;
+      sram_address  <= '0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
     end else begin
       sram_enable <= read_issue || write_issue;
       sram_write  <= write_issue;
@@ -115,10 +145,30 @@ module out_fifo
         sram_address <= read_pointer[8:0];
         read_pointer <= read_pointer + 10'd1;
       end else if (write_issue) begin
-        sram_address    <= write_pointer[8:0];
-        sram_write_data <= stage_head;
-        write_pointer   <= write_pointer + 10'd1;
+        sram_address  <= write_pointer[8:0];
+        write_pointer <= write_pointer + 10'd1;
       end
+    end
+  end
+
+  // gate the write data
+  logic sram_write_data_clk;
+  logic sram_write_data_load;
+
+  assign sram_write_data_load = write_issue;
+
+  clock_gate u_sram_write_data_gate (
+    .clk         (clk),
+    .enable      (sram_write_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (sram_write_data_clk)
+  );
+
+  always_ff @(posedge sram_write_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_write_data <= '0;
+    end else begin
+      sram_write_data <= stage_head;
     end
   end
 
@@ -149,16 +199,33 @@ module out_fifo
       macro_read <= 1'b0;
       pin_valid  <= 1'b0;
       head_valid <= 1'b0;
-      head_data  <= '0;
     end else begin
       macro_read <= request_read;
       pin_valid  <= macro_read || (pin_valid && !head_free);
       if (head_free) begin
         head_valid <= pin_valid;
       end
-      if (head_free && pin_valid) begin
-        head_data <= pin_data;
-      end
+    end
+  end
+
+  // gate the head register
+  logic head_data_clk;
+  logic head_data_load;
+
+  assign head_data_load = head_free && pin_valid;
+
+  clock_gate u_head_data_gate (
+    .clk         (clk),
+    .enable      (head_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_data_clk)
+  );
+
+  always_ff @(posedge head_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_data <= '0;
+    end else begin
+      head_data <= pin_data;
     end
   end
 

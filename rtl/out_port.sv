@@ -5,6 +5,7 @@ module out_port
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   run_arm,
   input  logic                   in_valid,
   input  event_t                 in_event,
@@ -35,24 +36,44 @@ module out_port
     if (!rst_n) begin
       out_frame   <= 1'b0;
       out_data    <= '0;
-      low_word    <= '0;
       orbit_frame <= 1'b0;
     end else begin
       orbit_frame <= send_orbit;
       if (send_orbit) begin
         out_frame <= 1'b1;
         out_data  <= {3'd7, 21'd0};
-        low_word  <= {15'd0, in_event.orbit};
       end else if (send_event) begin
         out_frame <= 1'b1;
         out_data  <= in_event[47:24];
-        low_word  <= in_event[23:0];
       end else if (out_frame) begin
         out_frame <= 1'b0;
         out_data  <= low_word;
       end else begin
         out_data  <= '0;
       end
+    end
+  end
+
+  // hold the second word of a frame
+  logic low_word_clk;
+  logic low_word_load;
+
+  assign low_word_load = send_orbit || send_event;
+
+  clock_gate u_low_word_gate (
+    .clk         (clk),
+    .enable      (low_word_load),
+    .test_enable (scan_en),
+    .gated_clk   (low_word_clk)
+  );
+
+  always_ff @(posedge low_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_word <= '0;
+    end else if (send_orbit) begin
+      low_word <= {15'd0, in_event.orbit};
+    end else begin
+      low_word <= in_event[23:0];
     end
   end
 

@@ -79,6 +79,7 @@ module roc_core
       .rst_n       (core_rst_n),
       .chip_rst_n  (rst_n),
       .test_mode   (test_mode),
+      .scan_en     (scan_en),
       .enable      (settings.link_enable[link]),
       .run_arm     (run_arm),
       .start_orbit (settings.start_orbit),
@@ -99,6 +100,7 @@ module roc_core
     ) u_link_buffer (
       .clk            (clk),
       .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
       .enable         (settings.link_enable[link]),
       .run_arm        (run_arm),
       .busy_threshold (busy_limit[link]),
@@ -137,6 +139,7 @@ module roc_core
   merge_tree u_merge_tree (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .run_arm         (run_arm),
     .merge_hold      (settings.merge_hold),
     .link_present    (head_present),
@@ -171,6 +174,7 @@ module roc_core
   bunch_window u_bunch_window (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .gate_enable      (settings.gate_enable),
     .in_valid         (merge_valid),
     .in_item          (merge_item),
@@ -227,6 +231,7 @@ module roc_core
   out_fifo u_out_fifo (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (window_valid),
     .in_event  (window_event),
     .in_ready  (window_ready),
@@ -239,6 +244,7 @@ module roc_core
   out_port u_out_port (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .run_arm   (run_arm),
     .in_valid  (fifo_valid),
     .in_event  (fifo_event),
@@ -288,6 +294,7 @@ module roc_core
   config_ring u_config_ring (
     .ring_clk     (ring_clock),
     .ring_rst_n   (ring_rst_n),
+    .scan_en      (scan_en),
     .ring_in      (ring_in),
     .ring_load    (ring_load),
     .ring_out     (ring_out),

@@ -35,6 +35,7 @@ module bunch_window_tb;
   bunch_window dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .gate_enable      (gate_enable),
     .in_valid         (in_valid),
     .in_item          (in_item),

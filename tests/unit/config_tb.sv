@@ -60,6 +60,7 @@ module config_tb;
   config_ring u_ring (
     .ring_clk     (ring_clk),
     .ring_rst_n   (ring_rst_n),
+    .scan_en      (scan_en),
     .ring_in      (ring_in),
     .ring_load    (ring_load),
     .ring_out     (ring_out),

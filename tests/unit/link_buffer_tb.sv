@@ -41,6 +41,7 @@ module link_buffer_tb;
   ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .enable         (enable),
     .run_arm        (run_arm),
     .busy_threshold (busy_threshold),

@@ -46,6 +46,7 @@ module link_rx_tb;
     .rst_n       (rst_n),
     .chip_rst_n  (chip_rst_n),
     .test_mode   (test_mode),
+    .scan_en     (1'b0),
     .enable      (enable),
     .run_arm     (run_arm),
     .start_orbit (start_orbit),

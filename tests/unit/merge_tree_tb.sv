@@ -43,6 +43,7 @@ module merge_tree_tb;
     ) u_buffer (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (1'b0),
       .enable         (enable[link]),
       .run_arm        (run_arm),
       .busy_threshold (11'd768),
@@ -67,6 +68,7 @@ module merge_tree_tb;
   merge_tree dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .run_arm         (run_arm),
     .merge_hold      (merge_hold),
     .link_present    (head_present),

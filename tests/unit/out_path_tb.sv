@@ -32,6 +32,7 @@ module out_path_tb;
   out_fifo u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_valid  (fifo_in_valid),
     .in_event  (fifo_in_event),
     .in_ready  (fifo_in_ready),
@@ -57,6 +58,7 @@ module out_path_tb;
   out_fifo u_path_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_valid  (path_in_valid),
     .in_event  (path_in_event),
     .in_ready  (path_in_ready),
@@ -69,6 +71,7 @@ module out_path_tb;
   out_port u_port (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .run_arm   (run_arm),
     .in_valid  (port_valid),
     .in_event  (port_event),
