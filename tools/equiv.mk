@@ -105,3 +105,21 @@ $(EQUIV_DIR)/bad_gate.caught: $(EQUIV_DIR)/bad_gate.yaml $(EQUIV_DIR)/in/bad_gat
 	grep -h 'Found difference\|suspect\|Verdict' bad_gate.out | head -4 | sed '$(EQUIV_LOG_PREFIX)'; \
 	if [ $$status -ne 1 ]; then echo "equiv: bad_gate was not found not equivalent"; exit 1; fi
 	@touch $@
+
+# Equivalence of the gated design with the ungated RTL it came from
+# The reference is the RTL of commit 4398770 (release 1.1's function, before
+# the clock gates of release 2.0), taken from the repository's history. Each
+# gated register must hold exactly the value that the ungated one held, in
+# every cycle, so a lost update ends not equivalent.
+GATING_REFERENCE := 4398770
+GATING_DIR       := $(PROJECT_ROOT)/build/equiv_gating
+GATING_REF_RTL   := build/equiv_gating/reference
+.PHONY: equiv-gating
+equiv-gating: $(NETLIST)
+	rm -rf $(GATING_DIR)/reference
+	mkdir -p $(GATING_DIR)/reference
+	cd $(PROJECT_ROOT) && git cat-file -e $(GATING_REFERENCE)^{commit} \
+		|| { echo "equiv-gating: FAIL, commit $(GATING_REFERENCE) is not in this repository's history"; exit 1; }
+	cd $(PROJECT_ROOT) && git archive $(GATING_REFERENCE) rtl | tar -x -C $(GATING_DIR)/reference
+	sed 's|^|$(GATING_REF_RTL)/|' $(GATING_DIR)/reference/rtl/files.f > $(GATING_DIR)/reference/files.f
+	@$(MAKE) --no-print-directory equiv-synth EQUIV_DIR=$(GATING_DIR) EQUIV_RTL_LIST=$(GATING_DIR)/reference/files.f

@@ -9,6 +9,10 @@ source [file join [file dirname [info script]] .. flow modes.tcl]
 # Slew and capacitance are repaired before routing, with margins, because
 # this command's buffering stops with an internal error (LPN-0009), on the
 # output pads at the board load and also on the core's top row.
+# The extraction takes the technology's cut resistances and the engine that
+# matches the sign-off's coupling, as the stage reports and the timing ECO do.
+source [file join [file dirname [info script]] .. flow cut_resistance.tcl]
+source $::env(EXTRACTION_TCL)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 repair_routed_timing -setup_margin 0.2 -hold_margin 0.1 -skip_design -extract_args [list -ext_model_file $rules]
 
