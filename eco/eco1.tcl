@@ -589,7 +589,9 @@ proc extract_corners {report_file round} {
     foreach {corner factor} {slow 1.12 fast 0.88} {
         set scaled [file rootname $report_file]_${round}_$corner.spef
         exec python3 [file join $::env(PROJECT_ROOT) flow spef_scale.py] --in $spef --out $scaled --factor $factor
-        read_spef -corner $corner $scaled
+        foreach scene [list $corner shift_$corner] {
+            read_spef -corner $scene $scaled
+        }
     }
 }
 

@@ -168,7 +168,9 @@ set sram_count 0
 set flop_count 0
 set groups [dict create]
 set ocv_groups [dict create]
+set plain_arrival [dict create]
 foreach pin $sinks {
+    dict set plain_arrival [get_full_name $pin] [rise_arrival $pin]
     set inst [get_property $pin instance]
     set name [get_full_name $inst]
     set master [get_property [get_property $inst liberty_cell] name]
@@ -227,6 +229,36 @@ foreach group [lsort [dict keys $groups]] {
     puts $channel [format "%-48s %6d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" $group [llength $values] \
         [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}] \
         [lindex $early 0] [lindex $late end] [ocv_skew $names]]
+}
+
+# Split each unit's flops into gated and free sinks
+# A sink is gated when its path from the root passes a clock gate's output.
+set gate_groups [dict create]
+set gate_names [dict create]
+foreach pin $sinks {
+    set name [get_full_name $pin]
+    set node [dict get $sink_node $name]
+    set gate ""
+    while {$node ne "root"} {
+        if {[string match */GCLK $node]} { set gate [file dirname $node] }
+        set node [dict get $tree_parent $node]
+    }
+    set parts [split [regsub -all {\\} $name {}] .]
+    set unit [join [lrange $parts 0 1] .]
+    if {[regexp {^u_core\.g_link\[\d\]\.(u_[a-z_]+)} [regsub -all {\\} $name {}] -> module]} { set unit "u_core.g_link\[*\].$module" }
+    set kind [expr {$gate eq "" ? "free" : "gated"}]
+    dict lappend gate_groups "$unit $kind" $name
+    if {$gate ne ""} { dict set gate_names $unit $gate 1 }
+}
+puts $channel ""
+puts $channel [format "%-48s %6s %6s %8s %8s %8s %8s" "Unit and sinks" Gates Pins Earliest Latest Spread "OCV skew"]
+foreach key [lsort [dict keys $gate_groups]] {
+    set names [dict get $gate_groups $key]
+    set unit [lindex $key 0]
+    set gates [expr {[lindex $key 1] eq "gated" && [dict exists $gate_names $unit] ? [dict size [dict get $gate_names $unit]] : 0}]
+    set plain [lsort -real [lmap name $names {dict get $plain_arrival $name}]]
+    puts $channel [format "%-48s %6d %6d %8.3f %8.3f %8.3f %8.3f" $key $gates [llength $names] \
+        [lindex $plain 0] [lindex $plain end] [expr {[lindex $plain end] - [lindex $plain 0]}] [ocv_skew $names]]
 }
 set ocv_skew [ocv_skew [dict keys $sink_node]]
 puts $channel ""

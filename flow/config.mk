@@ -76,6 +76,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_hooks.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
+# Spare cells, 12 a group on an 8 by 8 grid less the points on macros,
+# about 1% of the placed cells
+export SPARE_GRID = 8
+
 # Clock tree
 # The constraints are read again before the tree, without the placement-only
 # clock, and after it with the tree's latencies, where both modes are

@@ -17,9 +17,15 @@ if {[dict exists $leaves $chain_leaf]} {
     puts "forwarded clock: chain input on $chain_leaf with [dict get $leaves $chain_leaf] output flops"
 } else {
     set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-    set chain_iterm [[$block findInst [get_full_name [get_property $chain_pin instance]]] findITerm A]
+    set chain_inst [$block findInst [get_full_name [get_property $chain_pin instance]]]
+    set chain_iterm [$chain_inst findITerm A]
+
+    # The chain's cells are kept from synthesis on, so the hold is lifted for the move alone
+    set kept [$chain_inst isDoNotTouch]
+    $chain_inst setDoNotTouch 0
     $chain_iterm disconnect
     $chain_iterm connect [$block findNet $best]
+    $chain_inst setDoNotTouch $kept
     puts "forwarded clock: chain input moved from $chain_leaf to $best with [dict get $leaves $best] output flops"
 }
 

@@ -49,17 +49,26 @@ proc net_records {} {
 }
 
 # Extract the wires and read them at both corners
+# The technology's cut resistances and the extraction engine that matches
+# the sign-off's coupling are set once. Each corner reads the wires at the
+# sign-off's capacitance factor (slow 1.12, fast 0.88), in the scenes of both
+# modes.
+source [file join [file dirname [info script]] cut_resistance.tcl]
+source $::env(EXTRACTION_TCL)
 proc extract_wires {} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     set spef [file rootname $::env(ECO_REPORT)].spef
     write_spef $spef
-    read_spef $spef
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        set scaled [file rootname $::env(ECO_REPORT)]_$corner.spef
+        scaled_spef $spef $scaled $factor
+        foreach scene [list $corner shift_$corner] {
+            read_spef -corner $scene $scaled
+        }
+    }
 }
 
-# Find loads over their limit as sign-off's slow corner sees them
-# Sign-off reads the platform's nominal rules with 1.12 times their
-# capacitance at slow, so loads are judged on a copy of the wires scaled so.
-# The pad pins that face the board carry its 8 pF and are left out.
+# Write a copy of the wires with the capacitance scaled
 proc scaled_spef {source target factor} {
     set input [open $source r]
     set output [open $target w]
@@ -78,14 +87,13 @@ proc scaled_spef {source target factor} {
     close $output
 }
 
+# Find loads over their limit as sign-off's slow corner sees them
+# The slow corner already reads its wires at 1.12 times the nominal
+# capacitance. The pad pins that face the board carry its 8 pF and are left
+# out.
 proc capacitance_violators {} {
     set block [ord::get_db_block]
-    set spef [file rootname $::env(ECO_REPORT)].spef
-    set scaled [file rootname $::env(ECO_REPORT)]_slow_cap.spef
-    scaled_spef $spef $scaled 1.12
-    read_spef $scaled
     with_output_to_variable text { report_check_types -max_capacitance -violators }
-    read_spef $spef
     set pins {}
     foreach {match pin} [regexp -all -inline -line {^(\S+)[ \t].*\(VIOLATED\)} $text] {
         set owner [$block findInst [file dirname $pin]]

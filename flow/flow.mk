@@ -71,6 +71,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(NETLIST) $(FUNC_SDC) $(FLOORPLAN_INPUTS)
 place: $(REPORT_DIR)/placed.ok
 $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb $(PROJECT_ROOT)/flow/scan_stitch.tcl \
 		$(PROJECT_ROOT)/flow/signal_trees.tcl $(PROJECT_ROOT)/flow/lane_place.tcl $(PROJECT_ROOT)/flow/global_place_hooks.tcl \
+		$(PROJECT_ROOT)/flow/spares.tcl \
 		$(PROJECT_ROOT)/flow/place_repair.tcl $(SHIFT_SDC)
 	$(ORFS_MAKE) do-place
 $(REPORT_DIR)/placed.ok: $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(PROJECT_ROOT)/flow/place_checks.tcl
@@ -109,7 +110,7 @@ check-floorplan: $(REPORT_DIR)/placed.ok
 
 # Faults that the checks must find, from tests/cases
 PLACE_CASES := sdc_unmatched.sdc:matches.nothing sdc_unconstrained.sdc:unconstrained.endpoint \
-	macro_overlap.tcl:overlap supply_open.tcl:supply
+	macro_overlap.tcl:overlap supply_open.tcl:supply spare_clock_open.tcl:unclocked.register.pin
 .PHONY: check-cases
 check-cases: $(REPORT_DIR)/placed.ok
 	@mkdir -p $(REPORT_DIR)/cases
@@ -195,11 +196,12 @@ $(REPORT_DIR)/global_route.ok: $(ORFS_RESULTS)/5_1_grt.odb $(PROJECT_ROOT)/flow/
 
 # Detailed route with antenna repair, then fill cells
 route: $(REPORT_DIR)/route.ok
-$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb $(ROUTE_REPAIR_TCL) $(PROJECT_ROOT)/flow/modes.tcl
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb $(ROUTE_REPAIR_TCL) $(PROJECT_ROOT)/flow/modes.tcl \
+		$(PROJECT_ROOT)/flow/cut_resistance.tcl $(EXTRACTION_TCL)
 	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call detailed_route_summary,$(ORFS_LOGS)/5_2_route.log)
 $(REPORT_DIR)/route.ok: $(ORFS_RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/stage_timing.tcl \
-		$(PROJECT_ROOT)/flow/clock_report.tcl $(PROJECT_ROOT)/flow/parasitics.tcl
+		$(PROJECT_ROOT)/flow/clock_report.tcl $(PROJECT_ROOT)/flow/parasitics.tcl $(PROJECT_ROOT)/flow/cut_resistance.tcl
 	rm -f $@
 	$(call stage_reports,route,$<,extracted)
 	touch $@
@@ -210,11 +212,12 @@ $(REPORT_DIR)/route.ok: $(ORFS_RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/stage_t
 ECO_ODB := $(ORFS_RESULTS)/6_eco.odb
 FINAL_ODB := $(ECO_ODB)
 eco: $(REPORT_DIR)/eco.ok
-$(ECO_ODB): $(ORFS_RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/eco.tcl $(PROJECT_ROOT)/flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(ECO_ODB): $(ORFS_RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/eco.tcl $(PROJECT_ROOT)/flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+		$(PROJECT_ROOT)/flow/cut_resistance.tcl $(EXTRACTION_TCL)
 	mkdir -p $(REPORT_DIR)
 	$(call eco_run,$<,$@,$(REPORT_DIR)/eco,)
 $(REPORT_DIR)/eco.ok: $(ECO_ODB) $(PROJECT_ROOT)/flow/stage_timing.tcl \
-		$(PROJECT_ROOT)/flow/clock_report.tcl $(PROJECT_ROOT)/flow/parasitics.tcl
+		$(PROJECT_ROOT)/flow/clock_report.tcl $(PROJECT_ROOT)/flow/parasitics.tcl $(PROJECT_ROOT)/flow/cut_resistance.tcl
 	rm -f $@
 	$(call stage_reports,eco,$<,extracted)
 	touch $@

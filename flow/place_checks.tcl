@@ -49,6 +49,7 @@ estimate_parasitics -placement
 # Check that every endpoint is constrained and every register clocked
 # Scan data pins stay open until the chains are stitched, and the port of
 # out_clk is that clock's own source. Both are counted apart.
+# Spare flops have their clock tied low and are counted apart too.
 with_output_to_variable setup_text {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
@@ -63,11 +64,25 @@ foreach clock [all_clocks] {
 }
 set open_scan 0
 set cut_scan 0
+set spare_flops 0
 set section ""
 foreach line [split $setup_text \n] {
     if {[regexp {^Warning: (.*)} $line -> problem]} {
-        set section [expr {[string match "*unconstrained endpoint*" $problem] ? "endpoints" : "other"}]
+        set section other
+        if {[string match "*unconstrained endpoint*" $problem]} { set section endpoints }
+        if {[string match "*unclocked register*" $problem]} { set section unclocked }
         if {$section eq "other"} { fail "$mode: $problem" }
+    } elseif {$section eq "unclocked" && [regexp {^\s+(\S+)$} $line -> clock_pin]} {
+        # A spare flop's clock is tied low by its group's tie cell
+        set inst [$block findInst [file dirname $clock_pin]]
+        set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm [file tail $clock_pin]] getNet]}]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {[regexp {^spare_\d+_\d+_\d+$} [file dirname $clock_pin]] && $driver ne "NULL"
+            && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
+            incr spare_flops
+            continue
+        }
+        fail "$mode: unclocked register pin $clock_pin"
     } elseif {$section eq "endpoints" && [regexp {^\s+(\S+)$} $line -> endpoint]} {
         if {$endpoint in $clock_ports} continue
         if {[regexp {^(.*)/SCD$} $endpoint -> owner]} {
@@ -93,6 +108,7 @@ foreach line [split $setup_text \n] {
     }
 }
 if {$open_scan} { puts "place_checks: $mode: $open_scan scan data pins open, to be stitched" }
+if {$spare_flops} { puts "place_checks: $mode: $spare_flops spare flops with their clock tied low" }
 if {$cut_scan} { puts "place_checks: $mode: $cut_scan scan-in pins behind the chains' entry buffers, cut in func" }
 
 # Report the worst paths and totals
