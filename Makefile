@@ -18,7 +18,7 @@ test:
 	tests/run_all.sh
 
 # Unit benches of the RTL units, two seeds each
-UNIT_BENCHES := coinc_window_tb bunch_window_tb link_buffer_tb merge_tree_tb link_rx_tb config_tb out_path_tb roc_smoke_tb busy_limit_tb
+UNIT_BENCHES := coinc_window_tb bunch_window_tb link_buffer_tb merge_tree_tb link_rx_tb config_tb out_path_tb roc_smoke_tb busy_limit_tb busy_links_tb
 UNIT_SEEDS := 1 2
 UNIT_DIR := $(BUILD)/unit
 
@@ -78,7 +78,7 @@ hysteresis-tests:
 	else \
 		echo "hysteresis-tests: +test=hysteresis failed: $$(grep -m1 'BENCH FAIL\|rror' $$log)"; failed=1; \
 	fi; \
-	for bench in config_tb busy_limit_tb; do \
+	for bench in config_tb busy_limit_tb busy_links_tb; do \
 		log=$(UNIT_DIR)/hysteresis/$$bench.log; \
 		if $(call simulate,$$bench,tests/unit/$$bench.sv,1,$$log) && grep -q ' 0 failed' $$log; then \
 			echo "hysteresis-tests: $$bench passed"; \
@@ -87,3 +87,21 @@ hysteresis-tests:
 		fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "hysteresis-tests: FAILED"; exit 1; fi
+
+# The unit benches that see a register of a gated group lose an update (the
+# sign-off's faults plant a mutant of a gate's enable first)
+GATING_BENCHES := link_buffer_tb link_rx_tb merge_tree_tb bunch_window_tb coinc_window_tb out_path_tb config_tb roc_smoke_tb
+
+.PHONY: gating-tests
+gating-tests:
+	@mkdir -p $(UNIT_DIR)/gating
+	@failed=0; \
+	for bench in $(GATING_BENCHES); do \
+		log=$(UNIT_DIR)/gating/$$bench.log; \
+		if $(call simulate,$$bench,tests/unit/$$bench.sv,1,$$log) && grep -q ' 0 failed' $$log; then \
+			echo "gating-tests: $$bench passed"; \
+		else \
+			echo "gating-tests: $$bench failed: $$(grep -m1 'FAIL\|rror' $$log)"; failed=1; \
+		fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "gating-tests: FAILED"; exit 1; fi

@@ -65,6 +65,12 @@ model = ["views/bondpad_70x70.v"]
 name = ["u_pad_out_clk/pad", "u_pad_out_frame/pad", "g_out_pad*.u_pad/pad", "u_pad_busy/pad", "u_pad_ring_out/pad"]
 reason = "8 pF board load on the output pads, above their Liberty capacitance limit"
 
+# Release 2.0's power on the workload at the typical corner, at most 68.0 mW
+# (specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 68.0
+
 [decks]
 extra_rules = false
 
@@ -188,3 +194,210 @@ says = "hysteresis-tests: FAILED"
 patch = "tests/cases/hysteresis_fault_write.patch"
 command = "make --no-print-directory hysteresis-tests"
 says = "hysteresis-tests: FAILED"
+
+# Mutants of the clock gate enables of release 2.0 (specification, Power,
+# section Gated register groups). Each drops a term of an enable or narrows
+# it, so that a register of a gated group keeps a stale value, and the unit
+# benches must catch every one. Terms that only open a gate more often, where
+# the register's own logic or a cleared valid bit hides the extra load, are
+# left out because no input tells them apart.
+
+[[fault]]
+patch = "tests/cases/gating_fault_bunch_window_address_marker.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_bunch_window_queue_pop.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_bunch_window_queue_write.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_bunch_window_write_data_stall.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_coinc_window_newest_marker.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_coinc_window_out_release.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_coinc_window_out_skid.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_coinc_window_skid_flow.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_config_ring_frame_alternate.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_link_buffer_address_read.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_link_buffer_address_write.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_link_buffer_bound_claim.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_link_buffer_bound_marker.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_link_buffer_head_free.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_link_buffer_head_incoming.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_link_buffer_head_queue.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_link_buffer_queue_index.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_link_buffer_queue_pop.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_link_buffer_read_pointer_disable.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_link_buffer_read_pointer_read.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_link_buffer_stored_disable.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_link_buffer_stored_read.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_link_buffer_stored_store.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_link_buffer_write_pointer_disable.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_link_buffer_write_pointer_store.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_link_fifo_full.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_link_fifo_lock.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_link_rx_predecessor_marker.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_merge_node_last_first.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_merge_node_last_free.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_merge_node_skid_side.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_merge_node_skid_take.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_merge_tree_taken_first.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_out_fifo_head_data_pop.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_out_fifo_head_move.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_out_fifo_head_push.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_out_fifo_tail_push.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_out_fifo_write_data_burst.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_out_port_low_event.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/gating_fault_out_port_low_orbit.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"

@@ -14,6 +14,7 @@ steps=(
   "checks seen to fail on bad inputs:check-cases"
   "sign-off scripts seen to fail on bad inputs:checks-cases"
   "equivalence with the RTL:equiv"
+  "gated netlist equal to the ungated RTL:equiv-gating"
   "sign-off constraints on the placed layout:signoff-early"
 )
 

@@ -9,11 +9,12 @@ module link_rx_tb;
 
   // clocks
   logic clk = 1'b0;
+  logic core_clock_run = 1'b1;
   logic link_clk = 1'b0;
   logic link_clock_run = 1'b1;
   realtime link_half_period = 5.07;
 
-  always #5 clk = !clk;
+  always #5 clk = core_clock_run ? !clk : clk;
 
   initial begin
     forever begin
@@ -212,6 +213,7 @@ module link_rx_tb;
   bit  dut_after_lock = 0;
   int  judged_end_id = 0;
   int  toggle_age = 0;
+  int  full_losses = 0;
   logic toggle_last = 0;
 
   typedef struct {
@@ -372,14 +374,19 @@ module link_rx_tb;
       end
 
       // every push enters the FIFO
+      // An entry that finds the FIFO full is lost, which only a stopped
+      // core clock allows.
       if (dut.u_deframer.push) begin
         entry_t entry;
-        if (dut.u_fifo.full) begin
-          fail("link FIFO full");
-        end
         entry.kind = dut.u_deframer.push_kind;
         entry.payload = dut.u_deframer.push_payload;
-        pushed.push_back(entry);
+        if (!dut.u_fifo.full) begin
+          pushed.push_back(entry);
+        end else if (core_clock_run) begin
+          fail("link FIFO full");
+        end else begin
+          full_losses++;
+        end
       end
     end
 
@@ -1159,6 +1166,48 @@ module link_rx_tb;
     if (count_total[LINK_COUNT_ORDER_ERROR] != order_before) begin
       fail("predecessor kept over an arm");
     end
+    queue_hit(make_time(0, 40, 5), 16'h0408, 8'd1);
+    queue_marker(make_time(0, 40, 20));
+    queue_hit(make_time(0, 40, 10), 16'h040a, 8'd1);
+    wait_sent();
+    if (count_total[LINK_COUNT_ORDER_ERROR] - order_before != 1) begin
+      fail("a delivered marker is not the predecessor");
+    end
+    end_test();
+  endtask
+
+  // Stop the core clock while frames arrive. The FIFO keeps the first four
+  // entries, later ones are lost without a count, and the kept ones leave in
+  // order once the clock runs again.
+  task automatic test_core_stop();
+    int records_before;
+    int losses_before;
+    begin_test("core clock stopped with a full link FIFO");
+    filler_mode = 0;
+    restart_link(6);
+    for (int n = 0; n < 14; n++) begin
+      queue_marker(make_time(0, 1, 0));
+    end
+    wait_lock(3000);
+    wait_sent();
+    arm(9'd0);
+    records_before = count_total[LINK_COUNT_RECORD];
+    losses_before = full_losses;
+    for (int n = 0; n < 12; n++) begin
+      queue_hit(make_time(0, 50 + n, 0), 16'(16'h0500 + n), 8'd1);
+    end
+    link_cycles(20);
+    core_clock_run = 1'b0;
+    link_cycles(13 * 10);
+    core_clock_run = 1'b1;
+    wait_sent();
+    if (full_losses == losses_before) begin
+      fail("the FIFO never filled while the core clock was stopped");
+    end
+    if (count_total[LINK_COUNT_RECORD] - records_before != 12 - (full_losses - losses_before)) begin
+      fail($sformatf("%0d records delivered, %0d lost at the full FIFO",
+                     count_total[LINK_COUNT_RECORD] - records_before, full_losses - losses_before));
+    end
     end_test();
   endtask
 
@@ -1331,6 +1380,7 @@ module link_rx_tb;
     test_clock_loss();
     test_start_filter();
     test_order();
+    test_core_stop();
     test_arm_with_entry();
     test_enable_reset();
     test_scan_reset();

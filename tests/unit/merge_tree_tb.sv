@@ -693,6 +693,31 @@ module merge_tree_tb;
     wait_drained(200, "R15 steal");
   endtask
 
+  // A bound that advances while the root output holds a marker and is
+  // stalled becomes a marker once the output moves again.
+  task automatic test_stalled_marker();
+    $display("marker of a bound shown while the root output is stalled");
+    restart();
+    join_all(24'd100);
+    wait_sent(100);
+    idle(20);
+    out_ready = 1'b0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(24'd200));
+    end
+    wait_sent(100);
+    idle(20);
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(24'd300));
+    end
+    wait_sent(100);
+    idle(20);
+    out_ready = 1'b1;
+    idle(20);
+    check(marker_time == 24'd300 && marker_link == 3'd0,
+          $sformatf("last marker %h link %0d, expected 00012c link 0", marker_time, marker_link));
+  endtask
+
   // random traffic with link loss and return
   task automatic test_random(input int cycles);
     roc_time_t now;
@@ -832,6 +857,7 @@ module merge_tree_tb;
     test_r15();
     test_ties();
     test_stale_high();
+    test_stalled_marker();
     $display("R15 write steal at the end of a drain, offsets 0 to 15");
     for (int offset = 0; offset < 16; offset++) begin
       test_r15_steal(offset);
