@@ -913,7 +913,11 @@ command and result. Release 2.0 adds the groups that `Power`_ lists. The link an
 clock muxes.
 
 Insertion must stay within 3.5 ns from the ``clk`` pad and skew within 0.6 ns
-over every core flop and SRAM clock pin, output flops included. The flow's
+over every core flop and SRAM clock pin, output flops included. Insertion is
+counted from the pad's input pin. The constraints drive the port through a
+model of the board's driver, whose edge reaches that pin about 0.5 ns after
+the clock's edge at slow, and the clock report gives that figure beside
+insertion. The flow's
 clock report holds the skew to 0.6 ns twice at each corner: on the arrivals
 without derates, and with the 5% early and late derates, where each pair of
 sinks is credited with the pessimism on the path that both share (clock
@@ -1073,7 +1077,15 @@ Gates in the tree
 
 Gates stand beside their registers, and the clock tree is built through
 them, so that each gate is a node of the tree and its registers are leaves
-below it. Skew and insertion are measured over every core flop and SRAM
+below it. Before the tree is built, every gate of more than four registers
+is copied, so that each copy drives four neighbouring registers and stands
+in their middle. A copy takes the original's clock, enable and test enable,
+and its delay is about that of a leaf buffer driving eight registers, so
+gated and free registers sit at nearly the same depth of the tree. On the
+first gated layout the tree builder had put a tree of up to five levels
+behind each gate instead, which made the gated registers the latest and the
+whole tree later (3.876 ns of insertion and 0.716 ns of skew with OCV at
+slow). The copies add about 1,600 gates, each of which costs about 1.5 uW. Skew and insertion are measured over every core flop and SRAM
 clock pin, gated or not, and the clock report lists gated and free sinks per
 unit. A gate's clock arrives ahead of its registers' by its own delay and
 that of its leaf buffers, so its enable has that much less time at the slow

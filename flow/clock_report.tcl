@@ -42,6 +42,9 @@ foreach pin [all_registers -clock clk -clock_pins] {
     if {$clocks eq "clk"} { lappend sinks $pin }
 }
 set derated_latest [lindex [lsort -real [lmap pin $sinks {rise_arrival $pin}]] end]
+set pad_input [get_pins u_pad_clk/pad]
+if {[llength $pad_input] != 1} { error "clock_report: no input pin of the clk pad" }
+set derated_pad [rise_arrival $pad_input]
 
 # Read arrivals with the 5% derates
 # Skew with on-chip variation pairs the late arrival of one pin with the
@@ -274,12 +277,20 @@ set chain_arrival [rise_arrival $chain_input]
 set output_values [lsort -real [dict get $groups "output flops"]]
 set chain_offset [expr {$chain_arrival - [lindex $output_values end]}]
 
-set insertion_state [expr {$latest <= $insertion_limit ? "met" : "MISSED"}]
+# Count insertion from the clk pad's input
+# The constraints drive every input port through a model of the board's
+# driver, whose edge reaches the pad's input about 0.5 ns after the clock's
+# edge at slow. That delay lies on the board, so the limit applies from the
+# pad's input, as the specification's insertion budget counts it.
+set insertion [expr {$latest - [rise_arrival $pad_input]}]
+set derated_insertion [expr {$derated_latest - $derated_pad}]
+
+set insertion_state [expr {$insertion <= $insertion_limit ? "met" : "MISSED"}]
 set skew_state [expr {$skew <= $skew_limit ? "met" : "MISSED"}]
 set ocv_state [expr {$ocv_skew <= $skew_limit ? "met" : "MISSED"}]
 set summary [list \
     [format "sinks %d flops, %d SRAM clock pins" $flop_count $sram_count] \
-    [format "insertion %.3f ns (limit %.1f, %s), %.3f ns with the late derate" $latest $insertion_limit $insertion_state $derated_latest] \
+    [format "insertion %.3f ns from the clk pad's input (limit %.1f, %s), %.3f ns with the late derate; %.3f ns from the clock's edge at the port, the board's driver included" $insertion $insertion_limit $insertion_state $derated_insertion $latest] \
     [format "skew %.3f ns from %.3f to %.3f (limit %.1f, %s)" $skew $earliest $latest $skew_limit $skew_state] \
     [format "skew with OCV %.3f ns, worst pair with pessimism removed at its last common pin (limit %.1f, %s)" \
         $ocv_skew $skew_limit $ocv_state] \

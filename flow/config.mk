@@ -76,8 +76,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_hooks.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
-# Spare cells, 12 a group on an 8 by 8 grid less the points on macros,
-# about 1% of the placed cells
+# Spare cells, 11 and three tie cells a group on an 8 by 8 grid less the
+# points on macros (35 groups, 490 cells), about 1% of the placed cells
 export SPARE_GRID = 8
 
 # Clock tree
@@ -98,6 +98,16 @@ export CLOCK_TRUNK_STEP_UM = 550
 export CLOCK_SKEW_BOUND_NS = 0.3
 export CTS_CLUSTER_SIZE = 8
 export HOLD_SLACK_MARGIN = 0.1
+
+# Clock gates copied to four registers each, clock nets on wide rules
+# The tree builder put a tree of up to five levels behind each gate, so the
+# gated registers came last and the whole tree later (3.876 ns of insertion
+# and 0.716 ns of skew with OCV at slow on the first gated layout). A gate
+# copy drives four registers with about the delay of a leaf buffer driving
+# eight, so that gated and free registers need little padding to balance.
+# Wide, spaced clock nets shortened the routed tree by about 0.06 ns.
+export CLOCK_GATE_LOADS = 4
+export CLOCK_NDR = full
 
 # Repair margins on slew and capacitance
 # Sign-off extracts its slow corner at 1.12 times the nominal capacitance of

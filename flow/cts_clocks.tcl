@@ -46,6 +46,7 @@ puts "clock trunk: from the clk pad at x $pad_x um to the root at ($root_x, $roo
 # behind the root.
 set net [[$pad_pin getNet] getName]
 set trunk {}
+
 for {set step 1} {$step <= $steps} {incr step} {
     set along [expr {$length * $step / $steps}]
     if {$along <= $rise} {
@@ -61,5 +62,7 @@ puts "clock trunk: [join $trunk {, }]"
 
 # Keep the trunk out of the tree and of repair
 set_dont_touch [get_cells $trunk]
+
+source [file join [file dirname [info script]] gate_clones.tcl]
 
 detailed_placement

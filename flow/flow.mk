@@ -170,7 +170,7 @@ stage_reports = @mkdir -p $(REPORT_DIR) && cd $(PROJECT_ROOT) && export LAYOUT_O
 	grep -h 'clock_report:' $$log.log
 
 # Clock tree, then setup and hold repair in both modes
-CTS_INPUTS := $(PROJECT_ROOT)/flow/cts_clocks.tcl $(PROJECT_ROOT)/flow/cts_repair.tcl $(PROJECT_ROOT)/flow/modes.tcl \
+CTS_INPUTS := $(PROJECT_ROOT)/flow/cts_clocks.tcl $(PROJECT_ROOT)/flow/gate_clones.tcl $(PROJECT_ROOT)/flow/cts_repair.tcl $(PROJECT_ROOT)/flow/modes.tcl \
 	$(SHIFT_SDC)
 cts: $(REPORT_DIR)/cts.ok
 $(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb $(CTS_INPUTS)
