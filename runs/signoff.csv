@@ -14,18 +14,3 @@ bivalve_roc,setup_slack_ns,0.282553
 bivalve_roc,synth_cells,44270
 bivalve_roc,timed_endpoints,56028
 bivalve_roc,wire_length_um,4.00643e+06
-bivalve_roc_eco1,bench_merge_rate_pct,100
-bivalve_roc_eco1,bench_output_mevents_per_s,50
-bivalve_roc_eco1,cell_area_um2,1.13264e+06
-bivalve_roc_eco1,core_area_um2,5.70713e+06
-bivalve_roc_eco1,die_area_um2,9.70148e+06
-bivalve_roc_eco1,excepted_endpoints,1338
-bivalve_roc_eco1,exceptions,18
-bivalve_roc_eco1,hold_slack_ns,0.107764
-bivalve_roc_eco1,max_delays_ns,10
-bivalve_roc_eco1,period_ns,10
-bivalve_roc_eco1,power_mw,80.8924
-bivalve_roc_eco1,setup_slack_ns,0.269489
-bivalve_roc_eco1,synth_cells,44581
-bivalve_roc_eco1,timed_endpoints,56096
-bivalve_roc_eco1,wire_length_um,4.10165e+06
