@@ -204,3 +204,10 @@ handoff-cases:
 	$(call expect_failure,handoff_gds_cut,$(handoff_views) --only gds --view gds=$(HANDOFF_CASES)/handoff_gds_cut.in,FAIL gds: the hand-off GDS differs); \
 	rm -f $(HANDOFF_CASES)/*.in; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Power of the last sign-off run by unit and group, beside an earlier table
+# when POWER_BEFORE names one
+POWER_BEFORE ?=
+.PHONY: power-by-unit
+power-by-unit:
+	python3 checks/power_by_unit.py $(SIGNOFF_OUT)/power/instances.tsv $(POWER_BEFORE)

@@ -99,6 +99,14 @@ congestion: $(REPORT_DIR)/placed.ok $(PROJECT_ROOT)/flow/congestion.tcl
 		$(call router_run,$(PROJECT_ROOT)/flow/congestion.tcl,$(REPORT_DIR)/congestion.log)
 	$(call congestion_summary,$(REPORT_DIR)/congestion.log)
 
+# Wire density map of the placed layout, with its half-perimeter wire length
+WIRE_MAP ?= $(PROJECT_ROOT)/doc/wire_density.png
+.PHONY: wire-map
+wire-map: $(REPORT_DIR)/placed.ok $(PROJECT_ROOT)/flow/congestion_map.py
+	python3 $(PROJECT_ROOT)/flow/congestion_map.py --def $(PLACED_DEF) --out $(WIRE_MAP) \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+		$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+
 # Tool versions, for the run records
 tool-versions:
 	@$(tool_versions)
