@@ -234,6 +234,17 @@ def check_scan(def_file, components, outputs, fail, chains_csv, case_file):
         return {net for net, inverted in reached if not inverted}
 
     scan_flops = {name for name, kind in master.items() if kind.startswith("sg13g2_sdf")}
+
+    # Count spare flops apart: their clock, scan enable and data are tied low
+    spares = set()
+    for name in scan_flops:
+        if not re.fullmatch(r"spare_\d+_\d+_\d+", name):
+            continue
+        ties = [driver(pin_net.get((name, pin))) for pin in ("CLK", "SCE", "D", "SCD")]
+        if all(tie and master.get(tie[0]) == "sg13g2_tielo" for tie in ties):
+            spares.add(name)
+    scan_flops -= spares
+    print(f"check_floorplan: {len(spares)} spare scan flops with their inputs tied low, on no chain")
     exits = {}
     for chain in range(6):
         name = f"u_core.g_scan_out\\[{chain}\\].u_scan_out_mux.u_cell"

@@ -152,6 +152,15 @@ check-cases: $(REPORT_DIR)/placed.ok
 	else \
 		echo "check-cases: scan_broken_link.txt failed without a broken chain"; grep FAIL $$log | head -4; failed=$$((failed + 1)); \
 	fi; \
+	log=$(REPORT_DIR)/case_scan_spare_untied.log; \
+	if python3 flow/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) --pads flow/pads.csv \
+		--scan-case tests/cases/scan_spare_untied.txt > $$log 2>&1; then \
+		echo "check-cases: scan_spare_untied.txt passed, which it should not"; failed=$$((failed + 1)); \
+	elif grep -q 'FAIL 1 scan flops are on no chain, such as spare_0_0_11' $$log; then \
+		echo "check-cases: scan_spare_untied.txt failed as expected:"; grep FAIL $$log | head -2; passed=$$((passed + 1)); \
+	else \
+		echo "check-cases: scan_spare_untied.txt failed without the spare flop on no chain"; grep FAIL $$log | head -4; failed=$$((failed + 1)); \
+	fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # Timing of a saved stage in each mode and corner, and the clock report
