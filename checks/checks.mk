@@ -133,6 +133,9 @@ checks-cases:
 	$(call expect_failure,scan_cut_scd,( $(call scan_check,$(CHECKS_BUILD)/cases/scan_cut/netlist.v,$(CHECKS_BUILD)/cases/scan_cut) ),FAIL chain .* broken); \
 	sed -f $(CASES)/scan_tie_sce.sed $(SMALL_NETLIST) > $(CHECKS_BUILD)/cases/scan_enable/netlist.v; \
 	$(call expect_failure,scan_tie_sce,( $(call scan_check,$(CHECKS_BUILD)/cases/scan_enable/netlist.v,$(CHECKS_BUILD)/cases/scan_enable) ),FAIL chain .* differ); \
+	mkdir -p $(CHECKS_BUILD)/cases/scan_spare; \
+	sed -f $(CASES)/scan_spare_open.sed $(SMALL_NETLIST) > $(CHECKS_BUILD)/cases/scan_spare/netlist.v; \
+	$(call expect_failure,scan_spare_open,( $(call scan_check,$(CHECKS_BUILD)/cases/scan_spare/netlist.v,$(CHECKS_BUILD)/cases/scan_spare) ),FAIL 1 scan flops are on no chain); \
 	mkdir -p $(CHECKS_BUILD)/cases/antenna; \
 	if $(PYTHON_EXE) $(CASES)/antenna_plate.py $(CHECKS_BUILD)/cases/antenna > $(CHECKS_BUILD)/cases/antenna_write.log 2>&1; then \
 		$(call expect_failure,antenna_plate,python3 checks/antenna_strict.py --gds $(CHECKS_BUILD)/cases/antenna/antenna_plate.gds \

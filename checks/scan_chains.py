@@ -204,7 +204,15 @@ def main():
     for master in sorted(tracer.unknown):
         fail(f"no LEF pin directions for {master}")
     scan_flops = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)}
-    print(f"scan_chains: {len(instances)} instances, {len(scan_flops)} scan flops")
+
+    # Count spare flops apart: their clock, scan enable and data are tied low
+    tied = {pins.get("L_LO") for master, pins in instances.values() if master == "sg13g2_tielo"}
+    tied.discard(None)
+    spares = {name for name in scan_flops if re.fullmatch(r"spare_\d+_\d+_\d+", name)
+              and all(instances[name][1].get(pin) in tied for pin in ("CLK", "SCE", "D", "SCD"))}
+    scan_flops -= spares
+    print(f"scan_chains: {len(instances)} instances, {len(scan_flops)} scan flops, "
+          f"{len(spares)} spare scan flops with their inputs tied low")
 
     # Trace every chain
     chains = []
