@@ -170,8 +170,8 @@ module bunch_window
   // queue the passed items, the oldest at the output
   logic                   pop;
   logic [QUEUE_DEPTH-1:0] queue_valid;
-  item_t                  queue_item  [QUEUE_DEPTH];
-  logic [2:0]             queue_class [QUEUE_DEPTH];
+  item_t [QUEUE_DEPTH-1:0] queue_item;
+  logic  [QUEUE_DEPTH-1:0][2:0] queue_class;
   logic [QUEUE_DEPTH-1:0] valid_above;
   logic [QUEUE_DEPTH-1:0] shifted_valid;
   logic [QUEUE_DEPTH-1:0] write_here;

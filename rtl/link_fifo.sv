@@ -19,7 +19,7 @@ module link_fifo #(
 
   localparam int DEPTH = 1 << ADDRESS_BITS;
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   logic [ADDRESS_BITS:0] write_binary;
   logic [ADDRESS_BITS:0] write_gray;
