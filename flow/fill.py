@@ -32,13 +32,18 @@ PADS = r"sg13g2_(IOPad|Corner|Filler\d)|bondpad_"
 SRAMS = r"RM_IHPSG13_"
 METAL_PASSES = [(3.0, 3.0, 4.2, 4.2), (1.2, 1.2, 1.8, 1.8)]
 DENSE_PASSES = [(3.4, 3.4, 4.2, 4.2), (1.2, 1.2, 1.8, 1.8)]
+
+# Metal3 takes squares of the least width in the gaps that the others leave
+# An 800 um window beside the lowest SRAM row, half over the SRAMs, whose
+# outlines get no fill, came to 24.0% of Metal3 against the 25% of M3Fil.h.
+GAP_PASS = (1.0, 1.0, 1.42, 1.42)
 LAYERS = [
     dict(name="Metal1", fill=(8, 22), drawn=[(8, 0), (8, 2)], space=0.42, fill_space=0.42,
          trans=1.0, passes=DENSE_PASSES, macros=[PADS, SRAMS]),
     dict(name="Metal2", fill=(10, 22), drawn=[(10, 0), (10, 2)], space=0.42, fill_space=0.42,
          trans=1.0, passes=DENSE_PASSES, macros=[PADS, SRAMS]),
     dict(name="Metal3", fill=(30, 22), drawn=[(30, 0), (30, 2)], space=0.42, fill_space=0.42,
-         trans=1.0, passes=DENSE_PASSES, macros=[PADS, SRAMS]),
+         trans=1.0, passes=DENSE_PASSES + [GAP_PASS], macros=[PADS, SRAMS]),
     dict(name="Metal4", fill=(50, 22), drawn=[(50, 0), (50, 2)], space=0.42, fill_space=0.42,
          trans=1.0, passes=METAL_PASSES, macros=[PADS, SRAMS]),
     dict(name="Metal5", fill=(67, 22), drawn=[(67, 0), (67, 2)], space=0.42, fill_space=0.42,
