@@ -95,7 +95,7 @@ export CLOCK_TRUNK_STEP_UM = 550
 # Bound the tree's skew well under the 0.6 ns target
 # Routing and the later repairs widened the spread by about 0.15 ns, and the
 # tree builder spends any skew that it is allowed on timing.
-export CLOCK_SKEW_BOUND_NS = 0.3
+export CLOCK_SKEW_BOUND_NS = 0.25
 export CTS_CLUSTER_SIZE = 8
 export HOLD_SLACK_MARGIN = 0.1
 
@@ -108,6 +108,14 @@ export HOLD_SLACK_MARGIN = 0.1
 # Wide, spaced clock nets shortened the routed tree by about 0.06 ns.
 export CLOCK_GATE_LOADS = 4
 export CLOCK_NDR = full
+
+# Bound the span of a leaf cluster and the tree's own skew tighter
+# With copies of four and a bound of 0.3 ns, the same settings gave 3.160 ns
+# of insertion and 0.599 ns of skew with OCV on one placement and 3.696 ns
+# and 0.655 ns on the next, which differed only in register names. Clusters
+# of at most 150 um and a bound of 0.25 ns gave 3.291 ns and 0.562 ns there,
+# the best of eight trees tried on it (run record power_recovery).
+export CLOCK_CLUSTER_DIAMETER_UM = 150
 
 # Repair margins on slew and capacitance
 # Sign-off extracts its slow corner at 1.12 times the nominal capacitance of
