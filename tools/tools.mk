@@ -36,7 +36,8 @@ congestion_summary = grep -E 'GRT-(9010|9011|0018)' $(1)
 
 # Clock tree options
 # The router bounds the skew of a tree only when -max_skew is given.
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CLOCK_SKEW_BOUND_NS) -apply_ndr $(CLOCK_NDR)
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CLOCK_SKEW_BOUND_NS) -apply_ndr $(CLOCK_NDR) \
+	-sink_clustering_max_diameter $(CLOCK_CLUSTER_DIAMETER_UM)
 
 # Repair on the extracted routes, a hook with the router's own command
 ROUTE_REPAIR_TCL = $(TOOLS_DIR)/route_repair.tcl
