@@ -116,7 +116,9 @@ $(EQUIV_DIR)/bad_gate.caught: $(EQUIV_DIR)/bad_gate.yaml $(EQUIV_DIR)/in/bad_gat
 # The reference is the RTL of commit 4398770 (release 1.1's function, before
 # the clock gates of release 2.0), taken from the repository's history. Each
 # gated register must hold exactly the value that the ungated one held, in
-# every cycle, so a lost update ends not equivalent.
+# every cycle, so a lost update ends not equivalent. The reference's link
+# FIFO words and bunch window queue are declared packed, as commit 550acbf
+# declared them, so that their flops carry the same names on both sides.
 GATING_REFERENCE := 4398770
 GATING_DIR       := $(PROJECT_ROOT)/build/equiv_gating
 GATING_REF_RTL   := build/equiv_gating/reference
@@ -127,5 +129,13 @@ equiv-gating: $(NETLIST)
 	cd $(PROJECT_ROOT) && git cat-file -e $(GATING_REFERENCE)^{commit} \
 		|| { echo "equiv-gating: FAIL, commit $(GATING_REFERENCE) is not in this repository's history"; exit 1; }
 	cd $(PROJECT_ROOT) && git archive $(GATING_REFERENCE) rtl | tar -x -C $(GATING_DIR)/reference
+	sed -i 's/^  logic \[WIDTH-1:0\] storage \[DEPTH\];/  logic [DEPTH-1:0][WIDTH-1:0] storage;/' \
+		$(GATING_DIR)/reference/rtl/link_fifo.sv
+	sed -i 's/^  item_t  *queue_item  *\[QUEUE_DEPTH\];/  item_t [QUEUE_DEPTH-1:0] queue_item;/; s/^  logic \[2:0\]  *queue_class \[QUEUE_DEPTH\];/  logic [QUEUE_DEPTH-1:0][2:0] queue_class;/' \
+		$(GATING_DIR)/reference/rtl/bunch_window.sv
+	grep -q 'logic \[DEPTH-1:0\]\[WIDTH-1:0\] storage;' $(GATING_DIR)/reference/rtl/link_fifo.sv \
+		&& grep -q 'item_t \[QUEUE_DEPTH-1:0\] queue_item;' $(GATING_DIR)/reference/rtl/bunch_window.sv \
+		&& grep -q 'logic \[QUEUE_DEPTH-1:0\]\[2:0\] queue_class;' $(GATING_DIR)/reference/rtl/bunch_window.sv \
+		|| { echo "equiv-gating: FAIL, the reference's arrays were not packed"; exit 1; }
 	sed 's|^|$(GATING_REF_RTL)/|' $(GATING_DIR)/reference/rtl/files.f > $(GATING_DIR)/reference/files.f
 	@$(MAKE) --no-print-directory equiv-synth EQUIV_DIR=$(GATING_DIR) EQUIV_RTL_LIST=$(GATING_DIR)/reference/files.f
