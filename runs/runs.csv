@@ -66,3 +66,12 @@ eco1_scratch_1,ECO 1 patched RTL; scratch build,ECO layout (sign-off slack; fano
 eco1_scratch_2,ECO 1 patched RTL; scratch build with leaf buffers,ECO layout (sign-off slack failed),func,slow,-0.076,-0.076,not run,not run,not run,44581,not recorded,not recorded,eco1_busy_hysteresis.rst
 release_1_1,release 1.1 (ECO 1); clean make signoff at be96fb7 and the release bars on the ECO,full sign-off and release bars (SIGNOFF PASS),func,slow,0.269,0.000,0.357,0,0,44581,1132637,52.7,release_1_1.rst
 release_1_1,release 1.1 (ECO 1); clean make signoff at be96fb7 and the release bars on the ECO,full sign-off and release bars (SIGNOFF PASS),func,fast,0.290,0.000,0.108,0,0,44581,1132637,52.7,release_1_1.rst
+b1_ungated,release 1.1 function merged into the RTL (abb2ac7) with the release 2.0 flow; scratch build,timing ECO stage (flow's extraction),func,slow,0.856,0.000,0.352,not run,not run,44613,not recorded,not recorded,power_recovery.rst
+g1_gated,gated RTL (c0a2c16); scratch build,timing ECO stage (flow's extraction; clock report failed),func,slow,0.834,0.000,0.329,not run,not run,35303,1065604,not recorded,power_recovery.rst
+g1_gated,gated RTL (c0a2c16); scratch build,timing ECO stage (flow's extraction; clock report failed),func,fast,0.243,0.000,0.113,not run,not run,35303,1065604,not recorded,power_recovery.rst
+r6_first_signoff,release 2.0 at a6b78c3; clean make signoff,full sign-off (rtl check error; scan check failed on spares),func,slow,0.651,0.000,0.360,0,0,35303,1131915,52.7,power_recovery.rst
+r6_first_signoff,release 2.0 at a6b78c3; clean make signoff,full sign-off (rtl check error; scan check failed on spares),func,fast,0.227,0.000,0.125,0,0,35303,1131915,52.7,power_recovery.rst
+r7_second_signoff,release 2.0 at 550acbf; clean make signoff,full sign-off (drc M3Fil.h failed; clock report failed),func,slow,0.845,0.000,0.354,0,1,35303,1135640,52.7,power_recovery.rst
+r7_second_signoff,release 2.0 at 550acbf; clean make signoff,full sign-off (drc M3Fil.h failed; clock report failed),func,fast,0.266,0.000,0.120,0,1,35303,1135640,52.7,power_recovery.rst
+release_2_0,release 2.0; clean make signoff at d2de94d,full sign-off (SIGNOFF PASS; release bars not run),func,slow,0.694,0.000,0.331,0,0,35303,1138990,52.8,release_2_0.rst
+release_2_0,release 2.0; clean make signoff at d2de94d,full sign-off (SIGNOFF PASS; release bars not run),func,fast,0.173,0.000,0.118,0,0,35303,1138990,52.8,release_2_0.rst

@@ -1,0 +1,118 @@
+Release 2.0 of bivalve_roc
+==========================
+
+**Verdict: SIGNOFF PASS, and every check of the project's own passed.**
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit
+d2de94d (run r8, called release_2_0 in the documents). It built the chip to
+its GDS, ran the sign-off command, which passed 29 checks with the power
+goal among them, and ran the project's own checks, which all passed. The
+lock check was not applicable there, since the clean checkout stood outside
+the project's folder with the locked limits; ``make lock`` in the project
+passed it on the same sources. ``make release`` did not run on this layout in this
+session. ``tb/pending`` holds no row.
+
+Runs
+----
+
+``make signoff NUM_CORES=15 SYNTH_THREADS=8 FILL_THREADS=8 SIGNOFF_ARGS=--record`` at d2de94d
+   Ran on a fresh clone with an empty build folder, started 2026-12-25 15:17
+   UTC and ended 16:19 UTC. The project's own checks::
+
+      signoff-checks: summary
+        build            passed after 338 s
+        signoff          passed after 3245 s
+        stage-reports    passed after 25 s
+        utilization      passed after 2 s
+        current-density  passed after 22 s
+        pads             passed after 1 s
+        scan-shift       passed after 55 s
+        xcheck           passed after 0 s
+        handoff          passed after 19 s
+      9 passed, 0 failed
+
+   The command's checks::
+
+      N/A   frozen       the configuration freezes nothing
+      N/A   lock         there is no ../shared/lock, so nothing was compared
+      N/A   rebuilt      no [[rebuilt]] view is listed
+      PASS  design       14 of 14 items passed, 1 s
+      PASS  size         2 of 2 items passed, 8 s
+      PASS  structure    7 of 7 items passed, 31 s
+      PASS  placement    3 of 3 items passed, 36 s
+      PASS  antenna      1 of 1 items passed, 77 s
+      PASS  grid         11 of 11 items passed, 118 s
+      PASS  crossings    9 of 9 items passed, 138 s
+      PASS  parasitics   3 of 3 items passed, 164 s
+      PASS  electrical   19 of 19 items passed, 165 s
+      PASS  slack        42 of 42 items passed, 169 s
+      PASS  corners      12 of 12 items passed, 171 s
+      PASS  equiv        6 of 6 items passed, 1415 s
+      PASS  bench        18 of 18 items passed, 1572 s
+      PASS  exceptions   3 of 3 items passed, 1701 s
+      PASS  clocks       31 of 31 items passed, 1702 s
+      PASS  constrained  19 of 19 items passed, 1702 s
+      PASS  sdc          29 of 29 items passed, 1702 s
+      PASS  coverage     3 of 3 items passed, 1848 s
+      PASS  macros       21 of 21 items passed, 1862 s
+      PASS  routing      6 of 6 items passed, 1920 s
+      PASS  mutants      2 of 2 items passed, 2127 s
+      PASS  drc          3 of 3 items passed, 2264 s
+      PASS  rtl          6 of 6 items passed, 2312 s
+      PASS  lvs          27 of 27 items passed, 2404 s
+      PASS  power        10 of 10 items passed, 3008 s
+      PASS  gatesim      16 of 16 items passed, 3018 s
+      PASS  ir           2 of 2 items passed, 3102 s
+      N/A   levels       no macro is a hardened block with a gds and no netlist
+      PASS  goals        5 of 5 items passed, 0 s
+      PASS  faults       52 of 52 items passed, 137 s
+      N/A   record       15 figures were written to runs/signoff.csv, not compared
+      SIGNOFF PASS bivalve_roc: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+   It wrote ``runs/signoff.csv``, ``doc/pads.rst`` and the hand-off views.
+   The build took the same placement as run r7 (commit 550acbf), whose
+   layout failed the drc check on Metal3 density and the clock report, and
+   whose fill and clock tree settings changed after it (runs/power_recovery.rst).
+
+CI (``.ci/run`` on a clean clone, empty home folder, 4 cores) at b75c818
+   12 steps passed in 1,524 s while run r8 shared the machine; the sign-off
+   function groups were the longest step.
+
+Figures
+-------
+
+.. table:: Release 2.0 against release 1.1 (runs release_2_0 and release_1_1)
+
+   ==============================  ===========  ===========
+   Figure                          Release 1.1  Release 2.0
+   ==============================  ===========  ===========
+   Power on the workload (mW)      80.89        66.02
+   Setup slack, func, slow (ns)    +0.269       +0.694
+   Setup slack, func, fast (ns)    +0.290       +0.173
+   Hold slack, func, fast (ns)     +0.108       +0.118
+   Setup slack, shift, slow (ns)   +4.798       +4.532
+   Clock insertion, slow (ns)      3.140        3.291
+   Clock skew, slow (ns)           0.406        0.380
+   Clock skew with OCV, slow (ns)  0.551        0.562
+   Link port skew (ns)             0.312        0.304
+   IR drop, VDD                    0.49%        0.33%
+   Cells, synthesized              44,581       35,303
+   Cells, placed                   58,797       55,064
+   Cell area (um2)                 1,132,637    1,138,990
+   Utilization                     52.7%        52.8%
+   Wire length (m)                 4.102        3.945
+   Hold buffers, share of area     1.59%        2.79%
+   ==============================  ===========  ===========
+
+Release 1.1's clock figures were counted from the clock's edge at the port
+at the nominal capacitance; release 2.0's from the ``clk`` pad's input at
+the sign-off's slow capacitance (3.747 ns from the port). The skew with OCV
+meets its 0.6 ns with 38 ps to spare. Coverage is 100% of lines and 99.72%
+of branches; the mutant check caught 27 of 30 (90%) and 20 of 20 in control
+logic, and the faults 52 of 52 (12 of the hysteresis lines, 40 of the gates'
+enables).
+
+Not run
+-------
+
+* ``make release``, the release bars on this layout.
+* ``make antenna-strict`` on the release 2.0 GDS.
