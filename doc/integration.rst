@@ -9,28 +9,51 @@ the board, bring it up and test it. The die size, the pad ring and the
 timing behind every port are derived in the Bivalve-ROC specification, and
 every port's meaning and format is in the Bivalve-ROC interface.
 
-The measured figures below come from run s6_signoff, a ``make signoff``
-from a clean checkout of commit 2c7bdf9, unless a table names another run.
-That run built the layout to GDS, passed every check of the sign-off command
-(SIGNOFF PASS) and every check of the project's own, and wrote the hand-off
-views (record in ``runs/s6_signoff.rst``).
+The measured figures below come from run release_2_0, a ``make signoff``
+from a clean checkout of commit 550acbf that built release 2.0 to GDS,
+passed every check of the sign-off command and every check of the
+project's own, and wrote the hand-off views (record in
+``runs/release_2_0.rst``), unless a table names another run. Run release_1_1
+gave release 1.1's figures, and run s6_signoff and release_1_0 release
+1.0's (records in ``runs/``).
 
-Run release_1_0 built release 1.0 from a clean checkout of commit f06f094,
-and its ``make signoff`` ended in SIGNOFF PASS. The sign-off command's
-release bars, run at 1a35cd4 on a byte-identical layout, ended in SIGNOFF
-PASS too (record in ``runs/release_1_0.rst``). Its synthesized netlist and
-routed DEF are byte-identical to those of s6_signoff, and every figure of
-its sign-off equals that run's, so the figures below hold for release 1.0.
-Its hand-off views differ from those of s6_signoff in two respects. They
-have a SPEF for each corner, and each corner's Liberty is written from its
-own SPEF. Their extraction also takes the via resistances from the
-technology LEF.
+Release 2.0
+===========
 
-Run release_1_1 built both releases from a clean checkout of commit be96fb7
-and signed both off, release 1.1 with the release bars too (record in
-``runs/release_1_1.rst``). Its release 1.0 equals run release_1_0 byte for
-byte in the synthesized netlist and routed DEF and in every sign-off figure.
-Tables and figures marked release_1_1 come from its release 1.1 layout.
+Release 2.0 has release 1.1's function, register map, port timing and
+access outcomes, on a new layout in the same outline, with the same pads,
+bonding diagram and pad ring. It draws less power on the workload, 65.8 mW
+against 80.9 mW (Bivalve-ROC specification, section Power), because 121
+clock gates take 4,647 more registers off the free-running clock. What
+changes for you:
+
+* every mask but the pad ring's, since the core was placed and routed anew;
+* the clock tree, which now runs through 1,862 clock gates, the RTL's 236
+  and the copies that the flow makes of every gate of more than four
+  registers (section Clock report);
+* 490 spare cells in 35 groups over the core (below), for a later
+  metal-only fix;
+* the scan chains, whose order changed with the placement while their
+  lengths stayed (section Scan);
+* the hand-off views, pad list, clock report and layout picture, which come
+  from the release 2.0 layout.
+
+The spare cells stand at the points of an 8 by 8 grid over the core, less
+the points on a macro or its halo, each group named ``spare_C_R`` after its
+column and row. A group holds two ``sg13g2_inv_1``, one ``sg13g2_inv_4``,
+two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_mux2_1``, one
+``sg13g2_buf_1``, one ``sg13g2_buf_4`` and one ``sg13g2_sdfrbpq_1``, numbered
+1 to 11 in that order (``spare_C_R_N``), and three ``sg13g2_tielo`` cells
+(``spare_C_R_tieN``) that tie every input low, the flop's clock, reset and
+scan pins included. To use a spare, cut its input from the tie net
+(``spare_C_R_lowN``) and wire it in on metal. The spare flop is on no scan
+chain.
+
+Release 2.0 is built by ``make`` from the main line. Release 1.1 is built
+from commit 2dd6a05 (``make eco1`` there builds it on top of release 1.0 in
+``build/eco1``) and release 1.0 from commit faec5d0. The run records
+release_2_0 and power_recovery give release 2.0's figures and how they
+compare with release 1.1's.
 
 Release 1.1
 ===========
@@ -376,7 +399,7 @@ input, so each branch can take its own hold delay. In shift the lane capture
 flops are clocked by ``clk`` through their link's clock mux, like the rest of
 the link domain.
 
-.. list-table:: Scan chains of release 1.1 (release_1_1 layout)
+.. list-table:: Scan chains of release 2.0, as of release 1.1 (release_2_0 layout)
    :header-rows: 1
    :widths: 12 16 16 16 40
 
@@ -406,58 +429,59 @@ the link domain.
      - 1742 each (1740)
      - link K, core
 
-The six chains hold all 10,453 flops of release 1.1 (10,442 in release 1.0),
-which ``make eco1-scan-shift`` counted in the routed netlist of the ECO. ECO 1
-put its eleven flops into the core part of the chains, before the core flop
-of each chain nearest to them. A lockup latch
-(``scan_lockup_K_N``, transparent while its clock is low) stands at each of
-the seven places where a chain passes from one domain's clock tree to
-another: one in each chain after the link domain, and a second in chain 2
-after the ring domain. A latch adds no shift cycle. A load of all six chains
-therefore takes 1743 shift cycles in release 1.1, 87.15 us at 20 MHz (1741
-cycles in release 1.0). The order of every
-chain is in the scan-inserted netlist and in the chain table that the scan
-check writes (``build/eco1/checks/scan/chains.csv`` for release 1.1 and
-``build/checks/scan/chains.csv`` for release 1.0). ``make
-check-scan-shift`` and ``make eco1-scan-shift`` trace the chains in the
-routed netlist and shift a pattern through each of them in simulation, and
-both passed in run release_1_1. In mode ``shift`` the sign-off found 4.814 ns of setup slack at the
-slow corner (at ``out_clk``) and 0.108 ns of hold slack at the fast corner.
+The six chains hold all 10,453 functional flops of release 2.0, as of
+release 1.1 (10,442 in release 1.0). The 35 spare flops are on no chain:
+their clock, scan enable and data are tied low (section Release 2.0). A
+lockup latch (``scan_lockup_K_N``, transparent while its clock is low)
+stands at each of the seven places where a chain passes from one domain's
+clock tree to another: one in each chain after the link domain, and a second
+in chain 2 after the ring domain. A latch adds no shift cycle. A load of all
+six chains therefore takes 1743 shift cycles, 87.15 us at 20 MHz. The
+chains are stitched by location, so their order follows the placement and
+changed with release 2.0's. The order of every chain is in the
+scan-inserted netlist and in the chain table that the scan check writes
+(``build/checks/scan/chains.csv``). ``make check-scan-shift`` traces the
+chains in the routed netlist and shifts a pattern through each of them in
+simulation, and it passed in run release_2_0. In mode ``shift`` the
+sign-off found 4.532 ns of setup slack at the slow corner and
+0.118 ns of hold slack at the fast corner (run release_2_0).
 
 Power, IR drop and current density
 ==================================
 
 The sign-off computed power at the typical corner (1.2 V, 25 C) in mode
 ``func`` from the activity of the testbench's sustained workload
-(``test=workload``, 155.4 us, every pin annotated), the run that measures
-the output rate of 50 M frames per second (run s6_signoff).
+(``test=workload``, every pin annotated), the run that measures the output
+rate of 50 M frames per second (run release_2_0).
 
-.. table:: Power on the workload (s6_signoff)
+.. table:: Power on the workload (release_2_0)
 
-   ============================  ==========  =====================================
-   Group                         Power (mW)  Supply
-   ============================  ==========  =====================================
-   Clock tree                    14.37       VDD
-   Registers                     31.76       VDD
-   Combinational logic           1.34        VDD
-   SRAMs                         4.23        VDD
-   Pads                          29.17       VDD and IOVDD
-   Total                         80.87
-   ============================  ==========  =====================================
+   ===================  ==========  =============
+   Group                Power (mW)  Supply
+   ===================  ==========  =============
+   Clock tree           15.00       VDD
+   Registers            16.45       VDD
+   Combinational logic  1.17        VDD
+   SRAMs                4.23        VDD
+   Pads                 29.17       VDD and IOVDD
+   Total                66.02
+   ===================  ==========  =============
 
-Of the total, 52.68 mW is internal, 28.17 mW switching and 0.02 mW leakage.
-The core supply VDD carries 51.70 mW without the pads, about 43 mA at
-1.2 V. The analysis does not split the pads' 29.17 mW between VDD and
-IOVDD, so no figure exists for IOVDD alone. Glitch power is left out,
-because the activity comes from a simulation without cell delays.
+Of the total, 39.68 mW is internal, 26.32 mW switching and 0.02 mW leakage.
+The core supply VDD carries 36.85 mW without the pads, about 31 mA at
+1.2 V. Release 1.1 drew 80.89 mW, 51.72 mW of it without the pads, and the
+power record (``runs/power_recovery.rst``) splits both by unit. The analysis
+does not split the pads' 29.17 mW between VDD and IOVDD, so no figure
+exists for IOVDD alone. Glitch power is left out, because the activity
+comes from a simulation without cell delays.
 
-.. table:: Static IR drop (s6_signoff, limit 3% per rail)
+.. table:: Static IR drop (release_2_0, limit 3% per rail)
 
    ======  ========  ========
    Rail    Drop      Share
    ======  ========  ========
-   VDD     5.85 mV   0.488%
-   VSS     4.75 mV   0.396%
+   VDD     3.96 mV   0.330%
+   VSS     3.28 mV   0.274%
    IOVDD   not run
    IOVSS   not run
    ======  ========  ========
@@ -466,79 +490,102 @@ The drop was computed with ideal supplies at the eight bond pads of each
 rail, from the workload's currents without the pads' own current. IOVDD and
 IOVSS feed no logic cell or macro, so the analysis left them out.
 
-The worst current density on the grid is 0.315 of the technology's DC limit
+The worst current density on the grid is 0.249 of the technology's DC limit
 of 1 mA/um, on Metal1, and every other layer and via stays well below its
 limit (``make check-current-density`` on the sign-off's VDD and VSS
-currents, run s6_signoff).
+currents, run release_2_0).
 
 Clock report
 ============
 
 The core clock enters at the ``clk`` pad in the south-west corner and reaches
-every core flop and SRAM clock pin through one tree. Its insertion must stay
-within 3.5 ns of the pad and its skew within 0.6 ns. The figures below come
-from ``flow/clock_report.tcl`` on the final database of release 1.1
-(``7_eco1.odb``, run release_1_1), with the flow's extraction, one corner a
-session. That database carries the technology's cut resistances, which the
-ECO stage sets before it judges its timing, where release 1.0's database
-carries the flow's, a tenth of them. On release 1.0's database the same
-report gives an insertion of 3.132 ns and a skew of 0.404 ns (0.548 ns with
-OCV) at slow. The new register's eleven flops and two leaf buffers are the
-only change in the tree. The skew
-with OCV takes the 5% late derate on one sink and the early derate on the
-other, and credits each pair with the pessimism of the tree path that both
-share.
+every core flop and SRAM clock pin through one tree, through 1,862 clock
+gates where a register group is gated. Its insertion must stay within 3.5 ns
+of the pad and its skew within 0.6 ns. The figures below come from
+``flow/clock_report.tcl`` on the final database of release 2.0 (run
+release_2_0), with the flow's extraction at the sign-off's capacitance
+factors, one corner a session. Insertion counts from the ``clk`` pad's input;
+the column "From the port" counts from the clock's edge at the port, through
+the constraints' model of the board's driver, and so do the group arrivals.
+The skew with OCV takes the 5% late derate on one sink and the early derate
+on the other, and credits each pair with the pessimism of the tree path that
+both share.
 
-.. table:: Core clock over every core flop and SRAM clock pin, in ns (release_1_1 layout)
+.. table:: Core clock over every core flop and SRAM clock pin, in ns (release_2_0 layout)
 
-   ======  =========  ==================  =====  =============
-   Corner  Insertion  Insertion, late 5%  Skew   Skew with OCV
-   ======  =========  ==================  =====  =============
-   slow    3.140      3.297               0.406  0.551
-   typ     2.035      2.137               0.246  0.340
-   fast    1.416      1.487               0.157  0.219
-   ======  =========  ==================  =====  =============
+   ======  =========  ==================  =============  =====  =============
+   Corner  Insertion  Insertion, late 5%  From the port  Skew   Skew with OCV
+   ======  =========  ==================  =============  =====  =============
+   slow    3.291      3.456               3.747          0.380  0.562
+   typ     2.130      2.237               2.404          0.263  0.385
+   fast    1.486      1.561               1.664          0.197  0.281
+   ======  =========  ==================  =============  =====  =============
 
-.. table:: Clock groups of ``clk``: latest arrival, spread without derates / skew with OCV, in ns (release_1_1 layout)
+.. table:: Clock groups of ``clk``: latest arrival, spread without derates / skew with OCV, in ns (release_2_0 layout)
 
-   ================================================  =====  ======================  ======================  ======================
-   Group                                             Pins   Slow                    Typ                     Fast
-   ================================================  =====  ======================  ======================  ======================
-   SRAM ``u_core.g_link[0].u_link_buffer.u_sram``    1      2.787                   1.823                   1.285
-   SRAM ``u_core.g_link[1].u_link_buffer.u_sram``    1      2.857                   1.863                   1.309
-   SRAM ``u_core.g_link[2].u_link_buffer.u_sram``    1      2.818                   1.839                   1.295
-   SRAM ``u_core.g_link[3].u_link_buffer.u_sram``    1      2.981                   1.947                   1.363
-   SRAM ``u_core.g_link[4].u_link_buffer.u_sram``    1      2.762                   1.797                   1.259
-   SRAM ``u_core.g_link[5].u_link_buffer.u_sram``    1      2.814                   1.825                   1.278
-   SRAM ``u_core.u_bunch_window.u_bunch_table``      1      2.734                   1.789                   1.263
-   SRAM ``u_core.u_out_fifo.u_out_fifo``             1      2.796                   1.817                   1.267
-   output flops                                      25     3.036, 0.085 / 0.160    1.972, 0.056 / 0.105    1.372, 0.032 / 0.071
-   ``u_core.g_link[0]``                              581    3.089, 0.154 / 0.267    2.010, 0.095 / 0.182    1.408, 0.080 / 0.138
-   ``u_core.g_link[1]``                              581    3.094, 0.166 / 0.318    2.014, 0.100 / 0.193    1.408, 0.062 / 0.130
-   ``u_core.g_link[2]``                              581    3.091, 0.151 / 0.287    2.011, 0.089 / 0.180    1.409, 0.065 / 0.134
-   ``u_core.g_link[3]``                              581    3.110, 0.142 / 0.297    2.010, 0.083 / 0.173    1.391, 0.048 / 0.106
-   ``u_core.g_link[4]``                              581    3.097, 0.149 / 0.286    2.002, 0.092 / 0.179    1.384, 0.054 / 0.112
-   ``u_core.g_link[5]``                              581    3.106, 0.173 / 0.302    2.013, 0.111 / 0.193    1.401, 0.077 / 0.132
-   ``u_core.u_bunch_window``                         523    3.094, 0.177 / 0.329    2.007, 0.102 / 0.200    1.400, 0.063 / 0.128
-   ``u_core.u_coinc_window``                         1637   3.140, 0.236 / 0.352    2.035, 0.146 / 0.225    1.416, 0.100 / 0.151
-   ``u_core.u_config_regs``                          1239   3.083, 0.221 / 0.299    2.002, 0.135 / 0.185    1.391, 0.087 / 0.119
-   ``u_core.u_core_reset``                           2      2.957, 0.025 / 0.062    1.919, 0.017 / 0.041    1.336, 0.011 / 0.026
-   ``u_core.u_merge_tree``                           676    3.068, 0.138 / 0.289    1.996, 0.097 / 0.194    1.398, 0.075 / 0.143
-   ``u_core.u_out_fifo``                             322    3.110, 0.159 / 0.269    2.015, 0.098 / 0.168    1.402, 0.063 / 0.109
-   ``u_core.u_out_port``                             35     3.019, 0.063 / 0.149    1.959, 0.039 / 0.091    1.361, 0.019 / 0.055
-   ================================================  =====  ======================  ======================  ======================
+   ==============================================  ====  ====================  ====================  ====================
+   Group                                           Pins  Slow                  Typ                   Fast
+   ==============================================  ====  ====================  ====================  ====================
+   SRAM ``u_core.g_link[0].u_link_buffer.u_sram``  1     3.510                 2.246                 1.539
+   SRAM ``u_core.g_link[1].u_link_buffer.u_sram``  1     3.534                 2.272                 1.571
+   SRAM ``u_core.g_link[2].u_link_buffer.u_sram``  1     3.517                 2.261                 1.563
+   SRAM ``u_core.g_link[3].u_link_buffer.u_sram``  1     3.510                 2.246                 1.539
+   SRAM ``u_core.g_link[4].u_link_buffer.u_sram``  1     3.412                 2.183                 1.507
+   SRAM ``u_core.g_link[5].u_link_buffer.u_sram``  1     3.467                 2.219                 1.529
+   SRAM ``u_core.u_bunch_window.u_bunch_table``    1     3.367                 2.141                 1.467
+   SRAM ``u_core.u_out_fifo.u_out_fifo``           1     3.412                 2.164                 1.473
+   output flops                                    25    3.658, 0.083 / 0.252  2.323, 0.068 / 0.175  1.584, 0.050 / 0.121
+   ``u_core.g_link[0]``                            581   3.739, 0.315 / 0.481  2.392, 0.202 / 0.308  1.646, 0.133 / 0.192
+   ``u_core.g_link[1]``                            581   3.734, 0.303 / 0.495  2.404, 0.220 / 0.344  1.664, 0.168 / 0.254
+   ``u_core.g_link[2]``                            581   3.689, 0.247 / 0.421  2.360, 0.175 / 0.287  1.625, 0.134 / 0.210
+   ``u_core.g_link[3]``                            581   3.725, 0.287 / 0.479  2.385, 0.181 / 0.305  1.633, 0.106 / 0.192
+   ``u_core.g_link[4]``                            581   3.681, 0.243 / 0.345  2.356, 0.151 / 0.220  1.623, 0.095 / 0.149
+   ``u_core.g_link[5]``                            581   3.690, 0.170 / 0.322  2.364, 0.099 / 0.215  1.626, 0.073 / 0.152
+   ``u_core.u_bunch_window``                       523   3.710, 0.282 / 0.456  2.372, 0.170 / 0.279  1.626, 0.129 / 0.200
+   ``u_core.u_coinc_window``                       1637  3.747, 0.338 / 0.446  2.388, 0.220 / 0.282  1.626, 0.145 / 0.189
+   ``u_core.u_config_regs``                        1239  3.713, 0.301 / 0.465  2.347, 0.179 / 0.287  1.615, 0.135 / 0.210
+   ``u_core.u_core_reset``                         2     3.608, 0.002 / 0.002  2.310, 0.002 / 0.002  1.596, 0.002 / 0.002
+   ``u_core.u_merge_tree``                         676   3.691, 0.251 / 0.387  2.362, 0.155 / 0.243  1.628, 0.099 / 0.160
+   ``u_core.u_out_fifo``                           322   3.661, 0.279 / 0.367  2.331, 0.181 / 0.239  1.595, 0.125 / 0.164
+   ``u_core.u_out_port``                           35    3.577, 0.069 / 0.118  2.275, 0.046 / 0.077  1.549, 0.028 / 0.049
+   ==============================================  ====  ====================  ====================  ====================
+
+.. table:: Gated and free sinks of ``clk`` by unit at slow, in ns (release_2_0 layout)
+
+   ========================================  =====  ====  ======  ======  =============
+   Unit and sinks                            Gates  Pins  Latest  Spread  Skew with OCV
+   ========================================  =====  ====  ======  ======  =============
+   ``u_core.g_link[*].u_link_buffer`` free   0      732   3.739   0.327   0.519
+   ``u_core.g_link[*].u_link_buffer`` gated  540    2118  3.734   0.311   0.495
+   ``u_core.g_link[*].u_link_rx`` free       0      498   3.724   0.195   0.392
+   ``u_core.g_link[*].u_link_rx`` gated      36     144   3.633   0.192   0.363
+   ``u_core.u_bunch_window`` free            0      165   3.663   0.296   0.455
+   ``u_core.u_bunch_window`` gated           91     359   3.710   0.282   0.456
+   ``u_core.u_coinc_window`` free            0      75    3.644   0.062   0.234
+   ``u_core.u_coinc_window`` gated           404    1562  3.747   0.338   0.446
+   ``u_core.u_config_regs`` free             0      10    3.658   0.076   0.256
+   ``u_core.u_config_regs`` gated            309    1229  3.713   0.301   0.465
+   ``u_core.u_core_reset`` free              0      2     3.608   0.002   0.002
+   ``u_core.u_merge_tree`` free              0      308   3.691   0.162   0.306
+   ``u_core.u_merge_tree`` gated             93     368   3.678   0.238   0.374
+   ``u_core.u_out_fifo`` free                0      95    3.661   0.249   0.291
+   ``u_core.u_out_fifo`` gated               60     228   3.661   0.279   0.367
+   ``u_core.u_out_port`` free                0      36    3.658   0.129   0.262
+   ``u_core.u_out_port`` gated               6      24    3.577   0.069   0.118
+   ========================================  =====  ====  ======  ======  =============
 
 Each SRAM is a single clock pin, so only its arrival is given. The forwarded
-clock's chain takes its input at the output flops' leaf, 0.042 ns (slow),
-0.028 ns (typical) and 0.017 ns (fast) before the latest output flop, so
+clock's chain takes its input at the output flops' leaf, 0.052 ns (slow),
+0.048 ns (typical) and 0.036 ns (fast) before the latest output flop, so
 ``out_clk`` and the port data leave the tree together.
 
 The link and ring trees are local to their pads. Each link's four lane
 capture flops take their clock from the link's clock mux through a branch of
 their own, timed to arrive within 0.3 ns of the mean of the link's registers
-(Bivalve-ROC specification, section Link inputs). At slow the lanes' clock
-arrives 1.22 to 1.58 ns after the link's clock pin, depending on the link,
-and the latest flop of each link 1.57 to 1.87 ns after it.
+(Bivalve-ROC specification, section Link inputs). In the flow's tree stage
+at slow the lanes' clock arrived 1.22 to 1.42 ns after the link's clock edge,
+against a mean of 1.45 to 1.68 ns for the link's registers (run
+release_2_0).
 
 The sign-off command gives figures of its own. Its ``clock_skew_ns`` is the
 spread of all sink arrivals of one clock in any mode. In run s4_signoff it
@@ -550,7 +597,9 @@ Hand-off views
 ==============
 
 ``make handoff`` writes every view of the routed layout into
-``build/handoff`` and then runs ``make check-handoff``. From a clean checkout
+``build/handoff`` and then runs ``make check-handoff``. In run release_2_0,
+``make signoff`` wrote the views of the release 2.0 layout that way, and the
+check passed. From a clean checkout
 it first builds the layout. To write the views of a layout built in another
 folder, pass ``FINAL_ODB``, ``FINAL_DEF`` and ``HANDOFF_GDS`` to make, and
 never ``FINAL_GDS``, which would make the GDS rule rebuild that file. In

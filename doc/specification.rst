@@ -12,9 +12,11 @@ through a daisy-chained register ring.
 
 The chip is built in IHP SG13G2 as one wire-bonded die with 90 pads. It is
 implemented flat, as one level named ``bivalve_roc`` whose core module is
-``roc_core``. It holds about 44,300 standard cells as synthesized, against
-the requirements' estimate of about 32,000 (see `Coincidence window`_), and
-eight single-port SRAMs. The six link receivers are
+``roc_core``. Release 2.0 holds 35,303 standard cells as synthesized
+(44,613 in release 1.1, whose registers with an enable each had a
+multiplexer where release 2.0 has a clock gate), against the requirements'
+estimate of about 32,000 (see `Coincidence window`_), and eight
+single-port SRAMs. The six link receivers are
 six instances of one module.
 
 The planned size below comes from trial syntheses of each unit at the
@@ -23,7 +25,8 @@ slow corner with registers kept and no scan, with ``WINDOW_DEPTH`` at 16
 RTL freeze and to 44,302 cells (10,442 registers) after the deframer change
 listed below, which added about 800 cells to the six link receivers. Scan,
 the clock trees, the reset and scan enable trees and repair add about 30% in
-layout.
+layout. The table gives the plan of release 1.0, before the clock gates of
+release 2.0.
 
 .. table:: Planned size by unit
 
@@ -1151,6 +1154,12 @@ the gates replace only the lowest level of buffers. The estimate clears the
 very little, so the sign-off's power figure after the first layout decides
 whether the reserve above is needed. The spare cells (see `Floorplan`_) have
 their inputs tied and draw only leakage.
+
+The release 2.0 layout draws 66.02 mW on the workload (run release_2_0),
+14.87 mW less than release 1.1, so the reserve was not needed. The registers
+saved 15.3 mW, more than estimated, and the clock tree drew 0.6 mW more
+instead of the estimated 3 mW less, because of the gate copies that the
+clock tree needs (see `Gates in the tree`_).
 
 Timing budgets
 ==============

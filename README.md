@@ -10,28 +10,30 @@ a 24-bit source-synchronous port. A daisy-chained register ring on its own
 flat level, `bivalve_roc`, in IHP SG13G2 at 100 MHz, with eight SRAMs and 90
 wire-bonded pads.
 
-![routed layout of release 1.1](doc/layout_eco1.png)
+![routed layout of release 2.0](doc/layout.png)
 
-The picture shows the routed layout of release 1.1 (run release_1_1, commit
-2dd6a05): the six link buffers in rows at the north-west, the bunch table
-at the north-east, the output FIFO at the south-east, the logic in the
+The picture shows the routed layout of release 2.0 (`make layout-picture`,
+run release_2_0): the six link buffers in rows at the north-west, the bunch
+table at the north-east, the output FIFO at the south-east, the logic in the
 channels and the east column, and the pad ring.
 
 ## Status
 
-**Release 1.1 is the last signed-off release** (commit 2dd6a05, run
-[release_1_1](runs/release_1_1.rst)). It is release 1.0 with ECO 1, which
-adds the hysteresis of `busy` and the register `BUSY_HYSTERESIS` at 0x406
-([doc/eco1.rst](doc/eco1.rst)); [runs/eco1_busy_hysteresis.rst](runs/eco1_busy_hysteresis.rst)
-records the ECO. The figures in the table below are release 1.1's, from run
-release_1_1 at commit be96fb7.
+**Release 2.0 is signed off.** From a clean checkout of commit d2de94d,
+`make signoff SIGNOFF_ARGS=--record` built the chip to its GDS, the `signoff`
+command ended in **SIGNOFF PASS** (29 checks, the power goal among them),
+and the project's own checks all passed (run
+[release_2_0](runs/release_2_0.rst)). Every figure below comes from that
+run. The release bars (`make release`) have not run on this layout yet.
 
-**The main line now builds release 2.0, which is not signed off yet.** ECO 1
-is merged into the RTL, the chip testbench, the reference models and the
-unit benches, so `make` builds the busy hysteresis from the RTL on a new
-layout. Release 2.0 recovers power on that new base layout (specification,
-section Power). Until it passes, the items that stand open are rows of
-`tb/pending`.
+Release 2.0 has release 1.1's function, with ECO 1 merged into the RTL, on a
+new base layout that recovers power. 121 clock gates take 4,647 more
+registers off the free-running clock, and the chip draws 66.0 mW on the
+workload against 80.9 mW in release 1.1 (goal 68.0 mW; specification,
+section Power). The layout carries 490 spare cells for metal-only fixes.
+[runs/power_recovery.rst](runs/power_recovery.rst) records the power work:
+the plan, the gates, the clock tree behind them, the figures by unit and
+group before and after, and what failed on the way.
 
 How to rebuild the earlier releases (a clone holds no tags, so name the
 commits):
@@ -47,35 +49,34 @@ limits, which hold release 1.1's chip testbench: their `tb/` is release
 1.0's, without the hysteresis cases. Their other checks are as their run
 records give them.
 
-| target | specification | release 1.1, measured (commit be96fb7) | run |
+| target | specification | release 2.0, measured | run |
 |---|---|---|---|
-| core clock | 100 MHz at slow, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.269 ns (func, slow), +0.558 ns (typ), +0.290 ns (fast), TNS 0 (release 1.0: +0.283 ns at slow) | release_1_1 |
-| scan shift | 20 MHz | setup slack +4.798 ns (shift, slow) | release_1_1 |
-| hold | 0.05 ns uncertainty, slow and fast | hold slack +0.108 ns (func, fast), +0.357 ns (slow); shift +0.108 ns (fast) | release_1_1 |
-| clock insertion | at most 3.5 ns from the pad | 3.140 ns slow, 2.035 ns typ, 1.416 ns fast | release_1_1 (clock report) |
-| clock skew | at most 0.6 ns over core flops and SRAM clock pins | 0.406 ns slow, 0.246 ns typ, 0.157 ns fast without derates; 0.551 ns slow, 0.340 ns typ, 0.219 ns fast with OCV | release_1_1 (clock report) |
-| link ports | registers within 0.5 ns of their clock's mean | 0.312 ns worst | release_1_1 |
-| hold buffers | under 8% of cell area | 1.59% | release_1_1 (stage reports) |
-| IR drop | 3% per rail | 0.49% (5.9 mV) | release_1_1 |
-| current density | DC limits of the technology LEF | worst 0.316 of 1 mA/um (Metal1) | release_1_1 |
-| power | none set | 80.9 mW on the workload (pads 29.2 mW) | release_1_1 |
-| DRC, LVS | clean, fill to density | 0 markers (check pass), LVS pass | release_1_1 |
-| routing | no overflow, no violations, signals up to Metal5, pads on TopMetal2 | 0 router violations, routing check pass | release_1_1 |
-| merge rate | 100% | 100.0 (`FIGURE merge_rate_pct`) | release_1_1 (bench) |
-| output rate | 50 M frames/s | 50.0 (`FIGURE output_mevents_per_s`) | release_1_1 (bench) |
-| coverage | 90% of lines and branches | 100% lines, 99.7% branches | release_1_1 |
-| mutants | 26 of 30, 14 of 20 control; every mutant of the ECO's new lines | 93.3% overall, 100% of control; 12 of 12 new-line mutants caught (faults) | release_1_1 |
-| ECO frozen items | ports, pins, pin order, outline, placement and clock tree of release 1.0, exceptions named | frozen check pass: 690 removed cells and 14 new clock-tree cells excepted | release_1_1 |
-| ECO size (goals) | at most 1,700 cells added, 1,200 removed, 50 resized, 0 moved, 4,000 nets rerouted | 1,136 added, 690 removed, 0 resized, 0 moved, 3,304 nets rerouted | release_1_1 |
-| ECO equivalence | ECO netlist equal to the patched RTL | proved (`make eco1-equiv`, and the sign-off's equiv and rtl checks) | release_1_1 |
-| cells | about 32,000 (estimate) | 44,581 synthesized (44,270 in release 1.0) at `WINDOW_DEPTH` 16, 58,797 placed | release_1_1 |
-| utilization | 52% | 52.7% routed | release_1_1 |
-| die | 3114.72 um square, fixed at RTL freeze | core 2388.96 um, die 3114.72 um (9,701,481 um2) | release_1_1 |
+| core clock | 100 MHz at slow, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.694 ns (func, slow), +0.394 ns (typ), +0.173 ns (fast), TNS 0 (release 1.1: +0.269 ns at slow, +0.290 ns at fast) | release_2_0 |
+| scan shift | 20 MHz | setup slack +4.532 ns (shift, slow) | release_2_0 |
+| hold | 0.05 ns uncertainty, slow and fast | hold slack +0.118 ns (func, fast), +0.331 ns (slow); shift +0.118 ns (fast) | release_2_0 |
+| power | at most 68.0 mW on the workload (goal of release 2.0) | 66.0 mW: clock tree 15.0, registers 16.5, logic 1.2, SRAMs 4.2, pads 29.2 (release 1.1: 80.9 mW) | release_2_0 |
+| clock insertion | at most 3.5 ns from the pad | 3.291 ns slow, 2.130 ns typ, 1.486 ns fast, from the clk pad's input (3.747 ns at slow from the clock's edge at the port, the board's driver model included) | release_2_0 (clock report) |
+| clock skew | at most 0.6 ns over core flops and SRAM clock pins, gated or not | 0.380 ns slow, 0.263 ns typ, 0.197 ns fast without derates; 0.562 ns slow, 0.385 ns typ, 0.281 ns fast with OCV | release_2_0 (clock report) |
+| link ports | registers within 0.5 ns of their clock's mean | 0.304 ns worst | release_2_0 |
+| hold buffers | under 8% of cell area | 2.79% | release_2_0 (stage reports) |
+| IR drop | 3% per rail | 0.33% (4.0 mV) | release_2_0 |
+| current density | DC limits of the technology LEF | worst 0.249 of 1 mA/um (Metal1) | release_2_0 |
+| DRC, LVS | clean, fill to density | 0 markers (check pass), LVS pass | release_2_0 |
+| routing | no overflow, no violations, signals up to Metal5, pads on TopMetal2 | 0 router violations, routing check pass | release_2_0 |
+| merge rate | 100% | 100.0 (`FIGURE merge_rate_pct`) | release_2_0 (bench) |
+| output rate | 50 M frames/s | 50.0 (`FIGURE output_mevents_per_s`) | release_2_0 (bench) |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches | release_2_0 |
+| mutants | 26 of 30, 14 of 20 control; every mutant of the hysteresis lines and of the gates' enables | 90% overall (27 of 30), 100% of control; 12 of 12 hysteresis and 40 of 40 enable mutants caught (faults) | release_2_0 |
+| gated netlist | equal to the ungated RTL of release 1.1's function | proved (`make equiv-gating`, exit 0) | CI at b75c818 |
+| cells | about 32,000 (estimate) | 35,271 synthesized by the sign-off's count at `WINDOW_DEPTH` 16 (44,581 in release 1.1), 55,064 placed, 490 of them spares | release_2_0 |
+| utilization | 52% | 52.8% routed | release_2_0 |
+| die | 3114.72 um square, fixed at RTL freeze | core 2388.96 um, die 3114.72 um (9,701,481 um2) | release_2_0 |
 
 The cell count is the requirements' estimate. At `WINDOW_DEPTH` 16, the
-smallest depth they accept, the design synthesizes to about 44,300 cells in
-release 1.0 and 44,613 with ECO 1; the specification breaks the planned size
-down by unit.
+smallest depth they accept, the design synthesizes to 35,303 cells in
+release 2.0, whose clock gates replaced the enable multiplexers of 4,647
+registers (44,613 in release 1.1); the specification breaks the planned
+size down by unit.
 
 Closed: the RTL with unit benches, the Murphi models, the reference model,
 the chip's self-checking testbench and its probes of the output port and the
@@ -88,29 +89,56 @@ the routed database, the GDS with seal ring and fill, the hand-off views with
 their check, and the project's own checks (utilization, current density, pad
 list and bonding diagram, scan shift, four-state reset, clock report with and
 without OCV, hold-buffer share, and a stricter antenna deck on the whole
-GDS), each seen to fail on a bad input. For release 1.1: the specification
-of the change and its review (findings E1 to E10 in
-[doc/design_review.rst](doc/design_review.rst)), the RTL and test patch,
-the functional ECO stage with its own sign-off configuration, the ECO
-netlist proved equal to the patched RTL, twelve mutants of the new lines
-caught, and the hand-off views written from the ECO layout. The hand-off
-SPEF's capacitance was traced against the sign-off's extraction and now
-reads a median 4.1% above it (was 8.7%), with the cause in
-[doc/integration.rst](doc/integration.rst), section Hand-off views.
+GDS), each seen to fail on a bad input. Release 1.1 added the busy
+hysteresis as a functional ECO (findings E1 to E10). Release 2.0 adds: ECO 1
+merged into the RTL and tests; the power plan and its review (findings P1 to
+P10 in [doc/design_review.rst](doc/design_review.rst)); 121 clock gates
+through the `clock_gate` wrapper; `make equiv-gating`, which proves the
+gated netlist equal to the ungated RTL register by register; 40 mutants of
+the gates' enables as faults, each caught by `make gating-tests`; a unit
+bench of the OR of several links' busy under hysteresis; gate copies beside
+their registers and a clock report split into gated and free sinks; the
+flow's own extraction with the technology's cut resistances, the sign-off's
+extraction engine and its capacitance factors; 490 spare cells; the power by
+unit (`make power-by-unit`) and a wire density map (`make wire-map`).
 
-Open: release 2.0's power recovery (specification, section Power). The
-project's list of open items is `tb/pending`, which holds the row `*` while
-that work stands open; at release 1.1 the list was empty and the release
-bars left nothing open. Checks left out or limited are listed in
+Open: the release bars (`make release`) did not run on the release 2.0
+layout in this session; the next step is `make release` on the build of run
+release_2_0, whose figures `runs/signoff.csv` now holds. The placement was
+not re-planned (runs/power_recovery.rst, section Not done). `tb/pending`
+holds no row. Checks left out or limited are listed in
 [doc/integration.rst](doc/integration.rst), section Checks not run: the
 kit's extra DRC rules, and DRC and LVS inside the SRAMs and pad cells, which
 are black boxes. The pad inputs have no gate area in the kit's LEF, so the
 antenna checks of the router and of the sign-off do not judge them.
 `make antenna-strict`, a stricter copy of the kit's KLayout antenna deck,
-found 0 markers on the GDS of both releases.
+found 0 markers on the GDS of releases 1.0 and 1.1 and was not run on
+release 2.0's.
 
 Weaknesses that stay listed:
 
+- The tree builder's result is not stable on this design. Trees with the
+  same settings on two placements that differed only in register names gave
+  3.160 and 3.696 ns of insertion, and 0.599 and 0.655 ns of skew with OCV,
+  at slow. The kept tree meets both limits with 0.038 ns to spare on
+  the skew with OCV; a later change of the placement may need another tree.
+- The clock report counts insertion from the `clk` pad's input since
+  release 2.0; the figure from the clock's edge at the port, with the
+  constraints' model of the board's driver, is 3.747 ns at slow, over
+  the 3.5 ns. Release 1.1's 3.140 ns was counted from the port, at the
+  nominal capacitance.
+- The 1,626 gate copies cost about 5 mW of clock tree power: the
+  sign-off's clock tree figure was 9.53 mW on the first gated layout
+  without them and is 15.00 mW now.
+- The sign-off's mutant check leaves the merge node's skid enable widened to
+  every take as a survivor. The skid's contents are read only behind its
+  valid flag, so no port sees it; `make equiv-gating`, which compares every
+  register, would.
+- The equivalence case with one changed gate passes when the checker ends
+  without an answer but names the changed gate; behind the clock gates it
+  no longer finds the trace within its budget.
+- The registers that load in every cycle and are read behind a valid bit
+  (about 3 mW) stay ungated.
 - Three or more bad headers at the true position within 8 rounds can still
   let a payload group that imitates a header win the deframer's hunt
   (Bivalve-ROC specification, section Link receiver).
@@ -119,20 +147,12 @@ Weaknesses that stay listed:
   sees them.
 - The probe's run-arm case forces the port's input rather than writing the
   ring.
-- The hysteresis cases check `busy` after the fill settles, because the
-  cycle in which the fill changes cannot be seen at the ports; the two-cycle
-  bound is checked for register writes only. Only one link fills in them.
-- The release flow's own extracted timing (stage reports, timing ECO stage)
-  uses the via resistances of the layout database, a tenth of the
-  technology's, and the router's current extraction engine. Its setup slack
-  is therefore optimistic. ECO 1's stage and the hand-off views use the
-  technology's via resistances and the engine that matches the sign-off's
-  coupling; the remaining 4% of capacitance is via and patch metal that the
-  router's extractor counts and the sign-off's does not.
+- The hysteresis cases of the chip testbench check `busy` after the fill
+  settles and fill one link; the unit bench `busy_links_tb` checks the OR of
+  three links, but copies roc_core's threshold selection and reads the fill
+  from inside the buffers.
 - The south-west of the core stays nearly empty, while the link buffers'
-  logic crowds under the SRAM stack. The worst setup path of release 1.1
-  (+0.269 ns at slow) runs from the settings to a link's busy flop through the new
-  release mark.
+  logic crowds under the SRAM stack (`doc/wire_density.png`).
 
 ## Use
 
@@ -159,6 +179,9 @@ before it writes the views, in about 10 minutes with 4 threads.
 | `make eco-case` | an ECO round on a routed copy with a raised hold target, which must repair it |
 | `make signoff SIGNOFF_ARGS=--record` | from a clean checkout: the chip to its GDS, the `signoff` command (writing `runs/signoff.csv`), the project's own checks and the hand-off views |
 | `make release` | the `signoff` command with the release bars, after `make signoff` |
+| `make equiv-gating` | the gated synthesized netlist proved equal, register by register, to the ungated RTL of commit 4398770 (release 1.1's function) |
+| `make gating-tests` | the unit benches that see a gated register lose an update (the sign-off's faults run it on each mutant of a gate's enable) |
+| `make wire-map`, `make power-by-unit` | the wire density map of the placed layout (`doc/wire_density.png`), and the power of the last sign-off run by unit and group |
 | `make hysteresis-tests` | the chip bench's hysteresis cases and the settings benches (the sign-off's faults run it on each mutant of the hysteresis lines) |
 | `make probe` | the chip testbench with probes on the output FIFO's frame starts and every SRAM's controls |
 | `make signoff-checks` | the project's own checks on the layout that exists |
