@@ -30,10 +30,10 @@ Runs
         handoff          passed after 19 s
       9 passed, 0 failed
 
-   The command's checks::
+   The command's checks, less the lock check's line (not applicable in the
+   clone)::
 
       N/A   frozen       the configuration freezes nothing
-      N/A   lock         there is no ../shared/lock, so nothing was compared
       N/A   rebuilt      no [[rebuilt]] view is listed
       PASS  design       14 of 14 items passed, 1 s
       PASS  size         2 of 2 items passed, 8 s
