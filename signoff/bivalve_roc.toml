@@ -401,3 +401,12 @@ says = "gating-tests: FAILED"
 patch = "tests/cases/gating_fault_out_port_low_orbit.patch"
 command = "make --no-print-directory gating-tests"
 says = "gating-tests: FAILED"
+
+# Survivor of the mutant check of release 2.0 (bit 0 of node n0's last taken
+# link stuck at 1). It shows only when link 1 returns at the time of link 0's
+# last take, which the merge tree bench now does at each level-1 node.
+
+[[fault]]
+patch = "tests/cases/mutant_fault_merge_tree_candidate_link.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"

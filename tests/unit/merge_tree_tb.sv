@@ -541,6 +541,53 @@ module merge_tree_tb;
     wait_drained(200, "return");
   endtask
 
+  // S3 tie: the odd link of a level 1 node returns at the time of the even
+  // link's last take, so only the link number decides the join
+  task automatic test_tie_join(input int node);
+    int        even;
+    int        odd;
+    int        late_before;
+    int        odd_before;
+    roc_time_t tie;
+    even = 2 * node;
+    odd  = even + 1;
+    tie  = 24'd200;
+    $display("S3 link %0d returns at the time of link %0d's last take", odd, even);
+    restart();
+    enable[odd] = 1'b0;
+    join_all(24'd100);
+
+    // take one record of the even link at level 1
+    send_queue[even].push_back(hit(tie, even, 1));
+    idle(8);
+    check(high_valid && high_time == tie && high_link == 3'(even),
+          $sformatf("high mark %h link %0d, expected %h link %0d", high_time, high_link, tie, even));
+
+    // an earlier time is late whatever the link
+    enable[odd] = 1'b1;
+    late_before = late_drops[odd];
+    odd_before  = link_records_out[odd];
+    send_queue[odd].push_back(hit(tie - 24'd1, odd, 1));
+    idle(8);
+    check(late_drops[odd] == late_before + 1, $sformatf("link %0d record before the high mark dropped as late", odd));
+    check(!head_present[odd], $sformatf("link %0d still absent", odd));
+
+    // the same time with the higher link is after the high mark
+    send_queue[odd].push_back(hit(tie, odd, 2));
+    idle(8);
+    check(late_drops[odd] == late_before + 1,
+          $sformatf("link %0d record at the high mark's time dropped as late", odd));
+    check(head_present[odd], $sformatf("link %0d joins at the high mark's time", odd));
+
+    // drain, the even link's record first
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(24'd1000));
+    end
+    wait_sent(100);
+    wait_drained(200, "tie join");
+    check(link_records_out[odd] == odd_before + 1, $sformatf("link %0d record at the high mark's time merged", odd));
+  endtask
+
   // S3 race: the return lands at every offset around a level 1 take
   int race_joins = 0;
   int race_lates = 0;
@@ -841,6 +888,9 @@ module merge_tree_tb;
     test_hits_only();
     test_unlock();
     test_return();
+    for (int node = 0; node < 3; node++) begin
+      test_tie_join(node);
+    end
     $display("S3 join race at offsets -8 to 7 against records and markers of links 2 and 4");
     for (int racer = 2; racer <= 4; racer += 2) begin
       for (int kind = 0; kind < 2; kind++) begin
