@@ -151,6 +151,7 @@ checks-cases:
 		echo "checks-cases: the antenna cases could not be written"; tail -5 $(CHECKS_BUILD)/cases/antenna_write.log; \
 		failed=$$((failed + 1)); \
 	fi; \
+	$(call expect_failure,wire_power_silent,python3 checks/wire_power.py $(CASES)/wire_power_silent,FAIL driver u_drive_b.X of net net_b has no activity); \
 	$(call expect_failure,eco1_removed_short,python3 eco/frozen_except.py --report $(CASES)/eco1_removed_report.txt \
 		--toml $(CASES)/eco1_removed_short.toml,FAIL .* 1 removed cells not listed (_10002_)); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -214,3 +215,8 @@ POWER_BEFORE ?=
 .PHONY: power-by-unit
 power-by-unit:
 	python3 checks/power_by_unit.py $(SIGNOFF_OUT)/power/instances.tsv $(POWER_BEFORE)
+
+# Switching power of the routed wires of the last sign-off run, by driver group
+.PHONY: wire-power
+wire-power:
+	python3 checks/wire_power.py $(SIGNOFF_OUT)

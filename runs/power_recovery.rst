@@ -226,16 +226,56 @@ stands under other logic. The clock tree of this table counts buffers,
 inverters and gates by cell; the sign-off's group also counts the clock
 nets' own switching.
 
+Placement
+---------
+
+The placement was not re-planned, because the wires no longer carry enough
+power, delay or congestion to pay for it. The wire density maps of the
+ungated RTL and of release 2.0 on the same floorplan
+(``doc/wire_density_before.png``, ``doc/wire_density.png``, ``make
+wire-map``) show the same crowding under the SRAM stack and in the channel
+below the top row, and the same empty south-west. The half-perimeter wire
+length fell from 4.058 m to 3.780 m with the enable multiplexers, and 3.1%
+of the core tiles are above half of the map's scale in both.
+
+``make wire-power`` splits the switching power of the routed wires of run
+release_2_0 by the group of each net's driver, from the sign-off's typical
+SPEF and workload activity (0.5 C V^2 per transition, as the sign-off's
+power analysis counts it):
+
+.. table:: Wire switching power of release 2.0 on the workload, typical corner (run release_2_0)
+
+   ============  ======  =======  =======  ================
+   Driver group  Nets    Wire pF  Wire mW  All switching mW
+   ============  ======  =======  =======  ================
+   Clock tree    7,118   48.1     2.847    6.722
+   Registers     10,460  143.0    0.240    0.470
+   Logic         37,081  366.9    0.460    0.848
+   SRAMs         377     3.7      0.002    0.003
+   Pads          38      0.4      0.006    18.277
+   Total         55,074  562.1    3.555    26.320
+   ============  ======  =======  =======  ================
+
+Of the 26.3 mW of switching power, the pads' board load takes 18.3 mW and
+the wires 3.6 mW. The data wires of registers and logic hold 510 pF but
+switch rarely on the workload, for 0.70 mW. The clock wires hold 48 pF and
+switch in every cycle, for 2.85 mW. A re-plan that shortened every wire by
+a fifth would therefore save about 0.7 mW, half of it only if the clock
+tree shrank as much, against the 1.98 mW that the goal already leaves.
+
+Timing and routing do not ask for it either. The worst setup paths of
+release 1.1 ran between the link buffers under the SRAM stack, at +0.269 ns
+at slow. In run release_2_0 the worst path into a register, from link
+buffer 0's head record to link buffer 1's, has +1.018 ns, and the worst
+path of all (+0.694 ns) runs from the output port's registers to their
+pads. Global routing ended with no overflow at 8.95% of the
+resources. A new placement would also need a new clock tree, which on this
+design varies by more than the kept tree's 38 ps of skew margin from one
+placement to the next (section Clock tree experiments).
+
 Not done
 --------
 
-* The placement was not re-planned. The wire density maps of the ungated
-  RTL and of release 2.0 on the same floorplan (``doc/wire_density_before.png``,
-  ``doc/wire_density.png``, ``make wire-map``) show the same crowding under
-  the SRAM stack and in the channel below the top row, and the same empty
-  south-west. The half-perimeter wire length fell from 4.058 m to 3.780 m
-  with the enable multiplexers, and 3.1% of the core tiles are above half
-  of the map's scale in both.
 * The registers that load in every cycle and are read behind a valid bit
   (about 3 mW, specification section Power) stay ungated: the goal was met
   without them.
