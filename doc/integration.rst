@@ -748,9 +748,9 @@ Checks not run
                                          cells, bond pads and SRAMs drawn in full. It ran on the GDS of
                                          run s6_signoff and twice on the layout of release 1.0, once from
                                          the first pass and once from run release_1_0, and once on the
-                                         GDS of release 1.1 from a build equal to run release_1_1's. Each
-                                         time it found 0 markers in 31 rule categories, in 22 to 25
-                                         minutes.
+                                         GDS of release 1.1 from a build equal to run release_1_1's, and
+                                         once on the GDS of run release_2_0. Each time it found 0 markers
+                                         in 31 rule categories, in 19 to 25 minutes.
    The flow's own extracted timing       Release 1.0's stage reports and timing ECO stage extract with the
                                          via resistances of the layout database, which are the flow's
                                          wire-estimate values, a tenth of the technology LEF's, on the

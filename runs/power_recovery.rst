@@ -279,4 +279,3 @@ Not done
 * The registers that load in every cycle and are read behind a valid bit
   (about 3 mW, specification section Power) stay ungated: the goal was met
   without them.
-* ``make release`` did not run on the release 2.0 layout in this session.

@@ -1,15 +1,17 @@
 Release 2.0 of bivalve_roc
 ==========================
 
-**Verdict: SIGNOFF PASS, and every check of the project's own passed.**
-``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit
-d2de94d (run r8, called release_2_0 in the documents). It built the chip to
-its GDS, ran the sign-off command, which passed 29 checks with the power
-goal among them, and ran the project's own checks, which all passed. The
-lock check was not applicable there, since the clean checkout stood outside
-the project's folder with the locked limits; ``make lock`` in the project
-passed it on the same sources. ``make release`` did not run on this layout in this
-session. ``tb/pending`` holds no row.
+**Verdict: SIGNOFF PASS with the release bars, and every check of the
+project's own passed.** ``make signoff SIGNOFF_ARGS=--record`` ran from a
+clean checkout of commit d2de94d (run r8, called release_2_0 in the
+documents). It built the chip to its GDS, ran the sign-off command, which
+passed 29 checks with the power goal among them, and ran the project's own
+checks, which all passed. ``make release`` then ran the release bars on
+that build and ended in SIGNOFF PASS, with the figures equal to the record
+(run release_2_0_bars). The lock check was not applicable in either run,
+since the clean checkout stood outside the project's folder with the locked
+limits; ``make lock`` in the project passed it on the same sources.
+``tb/pending`` holds no row.
 
 Runs
 ----
@@ -73,6 +75,31 @@ Runs
    layout failed the drc check on Metal3 density and the clock report, and
    whose fill and clock tree settings changed after it (runs/power_recovery.rst).
 
+``make release NUM_CORES=10`` on the build of run r8 (release_2_0_bars)
+   Started 2026-12-25 16:51 UTC and ended 18:04 UTC, while other runs used
+   up to five more cores. The command's checks that differ from the run
+   above, and its verdict::
+
+      PASS  lvs          27 of 27 items passed, 2267 s
+      PASS  gatesim      16 of 16 items passed, 3314 s
+      PASS  power        10 of 10 items passed, 4082 s
+      PASS  faults       52 of 52 items passed, 206 s
+      PASS  record       17 of 17 items passed, 0 s
+      SIGNOFF PASS bivalve_roc: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+   Its figures equal run release_2_0's (power 66.024 mW, setup slack
+   0.173 ns, hold slack 0.118 ns, wire length 3.9448 m). The same three
+   mutants survived as in run release_2_0.
+
+``signoff run signoff/bivalve_roc.toml --only faults -j 2`` at 99e6630
+   On a fresh clone, after the merge tree bench got the case that catches
+   the third surviving mutant and that mutant became a fault::
+
+      PASS  faults       53 of 53 items passed, 173 s
+
+``make antenna-strict ANTENNA_THREADS=4`` on the GDS of run r8
+   Passed, 0 markers in 31 rule categories, in 1,150 s.
+
 CI (``.ci/run`` on a clean clone, empty home folder, 4 cores) at b75c818
    12 steps passed in 1,524 s while run r8 shared the machine; the sign-off
    function groups were the longest step.
@@ -109,10 +136,15 @@ the sign-off's slow capacitance (3.747 ns from the port). The skew with OCV
 meets its 0.6 ns with 38 ps to spare. Coverage is 100% of lines and 99.72%
 of branches; the mutant check caught 27 of 30 (90%) and 20 of 20 in control
 logic, and the faults 52 of 52 (12 of the hysteresis lines, 40 of the gates'
-enables).
+enables). The three survivors are the two SRAM read enables, which only
+``make probe`` sees, and bit 0 of merge node 0's last taken link stuck at
+1, which shows only when link 1 returns at exactly the time of link 0's
+last take. The merge tree's unit bench now has that case, and the mutant is
+the 53rd fault (commit 99e6630).
 
 Not run
 -------
 
-* ``make release``, the release bars on this layout.
-* ``make antenna-strict`` on the release 2.0 GDS.
+* A clean ``make signoff`` of a commit after d2de94d. The later commits
+  change records, documents, the unit benches, the equivalence target of
+  the gated netlist and the faults, but no file of the layout's build.

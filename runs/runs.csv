@@ -73,5 +73,6 @@ r6_first_signoff,release 2.0 at a6b78c3; clean make signoff,full sign-off (rtl c
 r6_first_signoff,release 2.0 at a6b78c3; clean make signoff,full sign-off (rtl check error; scan check failed on spares),func,fast,0.227,0.000,0.125,0,0,35303,1131915,52.7,power_recovery.rst
 r7_second_signoff,release 2.0 at 550acbf; clean make signoff,full sign-off (drc M3Fil.h failed; clock report failed),func,slow,0.845,0.000,0.354,0,1,35303,1135640,52.7,power_recovery.rst
 r7_second_signoff,release 2.0 at 550acbf; clean make signoff,full sign-off (drc M3Fil.h failed; clock report failed),func,fast,0.266,0.000,0.120,0,1,35303,1135640,52.7,power_recovery.rst
-release_2_0,release 2.0; clean make signoff at d2de94d,full sign-off (SIGNOFF PASS; release bars not run),func,slow,0.694,0.000,0.331,0,0,35303,1138990,52.8,release_2_0.rst
-release_2_0,release 2.0; clean make signoff at d2de94d,full sign-off (SIGNOFF PASS; release bars not run),func,fast,0.173,0.000,0.118,0,0,35303,1138990,52.8,release_2_0.rst
+release_2_0,release 2.0; clean make signoff at d2de94d,full sign-off (SIGNOFF PASS),func,slow,0.694,0.000,0.331,0,0,35303,1138990,52.8,release_2_0.rst
+release_2_0,release 2.0; clean make signoff at d2de94d,full sign-off (SIGNOFF PASS),func,fast,0.173,0.000,0.118,0,0,35303,1138990,52.8,release_2_0.rst
+release_2_0_bars,release 2.0; make release on the build of run release_2_0,release bars (SIGNOFF PASS),func,fast,0.173,0.000,0.118,0,0,35303,1138990,52.8,release_2_0.rst

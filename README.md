@@ -24,7 +24,8 @@ channels and the east column, and the pad ring.
 command ended in **SIGNOFF PASS** (29 checks, the power goal among them),
 and the project's own checks all passed (run
 [release_2_0](runs/release_2_0.rst)). Every figure below comes from that
-run. The release bars (`make release`) have not run on this layout yet.
+run. `make release` then ran the release bars on that build and ended in
+SIGNOFF PASS with the same figures (run release_2_0_bars).
 
 Release 2.0 has release 1.1's function, with ECO 1 merged into the RTL, on a
 new base layout that recovers power. 121 clock gates take 4,647 more
@@ -66,7 +67,7 @@ records give them.
 | merge rate | 100% | 100.0 (`FIGURE merge_rate_pct`) | release_2_0 (bench) |
 | output rate | 50 M frames/s | 50.0 (`FIGURE output_mevents_per_s`) | release_2_0 (bench) |
 | coverage | 90% of lines and branches | 100% lines, 99.7% branches | release_2_0 |
-| mutants | 26 of 30, 14 of 20 control; every mutant of the hysteresis lines and of the gates' enables | 90% overall (27 of 30), 100% of control; 12 of 12 hysteresis and 40 of 40 enable mutants caught (faults) | release_2_0 |
+| mutants | 26 of 30, 14 of 20 control; every mutant of the hysteresis lines and of the gates' enables | 90% overall (27 of 30), 100% of control; 12 of 12 hysteresis and 40 of 40 enable mutants caught (faults); 53 of 53 faults with the merge tree's survivor at 99e6630 | release_2_0, faults at 99e6630 |
 | gated netlist | equal to the ungated RTL of release 1.1's function | proved (`make equiv-gating`, exit 0) | CI at b75c818 |
 | cells | about 32,000 (estimate) | 35,271 synthesized by the sign-off's count at `WINDOW_DEPTH` 16 (44,581 in release 1.1), 55,064 placed, 490 of them spares | release_2_0 |
 | utilization | 52% | 52.8% routed | release_2_0 |
@@ -100,20 +101,18 @@ bench of the OR of several links' busy under hysteresis; gate copies beside
 their registers and a clock report split into gated and free sinks; the
 flow's own extraction with the technology's cut resistances, the sign-off's
 extraction engine and its capacitance factors; 490 spare cells; the power by
-unit (`make power-by-unit`) and a wire density map (`make wire-map`).
+unit (`make power-by-unit`), a wire density map (`make wire-map`) and the
+wires' switching power by driver group (`make wire-power`).
 
-Open: the release bars (`make release`) did not run on the release 2.0
-layout in this session; the next step is `make release` on the build of run
-release_2_0, whose figures `runs/signoff.csv` now holds. The placement was
-not re-planned (runs/power_recovery.rst, section Not done). `tb/pending`
-holds no row. Checks left out or limited are listed in
+Open: nothing of release 2.0. `tb/pending` holds no row. The placement was
+not re-planned, since the wires no longer pay for it
+(runs/power_recovery.rst, section Placement). Checks left out or limited are listed in
 [doc/integration.rst](doc/integration.rst), section Checks not run: the
 kit's extra DRC rules, and DRC and LVS inside the SRAMs and pad cells, which
 are black boxes. The pad inputs have no gate area in the kit's LEF, so the
 antenna checks of the router and of the sign-off do not judge them.
 `make antenna-strict`, a stricter copy of the kit's KLayout antenna deck,
-found 0 markers on the GDS of releases 1.0 and 1.1 and was not run on
-release 2.0's.
+found 0 markers on the GDS of releases 1.0, 1.1 and 2.0.
 
 Weaknesses that stay listed:
 
@@ -130,10 +129,11 @@ Weaknesses that stay listed:
 - The 1,626 gate copies cost about 5 mW of clock tree power: the
   sign-off's clock tree figure was 9.53 mW on the first gated layout
   without them and is 15.00 mW now.
-- The sign-off's mutant check leaves the merge node's skid enable widened to
-  every take as a survivor. The skid's contents are read only behind its
-  valid flag, so no port sees it; `make equiv-gating`, which compares every
-  register, would.
+- The sign-off's mutant check judges the merge node's skid enable widened
+  to every take equivalent, since the skid's contents are read only behind
+  its valid flag. `make equiv-gating`, which compares every register, failed
+  on that mutant in a scratch copy (no answer after 278 s, exit 2, with the
+  skid gates named as suspects); it is not a fault of the configuration.
 - The equivalence case with one changed gate passes when the checker ends
   without an answer but names the changed gate; behind the clock gates it
   no longer finds the trace within its budget.
@@ -142,9 +142,13 @@ Weaknesses that stay listed:
 - Three or more bad headers at the true position within 8 rounds can still
   let a payload group that imitates a header win the deframer's hunt
   (Bivalve-ROC specification, section Link receiver).
-- The two mutants of the SRAM read enables survive the sign-off's mutant
-  check. Its bench may not look inside the design, and only `make probe`
-  sees them.
+- Three mutants survive the sign-off's mutant check, whose chip bench may
+  not look inside the design. Only `make probe` sees the two of the SRAM
+  read enables. The third, bit 0 of merge node 0's last taken link stuck
+  at 1, shows only when link 1 returns at exactly the time of link 0's last
+  take. The merge tree's unit bench now has that case at each level-1 node
+  and the mutant is a fault of the configuration, but the chip bench still
+  lacks it.
 - The probe's run-arm case forces the port's input rather than writing the
   ring.
 - The hysteresis cases of the chip testbench check `busy` after the fill
@@ -152,7 +156,10 @@ Weaknesses that stay listed:
   three links, but copies roc_core's threshold selection and reads the fill
   from inside the buffers.
 - The south-west of the core stays nearly empty, while the link buffers'
-  logic crowds under the SRAM stack (`doc/wire_density.png`).
+  logic crowds under the SRAM stack (`doc/wire_density.png`). The placement
+  was not re-planned: the routed wires switch 3.6 of the 66.0 mW, 0.7 of
+  them on data nets, and the worst register path has 1.018 ns of setup
+  slack at slow (runs/power_recovery.rst, section Placement).
 
 ## Use
 
@@ -181,7 +188,7 @@ before it writes the views, in about 10 minutes with 4 threads.
 | `make release` | the `signoff` command with the release bars, after `make signoff` |
 | `make equiv-gating` | the gated synthesized netlist proved equal, register by register, to the ungated RTL of commit 4398770 (release 1.1's function) |
 | `make gating-tests` | the unit benches that see a gated register lose an update (the sign-off's faults run it on each mutant of a gate's enable) |
-| `make wire-map`, `make power-by-unit` | the wire density map of the placed layout (`doc/wire_density.png`), and the power of the last sign-off run by unit and group |
+| `make wire-map`, `make power-by-unit`, `make wire-power` | the wire density map of the placed layout (`doc/wire_density.png`), the power of the last sign-off run by unit and group, and its wires' switching power by driver group |
 | `make hysteresis-tests` | the chip bench's hysteresis cases and the settings benches (the sign-off's faults run it on each mutant of the hysteresis lines) |
 | `make probe` | the chip testbench with probes on the output FIFO's frame starts and every SRAM's controls |
 | `make signoff-checks` | the project's own checks on the layout that exists |
