@@ -208,7 +208,9 @@ because they break its Metal1 rule M1.b beside some cells.
 .. figure:: layout.png
    :width: 640
 
-   Routed layout of run r2_merge_fix, written by ``make layout-picture``.
+   Routed layout of release 2.0 (run release_2_0), written by ``make
+   layout-picture``. The picture of release 1.1 (run release_1_1) is
+   ``doc/layout_eco1.png``.
 
 Checks
 ======

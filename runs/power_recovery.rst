@@ -236,7 +236,9 @@ ungated RTL and of release 2.0 on the same floorplan
 wire-map``) show the same crowding under the SRAM stack and in the channel
 below the top row, and the same empty south-west. The half-perimeter wire
 length fell from 4.058 m to 3.780 m with the enable multiplexers, and 3.1%
-of the core tiles are above half of the map's scale in both.
+of the core tiles are above half of the map's scale in both. The routed
+layouts of release 1.1 and 2.0 are ``doc/layout_eco1.png`` and
+``doc/layout.png``.
 
 ``make wire-power`` splits the switching power of the routed wires of run
 release_2_0 by the group of each net's driver, from the sign-off's typical
