@@ -8,7 +8,9 @@ documents). It built the chip to its GDS, ran the sign-off command, which
 passed 29 checks with the power goal among them, and ran the project's own
 checks, which all passed. ``make release`` then ran the release bars on
 that build and ended in SIGNOFF PASS, with the figures equal to the record
-(run release_2_0_bars). The lock check was not applicable in either run,
+(run release_2_0_bars). It passed again on the same build at commit
+500fbda, whose configuration has the 53rd fault (run release_2_0_bars2).
+The lock check was not applicable in these runs,
 since the clean checkout stood outside the project's folder with the locked
 limits; ``make lock`` in the project passed it on the same sources.
 ``tb/pending`` holds no row.
@@ -96,6 +98,20 @@ Runs
    the third surviving mutant and that mutant became a fault::
 
       PASS  faults       53 of 53 items passed, 173 s
+
+``make release NUM_CORES=10`` on the build of run r8, at 500fbda (release_2_0_bars2)
+   The clone of run r8 was moved to commit 500fbda, which changes no input
+   of the layout's build since d2de94d (``git diff --stat d2de94d 500fbda``
+   over rtl, flow, constraints, tb, model, tools and signoff lists only the
+   equivalence target of the gated netlist and the new fault). Started
+   2026-12-25 18:04 UTC and ended 19:19 UTC beside a CI run::
+
+      PASS  faults       53 of 53 items passed, 227 s
+      PASS  record       17 of 17 items passed, 0 s
+      SIGNOFF PASS bivalve_roc: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+   Every other check passed as in run release_2_0_bars, with the same
+   figures and the same three survivors.
 
 ``make antenna-strict ANTENNA_THREADS=4`` on the GDS of run r8
    Passed, 0 markers in 31 rule categories, in 1,150 s.

@@ -76,3 +76,4 @@ r7_second_signoff,release 2.0 at 550acbf; clean make signoff,full sign-off (drc 
 release_2_0,release 2.0; clean make signoff at d2de94d,full sign-off (SIGNOFF PASS),func,slow,0.694,0.000,0.331,0,0,35303,1138990,52.8,release_2_0.rst
 release_2_0,release 2.0; clean make signoff at d2de94d,full sign-off (SIGNOFF PASS),func,fast,0.173,0.000,0.118,0,0,35303,1138990,52.8,release_2_0.rst
 release_2_0_bars,release 2.0; make release on the build of run release_2_0,release bars (SIGNOFF PASS),func,fast,0.173,0.000,0.118,0,0,35303,1138990,52.8,release_2_0.rst
+release_2_0_bars2,release 2.0; make release on the build of run release_2_0 at 500fbda,release bars (SIGNOFF PASS; 53 faults),func,fast,0.173,0.000,0.118,0,0,35303,1138990,52.8,release_2_0.rst
