@@ -26,7 +26,7 @@ and the project's own checks all passed (run
 [release_2_0](runs/release_2_0.rst)). Every figure below comes from that
 run. `make release` then ran the release bars on that build and ended in
 SIGNOFF PASS with the same figures (run release_2_0_bars), and again at
-commit 500fbda with the 53 faults of today's configuration (run
+commit 500fbda with the 53 faults of the current configuration (run
 release_2_0_bars2).
 
 Release 2.0 has release 1.1's function, with ECO 1 merged into the RTL, on a
