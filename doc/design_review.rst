@@ -15,7 +15,10 @@ requirements, the specification with the change and the ECO plan before the
 RTL patch was written. P1 to P10 come from the review of release 2.0's power
 plan (specification, section Power, and the spare cells), given the
 requirements, the specification and the interface before the gated RTL was
-written. Every fix below is part
+written. B1 to B7 come from the review of ECO 2 (busy history, release 2.1),
+which was given the requirements, the specification and the interface with
+the change, the ECO plan and the RTL patch, and worked its cases on release
+2.0's routed layout. Every fix below is part
 of the design as the Bivalve-ROC specification describes it.
 
 The last column names the test or run that covers each finding. Testbench
@@ -530,3 +533,75 @@ sign-off report, not here.
        and open shares, and the registers left ungated with the reason.
      - The synthesis register report (no enable multiplexer behind a
        gate) and ``equiv-gating``.
+   * - B1
+     - The plan's read select, a net that is high exactly when a ``STATUS``
+       read executes, does not exist in release 2.0's layout. Only the
+       address decode of 0x408 and the register-read strobe exist. A mux on
+       the address decode alone would load ``busy_seen`` in place of the
+       table's read data when a table read completes while the command
+       address is 0x408.
+     - major
+     - The stage searches the layout for one net, or else a pair of nets,
+       whose AND is the select that the patched netlist needs. It found no
+       single net and builds the select on a spare NAND2 and the group's
+       strong inverter from the decode and the read strobe, which drive
+       the six muxes.
+     - The stage's simulation of every register against the patched
+       netlist, the sign-off's equiv check and ``make eco2-equiv`` on the
+       ECO layout.
+   * - B2
+     - The busy flops of links 0, 1 and 4 and the one copy of link 0's
+       already drive eight loads, the library's fanout limit, so a spare
+       inverter on them breaks it.
+     - moderate
+     - The stage takes each input in either polarity, from any copy with a
+       free load, and maps the next state again on what it found. It takes
+       every link's busy from an existing inverter and ``run_arm`` from an
+       inverted copy, so each bit needs two NAND2 gates, and it fails on
+       any net over eight loads.
+     - The stage's fanout check and the sign-off's electrical check on the
+       ECO layout.
+   * - B3
+     - The scan check counts a spare flop apart only while its clock and
+       data are tied low, so the six flops in use would fail it as flops on
+       no chain, and the shift simulation would not run.
+     - moderate
+     - The check takes a list of flops that stay off the chains, written by
+       the stage, and fails unless each has its scan enable and scan input
+       tied low. The specification and the integration notes name the six
+       flops and the cost to the scan test.
+     - ``make eco2-scan-shift`` and the case ``scan_off_chain_untied`` of
+       ``make checks-cases``.
+   * - B4
+     - The documents said that a disabled link is never busy, but a
+       ``CONTROL`` write that both disables a busy link and arms the run
+       leaves the link busy in the run-arm cycle, so its bit ends set.
+     - moderate
+     - The interface gives that outcome in its table of run arm and busy.
+     - ``+test=busy_seen``.
+   * - B5
+     - "Where that write meets a cycle in which link k is busy" can mean the
+       execution cycle or the run-arm cycle, and the outcomes differ for a
+       link busy in the first only.
+     - minor
+     - The interface states that the run-arm cycle clears the bits and
+       gives the outcome for a link busy in the execution cycle only.
+     - ``+test=busy_seen`` and ``config_tb``.
+   * - B6
+     - No diode can be added, and the new wires run up to 900 um to spare
+       gate inputs, which the antenna rule may not allow.
+     - moderate
+     - The routing session checks antennas on the new wires, and the stage
+       fails on a violation. Metal4 is open to the new nets, so long runs
+       can rise above the lower layers.
+     - The routing session's antenna check, the sign-off's antenna check
+       and ``make antenna-strict`` on the ECO's GDS.
+   * - B7
+     - The plan gave no number for the nets routed again, no name map of
+       the spare flops to ``busy_seen``, and the clock report would list
+       each spare flop as a group of its own.
+     - minor
+     - The ECO's configuration bounds the nets routed again at 100, the
+       stage writes the spare flops in use, and the clock report groups
+       them as spare flops in use.
+     - The sign-off's goals and frozen checks, and the ECO's clock report.

@@ -395,6 +395,13 @@ exactly while its buffer holds more hits than ``BUSY_THRESHOLD``.
      - R
      - 0
      - Output FIFO not empty
+   * -
+     -
+     - [29:24]
+     - R
+     - 0
+     - ``busy_seen``: link was busy since the last run arm or core reset, one
+       bit per link (release 2.1, see `Busy history`_)
    * - 0x409
      - ``ORBIT_COUNT``
      - [31:0]
@@ -433,6 +440,47 @@ A hit passes the bunch window when window start <= fine <= window end and its
 bucket's gate class is enabled in ``GATE_ENABLE``. The table SRAM is not
 cleared by reset, so write every bucket that a hit can address before you
 start a run.
+
+Busy history
+============
+
+``busy`` is the OR of the six links' busy states, so on its own it does not
+tell which link caused dead time. ``STATUS`` bits [29:24] (``busy_seen``,
+release 2.1 on) record it. Bit k is set at the end of every core cycle in
+which link k is busy, with the busy state that the ``busy`` output ORs
+(Bivalve-ROC specification, section Link buffer). It stays set until core
+reset, or until a run arm clears it.
+
+A ``CONTROL`` write with bit 7 (``run_arm``) at 1 arms the run in the cycle
+after its execution (the run-arm cycle), and that cycle clears the bits. A
+link that is busy in the run-arm cycle keeps its bit set, so a link that is
+busy as the run starts is never reported clean. A link that is busy in the
+execution cycle but no longer in the run-arm cycle ends with its bit clear. A
+``CONTROL`` write with bit 7 at 0 leaves the bits as they are.
+
+Nothing else changes the bits. Disabling a link through ``link_enable`` ends
+its busy state one cycle after the write executes and leaves its bit as it
+is, and link resets and the ring reset leave every bit as it is. Core reset
+clears all six. A link that is busy when one ``CONTROL`` write both disables
+it and arms the run is still busy in the run-arm cycle, so its bit ends set.
+
+A read of ``STATUS`` returns the bits as they stand in the core cycle in
+which the read executes, with the same latency as the other ``STATUS`` bits
+(`Configuration ring`_). A read that executes in the cycle after a busy cycle of
+link k sees bit k set. After core reset the bits read 0 until a link is busy,
+and a chip whose links have never been busy reads ``STATUS`` exactly as
+release 2.0 does.
+
+.. table:: Outcome where a run arm and a busy link meet
+
+   ================================================  ======================
+   Link k                                            Bit k after the arm
+   ================================================  ======================
+   Not busy in the run-arm cycle                     0
+   Busy in the run-arm cycle                         1
+   Busy in the execution cycle only                  0
+   Busy, and disabled by the arming write            1
+   ================================================  ======================
 
 Counters
 ========
@@ -549,6 +597,9 @@ fixed as follows.
        records are lost only at a full link buffer.
    * - Records of two links with equal times
      - The lower link goes first.
+   * - Run arm and a busy link (release 2.1)
+     - The link's busy state wins, and its ``busy_seen`` bit stays set (see
+       `Busy history`_).
    * - Joining link and the tree taking other links' records
      - The link claims presence first, which stops the tree, and the join is
        confirmed against the high mark once those takes show in it. The outcome

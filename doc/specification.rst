@@ -69,6 +69,11 @@ The RTL changed after the freeze as follows:
 * Release 2.0 merges ECO 1 into the RTL and gates the clocks of the register
   groups that `Power`_ lists, on a new layout in the same outline. The RTL
   is frozen again at that layout's first full pass.
+* Release 2.1 adds each link's busy history to ``STATUS`` (bits [29:24],
+  ``busy_seen``, see `Busy history`_), as a metal-only ECO on the routed
+  layout of release 2.0. Release 2.0's RTL stays as it is, and the change is
+  a patch in ``eco/`` that the build applies to a copy (ECO 2, in the
+  document of that name).
 
 Data flow
 =========
@@ -319,6 +324,20 @@ busy when the threshold is raised to only 900 (release mark 836). A link that
 is not busy becomes busy one cycle later if its fill is above the new
 threshold, so lowering the threshold below a link's fill raises busy even
 though the fill did not change.
+
+Busy history
+------------
+
+From release 2.1 the settings unit keeps six ``busy_seen`` flops, one per
+link, on the free-running core clock and core reset. Each takes
+``link_busy[k] | (busy_seen[k] & ~run_arm)`` every cycle, where
+``link_busy[k]`` is link k's busy flop and ``run_arm`` is the registered
+run arm, high in the cycle after a ``CONTROL`` write with bit 7 set executes.
+The link's busy state therefore has priority over the clear, so a link that
+is busy in the run-arm cycle stays recorded. ``STATUS`` reads the flops in
+bits [29:24], through the read multiplexer and the ``result`` register like
+every other ``STATUS`` bit. No other register of the chip changes its next
+state, so with no link ever busy the chip behaves as release 2.0.
 
 Merge tree
 ----------
@@ -744,7 +763,8 @@ deframer then hunts for the frame boundary.
 Scan
 ====
 
-Every flop of every domain is a scan flop. Six chains of equal length, within
+Every flop of every domain is a scan flop, but for the six flops of ECO 2
+(see `Floorplan`_, spare cells). Six chains of equal length, within
 one flop, are stitched by location after the first global placement. Chain k
 (k = 0 to 5) enters on ``linkK_data[0]`` and leaves on ``out_data[k]``, which a
 ``test_mode`` mux in the RTL selects. A lockup latch is inserted where a chain
@@ -841,6 +861,18 @@ They are added after the final global placement, when the scan chains are
 already stitched, so they join no chain. The spare flop's clock, like its
 other inputs, is tied low. The placed checks count such flops apart from
 unclocked registers, and fail on any other unclocked register.
+
+Release 2.1 uses 30 of the spares for ECO 2: six flops and their twelve
+NAND2 gates for ``busy_seen``, six muxes for its read, five strong buffers
+that carry the flops' outputs to muxes in other groups, and a NAND2 and a
+strong inverter for the read select (ECO 2, in the document of that name).
+The six flops stay off the scan chains, with their scan enable and scan
+input tied low as placed, so the chains keep release 2.0's wiring and
+lengths. Scan can neither load nor observe them, so the stuck-at faults of
+the six flops, their NAND2 gates and the buffers on their outputs (about 23
+cells, 0.04% of the placed cells) are left to the functional test of
+``STATUS``. The scan check takes the six flops as named off the chains and
+fails unless their scan pins stay tied low.
 
 Pads
 ----
