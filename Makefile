@@ -10,6 +10,7 @@ include flow/flow.mk
 include tools/equiv.mk
 -include model/model.mk
 include checks/checks.mk
+include eco/eco2.mk
 
 .PHONY: test unit probe signoff-function signoff-early lock
 
@@ -56,8 +57,12 @@ probe:
 	exit $$failed
 
 # Sign-off groups that need only the sources
+# They are the longest step of a landing, so they take cores of their own
+# beside the other checks.
+SIGNOFF_FUNCTION_CORES ?= 4
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_FUNCTION_CORES) \
+		--out build/signoff/function
 
 # Constraints and taps on the placed layout
 signoff-early: place

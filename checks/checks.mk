@@ -17,8 +17,12 @@ SMALL_NETLIST  := $(CASES)/scan_small_netlist.v
 
 OWN_CHECKS := utilization:check-utilization current-density:check-current-density pads:check-pads \
 	scan-shift:check-scan-shift
-SIGNOFF_CHECKS := build:signoff-build signoff:signoff-run stage-reports:signoff-stage-reports $(OWN_CHECKS) \
-	xcheck:xcheck handoff:handoff
+ECO2_OWN_CHECKS := eco2-stage-reports:eco2-stage-reports eco2-utilization:eco2-utilization \
+	eco2-current-density:eco2-current-density eco2-pads:eco2-pads eco2-scan-shift:eco2-scan-shift \
+	eco2-xcheck:eco2-xcheck eco2-bench:eco2-bench eco2-equiv:eco2-equiv eco2-handoff:eco2-handoff \
+	eco2-masks:eco2-masks
+SIGNOFF_CHECKS := build:signoff-build signoff:signoff-runs stage-reports:signoff-stage-reports $(OWN_CHECKS) \
+	xcheck:xcheck handoff:handoff $(ECO2_OWN_CHECKS)
 
 .PHONY: signoff signoff-build signoff-checks signoff-run signoff-stage-reports check-utilization \
 	check-current-density check-pads check-scan-shift checks-cases hysteresis-tests
@@ -29,9 +33,23 @@ SIGNOFF_CHECKS := build:signoff-build signoff:signoff-run stage-reports:signoff-
 signoff:
 	@MAKE="$(MAKE)" checks/run_checks.sh $(SIGNOFF_CHECKS)
 
-signoff-build: gds $(ROUTED_DEF)
+signoff-build: gds $(ROUTED_DEF) eco2
 
+# The command on release 2.0 and on ECO 2 side by side, half the cores each
 SIGNOFF_CORES ?= $(NUM_CORES)
+SIGNOFF_HALF := $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
+.PHONY: signoff-runs
+signoff-runs:
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "signoff-runs: release 2.0 and ECO 2 on $(SIGNOFF_HALF) cores each, logs in $(CHECKS_BUILD)"
+	@$(MAKE) --no-print-directory signoff-run SIGNOFF_CORES=$(SIGNOFF_HALF) > $(CHECKS_BUILD)/signoff-run.out 2>&1 & \
+	release=$$!; \
+	$(MAKE) --no-print-directory eco2-signoff-run ECO2_SIGNOFF_CORES=$(SIGNOFF_HALF) > $(CHECKS_BUILD)/eco2-signoff-run.out 2>&1 & \
+	eco=$$!; \
+	wait $$release; release_status=$$?; wait $$eco; eco_status=$$?; \
+	grep -h -A1000 '^signoff ' $(CHECKS_BUILD)/signoff-run.out | grep -v '^        note' | tail -25; \
+	grep -h -A1000 '^signoff ' $(CHECKS_BUILD)/eco2-signoff-run.out | grep -v '^        note' | tail -25; \
+	test $$release_status -eq 0 -a $$eco_status -eq 0
 
 # The project's own scripts on the layout that exists
 signoff-checks:
@@ -90,7 +108,10 @@ check-scan-shift:
 
 # Trace a netlist's chains, then simulate them
 # $(call scan_check,NETLIST,DIR)
+# SCAN_OFF_CHAIN names flops that a change keeps off the chains.
+SCAN_OFF_CHAIN ?=
 scan_check = python3 checks/scan_chains.py --netlist $(1) --table $(2)/chains.csv --plusargs $(2)/chains.args \
+	$(foreach flop,$(SCAN_OFF_CHAIN),--off-chain '$(flop)') \
 	&& echo "scan-shift: simulating the chains of $(1)" \
 	&& { $(call scan_simulate,$(1),$$(cat $(2)/chains.args),$(2)/shift.log) ; \
 		grep '^scan_shift: \(chain\|FAIL\)' $(2)/shift.log; grep -q '^6 passed, 0 failed' $(2)/shift.log \
@@ -136,6 +157,8 @@ checks-cases:
 	mkdir -p $(CHECKS_BUILD)/cases/scan_spare; \
 	sed -f $(CASES)/scan_spare_open.sed $(SMALL_NETLIST) > $(CHECKS_BUILD)/cases/scan_spare/netlist.v; \
 	$(call expect_failure,scan_spare_open,( $(call scan_check,$(CHECKS_BUILD)/cases/scan_spare/netlist.v,$(CHECKS_BUILD)/cases/scan_spare) ),FAIL 1 scan flops are on no chain); \
+	$(call expect_failure,scan_off_chain_untied,python3 checks/scan_chains.py --netlist $(CHECKS_BUILD)/cases/scan_spare/netlist.v \
+		--off-chain spare_0_0_11,FAIL spare_0_0_11 is named off the chains but its scan enable); \
 	mkdir -p $(CHECKS_BUILD)/cases/antenna; \
 	if $(PYTHON_EXE) $(CASES)/antenna_plate.py $(CHECKS_BUILD)/cases/antenna > $(CHECKS_BUILD)/cases/antenna_write.log 2>&1; then \
 		$(call expect_failure,antenna_plate,python3 checks/antenna_strict.py --gds $(CHECKS_BUILD)/cases/antenna/antenna_plate.gds \

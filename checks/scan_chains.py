@@ -185,6 +185,8 @@ def main():
     parser.add_argument("--table", help="write the chains here, one element a line; a lockup latch "
                         "takes the position of the flop that it follows")
     parser.add_argument("--plusargs", help="write the chain lengths here as simulator plusargs")
+    parser.add_argument("--off-chain", action="append", default=[],
+                        help="a flop that stays off the chains, with its scan enable and scan input tied low")
     args = parser.parse_args()
 
     failures = []
@@ -211,8 +213,23 @@ def main():
     spares = {name for name in scan_flops if re.fullmatch(r"spare_\d+_\d+_\d+", name)
               and all(instances[name][1].get(pin) in tied for pin in ("CLK", "SCE", "D", "SCD"))}
     scan_flops -= spares
+
+    # Count the flops that a change keeps off the chains apart
+    # They must never shift, so their scan enable and scan input stay tied low.
+    off_chain = set()
+    for name in args.off_chain:
+        if name not in scan_flops:
+            fail(f"{name} is named off the chains but is no scan flop in use")
+            continue
+        pins = instances[name][1]
+        if not all(pins.get(pin) in tied for pin in ("SCE", "SCD")):
+            fail(f"{name} is named off the chains but its scan enable or scan input is not tied low")
+            continue
+        off_chain.add(name)
+    scan_flops -= off_chain
     print(f"scan_chains: {len(instances)} instances, {len(scan_flops)} scan flops, "
-          f"{len(spares)} spare scan flops with their inputs tied low")
+          f"{len(spares)} spare scan flops with their inputs tied low"
+          + (f", {len(off_chain)} flops off the chains with scan enable and scan input tied low" if off_chain else ""))
 
     # Trace every chain
     chains = []

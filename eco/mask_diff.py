@@ -20,6 +20,8 @@ def main():
     parser.add_argument('--top', required=True)
     parser.add_argument('--threads', type=int, default=4)
     parser.add_argument('--out', required=True, help='table of the layers, one line each')
+    parser.add_argument('--may-change', nargs='*', help='layer names whose masks may change, fill included; '
+                        'any other change fails')
     args = parser.parse_args()
     start = time.time()
 
@@ -61,6 +63,15 @@ def main():
     with open(args.out, 'w') as handle:
         handle.write('\n'.join(lines) + '\n')
     print(f'mask_diff: {changed} of {len(keys)} layers differ, table in {args.out}')
+
+    # hold the change to the masks it may touch
+    if args.may_change is not None:
+        outside = [line.split()[0] + ' ' + line.split()[1] for line in lines
+                   if line.split()[2] == 'changed' and line.split()[0] not in args.may_change]
+        if outside:
+            print(f'mask_diff: FAIL masks outside {" ".join(args.may_change)} changed: {", ".join(outside)}')
+            sys.exit(1)
+        print(f'mask_diff: only masks of {" ".join(args.may_change)} changed')
 
 
 if __name__ == '__main__':

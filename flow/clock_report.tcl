@@ -187,6 +187,7 @@ foreach pin $sinks {
         set group [join [lrange $parts 0 1] .]
         if {[regexp {^u_core\.(g_link\[\d\])} $name -> link]} { set group "u_core.$link" }
         if {[regexp {u_out_port\.(out_data|out_frame)} $name]} { set group "output flops" }
+        if {[regexp {^spare_\d+_\d+_\d+$} $name]} { set group "spare flops in use" }
     }
     dict lappend groups $group [rise_arrival $pin]
     dict lappend ocv_groups $group [get_full_name $pin]
