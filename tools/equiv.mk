@@ -13,6 +13,8 @@ EQUIV_RTL_LIST := $(PROJECT_ROOT)/rtl/files.f
 EQUIV_RTL      := $(addprefix $(PROJECT_ROOT)/,$(shell cat $(EQUIV_RTL_LIST)))
 EQUIV_PLACED   := $(ORFS_RESULTS)/3_place.odb
 EQUIV_CASE     := $(PROJECT_ROOT)/tests/cases/netlist_bad_gate.tcl
+EQUIV_EXTRA    ?=
+EQUIV_RENAME   ?=
 
 # The checker refuses a path through a symbolic link, and inputs in the folder
 # that it runs in, so it runs in the resolved folder with its inputs below.
@@ -62,7 +64,7 @@ $(EQUIV_DIR)/in/synth.v: $(NETLIST)
 $(EQUIV_DIR)/in/placed.v: $(EQUIV_PLACED) $(TOOLS_DIR)/write_netlist.tcl
 	mkdir -p $(@D) $(EQUIV_DIR)/netlist
 	rm -f $@
-	PLACED_ODB=$(EQUIV_PLACED) NETLIST=$(EQUIV_DIR)/netlist/$(EQUIV_TOP)_placed.v PROOF_NETLIST=$@ \
+	PLACED_ODB=$(EQUIV_PLACED) NETLIST=$(EQUIV_DIR)/netlist/$(EQUIV_TOP)_placed.v PROOF_NETLIST=$@ RENAME_MAP=$(EQUIV_RENAME) \
 		$(ROUTER_EXE) -exit -threads $(EQUIV_THREADS) $(TOOLS_DIR)/write_netlist.tcl \
 		> $(EQUIV_DIR)/write_netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/write_netlist.log; exit 1; }
 	grep 'write_netlist:' $(EQUIV_DIR)/write_netlist.log
@@ -80,7 +82,8 @@ $(EQUIV_DIR)/placed.yaml: EQUIV_CONSTANTS := scan_en 0 test_mode 0
 $(EQUIV_DIR)/%.yaml: $(TOOLS_DIR)/equiv_job.tcl $(EQUIV_DESIGN) $(TOOLS_DIR)/equiv.mk
 	mkdir -p $(@D)
 	tclsh $(TOOLS_DIR)/equiv_job.tcl -design $(EQUIV_DESIGN) -candidate in/$*.v -name $* \
-		-threads $(EQUIV_THREADS) -wall $(EQUIV_WALL_S) -constants "$(EQUIV_CONSTANTS)" $(EQUIV_LIBS) > $@.part
+		-threads $(EQUIV_THREADS) -wall $(EQUIV_WALL_S) -constants "$(EQUIV_CONSTANTS)" -extra "$(EQUIV_EXTRA)" \
+		$(EQUIV_LIBS) > $@.part
 	mv $@.part $@
 
 # Prove a netlist, which passes on exit 0 alone

@@ -11,6 +11,7 @@ set options {
     {wall.arg      300 "wall budget in seconds"}
     {memory.arg    8   "memory budget in GB"}
     {constants.arg "scan_en 0" "input ports held constant, as name value pairs"}
+    {extra.arg     ""  "further job lines, one 'key: value' each, separated by semicolons"}
 }
 set usage "tclsh equiv_job.tcl -design FILE -candidate NETLIST -name NAME ?options? LIBERTY..."
 if {[catch {array set setting [cmdline::getoptions argv $options $usage]} message]} {
@@ -74,3 +75,6 @@ puts "budget_wall_s: $setting(wall)"
 puts "budget_rss_gb: $setting(memory)"
 puts "report_json: '$setting(name).json'"
 puts "log_file: '$setting(name).log'"
+foreach line [split $setting(extra) ";"] {
+    if {[string trim $line] ne ""} { puts [string trim $line] }
+}

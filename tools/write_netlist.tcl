@@ -38,5 +38,22 @@ foreach inst [$block getInsts] {
 }
 puts "write_netlist: $scan_flops scan flops, $tied open scan data pins tied to their own outputs"
 
+# Give named cells the names of the registers they stand for, in the proof copy only
+# A metal-only change uses spare flops for new registers, and the checker
+# pairs registers by name.
+if {[info exists ::env(RENAME_MAP)] && $::env(RENAME_MAP) ne ""} {
+    set channel [open $::env(RENAME_MAP)]
+    set renamed 0
+    foreach line [split [string trim [read $channel]] "\n"] {
+        lassign $line old_name new_name
+        set inst [$block findInst $old_name]
+        if {$inst eq "NULL"} { error "write_netlist: no cell $old_name to rename" }
+        $inst rename $new_name
+        incr renamed
+    }
+    close $channel
+    puts "write_netlist: $renamed cells renamed in the proof copy from $::env(RENAME_MAP)"
+}
+
 write_verilog -remove_cells $layout_cells $::env(PROOF_NETLIST)
 puts "write_netlist: wrote $::env(PROOF_NETLIST)"
