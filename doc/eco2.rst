@@ -57,18 +57,22 @@ Release 2.0 carries 35 spare groups on an 8 by 8 grid over the core, off the
 macros. Each group holds two ``inv_1``, one ``inv_4``, two ``nand2_1``, two
 ``nor2_1``, one ``mux2_1``, one ``buf_1``, one ``buf_4`` and one scan flop
 ``sdfrbpq_1``, with every input tied low by the group's tie cells. Each
-group has one flop, so each ``busy_seen`` bit takes one group, and the bit's
-logic stays inside it:
+group has one flop, so each ``busy_seen`` bit takes one group for its flop
+and gates, and one group, the same or another, for its read mux:
 
-* the flop's next state, as four gates:
-  ``NAND2(INV(link_busy[k]), NAND2(busy_seen[k], INV(run_arm)))``;
+* the flop's next state, ``NAND2(~link_busy[k], NAND2(busy_seen[k],
+  ~run_arm))``, as two NAND2 gates, with the inverted busy and run arm taken
+  from existing inverters and inverted copies (review finding B2);
 * the read: ``result[24+k]`` takes ``MUX2(select, old_next, busy_seen[k])``
-  in place of its old next state ``old_next``, where ``select`` is an
-  existing net that is high exactly when a ``STATUS`` read executes. The
-  stage searches the layout's nets for one whose function makes the mux
-  equal to the patched RTL's next state of ``result[24+k]``, and takes the
-  nearest copy of its buffer tree. The mux is correct because the old next
-  state of bits [29:24] is 0 whenever a ``STATUS`` read executes.
+  in place of its old next state ``old_next``, where ``select`` is high
+  exactly when a ``STATUS`` read executes. The stage searches the layout's
+  nets for one with that function, or else for two whose AND it is. No
+  single net exists (review finding B1), so a spare NAND2 of the address
+  decode of 0x408 and the register-read strobe, and the strong inverter of
+  the same group, drive the six muxes. The mux is correct because the old
+  next state of bits [29:24] is 0 whenever a ``STATUS`` read executes.
+* Where the mux stands in another group than its flop, the flop group's
+  strong buffer carries the flop's output to it.
 
 The stage derives each function from the patched netlist, and checks the
 mapped logic by simulation before it edits the database. The mutants of the
@@ -121,8 +125,12 @@ The ECO's sign-off configuration compares the final layout with release
 2.0's routed DEF. It keeps the ports, pin shapes and order, the outline, the
 placement of every cell and the base layers, and holds Metal5, TopMetal1,
 TopMetal2 and their vias. Its goals are no cell added, removed, resized or
-moved, and a bound on the nets routed again. The six new sinks of the clock
-tree are its named exception.
+moved, and at most 100 nets routed again. The bound was set from the change
+list before routing: 30 new nets and 51 existing ones that gain or lose a pin
+(the spares' tie nets, the six old next states, the inputs, clock leaves and
+reset nets that take new loads), with room for a few neighbours. The six new
+sinks of the clock tree are its named exception, and the stage names the six
+spare flops in use for the scan check and the equivalence proof.
 
 Masks that may change are Metal1 to Metal4, Via1 to Via3 and the metal
 fill on those layers. ``eco/mask_diff.py`` lists the masks that did change.

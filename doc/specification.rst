@@ -863,13 +863,13 @@ other inputs, is tied low. The placed checks count such flops apart from
 unclocked registers, and fail on any other unclocked register.
 
 Release 2.1 uses 30 of the spares for ECO 2: six flops and their twelve
-NAND2 gates for ``busy_seen``, six muxes for its read, five strong buffers
-that carry the flops' outputs to muxes in other groups, and a NAND2 and a
-strong inverter for the read select (ECO 2, in the document of that name).
+NAND2 gates for ``busy_seen``, six muxes for its read, four strong buffers
+that carry flop outputs to muxes in other groups, and a NAND2 and a strong
+inverter for the read select (ECO 2, in the document of that name).
 The six flops stay off the scan chains, with their scan enable and scan
 input tied low as placed, so the chains keep release 2.0's wiring and
 lengths. Scan can neither load nor observe them, so the stuck-at faults of
-the six flops, their NAND2 gates and the buffers on their outputs (about 23
+the six flops, their NAND2 gates and the buffers on their outputs (22
 cells, 0.04% of the placed cells) are left to the functional test of
 ``STATUS``. The scan check takes the six flops as named off the chains and
 fails unless their scan pins stay tied low.

@@ -544,6 +544,9 @@ def main():
         for bit in plan['bits']:
             handle.write(f'{bit["flop"]}\n')
     say(f'wrote {flops}: the {len(plan["bits"])} spare flops in use')
+    with open(flops.replace('spare_flops.txt', 'spare_map.txt'), 'w') as handle:
+        for bit in plan['bits']:
+            handle.write(f'{bit["flop"]} {bit["source"]}\n')
 
 
 def pins_of(netlist, net):

@@ -16,6 +16,7 @@ steps=(
   "equivalence with the RTL:equiv"
   "gated netlist equal to the ungated RTL:equiv-gating"
   "sign-off constraints on the placed layout:signoff-early"
+  "ECO 2 patches and busy history cases:eco2-cases"
 )
 
 passed=0
