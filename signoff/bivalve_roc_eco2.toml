@@ -166,5 +166,66 @@ from = ["u_core.u_config_regs.result"]
 to = ["u_core.u_config_ring.shift"]
 reason = "read result, held in the core from its execution to the next ring load, a whole ring transaction later (specification, Configuration ring and registers; bench test [R17])"
 
-# Mutants of the busy history lines (ECO 2, section Checks). The busy
-# history cases or the settings bench must catch every one.
+# Mutants of the busy history lines (ECO 2, section Checks). The chip
+# bench's busy history run or the settings bench must catch every one. The
+# clear one cycle early is seen by the settings bench alone.
+
+[[fault]]
+patch = "tests/cases/eco2_fault_bit_order.patch"
+command = "make --no-print-directory eco2-mutant-tests"
+says = "eco2-mutant-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/eco2_fault_bit_position.patch"
+command = "make --no-print-directory eco2-mutant-tests"
+says = "eco2-mutant-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/eco2_fault_busy_pin.patch"
+command = "make --no-print-directory eco2-mutant-tests"
+says = "eco2-mutant-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/eco2_fault_clear_any_control.patch"
+command = "make --no-print-directory eco2-mutant-tests"
+says = "eco2-mutant-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/eco2_fault_clear_early.patch"
+command = "make --no-print-directory eco2-mutant-tests"
+says = "eco2-mutant-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/eco2_fault_clear_ignored.patch"
+command = "make --no-print-directory eco2-mutant-tests"
+says = "eco2-mutant-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/eco2_fault_clear_priority.patch"
+command = "make --no-print-directory eco2-mutant-tests"
+says = "eco2-mutant-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/eco2_fault_cleared_by_disable.patch"
+command = "make --no-print-directory eco2-mutant-tests"
+says = "eco2-mutant-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/eco2_fault_hold_lost.patch"
+command = "make --no-print-directory eco2-mutant-tests"
+says = "eco2-mutant-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/eco2_fault_next_link.patch"
+command = "make --no-print-directory eco2-mutant-tests"
+says = "eco2-mutant-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/eco2_fault_read_enabled.patch"
+command = "make --no-print-directory eco2-mutant-tests"
+says = "eco2-mutant-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/eco2_fault_reset_value.patch"
+command = "make --no-print-directory eco2-mutant-tests"
+says = "eco2-mutant-tests: FAILED"
