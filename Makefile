@@ -57,9 +57,9 @@ probe:
 	exit $$failed
 
 # Sign-off groups that need only the sources
-# They are the longest step of a landing, so they take cores of their own
-# beside the other checks.
-SIGNOFF_FUNCTION_CORES ?= 4
+# They are the longest step of a landing and take every core, while the
+# other checks of a landing run beside them at a lower priority.
+SIGNOFF_FUNCTION_CORES ?= $(shell nproc)
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_FUNCTION_CORES) \
 		--out build/signoff/function

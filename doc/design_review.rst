@@ -15,7 +15,7 @@ requirements, the specification with the change and the ECO plan before the
 RTL patch was written. P1 to P10 come from the review of release 2.0's power
 plan (specification, section Power, and the spare cells), given the
 requirements, the specification and the interface before the gated RTL was
-written. B1 to B7 come from the review of ECO 2 (busy history, release 2.1),
+written. H1 to H7 come from the review of ECO 2 (busy history, release 2.1),
 which was given the requirements, the specification and the interface with
 the change, the ECO plan and the RTL patch, and worked its cases on release
 2.0's routed layout. Every fix below is part
@@ -533,7 +533,7 @@ sign-off report, not here.
        and open shares, and the registers left ungated with the reason.
      - The synthesis register report (no enable multiplexer behind a
        gate) and ``equiv-gating``.
-   * - B1
+   * - H1
      - The plan's read select, a net that is high exactly when a ``STATUS``
        read executes, does not exist in release 2.0's layout. Only the
        address decode of 0x408 and the register-read strobe exist. A mux on
@@ -549,7 +549,7 @@ sign-off report, not here.
      - The stage's simulation of every register against the patched
        netlist, the sign-off's equiv check and ``make eco2-equiv`` on the
        ECO layout.
-   * - B2
+   * - H2
      - The busy flops of links 0, 1 and 4 and the one copy of link 0's
        already drive eight loads, the library's fanout limit, so a spare
        inverter on them breaks it.
@@ -561,7 +561,7 @@ sign-off report, not here.
        any net over eight loads.
      - The stage's fanout check and the sign-off's electrical check on the
        ECO layout.
-   * - B3
+   * - H3
      - The scan check counts a spare flop apart only while its clock and
        data are tied low, so the six flops in use would fail it as flops on
        no chain, and the shift simulation would not run.
@@ -572,14 +572,14 @@ sign-off report, not here.
        flops and the cost to the scan test.
      - ``make eco2-scan-shift`` and the case ``scan_off_chain_untied`` of
        ``make checks-cases``.
-   * - B4
+   * - H4
      - The documents said that a disabled link is never busy, but a
        ``CONTROL`` write that both disables a busy link and arms the run
        leaves the link busy in the run-arm cycle, so its bit ends set.
      - moderate
      - The interface gives that outcome in its table of run arm and busy.
      - ``+test=busy_seen``.
-   * - B5
+   * - H5
      - "Where that write meets a cycle in which link k is busy" can mean the
        execution cycle or the run-arm cycle, and the outcomes differ for a
        link busy in the first only.
@@ -587,7 +587,7 @@ sign-off report, not here.
      - The interface states that the run-arm cycle clears the bits and
        gives the outcome for a link busy in the execution cycle only.
      - ``+test=busy_seen`` and ``config_tb``.
-   * - B6
+   * - H6
      - No diode can be added, and the new wires run up to 900 um to spare
        gate inputs, which the antenna rule may not allow.
      - moderate
@@ -596,7 +596,7 @@ sign-off report, not here.
        can rise above the lower layers.
      - The routing session's antenna check, the sign-off's antenna check
        and ``make antenna-strict`` on the ECO's GDS.
-   * - B7
+   * - H7
      - The plan gave no number for the nets routed again, no name map of
        the spare flops to ``busy_seen``, and the clock report would list
        each spare flop as a group of its own.

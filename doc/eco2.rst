@@ -62,12 +62,12 @@ and gates, and one group, the same or another, for its read mux:
 
 * the flop's next state, ``NAND2(~link_busy[k], NAND2(busy_seen[k],
   ~run_arm))``, as two NAND2 gates, with the inverted busy and run arm taken
-  from existing inverters and inverted copies (review finding B2);
+  from existing inverters and inverted copies (review finding H2);
 * the read: ``result[24+k]`` takes ``MUX2(select, old_next, busy_seen[k])``
   in place of its old next state ``old_next``, where ``select`` is high
   exactly when a ``STATUS`` read executes. The stage searches the layout's
   nets for one with that function, or else for two whose AND it is. No
-  single net exists (review finding B1), so a spare NAND2 of the address
+  single net exists (review finding H1), so a spare NAND2 of the address
   decode of 0x408 and the register-read strobe, and the strong inverter of
   the same group, drive the six muxes. The mux is correct because the old
   next state of bits [29:24] is 0 whenever a ``STATUS`` read executes.

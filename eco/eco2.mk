@@ -164,7 +164,8 @@ eco2-bench: $(ECO2_SRC)/patched.ok
 	done; \
 	exit $$failed
 
-# The hysteresis cases and the settings benches on the patched copy as it is
+# The busy history run of the chip bench and the settings bench on the
+# patched copy as it is
 # The copy is not made again here, so that a planted mutant stays in it
 # (signoff/bivalve_roc_eco2.toml, faults).
 eco2-mutant-tests: SIM_RTL_LIST := $(ECO2_SRC)/rtl/files.f

@@ -24,8 +24,9 @@ failed=0
 started=$(date +%s)
 
 # Start the sign-off function groups in the background. They need only the
-# sources and are the longest step, so they run alongside the others to keep
-# the whole near the 20 minutes that CI aims at.
+# sources and are the longest step, so they run alongside the others, which
+# run at a lower priority, to keep the whole near the 20 minutes that CI aims
+# at.
 function_log=build/ci/signoff-function.log
 mkdir -p build/ci
 echo "checks: sign-off function groups (make signoff-function) started, log in $function_log"
@@ -37,7 +38,7 @@ for step in "${steps[@]}"; do
   target=${step##*:}
   echo "checks: $name (make $target)"
   start=$(date +%s)
-  if make --no-print-directory "$target"; then
+  if nice -n 10 make --no-print-directory "$target"; then
     echo "checks: $name passed in $(( $(date +%s) - start )) s"
     passed=$((passed + 1))
   else
