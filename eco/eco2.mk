@@ -264,3 +264,17 @@ eco2-masks: $(ECO2_GDS) $(FINAL_GDS)
 # The patches and the busy history cases, for the landing checks
 eco2-cases: $(ECO2_SRC)/patched.ok
 	@$(MAKE) --no-print-directory eco2-mutant-tests
+
+# Slack of the paths into the new flops and the read bits, for the record
+.PHONY: eco2-paths
+eco2-paths: $(ECO2_ODB) $(PROJECT_ROOT)/eco/eco2_paths.tcl
+	@mkdir -p $(ECO2_CHECKS_DIR)/reports
+	@cd $(PROJECT_ROOT) && for corner in slow fast; do \
+		if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+		LAYOUT_ODB=$(ECO2_ODB) LIBS="$$libs" SDC=$(FUNC_SDC) CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+			PARASITICS=extracted SPARE_MAP=$(ECO2_FLOW)/spare_map.txt \
+			PATHS_REPORT=$(ECO2_CHECKS_DIR)/reports/eco2_paths_$$corner.txt \
+			$(ROUTER_RUN) eco/eco2_paths.tcl > $(ECO2_CHECKS_DIR)/reports/eco2_paths_$$corner.log 2>&1 \
+			|| { tail -20 $(ECO2_CHECKS_DIR)/reports/eco2_paths_$$corner.log; exit 1; }; \
+		grep -h 'eco2_paths:' $(ECO2_CHECKS_DIR)/reports/eco2_paths_$$corner.log; \
+	done
