@@ -278,3 +278,14 @@ eco2-paths: $(ECO2_ODB) $(PROJECT_ROOT)/eco/eco2_paths.tcl
 			|| { tail -20 $(ECO2_CHECKS_DIR)/reports/eco2_paths_$$corner.log; exit 1; }; \
 		grep -h 'eco2_paths:' $(ECO2_CHECKS_DIR)/reports/eco2_paths_$$corner.log; \
 	done
+
+# Picture of the change: the routed wires of the changed nets over the cells
+# of the core's east half, where the spare groups in use stand
+ECO2_WIRES_PICTURE := $(PROJECT_ROOT)/doc/eco2_wires.png
+.PHONY: eco2-wires-picture
+eco2-wires-picture: $(ECO2_ROUTED_NETS) $(PROJECT_ROOT)/eco/eco2_picture.tcl
+	cd $(PROJECT_ROOT) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO2_ROUTED_NETS) PICTURE=$(ECO2_WIRES_PICTURE) \
+		PICTURE_WIDTH=900 PICTURE_AREA="1650 1000 2750 1800" \
+		openroad -exit -no_splash $(PROJECT_ROOT)/eco/eco2_picture.tcl > $(ECO2_REPORTS)/wires_picture.log 2>&1 \
+		|| { tail -20 $(ECO2_REPORTS)/wires_picture.log; exit 1; }
+	grep 'eco2_picture:' $(ECO2_REPORTS)/wires_picture.log
