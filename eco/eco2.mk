@@ -180,7 +180,7 @@ eco2-mutant-tests:
 	else \
 		echo "eco2-mutant-tests: +test=busy_seen failed: $$(grep -m1 'BENCH FAIL\|rror' $$log)"; failed=1; \
 	fi; \
-	for bench in config_tb; do \
+	for bench in config_tb bunch_window_tb; do \
 		log=$(ECO2_BUILD)/mutant_tests/$$bench.log; \
 		if $(call simulate,$$bench,$(ECO2_SRC)/tests/unit/$$bench.sv,1,$$log) && grep -q ' 0 failed' $$log; then \
 			echo "eco2-mutant-tests: $$bench passed"; \

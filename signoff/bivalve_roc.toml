@@ -410,3 +410,13 @@ says = "gating-tests: FAILED"
 patch = "tests/cases/mutant_fault_merge_tree_candidate_link.patch"
 command = "make --no-print-directory gating-tests"
 says = "gating-tests: FAILED"
+
+# A mutant that survived the mutant check on release 2.1's draw: the bunch
+# window's access_table flop without its reset, which can end a table access
+# that nobody started once after reset. The bunch window's unit bench now
+# watches table_done from reset on.
+
+[[fault]]
+patch = "tests/cases/mutant_fault_bunch_window_access_reset.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"

@@ -229,3 +229,12 @@ says = "eco2-mutant-tests: FAILED"
 patch = "tests/cases/eco2_fault_reset_value.patch"
 command = "make --no-print-directory eco2-mutant-tests"
 says = "eco2-mutant-tests: FAILED"
+
+# A mutant of release 2.0's lines that survived the mutant check on this
+# configuration's draw (bunch window, access_table without its reset); the
+# bunch window's unit bench now catches it.
+
+[[fault]]
+patch = "tests/cases/eco2_fault_bunch_window_access_reset.patch"
+command = "make --no-print-directory eco2-mutant-tests"
+says = "eco2-mutant-tests: FAILED"

@@ -288,6 +288,21 @@ module bunch_window_tb;
     $finish;
   end
 
+  // Watch table_done from the first reset edge on
+  // It must be exactly 0, so that a flop that reset leaves unknown shows up.
+  // The first clock edge applies the reset, so the watch starts after it.
+  int reset_done_errors = 0;
+
+  initial begin
+    @(posedge clk);
+    repeat (5) begin
+      @(posedge clk);
+      if (table_done !== 1'b0) begin
+        reset_done_errors++;
+      end
+    end
+  end
+
   initial begin
     bit consecutive;
     int idle_errors;
@@ -297,6 +312,7 @@ module bunch_window_tb;
     rst_n <= 1'b1;
     settle(3);
     check(idle && in_ready && !out_valid, "reset: idle, ready and empty");
+    check(reset_done_errors == 0, "reset: no table access ends during reset or in the three cycles after it");
 
     // fill the table through the access port
     access_percent = 100;
