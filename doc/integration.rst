@@ -9,13 +9,40 @@ the board, bring it up and test it. The die size, the pad ring and the
 timing behind every port are derived in the Bivalve-ROC specification, and
 every port's meaning and format is in the Bivalve-ROC interface.
 
-The measured figures below come from run release_2_0, a ``make signoff``
-from a clean checkout of commit 550acbf that built release 2.0 to GDS,
-passed every check of the sign-off command and every check of the
-project's own, and wrote the hand-off views (record in
-``runs/release_2_0.rst``), unless a table names another run. Run release_1_1
-gave release 1.1's figures, and run s6_signoff and release_1_0 release
-1.0's (records in ``runs/``).
+The measured figures below come from run release_2_1, a ``make signoff``
+from a clean checkout of commit 04acc12 that built release 2.0 and ECO 2 to
+GDS, passed every check of the sign-off command on both and every check of
+the project's own, and wrote the hand-off views of the ECO layout (record
+in ``runs/release_2_1.rst``), unless a table names another run. Run
+release_2_0 gave release 2.0's figures, run release_1_1 release 1.1's, and
+runs s6_signoff and release_1_0 release 1.0's (records in ``runs/``).
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with ECO 2, a metal-only change on release
+2.0's routed layout. ``STATUS`` gains bits [29:24], ``busy_seen``, which
+record which link has been busy since the last run arm or core reset
+(Bivalve-ROC interface, section Busy history). A chip whose links are never
+busy reads ``STATUS`` as release 2.0 does, and every other register, port
+and outcome is unchanged. What changes for you:
+
+* the masks Via1, Metal2, Via2, Metal3, Via3 and Metal4, and the fill of
+  Metal2 to Metal4; every other mask, Metal1 and Metal5 included, equals
+  release 2.0's (``make eco2-masks``, run release_2_1);
+* 30 of the 490 spare cells are in use (run record eco2_busy_seen), so
+  460 remain, among them 29 flops;
+* the clock tree has six more sinks, the spare flops in use, on existing
+  leaves; insertion and skew are as in release 2.0 (section Clock report);
+* the six new flops stay off the scan chains, whose order and lengths are
+  release 2.0's (section Scan);
+* the hand-off views, pad list, clock report and layout picture come from
+  the ECO layout.
+
+The ECO is built by ``make eco2`` on top of release 2.0's build, in
+``build/eco2``, and ``make signoff`` builds and signs off both. Its
+sign-off configuration is ``signoff/bivalve_roc_eco2.toml``, and the run
+records eco2_busy_seen and release_2_1 give its figures.
 
 Release 2.0
 ===========
@@ -49,7 +76,8 @@ scan pins included. To use a spare, cut its input from the tie net
 (``spare_C_R_lowN``) and wire it in on metal. The spare flop is on no scan
 chain.
 
-Release 2.0 is built by ``make`` from the main line. Release 1.1 is built
+Release 2.0 is built by ``make`` from the main line (``make gds``), and
+release 2.1 by ``make eco2`` on top of it. Release 1.1 is built
 from commit 2dd6a05 (``make eco1`` there builds it on top of release 1.0 in
 ``build/eco1``) and release 1.0 from commit faec5d0. The run records
 release_2_0 and power_recovery give release 2.0's figures and how they
@@ -431,7 +459,14 @@ the link domain.
 
 The six chains hold all 10,453 functional flops of release 2.0, as of
 release 1.1 (10,442 in release 1.0). The 35 spare flops are on no chain:
-their clock, scan enable and data are tied low (section Release 2.0). A
+their clock, scan enable and data are tied low (section Release 2.0). In
+release 2.1 six of them are the ``busy_seen`` flops, clocked and reset with
+the core but with scan enable and scan input still tied low, so they hold
+their state while you shift and neither load nor show a pattern. Their
+faults and those of the twelve NAND2 gates and four buffers that serve them
+(22 cells) are covered only by the functional test of ``STATUS``. After a
+capture pulse they hold whatever their functional inputs gave, so mask their
+effect on ``result[29:24]`` in a pattern that captures a ``STATUS`` read. A
 lockup latch (``scan_lockup_K_N``, transparent while its clock is low)
 stands at each of the seven places where a chain passes from one domain's
 clock tree to another: one in each chain after the link domain, and a second
@@ -502,24 +537,46 @@ The core clock enters at the ``clk`` pad in the south-west corner and reaches
 every core flop and SRAM clock pin through one tree, through 1,862 clock
 gates where a register group is gated. Its insertion must stay within 3.5 ns
 of the pad and its skew within 0.6 ns. The figures below come from
-``flow/clock_report.tcl`` on the final database of release 2.0 (run
-release_2_0), with the flow's extraction at the sign-off's capacitance
-factors, one corner a session. Insertion counts from the ``clk`` pad's input;
+``flow/clock_report.tcl`` on the final database of release 2.1, the ECO
+layout (``make eco2-stage-reports``, run release_2_1), with the flow's
+extraction at the sign-off's capacitance factors, one corner a session.
+Release 2.1 adds the six ``busy_seen`` flops as sinks on existing leaves,
+which arrive at 3.615 to 3.678 ns at slow. Every other figure of the
+tables below is release 2.0's, but for the skew with OCV at slow, 0.561 ns
+against 0.562 ns, and the typical insertion, 2.131 ns against 2.130 ns. Insertion counts from the ``clk`` pad's input;
 the column "From the port" counts from the clock's edge at the port, through
 the constraints' model of the board's driver, and so do the group arrivals.
 The skew with OCV takes the 5% late derate on one sink and the early derate
 on the other, and credits each pair with the pessimism of the tree path that
 both share.
 
-.. table:: Core clock over every core flop and SRAM clock pin, in ns (release_2_0 layout)
+.. table:: Core clock over every core flop and SRAM clock pin, in ns (release_2_1 layout)
 
    ======  =========  ==================  =============  =====  =============
    Corner  Insertion  Insertion, late 5%  From the port  Skew   Skew with OCV
    ======  =========  ==================  =============  =====  =============
-   slow    3.291      3.456               3.747          0.380  0.562
-   typ     2.130      2.237               2.404          0.263  0.385
+   slow    3.291      3.456               3.747          0.380  0.561
+   typ     2.131      2.237               2.404          0.263  0.385
    fast    1.486      1.561               1.664          0.197  0.281
    ======  =========  ==================  =============  =====  =============
+
+Insertion is counted from the ``clk`` pad's input since release 2.0, and
+from the clock's edge at the port before. The next table gives both counts
+for each release, from its own layout with today's report. Release 1.1's
+figures come from a rebuild of commit 2dd6a05, whose ECO layout's DEF
+equals run release_1_1's (sha256 e79af174932704c0...), read with release
+1.1's constraints; run release_1_1 itself had reported 3.140 ns at slow,
+from the port at the nominal capacitance.
+
+.. table:: Insertion of ``clk`` from the pad's input / from the port, in ns
+
+   ======  =============  =============  =============
+   Corner  Release 1.1    Release 2.0    Release 2.1
+   ======  =============  =============  =============
+   slow    2.903 / 3.359  3.291 / 3.747  3.291 / 3.747
+   typ     1.868 / 2.141  2.130 / 2.404  2.131 / 2.404
+   fast    1.291 / 1.469  1.486 / 1.664  1.486 / 1.664
+   ======  =============  =============  =============
 
 .. table:: Clock groups of ``clk``: latest arrival, spread without derates / skew with OCV, in ns (release_2_0 layout)
 
@@ -573,6 +630,15 @@ both share.
    ``u_core.u_out_port`` free                0      36    3.658   0.129   0.262
    ``u_core.u_out_port`` gated               6      24    3.577   0.069   0.118
    ========================================  =====  ====  ======  ======  =============
+
+The two tables above come from release 2.0's layout. On release 2.1's, no
+group's latest arrival or spread moves by more than 2 ps, but for the free
+flops of ``u_core.u_coinc_window``, whose latest arrival at slow moves from
+3.644 to 3.672 ns and spread from 0.062 to 0.090 ns, because their leaf took
+a new sink. Release 2.1 adds the
+group of the six spare flops in use (``busy_seen``), with 6 pins arriving
+at 3.615 to 3.678 ns at slow (skew with OCV 0.245 ns), 2.288 to 2.357 ns at
+typical and 1.555 to 1.621 ns at fast.
 
 Each SRAM is a single clock pin, so only its arrival is given. The forwarded
 clock's chain takes its input at the output flops' leaf, 0.052 ns (slow),
@@ -729,7 +795,7 @@ landing checks, which stop before routing.
 Checks not run
 ==============
 
-.. table:: Checks left out of runs s6_signoff, release_1_0 and release_1_1, or limited in them
+.. table:: Checks left out of the sign-off runs up to release_2_1, or limited in them
 
    ====================================  ==================================================================
    Check                                 Reason
@@ -773,4 +839,11 @@ Checks not run
    ``shift``                             only shifts the chains on one clock.
    Timing of capture cycles and          Not a timed mode. The scan procedure above keeps ``clk`` stopped
    ``scan_en`` changes                   while they happen.
+   The equivalence checker on the        It ended without an answer on the routed netlists of release 2.0
+   routed netlist of release 2.1         and 2.1 in every job tried, whose clock gates have 1,626 copies.
+                                         The sign-off's equiv check proved the final netlist equal to the
+                                         patched RTL's synthesized netlist, which the checker proved equal
+                                         to the patched RTL (run record eco2_busy_seen).
+   ATPG of release 2.1's six flops       They stay off the scan chains (section Scan). No ATPG ran on
+   off the chains                        either release.
    ====================================  ==================================================================

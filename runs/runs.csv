@@ -77,3 +77,8 @@ release_2_0,release 2.0; clean make signoff at d2de94d,full sign-off (SIGNOFF PA
 release_2_0,release 2.0; clean make signoff at d2de94d,full sign-off (SIGNOFF PASS),func,fast,0.173,0.000,0.118,0,0,35303,1138990,52.8,release_2_0.rst
 release_2_0_bars,release 2.0; make release on the build of run release_2_0,release bars (SIGNOFF PASS),func,fast,0.173,0.000,0.118,0,0,35303,1138990,52.8,release_2_0.rst
 release_2_0_bars2,release 2.0; make release on the build of run release_2_0 at 500fbda,release bars (SIGNOFF PASS; 53 faults),func,fast,0.173,0.000,0.118,0,0,35303,1138990,52.8,release_2_0.rst
+eco2_trial,release 2.1 (ECO 2) on a clone of 337c484 with the ECO's files; make eco2 and signoff --only groups,ECO layout (frozen; equiv; slack; electrical; drc; lvs: PASS),func,fast,0.173,0.000,0.118,0,0,35265,1138990,52.8,eco2_busy_seen.rst
+release_2_1,release 2.0 rebuilt by clean make signoff at 04acc12,full sign-off (SIGNOFF PASS),func,slow,0.694,0.000,0.331,0,0,35303,1138989,52.8,release_2_1.rst
+release_2_1,release 2.0 rebuilt by clean make signoff at 04acc12,full sign-off (SIGNOFF PASS),func,fast,0.173,0.000,0.118,0,0,35303,1138989,52.8,release_2_1.rst
+release_2_1_eco2,release 2.1 (ECO 2) by clean make signoff at 04acc12,full sign-off of the ECO (SIGNOFF PASS),func,slow,0.694,0.000,0.331,0,0,35265,1138989,52.8,release_2_1.rst
+release_2_1_eco2,release 2.1 (ECO 2) by clean make signoff at 04acc12,full sign-off of the ECO (SIGNOFF PASS),func,fast,0.173,0.000,0.118,0,0,35265,1138989,52.8,release_2_1.rst

@@ -10,76 +10,92 @@ a 24-bit source-synchronous port. A daisy-chained register ring on its own
 flat level, `bivalve_roc`, in IHP SG13G2 at 100 MHz, with eight SRAMs and 90
 wire-bonded pads.
 
-![routed layout of release 2.0](doc/layout.png)
+![routed layout of release 2.1](doc/layout_eco2.png)
 
-The picture shows the routed layout of release 2.0 (`make layout-picture`,
-run release_2_0): the six link buffers in rows at the north-west, the bunch
+The picture shows the routed layout of release 2.1 (`make eco2-picture`,
+run release_2_1): the six link buffers in rows at the north-west, the bunch
 table at the north-east, the output FIFO at the south-east, the logic in the
-channels and the east column, and the pad ring.
+channels and the east column, and the pad ring. It looks as release 2.0's,
+since ECO 2 changed wires only; [doc/eco2_wires.png](doc/eco2_wires.png)
+shows the change's wires alone.
 
 ## Status
 
-**Release 2.0 is signed off.** From a clean checkout of commit d2de94d,
-`make signoff SIGNOFF_ARGS=--record` built the chip to its GDS, the `signoff`
-command ended in **SIGNOFF PASS** (29 checks, the power goal among them),
-and the project's own checks all passed (run
-[release_2_0](runs/release_2_0.rst)). Every figure below comes from that
-run. `make release` then ran the release bars on that build and ended in
-SIGNOFF PASS with the same figures (run release_2_0_bars), and again at
-commit 500fbda with the 53 faults of the current configuration (run
-release_2_0_bars2).
+**Release 2.1 is signed off at its targets, and one item of the ECO stays
+open.** From a clean checkout of commit 04acc12, `make signoff
+SIGNOFF_ARGS=--record` rebuilt release 2.0 (its synthesized netlist and
+routed DEF have run release_2_0's hashes), built ECO 2 on that routed
+database, and the `signoff` command ended in **SIGNOFF PASS** on both
+configurations: 29 checks on release 2.0 and 30 on the ECO, the frozen
+check and the ECO's goals among them. The project's own checks passed on
+both layouts (run [release_2_1](runs/release_2_1.rst)). Every figure below
+comes from that run.
 
-Release 2.0 has release 1.1's function, with ECO 1 merged into the RTL, on a
-new base layout that recovers power. 121 clock gates take 4,647 more
-registers off the free-running clock, and the chip draws 66.0 mW on the
-workload against 80.9 mW in release 1.1 (goal 68.0 mW; specification,
-section Power). The layout carries 490 spare cells for metal-only fixes.
-[runs/power_recovery.rst](runs/power_recovery.rst) records the power work:
-the plan, the gates, the clock tree behind them, the figures by unit and
-group before and after, and what failed on the way.
+Release 2.1 is release 2.0 with ECO 2: `STATUS` bits [29:24] record which
+link has been busy since the last run arm or core reset (interface, section
+Busy history). The ECO is metal-only. It uses 30 of the 490 spare cells and
+routes 81 nets again, no cell is added, removed, resized or moved, and only
+the masks Via1, Metal2, Via2, Metal3, Via3 and Metal4 (with the fill of the
+three metals) differ from release 2.0's. Metal1, Metal5 and the top metals
+are unchanged. [runs/eco2_busy_seen.rst](runs/eco2_busy_seen.rst) records
+the change: the spares and nets used, the masks, the figures before and
+after, and what failed on the way. Release 2.0 recovered the power of
+release 1.1 ([runs/power_recovery.rst](runs/power_recovery.rst)).
 
-How to rebuild the earlier releases (a clone holds no tags, so name the
-commits):
+Open: the equivalence checker did not decide the ECO's final netlist
+against the patched RTL. It ended without an answer in six jobs, as it does
+on release 2.0's routed netlist, whose clock gates have 1,626 copies. The
+sign-off's equiv check proved the final netlist equal to the patched
+synthesized netlist, which the checker proved equal to the patched RTL.
+`tb/pending` lists the item, and `make eco2-equiv-final` tries it again.
 
-- Release 1.0: `git checkout faec5d0`, then `make signoff SIGNOFF_ARGS=--record`
-  or `make gds`.
+How to build each release (a clone holds no tags, so name the commits):
+
+- Release 2.1: the main line. `make signoff SIGNOFF_ARGS=--record` builds
+  release 2.0 and ECO 2 on top of it and signs off both; `make eco2` builds
+  the ECO layout alone in `build/eco2`, after `make gds`.
+- Release 2.0: the main line too. `make gds` builds its layout, whose
+  sign-off configuration is `signoff/bivalve_roc.toml`; commit 337c484 is
+  its last record.
 - Release 1.1: `git checkout 2dd6a05`, then `make signoff`, which builds
   release 1.0 and ECO 1 on top of it; `make eco1` builds the ECO layout
   alone in `build/eco1`.
+- Release 1.0: `git checkout faec5d0`, then `make signoff SIGNOFF_ARGS=--record`
+  or `make gds`.
 
-At both commits the sign-off's lock check fails beside the current locked
-limits, which hold release 1.1's chip testbench: their `tb/` is release
-1.0's, without the hysteresis cases. Their other checks are as their run
-records give them.
+At the commits of releases 1.0 and 1.1 the sign-off's lock check fails
+beside the current locked limits, which hold release 1.1's chip testbench:
+their `tb/` is release 1.0's, without the hysteresis cases. Their other
+checks are as their run records give them.
 
-| target | specification | release 2.0, measured | run |
+| target | specification | release 2.1, measured | run |
 |---|---|---|---|
-| core clock | 100 MHz at slow, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.694 ns (func, slow), +0.394 ns (typ), +0.173 ns (fast), TNS 0 (release 1.1: +0.269 ns at slow, +0.290 ns at fast) | release_2_0 |
-| scan shift | 20 MHz | setup slack +4.532 ns (shift, slow) | release_2_0 |
-| hold | 0.05 ns uncertainty, slow and fast | hold slack +0.118 ns (func, fast), +0.331 ns (slow); shift +0.118 ns (fast) | release_2_0 |
-| power | at most 68.0 mW on the workload (goal of release 2.0) | 66.0 mW: clock tree 15.0, registers 16.5, logic 1.2, SRAMs 4.2, pads 29.2 (release 1.1: 80.9 mW) | release_2_0 |
-| clock insertion | at most 3.5 ns from the pad | 3.291 ns slow, 2.130 ns typ, 1.486 ns fast, from the clk pad's input (3.747 ns at slow from the clock's edge at the port, the board's driver model included) | release_2_0 (clock report) |
-| clock skew | at most 0.6 ns over core flops and SRAM clock pins, gated or not | 0.380 ns slow, 0.263 ns typ, 0.197 ns fast without derates; 0.562 ns slow, 0.385 ns typ, 0.281 ns fast with OCV | release_2_0 (clock report) |
-| link ports | registers within 0.5 ns of their clock's mean | 0.304 ns worst | release_2_0 |
-| hold buffers | under 8% of cell area | 2.79% | release_2_0 (stage reports) |
-| IR drop | 3% per rail | 0.33% (4.0 mV) | release_2_0 |
-| current density | DC limits of the technology LEF | worst 0.249 of 1 mA/um (Metal1) | release_2_0 |
-| DRC, LVS | clean, fill to density | 0 markers (check pass), LVS pass | release_2_0 |
-| routing | no overflow, no violations, signals up to Metal5, pads on TopMetal2 | 0 router violations, routing check pass | release_2_0 |
-| merge rate | 100% | 100.0 (`FIGURE merge_rate_pct`) | release_2_0 (bench) |
-| output rate | 50 M frames/s | 50.0 (`FIGURE output_mevents_per_s`) | release_2_0 (bench) |
-| coverage | 90% of lines and branches | 100% lines, 99.7% branches | release_2_0 |
-| mutants | 26 of 30, 14 of 20 control; every mutant of the hysteresis lines and of the gates' enables | 90% overall (27 of 30), 100% of control; 12 of 12 hysteresis and 40 of 40 enable mutants caught (faults); 53 of 53 faults with the merge tree's survivor at 99e6630 | release_2_0, faults at 99e6630 |
-| gated netlist | equal to the ungated RTL of release 1.1's function | proved (`make equiv-gating`, exit 0) | CI at b75c818 |
-| cells | about 32,000 (estimate) | 35,271 synthesized by the sign-off's count at `WINDOW_DEPTH` 16 (44,581 in release 1.1), 55,064 placed, 490 of them spares | release_2_0 |
-| utilization | 52% | 52.8% routed | release_2_0 |
-| die | 3114.72 um square, fixed at RTL freeze | core 2388.96 um, die 3114.72 um (9,701,481 um2) | release_2_0 |
+| core clock | 100 MHz at slow, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.694 ns (func, slow), +0.394 ns (typ), +0.173 ns (fast), TNS 0, as in release 2.0 | release_2_1 |
+| scan shift | 20 MHz | setup slack +4.532 ns (shift, slow) | release_2_1 |
+| hold | 0.05 ns uncertainty, slow and fast | hold slack +0.118 ns (func, fast), +0.331 ns (slow); shift +0.118 ns (fast) | release_2_1 |
+| power | at most 68.0 mW on the workload (goal of release 2.0) | 65.5 mW: clock tree 15.0, registers 16.5, logic 1.2, SRAMs 4.1, pads 28.7 (release 2.0: 66.0 mW, on a workload run without the final `STATUS` read) | release_2_1 |
+| clock insertion | at most 3.5 ns from the pad | 3.291 ns slow, 2.131 ns typ, 1.486 ns fast, from the clk pad's input (3.747 ns at slow from the clock's edge at the port, the board's driver model included; both counts for each release in [doc/integration.rst](doc/integration.rst), section Clock report) | release_2_1 (clock report) |
+| clock skew | at most 0.6 ns over core flops and SRAM clock pins, gated or not | 0.380 ns slow, 0.263 ns typ, 0.197 ns fast without derates; 0.561 ns slow, 0.385 ns typ, 0.281 ns fast with OCV, the six new sinks included | release_2_1 (clock report) |
+| link ports | registers within 0.5 ns of their clock's mean | 0.304 ns worst | release_2_1 |
+| hold buffers | under 8% of cell area | 2.79% | release_2_1 (stage reports) |
+| IR drop | 3% per rail | 0.33% (3.95 mV) | release_2_1 |
+| current density | DC limits of the technology LEF | worst 0.249 of 1 mA/um (Metal1) | release_2_1 |
+| DRC, LVS | clean, fill to density | 0 markers (check pass), LVS pass | release_2_1 |
+| routing | no overflow, no violations, signals up to Metal5, pads on TopMetal2 | 0 router violations, routing check pass | release_2_1 |
+| ECO 2, frozen | no cell added, removed, resized or moved; Metal5, top metals and their vias unchanged; at most 100 nets routed again | 0, 0, 0, 0; frozen check pass; 81 nets routed again | release_2_1 |
+| merge rate | 100% | 100.0 (`FIGURE merge_rate_pct`) | release_2_1 (bench) |
+| output rate | 50 M frames/s | 50.0 (`FIGURE output_mevents_per_s`) | release_2_1 (bench) |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches | release_2_1 |
+| mutants | 26 of 30, 14 of 20 control; every mutant of the new lines | 90% overall (27 of 30), 95% of control (19 of 20) on the ECO's draw; 12 of 12 busy history mutants caught (faults); the control survivor is now a fault of both configurations, caught (54 of 54 faults on release 2.0's configuration and 13 of 13 on the ECO's at 6a156e3) | release_2_1 |
+| cells | about 32,000 (estimate) | 35,233 synthesized from the patched RTL by the sign-off's count at `WINDOW_DEPTH` 16 (35,271 in release 2.0), 55,064 placed as in release 2.0, 490 of them spares, 30 of those in use | release_2_1 |
+| utilization | 52% | 52.8% routed | release_2_1 |
+| die | 3114.72 um square, fixed at RTL freeze | core 2388.96 um, die 3114.72 um (9,701,481 um2) | release_2_1 |
 
 The cell count is the requirements' estimate. At `WINDOW_DEPTH` 16, the
 smallest depth they accept, the design synthesizes to 35,303 cells in
 release 2.0, whose clock gates replaced the enable multiplexers of 4,647
-registers (44,613 in release 1.1); the specification breaks the planned
-size down by unit.
+registers (44,613 in release 1.1), and the patched RTL of release 2.1 to
+35,265; the specification breaks the planned size down by unit.
 
 Closed: the RTL with unit benches, the Murphi models, the reference model,
 the chip's self-checking testbench and its probes of the output port and the
@@ -104,30 +120,51 @@ their registers and a clock report split into gated and free sinks; the
 flow's own extraction with the technology's cut resistances, the sign-off's
 extraction engine and its capacitance factors; 490 spare cells; the power by
 unit (`make power-by-unit`), a wire density map (`make wire-map`) and the
-wires' switching power by driver group (`make wire-power`).
+wires' switching power by driver group (`make wire-power`). Release 2.1
+adds: the busy history in the specification, the interface and their review
+(findings H1 to H7); the RTL and test patches in `eco/`; the metal-only ECO
+stage on the spare cells (`make eco2`), which compares every register's
+next state with the patched netlist by simulation, maps the new logic onto
+spare types, and routes the changed nets with every other wire held; its
+sign-off configuration with the frozen table and goals; the masks held to
+Metal1 to Metal4 (`make eco2-masks`); 13 mutants of the new lines and one
+survivor of the draw as faults.
 
-Open: nothing of release 2.0. `tb/pending` holds no row. The placement was
-not re-planned, since the wires no longer pay for it
-(runs/power_recovery.rst, section Placement). Checks left out or limited are listed in
+Open: the equivalence proof of the ECO's final netlist (above). `tb/pending`
+holds that row alone. The placement was not re-planned for release 2.0,
+since the wires no longer pay for it (runs/power_recovery.rst, section
+Placement). Checks left out or limited are listed in
 [doc/integration.rst](doc/integration.rst), section Checks not run: the
-kit's extra DRC rules, and DRC and LVS inside the SRAMs and pad cells, which
-are black boxes. The pad inputs have no gate area in the kit's LEF, so the
-antenna checks of the router and of the sign-off do not judge them.
-`make antenna-strict`, a stricter copy of the kit's KLayout antenna deck,
-found 0 markers on the GDS of releases 1.0, 1.1 and 2.0.
+kit's extra DRC rules, DRC and LVS inside the SRAMs and pad cells, which are
+black boxes, and an ATPG run. The pad inputs have no gate area in the kit's
+LEF, so the antenna checks of the router and of the sign-off do not judge
+them. `make antenna-strict`, a stricter copy of the kit's KLayout antenna
+deck, found 0 markers on the GDS of releases 1.0, 1.1, 2.0 and 2.1.
 
 Weaknesses that stay listed:
 
 - The tree builder's result is not stable on this design. Trees with the
   same settings on two placements that differed only in register names gave
   3.160 and 3.696 ns of insertion, and 0.599 and 0.655 ns of skew with OCV,
-  at slow. The kept tree meets both limits with 0.038 ns to spare on
+  at slow. The kept tree meets both limits with 0.039 ns to spare on
   the skew with OCV; a later change of the placement may need another tree.
+  ECO 2 did not build the tree again: its six flops hang on existing leaves.
 - The clock report counts insertion from the `clk` pad's input since
   release 2.0; the figure from the clock's edge at the port, with the
   constraints' model of the board's driver, is 3.747 ns at slow, over
-  the 3.5 ns. Release 1.1's 3.140 ns was counted from the port, at the
-  nominal capacitance.
+  the 3.5 ns. Counted the same two ways on its own layout, release 1.1
+  had 2.903 and 3.359 ns (it reported 3.140 ns then, from the port at the
+  nominal capacitance).
+- ECO 2's six flops stay off the scan chains, so scan neither loads nor
+  observes them; their faults and those of the 16 spare cells that serve
+  them only (22 cells) rest on the functional test of `STATUS`. No ATPG
+  ran on either release.
+- The chip bench cannot place a busy cycle exactly: its single-cycle case
+  retries until the busy pin shows a one-cycle pulse, and it reads `STATUS`
+  in the first ring frame after core reset, not in the first core cycle.
+  The settings bench covers both cycle-exact cases; the clear one cycle
+  early is caught there alone. The workload's final `STATUS` read compares
+  zeros, since no link comes near the threshold there.
 - The 1,626 gate copies cost about 5 mW of clock tree power: the
   sign-off's clock tree figure was 9.53 mW on the first gated layout
   without them and is 15.00 mW now.
@@ -144,8 +181,8 @@ Weaknesses that stay listed:
 - Three or more bad headers at the true position within 8 rounds can still
   let a payload group that imitates a header win the deframer's hunt
   (Bivalve-ROC specification, section Link receiver).
-- Three mutants survive the sign-off's mutant check, whose chip bench may
-  not look inside the design. Only `make probe` sees the two of the SRAM
+- Three mutants survive the sign-off's mutant check on both releases'
+  draws, whose chip bench may not look inside the design. Only `make probe` sees the two of the SRAM
   read enables. The third, bit 0 of merge node 0's last taken link stuck
   at 1, shows only when link 1 returns at exactly the time of link 0's last
   take. The merge tree's unit bench now has that case at each level-1 node
@@ -188,6 +225,11 @@ before it writes the views, in about 10 minutes with 4 threads.
 | `make eco-case` | an ECO round on a routed copy with a raised hold target, which must repair it |
 | `make signoff SIGNOFF_ARGS=--record` | from a clean checkout: the chip to its GDS, the `signoff` command (writing `runs/signoff.csv`), the project's own checks and the hand-off views |
 | `make release` | the `signoff` command with the release bars, after `make signoff` |
+| `make eco2` | ECO 2 (release 2.1) on release 2.0's routed database, to its GDS in `build/eco2` |
+| `make eco2-release` | the `signoff` command with the release bars on the ECO's configuration, after `make signoff` |
+| `make eco2-cases`, `make eco2-bench` | the patches and the busy history cases; every chip bench run and unit bench on the patched copy |
+| `make eco2-equiv`, `make eco2-equiv-final` | the patched synthesized netlist proved equal to the patched RTL; the same for the ECO's final netlist, which ends without an answer (open, see below) |
+| `make eco2-masks`, `make eco2-paths`, `make eco2-wires-picture` | the masks that differ from release 2.0's GDS; the slack into each new flop and read bit; a picture of the change's wires (`doc/eco2_wires.png`) |
 | `make equiv-gating` | the gated synthesized netlist proved equal, register by register, to the ungated RTL of commit 4398770 (release 1.1's function) |
 | `make gating-tests` | the unit benches that see a gated register lose an update (the sign-off's faults run it on each mutant of a gate's enable) |
 | `make wire-map`, `make power-by-unit`, `make wire-power` | the wire density map of the placed layout (`doc/wire_density.png`), the power of the last sign-off run by unit and group, and its wires' switching power by driver group |
