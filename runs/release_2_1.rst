@@ -153,6 +153,12 @@ CI (``.ci/run`` on a clean clone, empty home folder, 6 cores) at b04ecd5
    shared the machine. The sign-off function groups set the time: the chip
    bench passed after 1,307 s.
 
+CI (``.ci/run`` on a clean clone, empty home folder, 6 cores) at 6a156e3
+   13 steps passed in 1,389 s, beside the release bars at 12 cores. The
+   other steps ended after about 6.5 minutes; the function groups' chip
+   bench passed after 1,213 s, coverage after 1,299 s and mutants after
+   1,389 s. The commits after 6a156e3 change only documents and records.
+
 Figures
 -------
 
@@ -166,6 +172,6 @@ What is open
 * The equivalence checker's proof of the ECO's final netlist against the
   patched RTL ended without an answer in six jobs (``tb/pending`` row
   ``eco2-equiv-final``).
-* CI took 1,427 s at b04ecd5 on a shared machine, above the 20 minutes it aims at. The sign-off's chip bench
+* CI took 1,389 s at 6a156e3 on a shared machine, above the 20 minutes it aims at. The sign-off's chip bench
   compiles one large C++ unit that no thread option splits, about 1,300 s
   of it.
