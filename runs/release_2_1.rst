@@ -1,13 +1,14 @@
 Release 2.1 of bivalve_roc
 ==========================
 
-**Verdict: SIGNOFF PASS on release 2.0 and on ECO 2, and every check of the
-project's own passed on both layouts; the equivalence checker's proof of the
-ECO's final netlist stays open.** ``make signoff SIGNOFF_ARGS=--record`` ran
+**Verdict: SIGNOFF PASS on release 2.0 and on ECO 2, the release bars
+passed on ECO 2, and every check of the project's own passed on both
+layouts; the equivalence checker's proof of the ECO's final netlist stays
+open.** ``make signoff SIGNOFF_ARGS=--record`` ran
 from a clean checkout of commit 04acc12 (run release_2_1). It rebuilt
 release 2.0 to its GDS, built ECO 2 on release 2.0's routed database, ran the
 sign-off command on both configurations side by side, and ran the project's
-own checks on both layouts. ``make eco2-release`` on that build, which runs the release bars on the ECO's configuration, had not ended when this record was written. The lock check was not
+own checks on both layouts. ``make eco2-release`` then ran the release bars on the ECO's configuration, on that build at commit 6a156e3, and ended in SIGNOFF PASS with the figures equal to the record (run release_2_1_bars). The lock check was not
 applicable in these runs, since the clean checkout stood outside the
 project's folder with the locked limits; ``make lock`` in the project passed
 it on the same sources, with the one row of ``tb/pending``.
@@ -140,6 +141,58 @@ Runs
       PASS  faults       54 of 54 items passed, 117 s   (signoff/bivalve_roc.toml)
       PASS  faults       13 of 13 items passed, 12 s    (signoff/bivalve_roc_eco2.toml)
 
+
+``make eco2-release NUM_CORES=12`` on the build of run release_2_1, at 6a156e3 (release_2_1_bars)
+   The clone was moved to commit 6a156e3, which changes no input of either
+   layout's build since 04acc12 (``git diff --stat 04acc12 6a156e3`` over
+   rtl, flow, constraints, tb, model, tools, eco and signoff lists the ECO's
+   make include, two report scripts of the ECO, ``tb/pending`` and the new
+   fault of each configuration; the bunch window's unit bench changed in
+   ``tests/unit``), and ``make eco2-src`` made the patched copy again from
+   it. A first start at b04ecd5 was stopped: it
+   began while the ECO was being rebuilt (see above), and its DRC and LVS
+   found no GDS. Started 2026-12-26 02:05 UTC and ended 03:19 UTC, beside a
+   CI run. The command's checks, less the lock check's line::
+
+      N/A   rebuilt      no [[rebuilt]] view is listed
+      PASS  design       14 of 14 items passed, 1 s
+      PASS  size         2 of 2 items passed, 6 s
+      PASS  structure    7 of 7 items passed, 28 s
+      PASS  placement    3 of 3 items passed, 32 s
+      PASS  antenna      1 of 1 items passed, 73 s
+      PASS  grid         11 of 11 items passed, 93 s
+      PASS  crossings    9 of 9 items passed, 122 s
+      PASS  frozen       14 of 14 items passed, 206 s
+      PASS  equiv        6 of 6 items passed, 1706 s
+      PASS  parasitics   3 of 3 items passed, 1755 s
+      PASS  electrical   19 of 19 items passed, 1756 s
+      PASS  corners      12 of 12 items passed, 1757 s
+      PASS  slack        42 of 42 items passed, 1757 s
+      PASS  drc          3 of 3 items passed, 2479 s
+      PASS  constrained  19 of 19 items passed, 2548 s
+      PASS  clocks       31 of 31 items passed, 2549 s
+      PASS  sdc          29 of 29 items passed, 2549 s
+      PASS  exceptions   3 of 3 items passed, 2549 s
+      PASS  bench        19 of 19 items passed, 2592 s
+      PASS  routing      6 of 6 items passed, 2637 s
+      PASS  lvs          27 of 27 items passed, 2674 s
+      PASS  macros       21 of 21 items passed, 3321 s
+      PASS  coverage     3 of 3 items passed, 3350 s
+      PASS  gatesim      18 of 18 items passed, 3614 s
+      PASS  mutants      2 of 2 items passed, 3667 s
+      PASS  rtl          6 of 6 items passed, 3769 s
+      PASS  power        10 of 10 items passed, 4325 s
+      PASS  ir           2 of 2 items passed, 4410 s
+      PASS  goals        10 of 10 items passed, 0 s
+      PASS  faults       13 of 13 items passed, 10 s
+      PASS  record       17 of 17 items passed, 0 s
+      SIGNOFF PASS bivalve_roc_eco2: 31 passed; not applicable: lock, rebuilt, levels
+
+   Its figures equal run release_2_1's (power 65.496 mW, setup slack
+   0.173 ns, hold slack 0.118 ns, wire length 3.9580 m), and ``tb/pending``
+   held its one row. The same four mutants survived as in run release_2_1;
+   the bunch window's is caught by its unit bench and fault, not by the
+   chip bench that the mutant check runs.
 
 ``make antenna-strict ANTENNA_THREADS=2`` on the ECO's GDS of run release_2_1
    Passed, 0 markers in 31 rule categories, in 955 s.

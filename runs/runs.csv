@@ -82,3 +82,4 @@ release_2_1,release 2.0 rebuilt by clean make signoff at 04acc12,full sign-off (
 release_2_1,release 2.0 rebuilt by clean make signoff at 04acc12,full sign-off (SIGNOFF PASS),func,fast,0.173,0.000,0.118,0,0,35303,1138989,52.8,release_2_1.rst
 release_2_1_eco2,release 2.1 (ECO 2) by clean make signoff at 04acc12,full sign-off of the ECO (SIGNOFF PASS),func,slow,0.694,0.000,0.331,0,0,35265,1138989,52.8,release_2_1.rst
 release_2_1_eco2,release 2.1 (ECO 2) by clean make signoff at 04acc12,full sign-off of the ECO (SIGNOFF PASS),func,fast,0.173,0.000,0.118,0,0,35265,1138989,52.8,release_2_1.rst
+release_2_1_bars,release 2.1 (ECO 2); make eco2-release on the build of run release_2_1 at 6a156e3,release bars of the ECO (SIGNOFF PASS; 13 faults),func,fast,0.173,0.000,0.118,0,0,35265,1138989,52.8,release_2_1.rst

@@ -29,7 +29,9 @@ database, and the `signoff` command ended in **SIGNOFF PASS** on both
 configurations: 29 checks on release 2.0 and 30 on the ECO, the frozen
 check and the ECO's goals among them. The project's own checks passed on
 both layouts (run [release_2_1](runs/release_2_1.rst)). Every figure below
-comes from that run.
+comes from that run. `make eco2-release` then ran the release bars on the
+ECO's configuration on that build, at commit 6a156e3, and ended in SIGNOFF
+PASS (31 checks) with the same figures (run release_2_1_bars).
 
 Release 2.1 is release 2.0 with ECO 2: `STATUS` bits [29:24] record which
 link has been busy since the last run arm or core reset (interface, section
@@ -188,7 +190,9 @@ Weaknesses that stay listed:
   let a payload group that imitates a header win the deframer's hunt
   (Bivalve-ROC specification, section Link receiver).
 - Three mutants survive the sign-off's mutant check on both releases'
-  draws, whose chip bench may not look inside the design. Only `make probe` sees the two of the SRAM
+  draws, whose chip bench may not look inside the design, and a fourth on
+  the ECO's draw: the bunch window's `access_table` without its reset,
+  which only the bunch window's unit bench and its fault catch. Only `make probe` sees the two of the SRAM
   read enables. The third, bit 0 of merge node 0's last taken link stuck
   at 1, shows only when link 1 returns at exactly the time of link 0's last
   take. The merge tree's unit bench now has that case at each level-1 node
