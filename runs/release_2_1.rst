@@ -212,6 +212,11 @@ CI (``.ci/run`` on a clean clone, empty home folder, 6 cores) at 6a156e3
    bench passed after 1,213 s, coverage after 1,299 s and mutants after
    1,389 s. The commits after 6a156e3 change only documents and records.
 
+CI (``.ci/run`` on a clean clone, empty home folder, 6 cores) at b0320d6
+   13 steps passed in 1,438 s on an otherwise idle machine. The chip bench
+   of the function groups passed after 1,257 s and coverage after 1,304 s,
+   so running the other steps at a lower priority did not shorten it.
+
 Figures
 -------
 
@@ -225,6 +230,6 @@ What is open
 * The equivalence checker's proof of the ECO's final netlist against the
   patched RTL ended without an answer in six jobs (``tb/pending`` row
   ``eco2-equiv-final``).
-* CI took 1,389 s at 6a156e3 on a shared machine, above the 20 minutes it aims at. The sign-off's chip bench
+* CI took 1,438 s at b0320d6 on an idle machine (1,389 s at 6a156e3 beside the release bars), above the 20 minutes it aims at. The sign-off's chip bench
   compiles one large C++ unit that no thread option splits, about 1,300 s
   of it.

@@ -157,12 +157,12 @@ Weaknesses that stay listed:
   the 3.5 ns. Counted the same two ways on its own layout, release 1.1
   had 2.903 and 3.359 ns (it reported 3.140 ns then, from the port at the
   nominal capacitance).
-- CI takes about 23 minutes, above the 20 it aims at (1,389 s at 6a156e3
-  on a machine shared with the release bars). The sign-off's chip bench
-  compiles one large C++ unit for about 1,300 s, which no thread option of
-  the command splits; its thread option already defaults to every core. The
-  other checks of a landing now run at a lower priority beside it, and the
-  ECO's patches and busy history cases take 3 s.
+- CI takes about 24 minutes, above the 20 it aims at (1,438 s at b0320d6
+  on an idle machine). The sign-off's chip bench takes about 1,250 s of
+  it, most of that one large C++ unit's compile, which no thread option of
+  the command splits; its thread option already defaults to every core.
+  Running the other checks of a landing at a lower priority beside it did
+  not shorten it. The ECO's patches and busy history cases take 3 s.
 - ECO 2's six flops stay off the scan chains, so scan neither loads nor
   observes them; their faults and those of the 16 spare cells that serve
   them only (22 cells) rest on the functional test of `STATUS`. No ATPG
