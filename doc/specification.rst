@@ -265,21 +265,39 @@ absent clear it. The buffer shows the merge tree one of three things:
 
 A link is absent after reset, while disabled, and after it went absent. An
 absent link never blocks the tree. An absent link that is enabled and locked
-joins when a hit or marker arrives whose key (time, link) is after the merge
-tree's high mark, or when the high mark is not valid. That item is then
-delivered normally. An item that arrives while the link is absent and fails
-the check is dropped and counted as late, hits and markers alike. This keeps a
-returning link, for example one that relocks with a backlog after a burst of
-header errors, from sending records earlier than those the tree has already
-passed on.
+joins with the first item that arrives whose key (time, link) is after the
+merge tree's high mark, or with the first hit whatever its key, or with any
+item when the high mark is not valid. That item is then delivered normally.
+A marker that arrives while the link is absent and is not after the high mark
+is dropped and counted as late, and the link stays absent.
 
 The join is made free of races in two steps, because the tree may take records
 from other links in the very cycle in which the check is made. The link first
 claims presence, so that the tree sees a present link without a head and
-waits. A fixed number of cycles later, when every take that the tree made
-before the claim shows in the high mark, the check is confirmed against it. If
-the confirmation fails, the item is dropped as late and the link is absent
-again.
+waits. Three cycles later, when every take that the tree made before the claim
+shows in the high mark, the joining item is checked against it. If it is not
+after the high mark, it is dropped and counted as late, and the link takes
+the high mark as its join mark. The link stays present, and until it delivers
+an item it shows the tree the join mark's time as its bound and delivers only
+a hit or marker whose key is after the join mark. Every other one is dropped
+and counted as late.
+
+This keeps a returning link, for example one that relocks with a backlog
+after a burst of header errors, from sending records earlier than those the
+tree has already passed on, and it lets a link whose front-end's times trail
+those of the other links rejoin. Its first hit makes the tree stop at the join
+mark, only its items before the mark are lost, and the other links' records
+wait in their buffers until its items reach the mark, as they do behind such
+a link while it is present. A link that trails the others by longer than
+their buffers can hold (1024 hits each) makes them overflow in the same way.
+A returning link that sends only markers behind the high mark stays absent
+and never stops the tree.
+
+A present link drops, as late, a hit or marker whose time is before its
+bound, and a time equal to the bound passes. Such items arrive when the link
+unlocks while it still holds records and locks again before they have left,
+since the lock entry clears the order check's predecessor while the bound
+stays.
 
 When a present link becomes unlocked (lock lost, four bad headers or clock
 loss), it stays present while it still holds records in the SRAM, in flight
@@ -328,16 +346,15 @@ though the fill did not change.
 Busy history
 ------------
 
-From release 2.1 the settings unit keeps six ``busy_seen`` flops, one per
-link, on the free-running core clock and core reset. Each takes
+The settings unit keeps six ``busy_seen`` flops, one per link, on the
+free-running core clock and core reset. Each takes
 ``link_busy[k] | (busy_seen[k] & ~run_arm)`` every cycle, where
 ``link_busy[k]`` is link k's busy flop and ``run_arm`` is the registered
 run arm, high in the cycle after a ``CONTROL`` write with bit 7 set executes.
 The link's busy state therefore has priority over the clear, so a link that
 is busy in the run-arm cycle stays recorded. ``STATUS`` reads the flops in
 bits [29:24], through the read multiplexer and the ``result`` register like
-every other ``STATUS`` bit. No other register of the chip changes its next
-state, so with no link ever busy the chip behaves as release 2.0.
+every other ``STATUS`` bit.
 
 Merge tree
 ----------
@@ -368,9 +385,17 @@ notes, section Run start).
 
 The high mark is the latest key that any level-1 node has taken or that the
 root emitted as a marker. Every record passes a level-1 node, so the high mark
-covers records held in any output register or skid buffer of the tree. Its
-valid bit is cleared by run arm, and when no link is present while the tree,
-the bunch window and the coincidence window all hold nothing. The tree reports
+covers records held in any output register or skid buffer of the tree. Each
+level-1 node keeps the last key it took as a candidate, and the root's marker
+is a candidate in the cycle in which it is emitted. In every cycle the latest
+valid candidate is registered as the high mark; with no candidate valid the
+high mark keeps its key. A level-1 node drops its key in any cycle in which it
+is not the latest candidate, unless it takes again in that cycle. Keys compare
+in serial-number order, so a key that a node kept after its links left would,
+once more than half the time range old, compare as later than every new key
+and refuse every join; dropped, it never ages. The high mark's valid bit is
+cleared by run arm, and when no link is present while the tree, the bunch
+window and the coincidence window all hold nothing. The tree reports
 ``none_present`` when no link is present and it holds nothing itself. The wait
 for the windows matters because a new stream may start earlier than entries
 still held there; the merge model found a hit lost that way when the high
@@ -391,6 +416,20 @@ Ring accesses to the table go through the same SRAM port. Each takes the port
 for one cycle, and the hit stream waits for that cycle. No item is lost.
 Bivalve-ROC interface, section Access conflicts, gives the order of a hit's
 read and a ring write.
+
+A ring write executes when the bunch window takes it: that edge sets the
+table SRAM's enable and write registers, and the SRAM writes on the next edge.
+Those two registers have no asynchronous reset. They clear on a clock edge
+while the core is in reset, and the clock runs during reset, so a ``rst_n``
+that falls between the two edges leaves the SRAM's controls, address and data
+as they are until the write edge, and the word takes its new value. A write
+that has not executed when ``rst_n`` falls is lost, and the word keeps its old
+value. ``rst_n`` that falls within the registers' setup and hold window of
+the edge that takes the write may leave that take, and so the write's
+controls and address, unresolved until the next edge; the chip keeps the
+table through a reset only outside that window of a few tens of picoseconds.
+The other SRAMs' contents are not kept through a reset, and their controls
+clear at once.
 
 Coincidence window
 ------------------
@@ -523,7 +562,12 @@ tree, the bunch window and the output FIFO go on.
 
 The ``orbit`` input passes a two-flop synchronizer and a rising-edge detector.
 Each rising edge increments ``ORBIT_COUNT``, which runs in step with the
-front-ends' orbit fields. A pulse must stay high for at least 20 ns, and low for
+front-ends' orbit fields. The synchronizer's two stages and the detector's
+last level have no reset: the core clock runs during reset, so they follow
+``orbit`` while the count is held at 0, and a level that is high when the
+reset ends is not an edge. An edge in the last two core cycles of the reset
+may count, since the synchronizer carries it past the release, and every edge
+after the release counts. A pulse must stay high for at least 20 ns, and low for
 as long before the next one, to be seen.
 
 ``busy`` is a registered core output. It is high while the core is in reset
@@ -699,7 +743,9 @@ cleared synchronously while the link is disabled.
    ``rst_n`` low                   Every domain. Settings return to their reset    Bunch table contents (the SRAM
                                    values, so every link is disabled. Counters,    is not cleared, and its
                                    status, window, buffers, FIFOs, tree and the    contents are undefined after
-                                   ring's shift register and read result clear.    power-up)
+                                   ring's shift register and read result clear.    power-up). A table write that
+                                                                                   has not executed when
+                                                                                   ``rst_n`` falls is lost.
                                    ``busy`` is high and the output port idles.
    ``link_enable[k]`` low          Link k's receiver in both domains, its link     Link k's counters. Every other
                                    FIFO, its buffer and head FIFO (the records in  link, the tree and everything

@@ -62,13 +62,21 @@ module bunch_window
     if (!rst_n) begin
       address_valid <= 1'b0;
       address_table <= 1'b0;
-      sram_enable   <= 1'b0;
-      sram_write    <= 1'b0;
     end else begin
       address_valid <= accept;
       address_table <= table_take;
-      sram_enable   <= table_take | (accept & ~in_item.marker);
-      sram_write    <= table_take & table_write;
+    end
+  end
+
+  // A table write that has executed must reach the SRAM's edge whole, so the
+  // macro's controls clear on a clock edge in reset, never between edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sram_enable <= 1'b0;
+      sram_write  <= 1'b0;
+    end else begin
+      sram_enable <= table_take | (accept & ~in_item.marker);
+      sram_write  <= table_take & table_write;
     end
   end
 
@@ -257,10 +265,6 @@ module bunch_window
       drop_pulse <= 1'b0;
     end else begin
       drop_pulse <= drop;
-
-      // check the invariants; an unknown state before the first reset passes
-      assert ((!(push && &queue_valid && !pop)) !== 1'b0);
-      assert ((owned <= 3'(QUEUE_DEPTH)) !== 1'b0);
     end
   end
 
@@ -268,5 +272,19 @@ module bunch_window
     counts                   = '0;
     counts[COUNT_BUNCH_DROP] = drop_pulse;
   end
+
+`ifndef SYNTHESIS
+  // check invariants from the first reset on
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && &queue_valid && !pop));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) owned <= 3'(QUEUE_DEPTH));
+`endif
 
 endmodule

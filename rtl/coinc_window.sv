@@ -417,12 +417,6 @@ module coinc_window
     end else begin
       merge_pulse  <= hit_accept & any_match;
       forced_pulse <= forced & !time_after(item_time, head_deadline);
-
-      // check the invariants; an unknown state before the first reset passes
-      assert ((!forced || release_space) !== 1'b0);
-      assert ((!(release_head && |(merge_select & head_select))) !== 1'b0);
-      assert ((count <= COUNT_WIDTH'(WINDOW_DEPTH)) !== 1'b0);
-      assert ((!(skid_valid && !out_valid)) !== 1'b0);
     end
   end
 
@@ -431,5 +425,21 @@ module coinc_window
     counts[COUNT_WINDOW_MERGE]  = merge_pulse;
     counts[COUNT_WINDOW_FORCED] = forced_pulse;
   end
+
+`ifndef SYNTHESIS
+  // check invariants from the first reset on
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !forced || release_space);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(release_head && |(merge_select & head_select)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) count <= COUNT_WIDTH'(WINDOW_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(skid_valid && !out_valid));
+`endif
 
 endmodule

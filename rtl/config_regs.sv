@@ -257,9 +257,6 @@ module config_regs
     if (!rst_n) begin
       table_request <= 1'b0;
     end else begin
-      // The ring keeps at least 44 ring cycles between frames, far longer
-      // than a table access takes.
-      assert ((!(strobe && table_request)) !== 1'b0);
       if (table_access) begin
         table_request <= 1'b1;
       end else if (table_done) begin
@@ -277,19 +274,19 @@ module config_regs
   logic orbit_seen;
   logic orbit_edge;
 
-  sync_2ff u_orbit_sync (
+  // The synchronizer and the last level follow orbit through reset, so that
+  // a level that is high when the reset ends is not taken as an edge.
+  sync_2ff #(
+    .CLEARED (1'b0)
+  ) u_orbit_sync (
     .clk      (clk),
     .rst_n    (rst_n),
     .async_in (orbit),
     .sync_out (orbit_synced)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      orbit_seen <= 1'b0;
-    end else begin
-      orbit_seen <= orbit_synced;
-    end
+  always_ff @(posedge clk) begin
+    orbit_seen <= orbit_synced;
   end
 
   assign orbit_edge = orbit_synced && !orbit_seen;
@@ -368,6 +365,19 @@ module config_regs
     end
   end
 
+  // record each link's busy history
+  // A link busy in the cycle of the run arm keeps its bit, so that a run
+  // never starts with a busy link reported clean.
+  logic [5:0] busy_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_seen <= '0;
+    end else begin
+      busy_seen <= link_busy | (busy_seen & ~{6{run_arm}});
+    end
+  end
+
   // select read data
   logic [31:0] read_value;
 
@@ -395,7 +405,7 @@ module config_regs
       read_value |= 32'(busy_hysteresis);
     end
     if (command_address == ADDRESS_STATUS) begin
-      read_value |= {15'd0, fifo_nonempty, 2'd0, link_present, 2'd0, link_locked};
+      read_value |= {2'd0, busy_seen, 7'd0, fifo_nonempty, 2'd0, link_present, 2'd0, link_locked};
     end
     if (command_address == ADDRESS_ORBIT_COUNT) begin
       read_value |= orbit_count;
@@ -443,5 +453,20 @@ module config_regs
       busy <= |link_busy;
     end
   end
+
+`ifndef SYNTHESIS
+  // check invariants from the first reset on
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // The ring keeps at least 44 ring cycles between frames, far longer than a
+  // table access takes.
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(strobe && table_request));
+`endif
 
 endmodule

@@ -43,9 +43,11 @@ module link_buffer
   logic       joining;
   logic [1:0] join_count;
 
-  // bound
-  logic      bound_valid;
-  roc_time_t bound_time;
+  // bound, or the join mark after a failed confirmation
+  logic       bound_valid;
+  roc_time_t  bound_time;
+  logic       mark_valid;
+  logic [2:0] mark_link;
 
   // SRAM ring
   logic [9:0]  write_pointer;
@@ -89,13 +91,16 @@ module link_buffer
 
   assign arrival_time = record_time(rec_data);
   assign joined       = present & !joining;
-  assign order_ok     = !bound_valid | !time_before(arrival_time, bound_time);
+  assign order_ok     = !bound_valid | (mark_valid ? key_before(bound_time, mark_link, arrival_time, LINK)
+                                                   : !time_before(arrival_time, bound_time));
 
   // A joining link is checked again on its pending item, whose time is the bound.
   assign join_time    = joining ? bound_time : arrival_time;
   assign join_ok      = !high_valid | key_before(high_time, high_link, join_time, LINK);
 
-  assign claim        = enable & rec_valid & !present & locked & join_ok;
+  // A hit claims presence even when it is not after the high mark, so that
+  // a link whose front-end trails the others makes the tree wait for it.
+  assign claim        = enable & rec_valid & !present & locked & (join_ok | !rec_marker);
   assign accept       = claim | (enable & rec_valid & joined & order_ok);
   assign arrival_late = enable & rec_valid & !accept;
   assign confirm      = enable & joining & (join_count == 2'd0);
@@ -145,7 +150,6 @@ module link_buffer
       joining    <= 1'b1;
       join_count <= JOIN_WAIT;
     end else if (confirm) begin
-      present    <= join_ok;
       joining    <= 1'b0;
     end else if (joining) begin
       join_count <= join_count - 2'd1;
@@ -154,12 +158,15 @@ module link_buffer
     end
   end
 
-  // renew the bound
+  // renew the bound, or take the high mark as the join mark
   logic bound_clk;
+  logic bound_load;
+
+  assign bound_load = accept | confirm_late;
 
   clock_gate u_bound_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (bound_load),
     .test_enable (scan_en),
     .gated_clk   (bound_clk)
   );
@@ -167,18 +174,29 @@ module link_buffer
   always_ff @(posedge bound_clk or negedge rst_n) begin
     if (!rst_n) begin
       bound_time <= '0;
+      mark_link  <= '0;
+    end else if (confirm_late) begin
+      bound_time <= high_time;
+      mark_link  <= high_link;
     end else begin
       bound_time <= arrival_time;
+      mark_link  <= '0;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bound_valid <= 1'b0;
-    end else if (!enable || run_arm || leave || confirm_late) begin
+      mark_valid  <= 1'b0;
+    end else if (!enable || run_arm || leave) begin
       bound_valid <= 1'b0;
+      mark_valid  <= 1'b0;
+    end else if (confirm_late) begin
+      bound_valid <= 1'b1;
+      mark_valid  <= 1'b1;
     end else if (accept) begin
       bound_valid <= 1'b1;
+      mark_valid  <= 1'b0;
     end
   end
 
@@ -461,11 +479,22 @@ module link_buffer
   assign flight_count = 4'(read_issued) + 4'(read_in_sram) + 4'(read_at_pins);
   assign held_count   = 4'(head_full) + 4'(queue_count);
 
-  assert property (@(posedge clk) disable iff (!rst_n) (4'(reserved) == held_count + flight_count) !== 1'b0);
-  assert property (@(posedge clk) disable iff (!rst_n) (held_count <= 4'(HEAD_DEPTH)) !== 1'b0);
-  assert property (@(posedge clk) disable iff (!rst_n) (head_full || queue_count == '0) !== 1'b0);
-  assert property (@(posedge clk) disable iff (!rst_n) (!head_pop || (head_valid && head_full)) !== 1'b0);
-  assert property (@(posedge clk) disable iff (!rst_n) (!joining || (stored == '0 && !in_flight && queue_count == '0)) !== 1'b0);
-  assert property (@(posedge clk) disable iff (!rst_n) (stored <= 11'd1024) !== 1'b0);
+`ifndef SYNTHESIS
+  // check invariants from the first reset on
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 4'(reserved) == held_count + flight_count);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) held_count <= 4'(HEAD_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) head_full || queue_count == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !head_pop || (head_valid && head_full));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !joining || (stored == '0 && !in_flight && queue_count == '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) stored <= 11'd1024);
+`endif
 
 endmodule

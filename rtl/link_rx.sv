@@ -169,7 +169,6 @@ module link_rx
     if (!rst_n) begin
       locked <= 1'b0;
     end else begin
-      assert ((!(take && clock_lost_event)) !== 1'b0);
       if (clear || clock_lost_event || is_unlock) begin
         locked <= 1'b0;
       end else if (is_lock) begin
@@ -260,5 +259,18 @@ module link_rx
       counts <= count_pulses;
     end
   end
+
+`ifndef SYNTHESIS
+  // check invariants from the first reset on
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(take && clock_lost_event));
+`endif
 
 endmodule

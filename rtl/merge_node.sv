@@ -174,8 +174,20 @@ module merge_node
   assign skid_in_order = !key_before(record_time(selected.record), selected.link,
                                      record_time(out_register.record), out_register.link);
 
-  assert property (@(posedge clk) disable iff (!rst_n) (!skid_full || holds_item) !== 1'b0);
-  assert property (@(posedge clk) disable iff (!rst_n) (!skid_full || !skid_register.marker) !== 1'b0);
-  assert property (@(posedge clk) disable iff (!rst_n) (!take || out_free || skid_in_order) !== 1'b0);
+
+`ifndef SYNTHESIS
+  // check invariants from the first reset on
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !skid_full || holds_item);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !skid_full || !skid_register.marker);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !take || out_free || skid_in_order);
+`endif
 
 endmodule

@@ -160,6 +160,7 @@ module merge_tree
   assign clear         = run_arm | (none_present & downstream_empty);
 
   // keep the last key taken at level 1
+  logic [CANDIDATES-1:0] winner;
   logic       candidate_valid [CANDIDATES];
   roc_time_t  candidate_time  [CANDIDATES];
   logic [2:0] candidate_link  [CANDIDATES];
@@ -174,6 +175,8 @@ module merge_tree
                                            : record_time(link_item[2 * node + 1].record);
     assign taken_link = link_pop[2 * node] ? link_item[2 * node].link : link_item[2 * node + 1].link;
 
+    // A key that is not the latest is dropped, so that a node whose links
+    // have left keeps no key that could age past half the time range.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         candidate_valid[node] <= 1'b0;
@@ -181,6 +184,8 @@ module merge_tree
         candidate_valid[node] <= 1'b0;
       end else if (taken) begin
         candidate_valid[node] <= 1'b1;
+      end else if (!winner[node]) begin
+        candidate_valid[node] <= 1'b0;
       end
     end
 
@@ -214,7 +219,6 @@ module merge_tree
 
   // Pick the latest candidate with every pair compared at once, so the high
   // mark costs one compare and a select; equal keys go to the lower index.
-  logic [CANDIDATES-1:0] winner;
 
   always_comb begin
     for (int first = 0; first < CANDIDATES; first++) begin
@@ -252,8 +256,8 @@ module merge_tree
       high_link  <= '0;
     end else if (clear) begin
       high_valid <= 1'b0;
-    end else begin
-      high_valid <= winner != '0;
+    end else if (winner != '0) begin
+      high_valid <= 1'b1;
       high_time  <= latest_time;
       high_link  <= latest_link;
     end

@@ -235,9 +235,19 @@ module out_fifo
   // report any word held
   assign nonempty = stage_head_valid || !sram_empty || request_read || macro_read || pin_valid || head_valid;
 
-  // check the credit scheme
-  held_within_credit : assert property (@(posedge clk) disable iff (!rst_n) (held_count <= 3'd2) !== 1'b0);
-  pin_not_overwritten : assert property (@(posedge clk) disable iff (!rst_n) (!(macro_read && pin_valid && !head_free)) !== 1'b0);
-  stage_not_overrun : assert property (@(posedge clk) disable iff (!rst_n) (!(push && stage_tail_valid && !stage_head_free)) !== 1'b0);
+`ifndef SYNTHESIS
+  // check invariants from the first reset on
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  held_within_credit : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) held_count <= 3'd2);
+  pin_not_overwritten : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(macro_read && pin_valid && !head_free));
+  stage_not_overrun : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && stage_tail_valid && !stage_head_free));
+`endif
 
 endmodule

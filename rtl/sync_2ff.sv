@@ -1,7 +1,8 @@
 // Two-flop synchronizer
 
 module sync_2ff #(
-  parameter int WIDTH = 1
+  parameter int WIDTH   = 1,
+  parameter bit CLEARED = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,9 +12,13 @@ module sync_2ff #(
 
   logic [WIDTH-1:0] stage_1;
   logic [WIDTH-1:0] stage_2;
+  logic             clear_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // An uncleared synchronizer follows its input through reset.
+  assign clear_n = CLEARED ? rst_n : 1'b1;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       stage_1 <= '0;
       stage_2 <= '0;
     end else begin
