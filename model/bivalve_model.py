@@ -151,6 +151,8 @@ class Link:
     def __init__(self, number):
         self.number = number
         self.counters = dict.fromkeys(LINK_COUNTERS, 0)
+        # busy history, kept through a link's own reset
+        self.busy_seen = False
         self.reset()
 
     def reset(self):
@@ -278,6 +280,7 @@ class BivalveModel:
         for link in self.links:
             limit = self.release_mark() if link.busy else self.settings["busy_threshold"]
             link.busy = self.enabled(link) and link.fill() > limit
+            link.busy_seen = link.busy_seen or link.busy
 
     @property
     def busy(self):
@@ -287,6 +290,12 @@ class BivalveModel:
         return bool((self.settings["link_enable"] >> link.number) & 1)
 
     def control(self, link_enable, merge_hold, arm):
+        # The run arm clears the busy history in the cycle after the write,
+        # in which each link's busy state is still the one from before the
+        # new enables.
+        if arm:
+            for link in self.links:
+                link.busy_seen = link.busy
         self.settings["link_enable"] = link_enable
         self.settings["merge_hold"] = merge_hold
         for link in self.links:
@@ -485,6 +494,7 @@ class BivalveModel:
             "present": [link.present for link in self.links],
             "locked": [link.locked for link in self.links],
             "busy": self.busy,
+            "busy_seen": [link.busy_seen for link in self.links],
         }
 
 

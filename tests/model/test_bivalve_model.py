@@ -497,3 +497,45 @@ def test_busy_cleared_by_disable_and_kept_by_arm():
     assert not driver.step(control(1)).busy
     assert not driver.model.links[1].busy
     assert driver.model.status()["busy"] is False
+
+
+# busy history: each link's busy state since the last run arm
+def test_busy_seen_kept_after_the_fill_falls():
+    driver = FillDriver(busy_threshold=4)
+    assert driver.model.status()["busy_seen"] == [False] * 6
+    assert not driver.fill_to(4)
+    assert driver.model.status()["busy_seen"] == [False] * 6
+    assert driver.fill_to(5)
+    assert not driver.fill_to(0)
+    assert driver.model.status()["busy_seen"] == [True] + [False] * 5
+
+
+def test_busy_seen_cleared_by_arm_unless_busy():
+    driver = FillDriver(busy_threshold=4)
+    assert driver.fill_to(5)
+    assert not driver.fill_to(3)
+    driver.step(control(3))
+    assert driver.model.links[0].busy_seen
+    driver.step(control(3, arm=1))
+    assert not driver.model.links[0].busy_seen
+    assert driver.fill_to(5)
+    driver.step(control(3, arm=1))
+    assert driver.model.links[0].busy_seen
+    assert not driver.fill_to(2)
+    assert driver.model.links[0].busy_seen
+
+
+def test_busy_seen_kept_by_disable():
+    driver = FillDriver(busy_threshold=4)
+    assert driver.fill_to(5)
+    assert not driver.step(control(2)).busy
+    assert driver.model.status()["busy_seen"] == [True] + [False] * 5
+
+
+def test_busy_seen_kept_by_arm_that_disables_a_busy_link():
+    driver = FillDriver(busy_threshold=4)
+    assert driver.fill_to(5)
+    assert not driver.step(control(2, arm=1)).busy
+    assert driver.model.status()["busy_seen"] == [True] + [False] * 5
+    driver.step(control(2, arm=1))
+    assert driver.model.status()["busy_seen"] == [False] * 6

@@ -186,6 +186,7 @@ module config_tb;
   logic [15:0] model_link_counter [NUM_LINKS][LINK_COUNTS];
   logic        model_run_arm;
   logic        model_busy;
+  logic [5:0]  model_busy_seen;
   logic [42:0] model_result;
   logic [2:0]  orbit_pipe;
 
@@ -222,6 +223,7 @@ module config_tb;
     end
     model_run_arm = 1'b0;
     model_busy = 1'b1;
+    model_busy_seen = '0;
     model_result = '0;
     orbit_pipe = '0;
     loaded.delete();
@@ -238,7 +240,7 @@ module config_tb;
       GATE_ENABLE:    value = 32'(model_gate_enable);
       BUSY_THRESHOLD: value = 32'(model_busy_threshold);
       BUSY_HYSTERESIS: value = 32'(model_busy_hysteresis);
-      STATUS:         value = {15'd0, fifo_nonempty, 2'd0, link_present, 2'd0, link_locked};
+      STATUS:         value = {2'd0, model_busy_seen, 7'd0, fifo_nonempty, 2'd0, link_present, 2'd0, link_locked};
       ORBIT_COUNT:    value = model_orbit_count;
       default:        value = '0;
     endcase
@@ -337,6 +339,7 @@ module config_tb;
       end
       orbit_pipe = {orbit_pipe[1:0], orbit};
       model_busy = |link_busy;
+      model_busy_seen = link_busy | (model_busy_seen & ~{6{model_run_arm}});
 
       if (next_arm) begin
         arms++;
@@ -629,6 +632,109 @@ module config_tb;
     end_test();
   endtask
 
+  // busy history in STATUS [29:24]
+  function automatic logic [31:0] history_status(input logic [5:0] bits);
+    return {2'd0, bits, 24'd0};
+  endfunction
+
+  task automatic busy_cycle(input logic [5:0] links);
+    @(negedge clk);
+    link_busy = links;
+    @(negedge clk);
+    link_busy = '0;
+  endtask
+
+  // Arm a run with the given links busy for one cycle, at an offset from the
+  // run-arm cycle (-1 is the cycle in which the CONTROL write executes).
+  task automatic arm_with_busy(input logic [5:0] links, input int offset);
+    core_cycles(10);
+    fork
+      ring_write(CONTROL, 32'h0000_0080);
+      begin
+        wait (u_regs.execute === 1'b1);
+        @(negedge clk);
+        repeat (offset + 1) @(negedge clk);
+        if (run_arm !== (offset == 0)) begin
+          fail($sformatf("bench: run_arm is %b at offset %0d", run_arm, offset));
+        end
+        link_busy = links;
+        @(negedge clk);
+        link_busy = '0;
+      end
+    join
+  endtask
+
+  task automatic test_busy_history();
+    begin_test("busy history");
+    link_present = '0;
+    link_locked = '0;
+    fifo_nonempty = 1'b0;
+    link_busy = '0;
+    ring_write(CONTROL, 32'h0000_0080);
+    read_expect(STATUS, 32'h0);
+
+    // one busy cycle of each link in turn, each bit kept
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      busy_cycle(6'(1 << link));
+      read_expect(STATUS, history_status(6'((2 << link) - 1)));
+    end
+
+    // writes without the run arm leave the bits, the run arm clears them
+    ring_write(CONTROL, 32'h0000_0015);
+    ring_write(STATUS, 32'h0000_0000);
+    read_expect(STATUS, history_status(6'h3F));
+    ring_write(CONTROL, 32'h0000_0080);
+    read_expect(STATUS, 32'h0);
+
+    // busy in the cycle before, in and after the run-arm cycle
+    busy_cycle(6'h3F);
+    arm_with_busy(6'h21, -1);
+    read_expect(STATUS, 32'h0);
+    busy_cycle(6'h3F);
+    arm_with_busy(6'h12, 0);
+    read_expect(STATUS, history_status(6'h12));
+    busy_cycle(6'h3F);
+    arm_with_busy(6'h0C, 1);
+    read_expect(STATUS, history_status(6'h0C));
+
+    // Core reset alone with every link busy, and a read of STATUS shifted in
+    // during it and loaded just after it, which executes as soon as its frame
+    // toggle passes the synchronizer. Only the busy cycle right after the
+    // reset must show. The ring keeps its state, so it must stand at an even
+    // number of loads, or the core takes the toggle left from before the
+    // reset for a new frame. The frame after the reset returns the ring's
+    // read address with the cleared result, which the model does not keep,
+    // so its check is skipped.
+    core_cycles(10);
+    if (frame_toggle) begin
+      ring_read(11'h7FF);
+      core_cycles(10);
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    link_busy = 6'h3F;
+    core_cycles(4);
+    fork
+      ring_read(STATUS);
+      begin
+        wait (ring_load === 1'b1);
+        @(negedge clk);
+        rst_n = 1'b1;
+        link_busy = 6'h21;
+        @(negedge clk);
+        link_busy = '0;
+      end
+    join
+    ring_gap = 1;
+    ring_read(11'h7FF);
+    ring_read(11'h7FF);
+    if (returned[42:32] !== STATUS || returned[31:0] !== history_status(6'h21)) begin
+      fail($sformatf("read of STATUS loaded in reset gave %h %h, expected busy history 100001", returned[42:32],
+                     returned[31:0]));
+    end
+    end_test();
+  endtask
+
   // R17: back-to-back frames, reads mixed with writes and table accesses
   task automatic test_back_to_back();
     logic [10:0] addresses [20];
@@ -711,6 +817,7 @@ module config_tb;
     test_busy();
     test_back_to_back();
     test_reset_mid_traffic();
+    test_busy_history();
     core_cycles(10);
     if (executes != loads || expected_takes != table_takes) begin
       fail($sformatf("%0d loads, %0d executed, %0d table accesses of %0d", loads, executes, table_takes, expected_takes));
