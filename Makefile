@@ -10,7 +10,6 @@ include flow/flow.mk
 include tools/equiv.mk
 -include model/model.mk
 include checks/checks.mk
-include eco/eco2.mk
 
 .PHONY: test unit probe signoff-function signoff-early lock
 

@@ -17,12 +17,8 @@ SMALL_NETLIST  := $(CASES)/scan_small_netlist.v
 
 OWN_CHECKS := utilization:check-utilization current-density:check-current-density pads:check-pads \
 	scan-shift:check-scan-shift
-ECO2_OWN_CHECKS := eco2-stage-reports:eco2-stage-reports eco2-utilization:eco2-utilization \
-	eco2-current-density:eco2-current-density eco2-pads:eco2-pads eco2-scan-shift:eco2-scan-shift \
-	eco2-xcheck:eco2-xcheck eco2-bench:eco2-bench eco2-equiv:eco2-equiv eco2-handoff:eco2-handoff \
-	eco2-masks:eco2-masks
-SIGNOFF_CHECKS := build:signoff-build signoff:signoff-runs stage-reports:signoff-stage-reports $(OWN_CHECKS) \
-	xcheck:xcheck handoff:handoff $(ECO2_OWN_CHECKS)
+SIGNOFF_CHECKS := build:signoff-build signoff:signoff-run stage-reports:signoff-stage-reports $(OWN_CHECKS) \
+	xcheck:xcheck handoff:handoff
 
 .PHONY: signoff signoff-build signoff-checks signoff-run signoff-stage-reports check-utilization \
 	check-current-density check-pads check-scan-shift checks-cases hysteresis-tests
@@ -33,23 +29,9 @@ SIGNOFF_CHECKS := build:signoff-build signoff:signoff-runs stage-reports:signoff
 signoff:
 	@MAKE="$(MAKE)" checks/run_checks.sh $(SIGNOFF_CHECKS)
 
-signoff-build: gds $(ROUTED_DEF) eco2
+signoff-build: gds $(ROUTED_DEF)
 
-# The command on release 2.0 and on ECO 2 side by side, half the cores each
 SIGNOFF_CORES ?= $(NUM_CORES)
-SIGNOFF_HALF := $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
-.PHONY: signoff-runs
-signoff-runs:
-	@mkdir -p $(CHECKS_BUILD)
-	@echo "signoff-runs: release 2.0 and ECO 2 on $(SIGNOFF_HALF) cores each, logs in $(CHECKS_BUILD)"
-	@$(MAKE) --no-print-directory signoff-run SIGNOFF_CORES=$(SIGNOFF_HALF) > $(CHECKS_BUILD)/signoff-run.out 2>&1 & \
-	release=$$!; \
-	$(MAKE) --no-print-directory eco2-signoff-run ECO2_SIGNOFF_CORES=$(SIGNOFF_HALF) > $(CHECKS_BUILD)/eco2-signoff-run.out 2>&1 & \
-	eco=$$!; \
-	wait $$release; release_status=$$?; wait $$eco; eco_status=$$?; \
-	grep -h -A1000 '^signoff ' $(CHECKS_BUILD)/signoff-run.out | grep -v '^        note' | tail -25; \
-	grep -h -A1000 '^signoff ' $(CHECKS_BUILD)/eco2-signoff-run.out | grep -v '^        note' | tail -25; \
-	test $$release_status -eq 0 -a $$eco_status -eq 0
 
 # The project's own scripts on the layout that exists
 signoff-checks:

@@ -363,9 +363,14 @@ A link is enabled and disabled through its bit of ``link_enable`` in
    further apart than that, so the next write can enable it again.
 #. To bring link k back, write ``CONTROL`` with bit k set. The link domain
    accepts lanes from the third or fourth rising edge of ``linkK_clk``
-   after the write executes, hunts for the frame boundary, locks and joins
-   as a returning link against the high mark.
-#. Read ``STATUS`` until link k shows locked and present.
+   after the write executes, hunts for the frame boundary and locks. It
+   joins with its first hit or marker after the high mark, or with its first
+   hit whatever its time. A link whose front-end trails the others joins with
+   its first hit: the tree then waits until the link's times reach the high
+   mark, and the link's items before it are dropped and counted as late
+   (Bivalve-ROC specification, section Link buffer).
+#. Read ``STATUS`` until link k shows locked and present. A link that sends
+   only markers behind the other links stays absent until its first hit.
 
 A link may be disabled while its clock is stopped. It is then absent and its
 buffer is empty after 10 core cycles, and its domain leaves reset two edges

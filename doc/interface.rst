@@ -401,7 +401,7 @@ exactly while its buffer holds more hits than ``BUSY_THRESHOLD``.
      - R
      - 0
      - ``busy_seen``: link was busy since the last run arm or core reset, one
-       bit per link (release 2.1, see `Busy history`_)
+       bit per link (see `Busy history`_)
    * - 0x409
      - ``ORBIT_COUNT``
      - [31:0]
@@ -424,6 +424,8 @@ exactly while its buffer holds more hits than ``BUSY_THRESHOLD``.
 A ``CONTROL`` write sets ``link_enable`` and ``merge_hold`` and arms the run
 (when bit 7 is 1) at once. ``HARMONIC`` must lie between 1 and 1024. Other
 values are not supported, and the deadlines they give are unspecified.
+``COINC_TIME`` must not exceed 32 x ``HARMONIC``, and larger values give
+unspecified deadlines.
 
 .. table:: Table word
 
@@ -445,8 +447,8 @@ Busy history
 ============
 
 ``busy`` is the OR of the six links' busy states, so on its own it does not
-tell which link caused dead time. ``STATUS`` bits [29:24] (``busy_seen``,
-release 2.1 on) record it. Bit k is set at the end of every core cycle in
+tell which link caused dead time. ``STATUS`` bits [29:24] (``busy_seen``)
+record it. Bit k is set at the end of every core cycle in
 which link k is busy, with the busy state that the ``busy`` output ORs
 (Bivalve-ROC specification, section Link buffer). It stays set until core
 reset, or until a run arm clears it.
@@ -467,9 +469,7 @@ it and arms the run is still busy in the run-arm cycle, so its bit ends set.
 A read of ``STATUS`` returns the bits as they stand in the core cycle in
 which the read executes, with the same latency as the other ``STATUS`` bits
 (`Configuration ring`_). A read that executes in the cycle after a busy cycle of
-link k sees bit k set. After core reset the bits read 0 until a link is busy,
-and a chip whose links have never been busy reads ``STATUS`` exactly as
-release 2.0 does.
+link k sees bit k set. After core reset the bits read 0 until a link is busy.
 
 .. table:: Outcome where a run arm and a busy link meet
 
@@ -513,7 +513,9 @@ by run arm. ``ORBIT_COUNT`` is cleared by reset only.
    1    markers            Markers delivered after the start filter and the order check
    2    frame errors       Bad headers while locked, the one that unlocks included
    3    order errors       Hits and markers earlier than their predecessor
-   4    late drops         Hits and markers that arrived while the link was absent and failed the join
+   4    late drops         Hits and markers that arrived while the link was absent and failed the join, or
+                           that arrived while it was present with a time before its bound or a key not
+                           after its join mark
    5    overflow drops     Hits that found the buffer's SRAM full
    6    start drops        Hits and markers before ``START_ORBIT`` while the start filter was closed
    7    clock losses       Times the link clock was declared lost
@@ -537,6 +539,9 @@ A record leaves the chip in an event unless one of the following takes it.
    * - Time before the link's previous hit or marker
      - link order errors
    * - Arrival at an absent link that fails the join
+     - link late drops
+   * - Time before the link's bound, or key not after its join mark, while it
+       is present
      - link late drops
    * - Hit into a full link buffer SRAM
      - link overflow drops
@@ -597,13 +602,15 @@ fixed as follows.
        records are lost only at a full link buffer.
    * - Records of two links with equal times
      - The lower link goes first.
-   * - Run arm and a busy link (release 2.1)
+   * - Run arm and a busy link
      - The link's busy state wins, and its ``busy_seen`` bit stays set (see
        `Busy history`_).
    * - Joining link and the tree taking other links' records
      - The link claims presence first, which stops the tree, and the join is
        confirmed against the high mark once those takes show in it. The outcome
-       follows from the arriving item's key and the records already taken.
+       follows from the arriving item's key and the records already taken. A
+       joining item that fails is dropped as late, and the link stays present
+       with the high mark as its join mark.
 
 .. list-table:: Setting changes during a run
    :header-rows: 1
@@ -616,10 +623,12 @@ fixed as follows.
        without it, and records already taken from it go on.
    * - ``link_enable[k]`` to 1
      - Link k leaves reset, hunts for the frame boundary, locks and joins as a
-       returning link against the high mark.
+       returning link: with its first item after the high mark, or with its
+       first hit (Bivalve-ROC specification, section Link buffer).
    * - ``merge_hold`` to 1
      - No merge node takes anything and the root emits nothing. Records wait in
        the buffers, which can fill, raise ``busy`` and drop hits as overflow.
+       Clear it within 256 orbits.
    * - ``merge_hold`` to 0
      - The tree resumes.
    * - ``run_arm``
