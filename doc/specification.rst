@@ -74,6 +74,14 @@ The RTL changed after the freeze as follows:
   layout of release 2.0. Release 2.0's RTL stays as it is, and the change is
   a patch in ``eco/`` that the build applies to a copy (ECO 2, in the
   document of that name).
+* Release 3.0 merges ECO 2 into the RTL and corrects four faults, on a new
+  layout in the same outline: a level-1 node no longer keeps a stale key in
+  the high mark (see `Merge tree`_), a link whose front-end trails the others
+  rejoins after an unlock (see `Link buffer`_), the orbit count ignores a
+  level that is high when the reset ends (see `Configuration ring and
+  registers`_), and a table write that has executed reaches the SRAM whole
+  through a reset (see `Bunch window`_). The invariant assertions of the RTL
+  fail on an unknown value again, from the first reset on.
 
 Data flow
 =========
@@ -278,8 +286,11 @@ waits. Three cycles later, when every take that the tree made before the claim
 shows in the high mark, the joining item is checked against it. If it is not
 after the high mark, it is dropped and counted as late, and the link takes
 the high mark as its join mark. The link stays present, and until it delivers
-an item it shows the tree the join mark's time as its bound and delivers only
-a hit or marker whose key is after the join mark. Every other one is dropped
+an item it shows the tree the join mark as its bound and delivers only a hit
+or marker whose key is after the join mark. The bound it shows has the join
+mark's time and the link's own number, or link number 7 where the join mark's
+link is higher than its own, so that the key shown is never before the high
+mark and the stream's keys never decrease. Every other one is dropped
 and counted as late.
 
 This keeps a returning link, for example one that relocks with a backlog
@@ -386,12 +397,12 @@ notes, section Run start).
 The high mark is the latest key that any level-1 node has taken or that the
 root emitted as a marker. Every record passes a level-1 node, so the high mark
 covers records held in any output register or skid buffer of the tree. Each
-level-1 node keeps the last key it took as a candidate, and the root's marker
-is a candidate in the cycle in which it is emitted. In every cycle the latest
-valid candidate is registered as the high mark; with no candidate valid the
-high mark keeps its key. A level-1 node drops its key in any cycle in which it
-is not the latest candidate, unless it takes again in that cycle. Keys compare
-in serial-number order, so a key that a node kept after its links left would,
+level-1 node keeps the last key it took as a candidate, and the root's last
+marker is a candidate from its emission. In every cycle the latest valid
+candidate is registered as the high mark. A candidate is dropped in any cycle
+in which it is not the latest, unless its node takes again or the root emits
+a marker in that cycle, so the latest always stays. Keys compare in
+serial-number order, so a key that a node kept after its links left would,
 once more than half the time range old, compare as later than every new key
 and refuse every join; dropped, it never ages. The high mark's valid bit is
 cleared by run arm, and when no link is present while the tree, the bunch
@@ -809,8 +820,7 @@ deframer then hunts for the frame boundary.
 Scan
 ====
 
-Every flop of every domain is a scan flop, but for the six flops of ECO 2
-(see `Floorplan`_, spare cells). Six chains of equal length, within
+Every flop of every domain is a scan flop. Six chains of equal length, within
 one flop, are stitched by location after the first global placement. Chain k
 (k = 0 to 5) enters on ``linkK_data[0]`` and leaves on ``out_data[k]``, which a
 ``test_mode`` mux in the RTL selects. A lockup latch is inserted where a chain
@@ -895,8 +905,8 @@ The frozen core gives 51.6% on the routed area of run s3_first_signoff. The
 flow reads it as ``CORE_SIDE_UM``, and without it derives the side from the
 synthesized area.
 
-Release 2.0's base layout carries spare cells, so that a later fix can be a
-metal-only change. They stand in groups at the points of an 8 by 8 grid over
+The layout carries spare cells, so that a later fix can be a metal-only
+change. They stand in groups at the points of an 8 by 8 grid over
 the core, less the points on a macro or its halo. Each group holds two
 ``inv_1``, one ``inv_4``, two ``nand2_1``, two ``nor2_1``, one ``mux2_1``,
 one ``buf_1``, one ``buf_4`` and one scan flop (``sdfrbpq_1``), with their
@@ -908,17 +918,8 @@ already stitched, so they join no chain. The spare flop's clock, like its
 other inputs, is tied low. The placed checks count such flops apart from
 unclocked registers, and fail on any other unclocked register.
 
-Release 2.1 uses 30 of the spares for ECO 2: six flops and their twelve
-NAND2 gates for ``busy_seen``, six muxes for its read, four strong buffers
-that carry flop outputs to muxes in other groups, and a NAND2 and a strong
-inverter for the read select (ECO 2, in the document of that name).
-The six flops stay off the scan chains, with their scan enable and scan
-input tied low as placed, so the chains keep release 2.0's wiring and
-lengths. Scan can neither load nor observe them, so the stuck-at faults of
-the six flops, their NAND2 gates and the buffers on their outputs (22
-cells, 0.04% of the placed cells) are left to the functional test of
-``STATUS``. The scan check takes the six flops as named off the chains and
-fails unless their scan pins stay tied low.
+Release 2.1 used 30 of the spares for ECO 2. Release 3.0 holds the busy
+history in its RTL and uses none of them.
 
 Pads
 ----

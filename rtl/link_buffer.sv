@@ -435,13 +435,21 @@ module link_buffer
   assign head_present = present;
   assign head_valid   = !joining & (head_full | (drained & bound_valid));
 
+  // A join mark of a higher link is shown with the highest link number, a
+  // key after every record of its time, since the link's own key of that
+  // time would lie before the high mark.
+  logic [2:0] bound_link;
+
+  assign bound_link = (mark_valid && (mark_link > LINK)) ? 3'd7 : LINK;
+
   always_comb begin
-    head_item.link = LINK;
     if (head_full) begin
       head_item.marker = 1'b0;
+      head_item.link   = LINK;
       head_item.record = head_record;
     end else begin
       head_item.marker = 1'b1;
+      head_item.link   = bound_link;
       head_item.record = {16'h0000, bound_time, 8'h00};
     end
   end

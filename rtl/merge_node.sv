@@ -25,7 +25,8 @@ module merge_node
   output logic       occupied,
   output logic       marker_valid,
   output roc_time_t  marker_time,
-  output logic [2:0] marker_link
+  output logic [2:0] marker_link,
+  output logic       marker_load
 );
 
   // output register and skid buffer
@@ -113,11 +114,13 @@ module merge_node
     assign marker_valid = last_valid;
     assign marker_time  = last_time;
     assign marker_link  = last_link;
+    assign marker_load  = last_load;
   end else begin : g_inner
     assign show_bound   = decided & selected.marker;
     assign marker_valid = 1'b0;
     assign marker_time  = '0;
     assign marker_link  = '0;
+    assign marker_load  = 1'b0;
   end
 
   // load output and skid

@@ -40,6 +40,7 @@ module merge_tree
   logic       unused_marker_valid [LEVEL_ONE + 1];
   roc_time_t  unused_marker_time  [LEVEL_ONE + 1];
   logic [2:0] unused_marker_link  [LEVEL_ONE + 1];
+  logic       unused_marker_load  [LEVEL_ONE + 1];
 
   for (genvar node = 0; node < LEVEL_ONE; node++) begin : g_level_one
     merge_node #(
@@ -65,7 +66,8 @@ module merge_tree
       .occupied     (level_occupied[node]),
       .marker_valid (unused_marker_valid[node]),
       .marker_time  (unused_marker_time[node]),
-      .marker_link  (unused_marker_link[node])
+      .marker_link  (unused_marker_link[node]),
+      .marker_load  (unused_marker_load[node])
     );
   end
 
@@ -99,7 +101,8 @@ module merge_tree
     .occupied     (middle_occupied),
     .marker_valid (unused_marker_valid[LEVEL_ONE]),
     .marker_time  (unused_marker_time[LEVEL_ONE]),
-    .marker_link  (unused_marker_link[LEVEL_ONE])
+    .marker_link  (unused_marker_link[LEVEL_ONE]),
+    .marker_load  (unused_marker_load[LEVEL_ONE])
   );
 
   // root node
@@ -109,6 +112,7 @@ module merge_tree
   logic       marker_valid;
   roc_time_t  marker_time;
   logic [2:0] marker_link;
+  logic       marker_load;
 
   assign root_pop = out_valid & out_ready;
 
@@ -135,7 +139,8 @@ module merge_tree
     .occupied     (root_occupied),
     .marker_valid (marker_valid),
     .marker_time  (marker_time),
-    .marker_link  (marker_link)
+    .marker_link  (marker_link),
+    .marker_load  (marker_load)
   );
 
   // find presence and occupancy
@@ -213,7 +218,23 @@ module merge_tree
     end
   end
 
-  assign candidate_valid[LEVEL_ONE] = marker_valid;
+  // The root's last marker is a candidate from its emission until another
+  // candidate is later, so that it cannot age either.
+  logic marker_current;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_current <= 1'b0;
+    end else if (clear) begin
+      marker_current <= 1'b0;
+    end else if (marker_load) begin
+      marker_current <= 1'b1;
+    end else if (!winner[LEVEL_ONE]) begin
+      marker_current <= 1'b0;
+    end
+  end
+
+  assign candidate_valid[LEVEL_ONE] = marker_valid & marker_current;
   assign candidate_time[LEVEL_ONE]  = marker_time;
   assign candidate_link[LEVEL_ONE]  = marker_link;
 
@@ -256,8 +277,8 @@ module merge_tree
       high_link  <= '0;
     end else if (clear) begin
       high_valid <= 1'b0;
-    end else if (winner != '0) begin
-      high_valid <= 1'b1;
+    end else begin
+      high_valid <= winner != '0;
       high_time  <= latest_time;
       high_link  <= latest_link;
     end
