@@ -140,7 +140,7 @@ module bunch_window_tb;
         if (!access_busy || cycle - taken_cycle != TABLE_LATENCY) begin
           access_latency_errors++;
         end
-        if (read_pending && table_read_data != read_expected) begin
+        if (read_pending && table_read_data !== read_expected) begin
           read_errors++;
         end
         access_busy = 1'b0;
@@ -303,6 +303,113 @@ module bunch_window_tb;
     end
   end
 
+  // Watch the table macro's pins while a reset falls inside a write
+  wire        macro_enable  = dut.u_bunch_table.u_macro.A_MEN;
+  wire        macro_write   = dut.u_bunch_table.u_macro.A_WEN;
+  wire        macro_read    = dut.u_bunch_table.u_macro.A_REN;
+  wire [9:0]  macro_address = dut.u_bunch_table.u_macro.A_ADDR;
+  wire [31:0] macro_data    = dut.u_bunch_table.u_macro.A_DIN;
+  bit         pins_watched  = 1'b0;
+  realtime    pins_changed  = 0;
+
+  always @(macro_enable or macro_write or macro_read or macro_address or macro_data) begin
+    if (pins_watched && pins_changed == 0) begin
+      pins_changed = $realtime;
+    end
+  end
+
+  // write a word through the table port and wait for its done
+  task automatic table_write_word(int address, logic [31:0] data);
+    access_queue.push_back(make_access(1'b1, address, data));
+    wait_done();
+  endtask
+
+  // Hold the reset for 400 ns, present a read of the word at the release so
+  // that it is taken on the first edge after it, and check the word.
+  task automatic reset_and_read(int address, logic [31:0] value, string name);
+    int enabled_in_reset;
+    enabled_in_reset = 0;
+    repeat (39) begin
+      @(posedge clk);
+      if (macro_enable !== 1'b0) begin
+        enabled_in_reset++;
+      end
+    end
+    check(enabled_in_reset == 0, $sformatf("%s: A_MEN not 0 at %0d edges in reset", name, enabled_in_reset));
+
+    // The bench's port model stops in reset, so forget the access it took.
+    @(negedge clk);
+    access_busy      = 1'b0;
+    read_pending     = 1'b0;
+    table_request    = 1'b1;
+    table_write      = 1'b0;
+    table_address    = 10'(address);
+    table_write_data = '0;
+    rst_n            = 1'b1;
+    @(posedge clk);
+    repeat (TABLE_LATENCY) begin
+      @(posedge clk);
+    end
+    check(table_done === 1'b1 && table_read_data === value,
+          $sformatf("%s: word %h reads %h (done %b) after the reset, expected %h", name, 10'(address), table_read_data,
+                    table_done, value));
+    settle(2);
+  endtask
+
+  // Drop rst_n at an offset after the edge that takes a ring write, before
+  // the SRAM's edge. The macro's pins must hold until that edge, clear on it,
+  // and the word must take the new value.
+  task automatic reset_inside_write(int address, logic [31:0] data, realtime offset);
+    string   name;
+    realtime take_time;
+    realtime write_time;
+    name = $sformatf("reset %0.1f ns after the take", offset);
+    @(negedge clk);
+    table_request    = 1'b1;
+    table_write      = 1'b1;
+    table_address    = 10'(address);
+    table_write_data = data;
+    @(posedge clk);
+    take_time = $realtime;
+    #(offset);
+    check(macro_enable === 1'b1 && macro_write === 1'b1 && macro_read === 1'b0 && macro_address === 10'(address)
+          && macro_data === data, $sformatf("%s: bench: write not at the macro's pins before the reset", name));
+    pins_changed = 0;
+    pins_watched = 1'b1;
+    rst_n = 1'b0;
+    @(posedge clk);
+    write_time = $realtime;
+    check(macro_enable === 1'b1 && macro_write === 1'b1 && macro_read === 1'b0,
+          $sformatf("%s: A_MEN, A_WEN, A_REN are %b%b%b at the write edge, expected 110", name, macro_enable,
+                    macro_write, macro_read));
+    #1;
+    pins_watched = 1'b0;
+    check(pins_changed == 0 || pins_changed >= write_time,
+          $sformatf("%s: the macro's pins changed at %0.3f ns, between the take at %0.3f ns and the write edge at %0.3f ns",
+                    name, pins_changed, take_time, write_time));
+    check(macro_enable === 1'b0 && macro_write === 1'b0 && macro_read === 1'b1,
+          $sformatf("%s: A_MEN, A_WEN, A_REN are %b%b%b after the write edge in reset, expected 001", name,
+                    macro_enable, macro_write, macro_read));
+    reset_and_read(address, data, name);
+  endtask
+
+  // Drop rst_n while a ring write is asked for and not yet taken. The write
+  // is lost and the word keeps its old value.
+  task automatic reset_before_write(int address, logic [31:0] data, logic [31:0] old_value);
+    string name;
+    name = "reset before the take";
+    @(negedge clk);
+    table_request    = 1'b1;
+    table_write      = 1'b1;
+    table_address    = 10'(address);
+    table_write_data = data;
+    #2;
+    rst_n = 1'b0;
+    @(negedge clk);
+    table_request = 1'b0;
+    reset_and_read(address, old_value, name);
+  endtask
+
   initial begin
     bit consecutive;
     int idle_errors;
@@ -429,6 +536,25 @@ module bunch_window_tb;
       settle(10);
       compare_phase($sformatf("random %0d", round));
     end
+
+    // reset inside and before a table write, with no hits in flight
+    $display("reset inside a table write");
+    valid_percent  = 100;
+    ready_percent  = 100;
+    access_percent = 100;
+    hold_requests  = 1'b0;
+    table_write_word(10'h2A5, 32'h0F0F_1234);
+    reset_inside_write(10'h2A5, 32'hA5C3_5A3C, 1.0);
+    table_write_word(10'h0C3, 32'h1111_2222);
+    reset_inside_write(10'h0C3, 32'h7E81_00FF, 5.0);
+    table_write_word(10'h3FE, 32'hFFFF_0000);
+    reset_inside_write(10'h3FE, 32'h0000_FFFF, 9.0);
+    table_write_word(10'h155, 32'h1357_9BDF);
+    reset_before_write(10'h155, 32'h2468_ACE0, 32'h1357_9BDF);
+    access_queue.push_back(make_access(1'b0, 10'h2A5, '0));
+    access_queue.push_back(make_access(1'b0, 10'h155, '0));
+    wait_done();
+    compare_phase("reset inside a table write");
 
     if (failed > 0) begin
       $error("bunch_window unit test failed");

@@ -225,7 +225,6 @@ module config_tb;
     model_busy = 1'b1;
     model_busy_seen = '0;
     model_result = '0;
-    orbit_pipe = '0;
     loaded.delete();
   endtask
 
@@ -261,6 +260,9 @@ module config_tb;
     logic next_arm;
     if (!rst_n) begin
       model_reset();
+
+      // The orbit synchronizer and last level run through reset.
+      orbit_pipe = {orbit_pipe[1:0], orbit};
     end else begin
       // compare outputs
       if (settings.link_enable !== model_link_enable || settings.merge_hold !== model_merge_hold ||
@@ -735,6 +737,68 @@ module config_tb;
     end_test();
   endtask
 
+  // Hold rst_n and the ring's reset low for 400 ns, with orbit rising at an
+  // offset in core cycles from the release (negative inside the reset) and
+  // falling 100 ns after the release or three cycles after it rose.
+  task automatic reset_with_orbit(input int rise_offset);
+    int fall_offset;
+    fall_offset = (rise_offset + 3 > 10) ? rise_offset + 3 : 10;
+    core_cycles(20);
+    orbit = 1'b0;
+    for (int n = -40; n <= fall_offset; n++) begin
+      @(negedge clk);
+      if (n == -40) begin
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+      end
+      if (n == 0) begin
+        rst_n = 1'b1;
+      end
+      if (n == rise_offset) begin
+        orbit = 1'b1;
+      end
+      if (n == fall_offset) begin
+        orbit = 1'b0;
+      end
+    end
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_gap = 1;
+  endtask
+
+  // read ORBIT_COUNT and compare
+  task automatic orbit_count_expect(input int rise_offset, input logic [31:0] value);
+    ring_read(ORBIT_COUNT);
+    ring_read(11'h7FF);
+    ring_read(11'h7FF);
+    if (returned[42:32] !== ORBIT_COUNT || returned[31:0] !== value) begin
+      fail($sformatf("orbit rising at cycle %0d from the release: ORBIT_COUNT read %h %h, expected %0d", rise_offset,
+                     returned[42:32], returned[31:0], value));
+    end
+  endtask
+
+  // Edges more than two cycles before the release are not counted, even when
+  // the level is still high at the release, and every edge after it is.
+  task automatic test_orbit_reset();
+    int offsets [7];
+    offsets = '{-20, -5, -3, 1, 2, 3, 5};
+    begin_test("orbit edges around a reset");
+    foreach (offsets[index]) begin
+      $display("%0t orbit rising at cycle %0d from the release", $time, offsets[index]);
+      reset_with_orbit(offsets[index]);
+      if (offsets[index] < 0) begin
+        orbit_count_expect(offsets[index], 32'd0);
+        orbit_pulse(3, 3);
+        core_cycles(5);
+        orbit_count_expect(offsets[index], 32'd1);
+      end else begin
+        core_cycles(5);
+        orbit_count_expect(offsets[index], 32'd1);
+      end
+    end
+    end_test();
+  endtask
+
   // R17: back-to-back frames, reads mixed with writes and table accesses
   task automatic test_back_to_back();
     logic [10:0] addresses [20];
@@ -818,6 +882,7 @@ module config_tb;
     test_back_to_back();
     test_reset_mid_traffic();
     test_busy_history();
+    test_orbit_reset();
     core_cycles(10);
     if (executes != loads || expected_takes != table_takes) begin
       fail($sformatf("%0d loads, %0d executed, %0d table accesses of %0d", loads, executes, table_takes, expected_takes));
