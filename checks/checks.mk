@@ -16,12 +16,13 @@ CASES          := $(PROJECT_ROOT)/tests/cases
 SMALL_NETLIST  := $(CASES)/scan_small_netlist.v
 
 OWN_CHECKS := utilization:check-utilization current-density:check-current-density pads:check-pads \
-	scan-shift:check-scan-shift
+	scan-shift:check-scan-shift output-window:check-output-window output-window-case:output-window-case
 SIGNOFF_CHECKS := build:signoff-build signoff:signoff-run stage-reports:signoff-stage-reports $(OWN_CHECKS) \
 	xcheck:xcheck handoff:handoff
 
 .PHONY: signoff signoff-build signoff-checks signoff-run signoff-stage-reports check-utilization \
-	check-current-density check-pads check-scan-shift checks-cases hysteresis-tests
+	check-current-density check-pads check-scan-shift check-output-window output-window-case checks-cases \
+	hysteresis-tests
 
 # Everything from the sources to the GDS, then the command and every check
 # The build is the first check rather than a prerequisite, so that the
@@ -87,6 +88,39 @@ check-scan-shift:
 	@LAYOUT_ODB=$(SCAN_ODB) NETLIST=$(SCAN_BUILD)/netlist.v \
 		$(call router_run,checks/write_netlist.tcl,$(SCAN_BUILD)/write_netlist.log)
 	@$(call scan_check,$(SCAN_BUILD)/netlist.v,$(SCAN_BUILD))
+
+# Output port at both ends of the clk high-time window
+# The ends bound the high time that the board may give clk. Each corner is
+# timed in a session of its own on the extracted routes.
+CLK_HIGH_MIN_NS ?= 4.85
+CLK_HIGH_MAX_NS ?= 5.70
+OUTPUT_WINDOW_DIR := $(CHECKS_BUILD)/output_window
+
+check-output-window:
+	@$(call output_window,$(CLK_HIGH_MIN_NS),$(CLK_HIGH_MAX_NS),slow typ fast,$(OUTPUT_WINDOW_DIR))
+
+# The layout must fail the window of release 2.1's notes, whose low end of
+# 4.75 ns leaves the output port short of setup at fast
+output-window-case:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	@passed=0; failed=0; \
+	$(call expect_failure,output_window_layout,( $(call output_window,4.75,$(CLK_HIGH_MAX_NS),fast,$(CHECKS_BUILD)/cases/output_window) ),FAIL fast low 4.750 ns: setup slack -[0-9.]* ns at .* is negative); \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Time the output port at each corner, then judge the reports
+# $(call output_window,LOW,HIGH,CORNERS,DIR)
+output_window = test -f $(FINAL_ODB) || { echo "output-window: FAIL no database $(FINAL_ODB)"; exit 1; }; \
+	mkdir -p $(4) && rm -f $(4)/*.txt && cd $(PROJECT_ROOT) && status=0 && \
+	for corner in $(3); do \
+		case $$corner in slow) libs="$(SLOW_LIBS)" ;; typ) libs="$(TYP_LIBS)" ;; fast) libs="$(FAST_LIBS)" ;; \
+			*) echo "output-window: FAIL unknown corner $$corner"; status=1; continue ;; esac; \
+		echo "output-window: $$corner corner, clk high time $(1) and $(2) ns"; \
+		CORNER=$$corner LIBS="$$libs" LAYOUT_ODB=$(FINAL_ODB) SDC=$(FUNC_SDC) PARASITICS=extracted \
+			PLATFORM_DIR=$(PLATFORM_DIR) HIGH_TIMES="low $(1) high $(2)" WINDOW_REPORT=$(4)/$$corner.txt \
+			$(ROUTER_RUN) checks/output_window.tcl > $(4)/$$corner.log 2>&1 \
+			|| { echo "output-window: FAIL the $$corner session, see $(4)/$$corner.log"; tail -5 $(4)/$$corner.log; status=1; }; \
+	done; \
+	python3 checks/output_window.py --window $(1) $(2) --corners $(3) --dir $(4) && test $$status -eq 0
 
 # Trace a netlist's chains, then simulate them
 # $(call scan_check,NETLIST,DIR)
@@ -159,7 +193,25 @@ checks-cases:
 	$(call expect_failure,wire_power_silent,python3 checks/wire_power.py $(CASES)/wire_power_silent,FAIL driver u_drive_b.X of net net_b has no activity); \
 	$(call expect_failure,eco1_removed_short,python3 eco/frozen_except.py --report $(CASES)/eco1_removed_report.txt \
 		--toml $(CASES)/eco1_removed_short.toml,FAIL .* 1 removed cells not listed (_10002_)); \
+	$(call output_window_case,output_window_short,fast,,FAIL fast low 4.750 ns: setup slack -0.042 ns at out_data.1. is negative); \
+	$(call output_window_case,output_window_missing,slow typ,typ,FAIL typ high 5.600 ns: no hold section); \
+	$(call output_window_case,output_window_leaf,slow typ,slow,FAIL slow low 4.750 ns: out_clk rises at 5.000 ns and does not follow); \
+	if python3 checks/output_window.py --window 4.75 5.60 --corners slow typ --dir $(CASES)/output_window \
+		> $(CHECKS_BUILD)/cases/output_window_good.log 2>&1; then \
+		echo "checks-cases: output_window_good passed, as it must"; passed=$$((passed + 1)); \
+	else \
+		echo "checks-cases: output_window_good failed, which it must not"; tail -5 $(CHECKS_BUILD)/cases/output_window_good.log; \
+		failed=$$((failed + 1)); \
+	fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Judge a copy of the base layout's output window reports, one of them edited
+# $(call output_window_case,CASE,CORNERS,EDITED_CORNER,PATTERN)
+output_window_case = rm -rf $(CHECKS_BUILD)/cases/$(1) && mkdir -p $(CHECKS_BUILD)/cases/$(1) && \
+	cp $(CASES)/output_window/*.txt $(CHECKS_BUILD)/cases/$(1)/ && \
+	$(if $(3),sed -f $(CASES)/$(1).sed $(CASES)/output_window/$(3).txt > $(CHECKS_BUILD)/cases/$(1)/$(3).txt && ,) \
+	$(call expect_failure,$(1),python3 checks/output_window.py --window 4.75 5.60 --corners $(2) \
+		--dir $(CHECKS_BUILD)/cases/$(1),$(4))
 
 # Antenna rules on the whole final GDS, pad cells, bond pads and SRAMs
 # included, with a stricter copy of the kit's deck that counts a diode only
@@ -175,7 +227,8 @@ antenna-strict:
 # Hand-off views against the layout they came from
 HANDOFF_CASES := $(CHECKS_BUILD)/handoff_cases
 handoff_views = python3 checks/handoff_views.py --dir $(HANDOFF_DIR) --def $(FINAL_DEF) --pads flow/pads.csv \
-	--final-gds $(HANDOFF_GDS) --constraints constraints
+	--final-gds $(HANDOFF_GDS) --constraints constraints --sdc-generator flow/handoff_sdc.tcl \
+	--timer "$(ROUTER_RUN)" --timer-libs "$(SLOW_LIBS)" --log-dir $(CHECKS_BUILD)/handoff_sdc
 
 .PHONY: check-handoff handoff-cases
 check-handoff:
@@ -208,7 +261,10 @@ handoff-cases:
 	$(call handoff_case,handoff_spef_missing,spef,spef_typ,$(HANDOFF_DIR)/bivalve_roc_typ.spef,FAIL spef: net .* has wires in the layout but no parasitics); \
 	$(call handoff_case,handoff_spef_unscaled,spef,spef_slow,$(HANDOFF_DIR)/bivalve_roc_typ.spef,FAIL spef slow: net .* not 1.12 times the typical); \
 	$(call handoff_case,handoff_netlist_port,netlist,netlist,$(HANDOFF_DIR)/bivalve_roc.v,FAIL netlist: rst_b is a port of only one); \
-	$(call handoff_case,handoff_sdc_changed,sdc,sdc_func,$(HANDOFF_DIR)/bivalve_roc_func.sdc,FAIL sdc: .* differs from); \
+	$(call handoff_case,handoff_sdc_changed,sdc,sdc_func,$(HANDOFF_DIR)/bivalve_roc_func.sdc,FAIL sdc func: .* differs from the copy); \
+	$(call handoff_case,handoff_sdc_copied,sdc,sdc_func,$(FUNC_SDC),FAIL sdc func: read on its own it generates out_clk from clk_leaf); \
+	$(call handoff_case,handoff_sdc_shift_copied,sdc,sdc_shift,$(SHIFT_SDC),FAIL sdc shift: read on its own it leaves clock clk ideal); \
+	$(call handoff_case,handoff_sdc_ideal,sdc,sdc_func,$(HANDOFF_DIR)/bivalve_roc_func.sdc,FAIL sdc func: read on its own it leaves clock out_clk ideal); \
 	head -c 1048576 $(HANDOFF_DIR)/bivalve_roc.gds > $(HANDOFF_CASES)/handoff_gds_cut.in; \
 	$(call expect_failure,handoff_gds_cut,$(handoff_views) --only gds --view gds=$(HANDOFF_CASES)/handoff_gds_cut.in,FAIL gds: the hand-off GDS differs); \
 	rm -f $(HANDOFF_CASES)/*.in; \

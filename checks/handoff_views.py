@@ -3,10 +3,12 @@
 
 import argparse
 import csv
-import filecmp
 import hashlib
+import itertools
 import os
 import re
+import shlex
+import subprocess
 import sys
 import time
 
@@ -492,6 +494,99 @@ def check_spef(path, nets, ports, wired):
     return spef_nets
 
 
+# SDC
+
+# The forwarded clock of each mode and the clock it must be generated from
+FORWARDED = {"func": ("out_clk", "clk")}
+PLACEMENT_CLOCK = "clk_leaf"
+CLOCK_LINE = re.compile(r"^handoff_clocks: (\w+): clock (\S+) propagated ([01]) generated ([01]) "
+                        r"master (\S+) waveform (\S+)$")
+COUNT_LINE = re.compile(r"^handoff_clocks: (\w+): (\d+) clocks$")
+READ_LINE = re.compile(r"^handoff_clocks: (\w+): read ")
+
+
+def check_sdc_copy(mode, path, source, generator):
+    """The handed-off SDC against the generator's copy of the project's own."""
+    try:
+        result = subprocess.run(["tclsh", generator, source], capture_output=True, text=True, timeout=120)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"sdc {mode}: the generator {generator} did not run: {error}")
+        return
+    if result.returncode != 0 or not result.stdout:
+        fail(f"sdc {mode}: the generator {generator} failed on {source}: {result.stderr.strip()}")
+        return
+    with open(path) as handed:
+        text = handed.read()
+    if text == result.stdout:
+        report(f"sdc {mode}: equals the copy that {generator} makes of {source}")
+        return
+    pairs = itertools.zip_longest(text.splitlines(), result.stdout.splitlines())
+    where = next((f"line {number}" for number, (got, want) in enumerate(pairs, 1) if got != want), "its end")
+    fail(f"sdc {mode}: {path} differs from the copy that {generator} makes of {source}, from {where}")
+
+
+def check_sdc_clocks(mode, path, netlist, spef, args):
+    """Read the SDC alone with the netlist and one corner, and judge its clocks."""
+    if not args.timer or not args.timer_libs:
+        fail(f"sdc {mode}: no timer command or libraries given, so the clocks were not read")
+        return
+    os.makedirs(args.log_dir, exist_ok=True)
+    log = os.path.join(args.log_dir, f"clocks_{mode}.log")
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_clocks.tcl")
+    environment = dict(os.environ, MODE=mode, SDC=os.path.abspath(path), NETLIST=os.path.abspath(netlist),
+                       SPEF=os.path.abspath(spef), LIBS=args.timer_libs,
+                       CLOCKS_SDC=os.path.join(os.path.abspath(args.log_dir), f"clocks_{mode}.sdc"))
+    report(f"sdc {mode}: reading {path} alone with {os.path.basename(netlist)} and {os.path.basename(spef)}")
+    try:
+        result = subprocess.run(shlex.split(args.timer) + [script], env=environment, stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True, timeout=1800)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"sdc {mode}: the timing session did not run: {error}")
+        return
+    with open(log, "w") as output:
+        output.write(result.stdout)
+    if result.returncode != 0:
+        fail(f"sdc {mode}: the timing session ended with exit {result.returncode}, see {log}")
+        return
+
+    # Collect the clocks that the session printed
+    clocks, count = {}, None
+    for line in result.stdout.splitlines():
+        if not line.startswith("handoff_clocks: "):
+            continue
+        clock, total = CLOCK_LINE.match(line), COUNT_LINE.match(line)
+        if clock and clock.group(1) == mode:
+            clocks[clock.group(2)] = {"propagated": clock.group(3) == "1", "generated": clock.group(4) == "1",
+                                      "master": clock.group(5)}
+        elif total and total.group(1) == mode:
+            count = int(total.group(2))
+        elif not READ_LINE.match(line):
+            fail(f"sdc {mode}: unparsed line of the timing session: {line}")
+    if count is None or count != len(clocks):
+        fail(f"sdc {mode}: the timing session listed {len(clocks)} clocks and gave the count {count}, see {log}")
+        return
+
+    # Every clock propagated, the forwarded one from its own clock, no placement clock
+    if "clk" not in clocks:
+        fail(f"sdc {mode}: read on its own it creates no clock clk")
+    for name, clock in sorted(clocks.items()):
+        if not clock["propagated"]:
+            fail(f"sdc {mode}: read on its own it leaves clock {name} ideal")
+    if PLACEMENT_CLOCK in clocks:
+        fail(f"sdc {mode}: read on its own it creates clock {PLACEMENT_CLOCK}")
+    if mode in FORWARDED:
+        name, master = FORWARDED[mode]
+        if name not in clocks:
+            fail(f"sdc {mode}: read on its own it creates no clock {name}")
+        elif not clocks[name]["generated"]:
+            fail(f"sdc {mode}: read on its own it does not generate {name}")
+        elif clocks[name]["master"] != master:
+            fail(f"sdc {mode}: read on its own it generates {name} from {clocks[name]['master']} and not from {master}")
+    report(f"sdc {mode}: read on its own, clocks " + ", ".join(
+        f"{name} ({'propagated' if clock['propagated'] else 'ideal'}"
+        + (f", from {clock['master']})" if clock["generated"] else ")") for name, clock in sorted(clocks.items())))
+
+
 def main():
     parser = argparse.ArgumentParser(description="check the hand-off views against the layout they came from")
     parser.add_argument("--dir", required=True, help="folder of the hand-off views")
@@ -499,6 +594,11 @@ def main():
     parser.add_argument("--pads", required=True, help="the flow's pad list")
     parser.add_argument("--final-gds", required=True, help="the GDS that the sign-off judged")
     parser.add_argument("--constraints", required=True, help="folder of the project's SDC files")
+    parser.add_argument("--sdc-generator", default="flow/handoff_sdc.tcl",
+                        help="Tcl script that writes the hand-off copy of an SDC file")
+    parser.add_argument("--timer", default="", help="command that runs a timing session script")
+    parser.add_argument("--timer-libs", default="", help="Liberty files of the corner that the SDC is read with")
+    parser.add_argument("--log-dir", default="build/checks/handoff_sdc", help="folder for the timing sessions' logs")
     parser.add_argument("--only", default=",".join(VIEWS), help="views to check, comma-separated")
     parser.add_argument("--view", action="append", default=[], metavar="NAME=PATH",
                         help="read this file in place of a view of --dir (lef, netlist, spef_CORNER, gds, "
@@ -526,8 +626,11 @@ def main():
         if view not in VIEWS:
             print(f"handoff_views: FAIL unknown check {view}")
             return 1
+    # The SDC is read with the netlist and the slow SPEF
+    needed = only + ["netlist"]
     for key, path in views.items():
-        if key.split("_")[0] in only + ["netlist"] and not key.startswith("log") and not os.path.isfile(path):
+        wanted = key.split("_")[0] in needed or (key == "spef_slow" and "sdc" in only)
+        if wanted and not key.startswith("log") and not os.path.isfile(path):
             fail(f"{key}: {path} is missing")
     if failures:
         report(f"{len(failures)} failures")
@@ -594,10 +697,8 @@ def main():
         if "sdc" in only:
             for mode in MODES:
                 source = os.path.join(args.constraints, f"{mode}.sdc")
-                if not filecmp.cmp(views[f"sdc_{mode}"], source, shallow=False):
-                    fail(f"sdc: {views[f'sdc_{mode}']} differs from {source}")
-                else:
-                    report(f"sdc: mode {mode} equals {source}")
+                check_sdc_copy(mode, views[f"sdc_{mode}"], source, args.sdc_generator)
+                check_sdc_clocks(mode, views[f"sdc_{mode}"], views["netlist"], views["spef_slow"], args)
     except (OSError, ValueError, KeyError, IndexError) as error:
         fail(f"{type(error).__name__}: {error}")
 

@@ -720,8 +720,19 @@ release views, and the check rejected all fifteen bad copies.
        values, a tenth of those. The extraction runs on the router's earlier
        engine (see below).
    * - SDC
-     - Constraints of modes ``func`` and ``shift``, copies of
-       ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - Constraints of modes ``func`` and ``shift`` as the sign-off timed
+       them behind the clock tree (``bivalve_roc_func.sdc``,
+       ``bivalve_roc_shift.sdc``). Read them as they are, with no Tcl
+       variable set. Every clock is propagated, and ``out_clk`` is
+       generated from ``clk`` at the forwarding chain's input, so its
+       latency holds the tree from the ``clk`` pad and the pad's duty-cycle
+       distortion. The project's own files in ``constraints/`` also hold an
+       ideal-clock form for placement, which branches on the variable
+       ``clock_tree_built``. ``flow/handoff_sdc.tcl`` writes each hand-off
+       copy with those branches resolved as they are behind the tree, and
+       says so in its first lines. The hand-off SDC of releases up to 2.1
+       are plain copies of ``constraints/``, which time the chip as the
+       sign-off did only after ``set clock_tree_built 1``.
    * - Pad list and bonding diagram
      - ``doc/pads.rst`` and ``doc/bonding.svg``
    * - Checksums
@@ -782,7 +793,11 @@ layout it came from, and fails on the first kind of mismatch it finds.
                  net of the slow and fast SPEF at 1.12 and 0.88 times its
                  typical capacitance
    GDS           Its SHA-256 against the final GDS and against ``SHA256SUMS``
-   SDC           Byte for byte against ``constraints/``
+   SDC           Byte for byte against the copy that ``flow/handoff_sdc.tcl``
+                 makes of ``constraints/``. Each mode's copy is then read on its
+                 own, with the netlist, the kit's slow Liberty and the slow SPEF,
+                 and every clock must be propagated, ``out_clk`` must be
+                 generated from ``clk``, and no clock ``clk_leaf`` may exist.
    ============  ===================================================================
 
 ``make handoff-cases`` edits a copy of one view at a time with the scripts
@@ -792,8 +807,10 @@ labelled as fast, a session that read another corner's library, a session
 that read another corner's SPEF, an extraction without the cut resistances,
 an extraction on the router's current engine,
 an unknown net, a missing net, the typical SPEF handed over as the slow one,
-a renamed port and a changed constraint) and cuts a copy of the GDS. It
-passes only when the check fails on every one of the sixteen.
+a renamed port, a changed constraint, the func and the shift constraints
+handed off unchanged from ``constraints/``, and a func copy with ideal
+clocks) and cuts a copy of the GDS. It passes only when the check fails on
+every one of the nineteen.
 Both targets need the views in ``build/handoff`` and are not part of the
 landing checks, which stop before routing.
 

@@ -1,0 +1,1 @@
+# Hand off the func constraints unchanged, tree flag and placement clock included

@@ -1,0 +1,1 @@
+# Hand off the shift constraints unchanged, tree flag included
