@@ -386,7 +386,9 @@ present inputs shows no head is present without a head.
 
 The root emits a marker into the stream when the bound it shows has advanced
 past the last marker it emitted, at most one item per cycle and records
-first. The stream that leaves the root therefore holds records and markers
+first. A record that leaves after the last marker retires it, so that the
+marker cannot age while records alone leave; any later bound lies after that
+record. The stream that leaves the root therefore holds records and markers
 with keys that never decrease.
 
 While ``merge_hold`` is set, no node takes anything and the root emits

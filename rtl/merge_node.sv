@@ -78,6 +78,9 @@ module merge_node
     assign advanced   = a_first ? a_advanced : b_advanced;
     assign show_bound = decided & selected.marker & advanced & !hold & !skid_full;
 
+    // A record after the last marker retires it, so that it cannot age past
+    // half the time range while records alone leave the root. Any later
+    // bound lies after that record, so the markers emitted stay the same.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         last_valid <= 1'b0;
@@ -85,6 +88,8 @@ module merge_node
         last_valid <= 1'b0;
       end else if (show_bound && out_free) begin
         last_valid <= 1'b1;
+      end else if (take && advanced) begin
+        last_valid <= 1'b0;
       end
     end
 
