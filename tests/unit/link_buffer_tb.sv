@@ -81,6 +81,8 @@ module link_buffer_tb;
   roc_time_t   model_pending = '0;
   logic        model_bound_valid = 1'b0;
   roc_time_t   model_bound = '0;
+  logic        model_mark_valid = 1'b0;
+  logic [2:0]  model_mark_link = '0;
   logic [47:0] model_queue [$];
   logic        model_late = 1'b0;
   int          late_total = 0;
@@ -92,9 +94,31 @@ module link_buffer_tb;
   int          confirm_late_total = 0;
   int          leave_total = 0;
   int          order_late_total = 0;
+  int          mark_late_total = 0;
+  int          mark_cycles = 0;
+  int          mark_above_cycles = 0;
 
   function automatic logic passes_high(roc_time_t item_time);
     return !high_valid || key_before(high_time, high_link, item_time, LINK);
+  endfunction
+
+  // A join mark passes only a key after it, a plain bound also its own time.
+  function automatic logic passes_bound(roc_time_t item_time);
+    if (!model_bound_valid) begin
+      return 1'b1;
+    end
+    if (model_mark_valid) begin
+      return key_before(model_bound, model_mark_link, item_time, LINK);
+    end
+    return !time_before(item_time, model_bound);
+  endfunction
+
+  // A join mark of a higher link is shown with link number 7.
+  function automatic logic [2:0] shown_link(logic marker);
+    if (marker && model_mark_valid && model_mark_link > LINK) begin
+      return 3'd7;
+    end
+    return LINK;
   endfunction
 
   // model update on each edge
@@ -115,6 +139,7 @@ module link_buffer_tb;
       model_joining     = 1'b0;
       model_wait        = 0;
       model_bound_valid = 1'b0;
+      model_mark_valid  = 1'b0;
       model_queue.delete();
     end else begin
       was_present = model_present;
@@ -131,7 +156,7 @@ module link_buffer_tb;
         popped_total++;
       end
 
-      // confirm a join
+      // confirm a join, or stay present behind the high mark as join mark
       if (model_joining) begin
         if (model_wait == 0) begin
           model_joining = 1'b0;
@@ -139,9 +164,9 @@ module link_buffer_tb;
             join_total++;
           end else begin
             confirm_late_total++;
-            confirm_late      = 1'b1;
-            model_present     = 1'b0;
-            model_bound_valid = 1'b0;
+            confirm_late    = 1'b1;
+            model_bound     = high_time;
+            model_mark_link = high_link;
             model_queue.delete();
           end
         end else begin
@@ -149,10 +174,10 @@ module link_buffer_tb;
         end
       end
 
-      // arrival
+      // arrival, where a hit claims whatever its key
       if (rec_valid) begin
         if (!was_present) begin
-          if (locked && passes_high(arrival)) begin
+          if (locked && (passes_high(arrival) || !rec_marker)) begin
             accept        = 1'b1;
             model_present = 1'b1;
             model_joining = 1'b1;
@@ -163,8 +188,12 @@ module link_buffer_tb;
           end
         end else if (!joined) begin
           late = 1'b1;
-        end else if (model_bound_valid && time_before(arrival, model_bound)) begin
-          order_late_total++;
+        end else if (!passes_bound(arrival)) begin
+          if (model_mark_valid) begin
+            mark_late_total++;
+          end else begin
+            order_late_total++;
+          end
           late = 1'b1;
         end else begin
           accept = 1'b1;
@@ -182,10 +211,15 @@ module link_buffer_tb;
         leave_total++;
         model_present = 1'b0;
       end
-      if (run_arm || leave || confirm_late) begin
+      if (run_arm || leave) begin
         model_bound_valid = 1'b0;
+        model_mark_valid  = 1'b0;
+      end else if (confirm_late) begin
+        model_bound_valid = 1'b1;
+        model_mark_valid  = 1'b1;
       end else if (accept) begin
         model_bound_valid = 1'b1;
+        model_mark_valid  = 1'b0;
       end
     end
     if (late || confirm_late) begin
@@ -205,6 +239,12 @@ module link_buffer_tb;
       if (model_joining) begin
         check(!head_valid, "head shown while joining");
       end
+      if (model_present && model_mark_valid) begin
+        mark_cycles++;
+        if (model_mark_link > LINK) begin
+          mark_above_cycles++;
+        end
+      end
       if (head_present && head_valid && head_item.marker) begin
         bound_shown_cycles++;
         check(model_queue.size() == 0, "bound shown while records held");
@@ -223,7 +263,8 @@ module link_buffer_tb;
         idle_head_cycles = 0;
       end
       check(idle_head_cycles < 8, "head stays empty while records are held");
-      check(head_item.link == LINK, "link field");
+      check(head_item.link == shown_link(head_item.marker),
+            $sformatf("link field %0d, expected %0d", head_item.link, shown_link(head_item.marker)));
       if (model_queue.size() > 6) begin
         check(backlogged, "not backlogged with more than six records");
       end
@@ -269,6 +310,14 @@ module link_buffer_tb;
     high_link  = link;
   endtask
 
+  // check the bound shown, time and link number
+  task automatic check_shown(input roc_time_t bound_time, input logic [2:0] bound_link, input string what);
+    check(head_present && head_valid && head_item.marker && record_time(head_item.record) == bound_time
+          && head_item.link == bound_link,
+          $sformatf("%s: shown %b %b %b %h link %0d, expected bound %h link %0d", what, head_present, head_valid,
+                    head_item.marker, record_time(head_item.record), head_item.link, bound_time, bound_link));
+  endtask
+
   task automatic restart();
     enable = 1'b0;
     idle(2);
@@ -307,18 +356,46 @@ module link_buffer_tb;
     send(1'b1, 24'd450, 16'h0);
     idle(3);
     check(late_total == late_before + 2, "hit and marker before the high mark dropped");
-    check(!head_present, "stays absent after late items");
+    check(head_present && head_valid && head_item.marker && record_time(head_item.record) == 24'd500,
+          "present after a late hit, showing the join mark as its bound");
+
+    // a marker before the high mark leaves the link absent
+    restart();
+    set_high(1'b1, 24'd500, 3'd0);
+    late_before = late_total;
+    send(1'b1, 24'd450, 16'h0);
+    idle(6);
+    check(late_total == late_before + 1 && !head_present, "marker before the high mark dropped, link stays absent");
 
     // equal time, lower link than the high mark's: late
+    restart();
     set_high(1'b1, 24'd500, 3'd3);
-    send(1'b0, 24'd500, 16'h0102);
+    late_before = late_total;
+    send(1'b1, 24'd500, 16'h0);
     idle(2);
     check(!head_present, "equal time with lower link is late");
+    send(1'b0, 24'd500, 16'h0102);
+    idle(6);
+    check(late_total == late_before + 2, "marker and hit at the high mark's time with a lower link dropped");
+    check(head_present && head_valid && head_item.marker, "hit at the high mark's time claims and stays behind the join mark");
+    check_shown(24'd500, 3'd7, "join mark of link 3 shown with link number 7");
 
-    // equal time, higher link: joins
+    // the join mark's own link decides at its time
     set_high(1'b1, 24'd500, 3'd1);
     send(1'b0, 24'd500, 16'h0103);
+    idle(2);
+    check(late_total == late_before + 3, "equal time with a lower link than the join mark's is late");
+    check(head_present && head_valid && head_item.marker && record_time(head_item.record) == 24'd500,
+          "join mark still shown");
+    check_shown(24'd500, 3'd7, "join mark of link 3 still shown with link number 7");
+
+    // equal time, higher link: joins
+    restart();
+    set_high(1'b1, 24'd500, 3'd1);
+    late_before = late_total;
+    send(1'b0, 24'd500, 16'h0103);
     idle(6);
+    check(late_total == late_before, "equal time with higher link is not late");
     check(head_present && head_valid && !head_item.marker, "equal time with higher link joins");
     drain(20);
 
@@ -330,9 +407,85 @@ module link_buffer_tb;
     set_high(1'b1, 24'd650, 3'd4);
     idle(6);
     check(late_total == late_before + 1, "confirm against the updated high mark drops");
-    check(!head_present && !head_valid, "absent and empty after a failed confirm");
+    check(head_present && head_valid && head_item.marker && record_time(head_item.record) == 24'd650,
+          "present and showing the updated high mark after a failed confirm");
+    check_shown(24'd650, 3'd7, "join mark of link 4 shown with link number 7");
+
+    // behind the join mark only a later key is delivered
+    late_before = late_total;
+    send(1'b0, 24'd640, 16'h0110);
+    send(1'b1, 24'd650, 16'h0);
+    send(1'b0, 24'd650, 16'h0111);
+    idle(2);
+    check(late_total == late_before + 3, "items up to the join mark dropped");
+    check(head_present && head_valid && head_item.marker && record_time(head_item.record) == 24'd650,
+          "join mark shown until an item is delivered");
+    send(1'b0, 24'd651, 16'h0112);
+    send(1'b0, 24'd651, 16'h0113);
+    idle(2);
+    check(late_total == late_before + 3, "items after the join mark delivered, then the time of the bound passes");
+    drain(20);
+    check(head_valid && head_item.marker && record_time(head_item.record) == 24'd651, "bound renewed after the join mark");
+    check_shown(24'd651, LINK, "renewed bound shown with the link's own number");
+
+    // a marker that claims fails the confirm too
+    restart();
+    set_high(1'b1, 24'd700, 3'd0);
+    late_before = late_total;
+    send(1'b1, 24'd720, 16'h0);
+    set_high(1'b1, 24'd730, 3'd5);
+    idle(6);
+    check(late_total == late_before + 1, "marker overtaken during the confirm wait dropped");
+    check(head_present && head_valid && head_item.marker && record_time(head_item.record) == 24'd730,
+          "present behind the join mark after a marker's failed confirm");
+    check_shown(24'd730, 3'd7, "join mark of link 5 shown with link number 7");
+
+    // a join mark with a lower link than its own passes its time
+    restart();
+    set_high(1'b1, 24'd750, 3'd1);
+    late_before = late_total;
+    send(1'b0, 24'd740, 16'h0120);
+    idle(6);
+    check_shown(24'd750, LINK, "join mark of link 1 shown with the link's own number");
+    send(1'b0, 24'd750, 16'h0121);
+    idle(2);
+    check(late_total == late_before + 1, "hit at the time of a join mark from a lower link delivered");
+    check(head_present && head_valid && head_item.record == hit(24'd750, 16'h0121), "record after the join mark shown");
+    drain(20);
+
+    // unlock behind a join mark leaves and clears the mark
+    restart();
+    set_high(1'b1, 24'd760, 3'd0);
+    send(1'b0, 24'd755, 16'h0122);
+    idle(6);
+    check(head_present && head_valid && head_item.marker, "present behind the join mark");
+    locked = 1'b0;
+    idle(2);
+    check(!head_present && !head_valid, "absent after unlock behind the join mark");
+    locked = 1'b1;
+    set_high(1'b0, '0, '0);
+    send(1'b1, 24'd10, 16'h0);
+    idle(6);
+    check(head_present && head_valid && head_item.marker && record_time(head_item.record) == 24'd10,
+          "join mark gone after leaving");
+
+    // run arm clears the join mark
+    restart();
+    set_high(1'b1, 24'd800, 3'd0);
+    send(1'b0, 24'd790, 16'h0123);
+    idle(6);
+    run_arm = 1'b1;
+    next_cycle();
+    run_arm = 1'b0;
+    check(head_present && !head_valid, "run arm clears the join mark");
+    late_before = late_total;
+    send(1'b0, 24'd20, 16'h0124);
+    idle(2);
+    check(late_total == late_before && head_valid && !head_item.marker, "any time accepted after the arm");
+    drain(20);
 
     // an arrival while a join is confirmed is dropped
+    restart();
     set_high(1'b1, 24'd700, 3'd0);
     late_before = late_total;
     send(1'b0, 24'd800, 16'h0105);
@@ -403,6 +556,7 @@ module link_buffer_tb;
 
   // directed: unlock drains, then absent
   task automatic test_leave();
+    int late_before;
     $display("S4 unlock with records stored");
     restart();
     send(1'b1, 24'd2999, 16'h0);
@@ -418,12 +572,19 @@ module link_buffer_tb;
     check(!head_present, "absent once drained");
     locked = 1'b1;
     set_high(1'b1, 24'd3039, LINK);
-    send(1'b0, 24'd3039, 16'h0200);
+    late_before = late_total;
+    send(1'b1, 24'd3039, 16'h0);
     idle(2);
-    check(!head_present, "returning item equal to the high mark is late");
+    check(!head_present, "returning marker equal to the high mark is late");
+    send(1'b0, 24'd3039, 16'h0200);
+    idle(6);
+    check(late_total == late_before + 2, "returning hit equal to the high mark is late");
+    check(head_present && head_valid && head_item.marker && record_time(head_item.record) == 24'd3039,
+          "returning hit equal to the high mark leaves the link present behind it");
+    check_shown(24'd3039, LINK, "join mark of the link's own number shown with it");
     send(1'b0, 24'd3040, 16'h0201);
     idle(6);
-    check(head_present && head_valid, "returning item after the high mark joins");
+    check(head_present && head_valid && !head_item.marker, "returning item after the high mark joins");
     drain(20);
   endtask
 
@@ -534,8 +695,9 @@ module link_buffer_tb;
     test_disable();
     test_random(60000);
     $display("popped %0d, late %0d, overflow %0d", popped_total, late_total, overflow_total);
-    $display("joins %0d, failed confirms %0d, leaves %0d, own-order drops %0d",
-             join_total, confirm_late_total, leave_total, order_late_total);
+    $display("joins %0d, failed confirms %0d, leaves %0d, own-order drops %0d, join mark drops %0d",
+             join_total, confirm_late_total, leave_total, order_late_total, mark_late_total);
+    $display("cycles present behind a join mark %0d, of a higher link %0d", mark_cycles, mark_above_cycles);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

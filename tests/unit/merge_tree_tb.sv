@@ -174,6 +174,10 @@ module merge_tree_tb;
         marker_link = out_item.link;
         markers_out++;
       end else begin
+        // a record after the last marker retires it
+        if (marker_seen && key_before(marker_time, marker_link, item_time, out_item.link)) begin
+          marker_seen = 1'b0;
+        end
         check(link < NUM_LINKS, "record from an unknown link");
         if (link < NUM_LINKS) begin
           check(tree_records[link].size() != 0 && tree_records[link][0] == out_item.record,
@@ -204,6 +208,147 @@ module merge_tree_tb;
           check(!head_present[index], "none present while a link is present");
         end
       end
+    end
+  end
+
+  // reference high mark
+  // The level 1 keys and the root's last marker are the candidates, the
+  // marker from the cycle in which it first shows at the output. A candidate
+  // that is not the latest is dropped unless it is renewed in that cycle.
+  // Equal keys go to the level 1 key, as only a marker can equal one.
+  logic       model_high_valid   = 1'b0;
+  roc_time_t  model_high_time    = '0;
+  logic [2:0] model_high_link    = '0;
+  logic       model_key_valid [3];
+  roc_time_t  model_key_time  [3];
+  logic [2:0] model_key_link  [3];
+  logic       model_marker_valid = 1'b0;
+  roc_time_t  model_marker_time  = '0;
+  logic [2:0] model_marker_link  = '0;
+  logic       output_held = 1'b0;
+  logic       cleared     = 1'b0;
+  logic       high_before = 1'b0;
+  int         key_drops   = 0;
+  int         marker_drops = 0;
+  int         marker_alone_cycles = 0;
+
+  always @(posedge clk) begin
+    logic       clear_now;
+    logic       taken;
+    int         taken_index;
+    int         latest_index;
+    roc_time_t  latest_time;
+    logic [2:0] latest_link;
+    if (!rst_n) begin
+      model_high_valid   = 1'b0;
+      model_marker_valid = 1'b0;
+      output_held        = 1'b0;
+      cleared            = 1'b0;
+      high_before        = 1'b0;
+      for (int node = 0; node < 3; node++) begin
+        model_key_valid[node] = 1'b0;
+      end
+    end else begin
+      // compare
+      check(high_valid == model_high_valid
+            && (!high_valid || (high_time == model_high_time && high_link == model_high_link)),
+            $sformatf("high mark %b %h link %0d, reference %b %h link %0d", high_valid, high_time, high_link,
+                      model_high_valid, model_high_time, model_high_link));
+      check(high_valid || !high_before || cleared, "high mark lost without a clear");
+      high_before = high_valid;
+
+      // take the marker that the root has just emitted
+      if (out_valid && out_item.marker && !output_held && !cleared) begin
+        model_marker_valid = 1'b1;
+        model_marker_time  = record_time(out_item.record);
+        model_marker_link  = out_item.link;
+      end
+
+      // find the latest candidate
+      latest_index = -1;
+      latest_time  = '0;
+      latest_link  = '0;
+      for (int node = 0; node < 3; node++) begin
+        if (model_key_valid[node] && (latest_index < 0 || key_before(latest_time, latest_link,
+                                                                      model_key_time[node], model_key_link[node]))) begin
+          latest_time  = model_key_time[node];
+          latest_link  = model_key_link[node];
+          latest_index = node;
+        end
+      end
+      if (model_marker_valid && (latest_index < 0 || key_before(latest_time, latest_link,
+                                                                 model_marker_time, model_marker_link))) begin
+        latest_time  = model_marker_time;
+        latest_link  = model_marker_link;
+        latest_index = 3;
+      end
+      if (latest_index == 3 && !model_key_valid[0] && !model_key_valid[1] && !model_key_valid[2]) begin
+        marker_alone_cycles++;
+      end
+
+      // take, drop or clear the level 1 keys
+      clear_now = run_arm || none_present;
+      for (int node = 0; node < 3; node++) begin
+        taken       = head_pop[2 * node] || head_pop[2 * node + 1];
+        taken_index = head_pop[2 * node] ? 2 * node : 2 * node + 1;
+        if (clear_now) begin
+          model_key_valid[node] = 1'b0;
+        end else if (taken) begin
+          model_key_valid[node] = 1'b1;
+          model_key_time[node]  = record_time(head_item[taken_index].record);
+          model_key_link[node]  = head_item[taken_index].link;
+        end else if (model_key_valid[node] && latest_index != node) begin
+          model_key_valid[node] = 1'b0;
+          key_drops++;
+        end
+      end
+
+      // drop or clear the root's marker
+      if (clear_now) begin
+        model_marker_valid = 1'b0;
+      end else if (model_marker_valid && latest_index != 3) begin
+        model_marker_valid = 1'b0;
+        marker_drops++;
+      end
+
+      // register the high mark
+      if (clear_now) begin
+        model_high_valid = 1'b0;
+      end else begin
+        model_high_valid = latest_index >= 0;
+        model_high_time  = latest_time;
+        model_high_link  = latest_link;
+      end
+      output_held = out_valid && !out_ready;
+      cleared     = clear_now;
+    end
+  end
+
+  // join mark of a watched link: the high mark at the confirmation, three
+  // cycles after the claim
+  int         watch_link     = 0;
+  int         claim_age      = 0;
+  int         claims         = 0;
+  logic       watched_before = 1'b0;
+  logic       mark_valid     = 1'b0;
+  roc_time_t  mark_time      = '0;
+  logic [2:0] mark_link      = '0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (head_present[watch_link] && !watched_before) begin
+        claim_age = 1;
+        claims++;
+      end else if (claim_age != 0) begin
+        claim_age++;
+      end
+      if (claim_age == 4) begin
+        mark_valid = high_valid;
+        mark_time  = high_time;
+        mark_link  = high_link;
+        claim_age  = 0;
+      end
+      watched_before = head_present[watch_link];
     end
   end
 
@@ -508,6 +653,7 @@ module merge_tree_tb;
   // records held in a level 1 output register
   task automatic test_return();
     int late_before;
+    int one_before;
     $display("R5/S3 link 1 returns between the last output and level 1 contents");
     restart();
     enable[1] = 1'b0;
@@ -526,19 +672,23 @@ module merge_tree_tb;
     check(high_valid && high_time == 24'd300, $sformatf("high mark %h covers the level 1 register", high_time));
     enable[1]   = 1'b1;
     late_before = late_drops[1];
+    one_before  = link_records_out[1];
     send_queue[1].push_back(hit(24'd250, 1, 1));
-    idle(4);
+    idle(8);
     check(late_drops[1] == late_before + 1, "record between the last output and the high mark dropped as late");
-    check(!head_present[1], "link 1 still absent");
+    check(head_present[1] && head_valid[1] && head_item[1].marker && record_time(head_item[1].record) == 24'd300,
+          "link 1 present behind the high mark as its join mark");
     send_queue[1].push_back(hit(24'd350, 1, 2));
     idle(8);
     check(head_present[1], "link 1 joins after the high mark");
+    check(late_drops[1] == late_before + 1, "record after the join mark not late");
     out_ready = 1'b1;
     for (int link = 0; link < NUM_LINKS; link++) begin
       send_queue[link].push_back(marker(24'd1000));
     end
     wait_sent(100);
     wait_drained(200, "return");
+    check(link_records_out[1] == one_before + 1, "link 1 record after the join mark merged");
   endtask
 
   // S3 tie: the odd link of a level 1 node returns at the time of the even
@@ -570,7 +720,8 @@ module merge_tree_tb;
     send_queue[odd].push_back(hit(tie - 24'd1, odd, 1));
     idle(8);
     check(late_drops[odd] == late_before + 1, $sformatf("link %0d record before the high mark dropped as late", odd));
-    check(!head_present[odd], $sformatf("link %0d still absent", odd));
+    check(head_present[odd] && head_valid[odd] && head_item[odd].marker && record_time(head_item[odd].record) == tie,
+          $sformatf("link %0d present behind the join mark", odd));
 
     // the same time with the higher link is after the high mark
     send_queue[odd].push_back(hit(tie, odd, 2));
@@ -683,6 +834,507 @@ module merge_tree_tb;
       send_queue[link].push_back(marker(24'd2000));
     end
     wait_sent(50);
+  endtask
+
+  // frame of a link in core cycles, and time units in a core cycle
+  localparam int FRAME     = 13;
+  localparam int TIME_STEP = 4;
+
+  // stale level 1 key: node n2's links leave after a last take, and the
+  // others run on for more than half the time range before a link returns.
+  // With markers only, the root's markers alone must make n2 drop its key.
+  task automatic test_stale_level_one(input logic with_hits);
+    roc_time_t last_take;
+    roc_time_t now;
+    roc_time_t back;
+    int        drops_before;
+    int        alone_before;
+    int        late_before;
+    int        five_before;
+    $display("stale level 1 key: links 4 and 5 leave, the others run half the time range on, %s",
+             with_hits ? "hits and markers" : "markers only");
+    restart();
+    last_take = 24'hF00100;
+    join_all(last_take - 24'd16);
+    drops_before = key_drops;
+    alone_before = marker_alone_cycles;
+
+    // take last at node n2
+    send_queue[0].push_back(hit(last_take - 24'd3, 0, 1));
+    send_queue[2].push_back(hit(last_take - 24'd2, 2, 1));
+    send_queue[4].push_back(hit(last_take - 24'd1, 4, 1));
+    send_queue[5].push_back(hit(last_take, 5, 1));
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(last_take + 24'd1));
+    end
+    wait_sent(50);
+    wait_drained(100, "last take of node n2");
+
+    // links 4 and 5 leave
+    locked[4] = 1'b0;
+    locked[5] = 1'b0;
+    idle(10);
+    check(!head_present[4] && !head_present[5], "links 4 and 5 absent after unlock");
+
+    // step the others on in jumps below half the range
+    now = last_take + 24'd1;
+    for (int step = 0; step < 5; step++) begin
+      now = now + 24'h200000 + 24'd1234;
+      for (int link = 0; link < 4; link++) begin
+        if (with_hits) begin
+          send_queue[link].push_back(hit(now + 24'(link), link, 10 + step));
+        end
+        send_queue[link].push_back(marker(now + 24'd16));
+      end
+      wait_sent(50);
+      wait_drained(100, "others step on");
+      idle(10);
+      $display("step %0d: others at %h, high mark %b %h link %0d", step, now, high_valid, high_time, high_link);
+      check(high_valid && !time_before(high_time, now) && time_before(high_time, now + 24'd17),
+            $sformatf("high mark %h link %0d follows the present links at %h", high_time, high_link, now));
+    end
+    check(time_before(now, last_take), "the last take of node n2 now compares as later than the others");
+    check(key_drops > drops_before, "level 1 keys dropped when not the latest");
+
+    // nothing taken, so the root's last marker stays as the high mark
+    idle(20);
+    check(marker_alone_cycles > alone_before, "root's last marker kept as the only candidate");
+    check(high_valid && high_time == now + 24'd16 && high_link == 3'd0,
+          $sformatf("high mark %h link %0d held at the last marker", high_time, high_link));
+
+    // links 4 and 5 return after every present link's times, at the link rate
+    late_before = late_drops[4] + late_drops[5];
+    five_before = link_records_out[5];
+    back        = now + 24'h1000;
+    locked[4]   = 1'b1;
+    locked[5]   = 1'b1;
+    send_gap[4] = FRAME - 1;
+    send_gap[5] = FRAME - 1;
+    send_queue[4].push_back(marker(back));
+    for (int index = 0; index < 8; index++) begin
+      send_queue[5].push_back(hit(back + 24'd1 + 24'(index), 5, 20 + index));
+    end
+    send_queue[5].push_back(marker(back + 24'd20));
+    idle(20);
+    check(head_present[4] && head_present[5], "links 4 and 5 join after the others' times");
+    wait_sent(200);
+    send_gap[4] = 0;
+    send_gap[5] = 0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(back + 24'd100));
+    end
+    wait_sent(100);
+    wait_drained(200, "return after half the range");
+    check(late_drops[4] + late_drops[5] == late_before, "nothing of links 4 and 5 counted late");
+    check(link_records_out[5] - five_before == 8, "every record of link 5 merged");
+  endtask
+
+  // join mark of another link: a returning link fails its confirmation
+  // behind a record of the racer at time 300, which the stalled output holds
+  task automatic test_join_mark_link(input int returning, input int racer);
+    int         late_before;
+    int         records_before;
+    int         markers_before;
+    int         late_extra;
+    logic [2:0] shown;
+    shown      = racer > returning ? 3'd7 : 3'(returning);
+    late_extra = racer > returning ? 1 : 0;
+    $display("join mark of link %0d: link %0d returns behind its record and shows link number %0d",
+             racer, returning, shown);
+    restart();
+    enable[returning] = 1'b0;
+    join_all(24'd100);
+
+    // hold the racer's record in the tree
+    out_ready = 1'b0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (link != returning && link != racer) begin
+        send_queue[link].push_back(marker(24'd320));
+      end
+    end
+    idle(4);
+    send_queue[racer].push_back(hit(24'd300, racer, 1));
+    send_queue[racer].push_back(marker(24'd320));
+    idle(12);
+    check(high_valid && high_time == 24'd300 && high_link == 3'(racer),
+          $sformatf("high mark %h link %0d at the racer's record", high_time, high_link));
+
+    // return behind the racer's record
+    enable[returning] = 1'b1;
+    late_before    = late_drops[returning];
+    records_before = link_records_out[returning];
+    send_queue[returning].push_back(hit(24'd250, returning, 1));
+    idle(8);
+    check(late_drops[returning] == late_before + 1, "returning record before the high mark dropped as late");
+    check(head_present[returning] && head_valid[returning] && head_item[returning].marker
+          && record_time(head_item[returning].record) == 24'd300 && head_item[returning].link == shown,
+          $sformatf("link %0d shows %h link %0d behind the join mark, expected 00012c link %0d", returning,
+                    record_time(head_item[returning].record), head_item[returning].link, shown));
+
+    // release the output, the join mark follows the racer's record
+    markers_before = markers_out;
+    out_ready = 1'b1;
+    idle(8);
+    check(markers_out > markers_before && marker_time == 24'd300 && marker_link == shown,
+          $sformatf("last marker %h link %0d, expected 00012c link %0d", marker_time, marker_link, shown));
+
+    // send the mark's time, which passes only behind a lower link's mark
+    send_queue[returning].push_back(hit(24'd300, returning, 2));
+    send_queue[returning].push_back(hit(24'd301, returning, 3));
+    idle(8);
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(24'd1000));
+    end
+    wait_sent(100);
+    wait_drained(200, "join mark of another link");
+    check(late_drops[returning] == late_before + 1 + late_extra,
+          $sformatf("link %0d late drops %0d, expected %0d", returning, late_drops[returning] - late_before,
+                    1 + late_extra));
+    check(link_records_out[returning] - records_before == 2 - late_extra,
+          $sformatf("link %0d records merged %0d, expected %0d", returning,
+                    link_records_out[returning] - records_before, 2 - late_extra));
+  endtask
+
+  // stale root marker: the root emits a marker, then records alone carry
+  // the present links more than half the time range past it, and a link
+  // that returns ahead of them must join
+  localparam int STALE_STEPS = 12;
+  localparam int STALE_TAIL  = 200;
+
+  task automatic test_stale_marker();
+    roc_time_t start;
+    roc_time_t tail;
+    roc_time_t back;
+    int        markers_before;
+    int        records_before;
+    int        late_before;
+    int        five_before;
+    $display("stale root marker: records alone carry links 0 to 4 half the time range past the last marker, link 5 returns");
+    restart();
+    enable[5] = 1'b0;
+    start = 24'h100000;
+    tail  = start + 24'(STALE_STEPS + 1) * 24'h100000;
+    join_all(start);
+    idle(4);
+    check(marker_seen && marker_time == start && high_valid && high_time == start,
+          $sformatf("root marker %b %h, high mark %b %h at the start", marker_seen, marker_time, high_valid, high_time));
+
+    // load records alone, in jumps below half the range
+    merge_hold = 1'b1;
+    for (int link = 0; link < 5; link++) begin
+      for (int step = 1; step <= STALE_STEPS; step++) begin
+        send_queue[link].push_back(hit(start + 24'(step) * 24'h100000 + 24'(link), link, step));
+      end
+      for (int index = 0; index < STALE_TAIL; index++) begin
+        send_queue[link].push_back(hit(tail + 24'(4 * index + link), link, 100 + index));
+      end
+    end
+    wait_sent(400);
+    enable[5]      = 1'b1;
+    markers_before = markers_out;
+    records_before = records_out;
+    merge_hold     = 1'b0;
+
+    // merge until the output is more than half the range past the marker
+    for (int cycle = 0; cycle < 2000 && records_out - records_before < 5 * STALE_STEPS + 100; cycle++) begin
+      @(negedge clk);
+    end
+    $display("records out %0d, last key %h link %0d, high mark %b %h link %0d", records_out - records_before,
+             order_time, order_link, high_valid, high_time, high_link);
+    check(time_before(order_time, start), "the root's last marker now compares as later than the records");
+    check(markers_out == markers_before, "no marker emitted while records flow");
+
+    // link 5 returns ahead of every present link, at the link rate
+    late_before = late_drops[5];
+    five_before = link_records_out[5];
+    back        = tail + 24'(4 * STALE_TAIL) + 24'd1000;
+    send_gap[5] = FRAME - 1;
+    for (int index = 0; index < 8; index++) begin
+      send_queue[5].push_back(hit(back + 24'(index), 5, index));
+    end
+    send_queue[5].push_back(marker(back + 24'd20));
+    idle(12);
+    check(head_present[5] && late_drops[5] == late_before, "link 5 joins ahead of the present links");
+    check(markers_out == markers_before, "still no marker emitted when link 5 joined");
+    wait_sent(200);
+    send_gap[5] = 0;
+
+    // drain
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(back + 24'd100));
+    end
+    wait_sent(100);
+    wait_drained(2000, "stale root marker");
+    check(late_drops[5] == late_before, $sformatf("link 5 late drops %0d, expected none", late_drops[5] - late_before));
+    check(link_records_out[5] - five_before == 8,
+          $sformatf("link 5 records merged %0d, expected 8", link_records_out[5] - five_before));
+  endtask
+
+  // root marker a full range old: records alone carry the present links
+  // almost the whole time range past the root's last marker, and the output
+  // stalls on the last record while the links' bounds, just after the marker
+  // again, are shown. A link that returns between that record and the old
+  // marker must join.
+  task automatic test_wrapped_marker();
+    roc_time_t start;
+    int        markers_before;
+    int        late_before;
+    int        five_before;
+    int        cycle;
+    $display("root marker a full range old, output stalled on the last record, link 5 returns before the marker's time");
+    restart();
+    enable[5] = 1'b0;
+    start = 24'h100000;
+    join_all(start);
+    idle(4);
+    check(marker_seen && marker_time == start, $sformatf("root marker %b %h at the start", marker_seen, marker_time));
+
+    // load records alone up to just before the marker's time, then bounds after it
+    merge_hold = 1'b1;
+    for (int link = 0; link < 5; link++) begin
+      for (int step = 1; step < 16; step++) begin
+        send_queue[link].push_back(hit(start + 24'(step) * 24'h100000 + 24'(link), link, step));
+      end
+      send_queue[link].push_back(hit(start - 24'd16 + 24'(link), link, 16));
+      send_queue[link].push_back(marker(start + 24'd16));
+    end
+    wait_sent(100);
+    enable[5]      = 1'b1;
+    markers_before = markers_out;
+    merge_hold     = 1'b0;
+
+    // stall the output on the last record
+    for (cycle = 0; cycle < 500 && !(out_valid && !out_item.marker && held_records() == 1); cycle++) begin
+      @(negedge clk);
+    end
+    out_ready = 1'b0;
+    check(cycle < 500 && markers_out == markers_before, "output stalled on the last record, no marker emitted before");
+    idle(4);
+    check(high_valid && high_time == start - 24'd12 && high_link == 3'd4,
+          $sformatf("high mark %h link %0d at the last record taken, expected %h link 4", high_time, high_link,
+                    start - 24'd12));
+
+    // link 5 returns between the last record and the old marker
+    late_before = late_drops[5];
+    five_before = link_records_out[5];
+    send_queue[5].push_back(hit(start - 24'd4, 5, 1));
+    idle(8);
+    check(head_present[5] && late_drops[5] == late_before, "link 5 joins between the last record and the old marker");
+    out_ready = 1'b1;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(start + 24'd100));
+    end
+    wait_sent(100);
+    wait_drained(200, "wrapped root marker");
+    idle(10);
+    check(late_drops[5] == late_before, $sformatf("link 5 late drops %0d, expected none", late_drops[5] - late_before));
+    check(link_records_out[5] - five_before == 1,
+          $sformatf("link 5 records merged %0d, expected 1", link_records_out[5] - five_before));
+    check(markers_out > markers_before && marker_time == start + 24'd100,
+          $sformatf("last marker %h, expected %h", marker_time, start + 24'd100));
+  endtask
+
+  // steady traffic, one frame per link, each link in its own slot
+  int          traffic_cycle  = 0;
+  int          traffic_serial = 0;
+  roc_time_t   traffic_now    = '0;
+  logic        traffic_on     [NUM_LINKS];
+  roc_time_t   traffic_lag    [NUM_LINKS];
+  logic        trailing_log   = 1'b0;
+  logic [24:0] trailing_items [$];
+
+  // send a hit, or a marker in every fifth frame, in each link's slot
+  task automatic traffic_step();
+    roc_time_t item_time;
+    logic      is_marker;
+    traffic_now = traffic_now + 24'(TIME_STEP);
+    is_marker   = (traffic_cycle / FRAME) % 5 == 4;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (traffic_on[link] && traffic_cycle % FRAME == 2 * link) begin
+        item_time = traffic_now - traffic_lag[link];
+        if (is_marker) begin
+          send_queue[link].push_back(marker(item_time));
+        end else begin
+          send_queue[link].push_back(hit(item_time, link, traffic_serial));
+          traffic_serial++;
+        end
+        if (link == watch_link && trailing_log) begin
+          trailing_items.push_back({is_marker, item_time});
+        end
+      end
+    end
+    traffic_cycle++;
+    @(negedge clk);
+  endtask
+
+  // start every link on steady traffic, the trailing one behind by lag
+  task automatic traffic_start(input int trailing, input int lag_frames);
+    restart();
+    watch_link    = trailing;
+    trailing_log  = 1'b0;
+    trailing_items.delete();
+    traffic_cycle = 0;
+    traffic_now   = 24'h010000;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      traffic_on[link]  = 1'b1;
+      traffic_lag[link] = link == trailing ? 24'(lag_frames * FRAME * TIME_STEP) : '0;
+    end
+    join_all(traffic_now - traffic_lag[trailing] - 24'd1);
+  endtask
+
+  // stop the traffic and drain every link
+  task automatic traffic_stop(input string what);
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      traffic_on[link] = 1'b0;
+    end
+    wait_sent(100);
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      send_queue[link].push_back(marker(traffic_now + 24'd1000));
+    end
+    wait_sent(100);
+    wait_drained(3000, what);
+  endtask
+
+  // trailing link: a link whose front-end trails the others unlocks, goes
+  // absent and relocks with the same trailing stream
+  task automatic test_trailing_link(input int trailing, input int lag_frames);
+    int late_before    [NUM_LINKS];
+    int records_before;
+    int claims_before;
+    int relock_cycle;
+    int first_record;
+    int expected_late;
+    int expected_records;
+    logic      present_seen;
+    roc_time_t item_time;
+    $display("trailing link %0d behind by %0d frames, unlocks, drains and relocks", trailing, lag_frames);
+    traffic_start(trailing, lag_frames);
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      late_before[link] = late_drops[link];
+    end
+
+    // merge while present
+    records_before = link_records_out[trailing];
+    for (int cycle = 0; cycle < (lag_frames + 30) * FRAME; cycle++) begin
+      traffic_step();
+    end
+    check(head_present[trailing], $sformatf("link %0d present with its trailing stream", trailing));
+    check(link_records_out[trailing] > records_before, $sformatf("link %0d merged while present", trailing));
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      check(late_drops[link] == late_before[link], $sformatf("link %0d no late drops while every link runs", link));
+    end
+
+    // unlock, drain and go absent while the others run on
+    locked[trailing]     = 1'b0;
+    traffic_on[trailing] = 1'b0;
+    send_queue[trailing].delete();
+    for (int cycle = 0; cycle < (lag_frames + 20) * FRAME && head_present[trailing]; cycle++) begin
+      traffic_step();
+    end
+    check(!head_present[trailing], $sformatf("link %0d absent after draining", trailing));
+    for (int cycle = 0; cycle < 20 * FRAME; cycle++) begin
+      traffic_step();
+    end
+
+    // relock with the same trailing stream
+    records_before        = link_records_out[trailing];
+    claims_before         = claims;
+    late_before[trailing] = late_drops[trailing];
+    locked[trailing]      = 1'b1;
+    traffic_on[trailing]  = 1'b1;
+    trailing_log          = 1'b1;
+    relock_cycle          = traffic_cycle;
+    mark_valid            = 1'b0;
+    first_record          = -1;
+    present_seen          = 1'b0;
+    for (int cycle = 0; cycle < (lag_frames + 40) * FRAME; cycle++) begin
+      traffic_step();
+      present_seen = present_seen | head_present[trailing];
+      if (first_record < 0 && link_records_out[trailing] != records_before) begin
+        first_record = traffic_cycle - relock_cycle;
+      end
+    end
+    trailing_log = 1'b0;
+    check(claims == claims_before + 1, $sformatf("link %0d claimed presence once after the relock", trailing));
+    check(present_seen && head_present[trailing], $sformatf("link %0d present again", trailing));
+    check(link_records_out[trailing] > records_before, $sformatf("link %0d hits merged after the relock", trailing));
+    traffic_stop("trailing link");
+
+    // only items up to the join mark are late
+    expected_late    = 0;
+    expected_records = 0;
+    foreach (trailing_items[index]) begin
+      item_time = trailing_items[index][23:0];
+      if (mark_valid && !key_before(mark_time, mark_link, item_time, 3'(trailing))) begin
+        expected_late++;
+      end else if (!trailing_items[index][24]) begin
+        expected_records++;
+      end
+    end
+    $display("join mark %b %h link %0d, %0d items after the relock, %0d late, first record %0d cycles after the relock",
+             mark_valid, mark_time, mark_link, trailing_items.size(), late_drops[trailing] - late_before[trailing],
+             first_record);
+    check(late_drops[trailing] - late_before[trailing] == expected_late,
+          $sformatf("link %0d late drops %0d, expected %0d before the join mark", trailing,
+                    late_drops[trailing] - late_before[trailing], expected_late));
+    check(link_records_out[trailing] - records_before == expected_records,
+          $sformatf("link %0d records merged %0d, expected %0d", trailing,
+                    link_records_out[trailing] - records_before, expected_records));
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (link != trailing) begin
+        check(late_drops[link] == late_before[link], $sformatf("link %0d no late drops", link));
+      end
+    end
+  endtask
+
+  // trailing markers: a relocked link that sends only markers behind the
+  // high mark stays absent and never stops the others
+  task automatic test_trailing_markers(input int trailing, input int lag_frames);
+    int late_before;
+    int others_before;
+    int markers_sent;
+    int held_most;
+    logic      present_seen;
+    roc_time_t item_time;
+    $display("trailing markers: link %0d relocks %0d frames behind and sends only markers", trailing, lag_frames);
+    traffic_start(trailing, lag_frames);
+    for (int cycle = 0; cycle < (lag_frames + 20) * FRAME; cycle++) begin
+      traffic_step();
+    end
+    locked[trailing]     = 1'b0;
+    traffic_on[trailing] = 1'b0;
+    send_queue[trailing].delete();
+    for (int cycle = 0; cycle < (lag_frames + 40) * FRAME; cycle++) begin
+      traffic_step();
+    end
+    check(!head_present[trailing], $sformatf("link %0d absent after draining", trailing));
+
+    // markers only, one a frame, behind the others by the lag
+    late_before   = late_drops[trailing];
+    others_before = records_out;
+    markers_sent  = 0;
+    held_most     = 0;
+    present_seen  = 1'b0;
+    locked[trailing] = 1'b1;
+    for (int cycle = 0; cycle < 40 * FRAME; cycle++) begin
+      if (cycle % FRAME == 2 * trailing) begin
+        item_time = traffic_now - 24'(lag_frames * FRAME * TIME_STEP);
+        send_queue[trailing].push_back(marker(item_time));
+        markers_sent++;
+      end
+      traffic_step();
+      present_seen = present_seen | head_present[trailing];
+      if (held_records() > held_most) begin
+        held_most = held_records();
+      end
+    end
+    idle(4);
+    $display("markers sent %0d, late %0d, most records held %0d", markers_sent, late_drops[trailing] - late_before, held_most);
+    check(!present_seen, $sformatf("link %0d stays absent while it sends markers behind the high mark", trailing));
+    check(late_drops[trailing] - late_before == markers_sent, "every marker behind the high mark dropped as late");
+    check(records_out - others_before > 30 * (NUM_LINKS - 1), "the others' records keep leaving");
+    check(held_most < 4 * NUM_LINKS, $sformatf("the others' records do not pile up (%0d held)", held_most));
+    traffic_stop("trailing markers");
   endtask
 
   // R15: markers are never duplicated or presented ahead of records in flight
@@ -865,6 +1517,8 @@ module merge_tree_tb;
              link_losses, -late_before, records_out, markers_out);
   endtask
 
+  localparam int TRAILING_LAGS [5] = '{0, 8, 12, 20, 40};
+
   initial begin
     for (int link = 0; link < NUM_LINKS; link++) begin
       enable[link]     = 1'b0;
@@ -907,6 +1561,18 @@ module merge_tree_tb;
     test_r15();
     test_ties();
     test_stale_high();
+    test_stale_level_one(1'b1);
+    test_stale_level_one(1'b0);
+    test_join_mark_link(1, 4);
+    test_join_mark_link(0, 1);
+    test_join_mark_link(5, 2);
+    test_stale_marker();
+    test_wrapped_marker();
+    foreach (TRAILING_LAGS[index]) begin
+      test_trailing_link(5, TRAILING_LAGS[index]);
+    end
+    test_trailing_link(1, 20);
+    test_trailing_markers(3, 20);
     test_stalled_marker();
     $display("R15 write steal at the end of a drain, offsets 0 to 15");
     for (int offset = 0; offset < 16; offset++) begin
@@ -916,6 +1582,8 @@ module merge_tree_tb;
     idle(2);
     check(record_pulses == records_out, $sformatf("merge record counter %0d, records %0d", record_pulses, records_out));
     $display("records out %0d, markers out %0d", records_out, markers_out);
+    $display("level 1 keys dropped %0d, root markers dropped %0d, cycles with the root's marker the only candidate %0d",
+             key_drops, marker_drops, marker_alone_cycles);
     for (int link = 0; link < NUM_LINKS; link++) begin
       $display("link %0d: records out %0d, late %0d, overflow %0d, discarded by disable %0d",
                link, link_records_out[link], late_drops[link], overflow_drops[link], discarded[link]);
