@@ -35,9 +35,11 @@ router_run = $(ROUTER_RUN) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 congestion_summary = grep -E 'GRT-(9010|9011|0018)' $(1)
 
 # Clock tree options
-# The router bounds the skew of a tree only when -max_skew is given.
+# The router bounds the skew of a tree only when -max_skew is given. Its
+# -no_timing builds the tree for balance alone, without skew spent on data
+# paths.
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CLOCK_SKEW_BOUND_NS) -apply_ndr $(CLOCK_NDR) \
-	-sink_clustering_max_diameter $(CLOCK_CLUSTER_DIAMETER_UM)
+	-sink_clustering_max_diameter $(CLOCK_CLUSTER_DIAMETER_UM) -buf_list "$(CLOCK_TREE_CELLS)" -no_timing
 
 # Repair on the extracted routes, a hook with the router's own command
 ROUTE_REPAIR_TCL = $(TOOLS_DIR)/route_repair.tcl
