@@ -117,6 +117,15 @@ export CLOCK_NDR = full
 # the best of eight trees tried on it (run record power_recovery).
 export CLOCK_CLUSTER_DIAMETER_UM = 150
 
+# Build the tree of strong cells, balanced without regard to data paths
+# On the placement of release 3.0's RTL the tree builder padded the SRAM pin
+# registers of two link buffers with stacked buf_2 and buf_1 stages, which
+# routing slowed by a further 0.12 ns: 0.465 ns of skew and 0.660 ns with OCV
+# at slow. Trees of x4 to x16 buffers and inverters gave 0.435 and 0.610 ns,
+# and the same cells in a tree balanced for skew alone 0.417 and 0.577 ns,
+# with 3.486 ns of insertion (run record release_3_0, section Clock tree).
+export CLOCK_TREE_CELLS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+
 # Repair margins on slew and capacitance
 # Sign-off extracts its slow corner at 1.12 times the nominal capacitance of
 # the flow's rules. Without a margin, two long nets came out 11% over the
