@@ -117,7 +117,8 @@ $(EQUIV_DIR)/bad_gate.caught: $(EQUIV_DIR)/bad_gate.yaml $(EQUIV_DIR)/in/bad_gat
 
 # Equivalence of the gated design with the ungated RTL it came from
 # The reference is the RTL of commit 4398770 (release 1.1's function, before
-# the clock gates of release 2.0), taken from the repository's history. Each
+# the clock gates of release 2.0), taken from the repository's history and
+# brought to today's function by a patch without clock gates. Each
 # gated register must hold exactly the value that the ungated one held, in
 # every cycle, so a lost update ends not equivalent. The reference's link
 # FIFO words and bunch window queue are declared packed, as commit 550acbf
@@ -125,6 +126,7 @@ $(EQUIV_DIR)/bad_gate.caught: $(EQUIV_DIR)/bad_gate.yaml $(EQUIV_DIR)/in/bad_gat
 GATING_REFERENCE := 4398770
 GATING_DIR       := $(PROJECT_ROOT)/build/equiv_gating
 GATING_REF_RTL   := build/equiv_gating/reference
+GATING_FUNCTION  := tests/cases/gating_reference_function.patch
 .PHONY: equiv-gating
 equiv-gating: $(NETLIST)
 	rm -rf $(GATING_DIR)/reference
@@ -132,6 +134,10 @@ equiv-gating: $(NETLIST)
 	cd $(PROJECT_ROOT) && git cat-file -e $(GATING_REFERENCE)^{commit} \
 		|| { echo "equiv-gating: FAIL, commit $(GATING_REFERENCE) is not in this repository's history"; exit 1; }
 	cd $(PROJECT_ROOT) && git archive $(GATING_REFERENCE) rtl | tar -x -C $(GATING_DIR)/reference
+	patch -d $(GATING_DIR)/reference -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+		< $(PROJECT_ROOT)/$(GATING_FUNCTION) > $(GATING_DIR)/function_patch.log 2>&1 \
+		|| { cat $(GATING_DIR)/function_patch.log; \
+		echo "equiv-gating: FAIL, $(GATING_FUNCTION) does not apply to the RTL of $(GATING_REFERENCE)"; exit 1; }
 	sed -i 's/^  logic \[WIDTH-1:0\] storage \[DEPTH\];/  logic [DEPTH-1:0][WIDTH-1:0] storage;/' \
 		$(GATING_DIR)/reference/rtl/link_fifo.sv
 	sed -i 's/^  item_t  *queue_item  *\[QUEUE_DEPTH\];/  item_t [QUEUE_DEPTH-1:0] queue_item;/; s/^  logic \[2:0\]  *queue_class \[QUEUE_DEPTH\];/  logic [QUEUE_DEPTH-1:0][2:0] queue_class;/' \
