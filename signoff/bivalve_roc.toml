@@ -195,6 +195,70 @@ patch = "tests/cases/hysteresis_fault_write.patch"
 command = "make --no-print-directory hysteresis-tests"
 says = "hysteresis-tests: FAILED"
 
+# Mutants of the busy history lines (specification, Busy history). The chip
+# bench's busy history cases or the settings bench must catch every one. The
+# clear one cycle early is seen by the settings bench alone.
+
+[[fault]]
+patch = "tests/cases/busy_seen_fault_bit_order.patch"
+command = "make --no-print-directory busy-seen-tests"
+says = "busy-seen-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/busy_seen_fault_bit_position.patch"
+command = "make --no-print-directory busy-seen-tests"
+says = "busy-seen-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/busy_seen_fault_busy_pin.patch"
+command = "make --no-print-directory busy-seen-tests"
+says = "busy-seen-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/busy_seen_fault_clear_any_control.patch"
+command = "make --no-print-directory busy-seen-tests"
+says = "busy-seen-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/busy_seen_fault_clear_early.patch"
+command = "make --no-print-directory busy-seen-tests"
+says = "busy-seen-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/busy_seen_fault_clear_ignored.patch"
+command = "make --no-print-directory busy-seen-tests"
+says = "busy-seen-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/busy_seen_fault_clear_priority.patch"
+command = "make --no-print-directory busy-seen-tests"
+says = "busy-seen-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/busy_seen_fault_cleared_by_disable.patch"
+command = "make --no-print-directory busy-seen-tests"
+says = "busy-seen-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/busy_seen_fault_hold_lost.patch"
+command = "make --no-print-directory busy-seen-tests"
+says = "busy-seen-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/busy_seen_fault_next_link.patch"
+command = "make --no-print-directory busy-seen-tests"
+says = "busy-seen-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/busy_seen_fault_read_enabled.patch"
+command = "make --no-print-directory busy-seen-tests"
+says = "busy-seen-tests: FAILED"
+
+[[fault]]
+patch = "tests/cases/busy_seen_fault_reset_value.patch"
+command = "make --no-print-directory busy-seen-tests"
+says = "busy-seen-tests: FAILED"
+
 # Mutants of the clock gate enables of release 2.0 (specification, Power,
 # section Gated register groups). Each drops a term of an enable or narrows
 # it, so that a register of a gated group keeps a stale value, and the unit

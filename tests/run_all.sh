@@ -9,6 +9,7 @@ steps=(
   "chip testbench probes:probe"
   "reference model tests:model-test"
   "four-state reset check:xcheck"
+  "assertions seen to fail on an unknown value:assert-cases"
   "synthesis and placement:place"
   "floorplan and scan targets:check-floorplan"
   "checks seen to fail on bad inputs:check-cases"
@@ -16,7 +17,7 @@ steps=(
   "equivalence with the RTL:equiv"
   "gated netlist equal to the ungated RTL:equiv-gating"
   "sign-off constraints on the placed layout:signoff-early"
-  "ECO 2 patches and busy history cases:eco2-cases"
+  "busy history cases:busy-seen-tests"
 )
 
 passed=0
