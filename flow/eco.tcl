@@ -87,18 +87,24 @@ proc scaled_spef {source target factor} {
     close $output
 }
 
-# Find loads over their limit as sign-off's slow corner sees them
+# Find drivers over their load or slew limit as sign-off's slow corner sees them
 # The slow corner already reads its wires at 1.12 times the nominal
-# capacitance. The pad pins that face the board carry its 8 pF and are left
-# out.
+# capacitance. A slew is judged at every pin of a net, so a slow load pin
+# names the driver of its net. The pad pins that face the board carry its
+# 8 pF and are left out.
 proc capacitance_violators {} {
     set block [ord::get_db_block]
-    with_output_to_variable text { report_check_types -max_capacitance -violators }
     set pins {}
-    foreach {match pin} [regexp -all -inline -line {^(\S+)[ \t].*\(VIOLATED\)} $text] {
-        set owner [$block findInst [file dirname $pin]]
-        if {[file tail $pin] eq "pad" && $owner ne "NULL" && [[$owner getMaster] isPad]} continue
-        lappend pins $pin
+    foreach check {max_capacitance max_slew} {
+        with_output_to_variable text { report_check_types -$check -violators }
+        foreach {match pin} [regexp -all -inline -line {^(\S+)[ \t].*\(VIOLATED\)} $text] {
+            set owner [$block findInst [file dirname $pin]]
+            if {[file tail $pin] eq "pad" && $owner ne "NULL" && [[$owner getMaster] isPad]} continue
+            if {[get_property [get_pins $pin] direction] ne "output"} {
+                set pin [get_full_name [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]]
+            }
+            if {$pin ni $pins} { lappend pins $pin }
+        }
     }
     return $pins
 }
@@ -135,7 +141,7 @@ proc relieve {pin} {
 extract_wires
 set before [worst_slacks]
 set overloaded [capacitance_violators]
-puts "eco: before, [llength $overloaded] loads over their limit at 1.12 times the capacitance"
+puts "eco: before, [llength $overloaded] drivers over their load or slew limit at 1.12 times the capacitance"
 puts [format "eco: before, worst setup %.3f ns, worst hold %.3f ns" [dict get $before setup] [dict get $before hold]]
 set changed_nets 0
 set added_cells 0
@@ -177,7 +183,7 @@ set channel [open $report_file w]
 foreach line [list \
     [format "before: worst setup %.3f ns, worst hold %.3f ns" [dict get $before setup] [dict get $before hold]] \
     [format "after: worst setup %.3f ns, worst hold %.3f ns" [dict get $after setup] [dict get $after hold]] \
-    [format "loads over their limit at 1.12 times the capacitance: %d before, %d after" \
+    [format "drivers over their load or slew limit at 1.12 times the capacitance: %d before, %d after" \
         [llength $overloaded] [llength $still_overloaded]] \
     [format "changed: %d nets routed again, %+d cells" $changed_nets $added_cells]] {
     puts $channel $line
