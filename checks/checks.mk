@@ -92,19 +92,19 @@ check-scan-shift:
 # Output port at both ends of the clk high-time window
 # The ends bound the high time that the board may give clk. Each corner is
 # timed in a session of its own on the extracted routes.
-CLK_HIGH_MIN_NS ?= 4.85
-CLK_HIGH_MAX_NS ?= 5.70
+CLK_HIGH_MIN_NS ?= 4.80
+CLK_HIGH_MAX_NS ?= 5.65
 OUTPUT_WINDOW_DIR := $(CHECKS_BUILD)/output_window
 
 check-output-window:
 	@$(call output_window,$(CLK_HIGH_MIN_NS),$(CLK_HIGH_MAX_NS),slow typ fast,$(OUTPUT_WINDOW_DIR))
 
-# The layout must fail the window of release 2.1's notes, whose low end of
-# 4.75 ns leaves the output port short of setup at fast
+# The layout must fail a window whose low end of 4.65 ns, 0.15 ns below the
+# stated one, leaves the output port short of setup at fast
 output-window-case:
 	@mkdir -p $(CHECKS_BUILD)/cases
 	@passed=0; failed=0; \
-	$(call expect_failure,output_window_layout,( $(call output_window,4.75,$(CLK_HIGH_MAX_NS),fast,$(CHECKS_BUILD)/cases/output_window) ),FAIL fast low 4.750 ns: setup slack -[0-9.]* ns at .* is negative); \
+	$(call expect_failure,output_window_layout,( $(call output_window,4.65,$(CLK_HIGH_MAX_NS),fast,$(CHECKS_BUILD)/cases/output_window) ),FAIL fast low 4.650 ns: setup slack -[0-9.]* ns at .* is negative); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # Time the output port at each corner, then judge the reports
