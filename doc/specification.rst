@@ -12,11 +12,11 @@ through a daisy-chained register ring.
 
 The chip is built in IHP SG13G2 as one wire-bonded die with 90 pads. It is
 implemented flat, as one level named ``bivalve_roc`` whose core module is
-``roc_core``. Release 2.0 holds 35,303 standard cells as synthesized
-(44,613 in release 1.1, whose registers with an enable each had a
-multiplexer where release 2.0 has a clock gate), against the requirements'
-estimate of about 32,000 (see `Coincidence window`_), and eight
-single-port SRAMs. The six link receivers are
+``roc_core``. Release 3.0 holds 36,140 standard cells and 10,484 registers
+as synthesized (release 2.0 35,303, and release 1.1 44,613, whose registers
+with an enable each had a multiplexer where release 2.0 has a clock gate),
+against the requirements' estimate of about 32,000 (see `Coincidence
+window`_), and eight single-port SRAMs. The six link receivers are
 six instances of one module.
 
 The planned size below comes from trial syntheses of each unit at the
@@ -119,7 +119,8 @@ Rates
 -----
 
 A link delivers one frame every 13 cycles of its 100 MHz clock, so six links
-bring at most 46.2 M records per second. The merge tree forwards one record
+bring at most 46.2 M records per second, and 46.6 M at the link clocks' upper
+limit of 101 MHz. The merge tree forwards one record
 per core cycle, 100 M per second. The output port sends one two-word frame
 every two core cycles, 50 M frames per second. Each orbit word takes one
 frame, so the event capacity is 50 M per second less one frame per orbit.
@@ -676,7 +677,7 @@ Clocks and domains
    ==================================  ===========================  ===========  =====================================
    ``clk``                             Pad at the south-west        10 ns        Everything not listed below
                                        corner
-   ``link0_clk`` to ``link5_clk``      Forwarded by each front-end  10 ns        Lane capture, deframer, write side of
+   ``link0_clk`` to ``link5_clk``      Forwarded by each front-end  10 ns ± 1%   Lane capture, deframer, write side of
                                                                                  the link FIFO, clock monitor toggle
    ``ring_clk``                        Board                        100 ns       Ring shift register and load logic
    ``out_clk``                         Made from ``clk`` at the     ``clk``'s    No logic inside the chip
@@ -684,7 +685,10 @@ Clocks and domains
    ==================================  ===========================  ===========  =====================================
 
 The link clocks are asynchronous to the core and to each other, and the ring
-clock is asynchronous to all of them. Every signal that crosses between
+clock is asynchronous to all of them. A link clock may run up to 1% fast. The
+constraints time it at 10 ns, and every path of mode ``func`` keeps more than
+0.1 ns of setup slack at each corner (run release_3_0), which covers a period
+1% shorter. Every signal that crosses between
 domains goes through one of the following structures.
 
 .. table:: Domain crossings
@@ -834,10 +838,8 @@ simulation flushes every chain.
 
 The flow swaps every flop for its scan twin after the floorplan and joins
 its scan enable to the ``scan_en`` pad. After a first global placement it
-orders the 10,442 flops of release 1.0 into the six chains (1741, 1741 and
-four of 1740). ECO 1 adds its 11 flops to release 1.1's chains, two each to
-chains 0 and 2 to 5 and one to chain 1, so that chain 0 holds 1743 flops and
-the others 1742. Chain k starts with the flops
+orders the flops into the six chains: the 10,484 flops of release 3.0 into
+chains of 1748 (chains 0 and 3) and 1747 flops. Chain k starts with the flops
 of link k's domain, lane 0's capture flop first and then each nearest flop
 in turn, and goes on through the core
 flops of one of six horizontal bands, walked in 40 um columns from west to
@@ -1381,10 +1383,64 @@ between them and the chain's input moves t one for one.
 
 Because ``out_clk`` follows the falling edge of ``clk``, the board clock's
 duty cycle and fall time enter the window. A high time longer than 5.0 ns
-moves t earlier by the difference, and a shorter one moves it later. The high
-time at the pad must therefore lie between about 4.75 and 5.6 ns. A slower
-falling edge adds about 0.54 ns of pad delay per ns of extra fall time at
-slow, so the fall time at the ``clk`` pad must stay below about 1.9 ns.
+moves t earlier by the difference, which takes hold margin, and a shorter one
+moves it later, which takes setup margin. A slower falling edge adds about
+0.54 ns of pad delay per ns of extra fall time at slow, so the fall time at
+the ``clk`` pad must stay below about 1.9 ns.
+
+High time of ``clk``
+~~~~~~~~~~~~~~~~~~~~
+
+The high time of ``clk`` at the pad must lie between 4.80 and 5.65 ns.
+
+The constraints time a ``clk`` with a 50% duty cycle, so the window's ends
+are derived from the output port's slack at a 5.0 ns high time. Only the
+falling edge of ``clk`` moves with the high time, and the delays of the pad,
+the tree, the chain and the pads stay as they are, so every setup slack of
+the port grows and every hold slack shrinks one for one with the high time.
+The setup slack at fast sets the low end, 5.0 ns less that slack, and the
+hold slack at slow sets the high end, 5.0 ns plus that slack. The sign-off
+and the flow's own extraction read the port differently (by 35 ps in setup at
+fast and 0.25 ns in hold at slow), so the smaller figure of the two sets each
+end, which is then moved inward to the next 0.05 ns that leaves at least
+40 ps of slack.
+
+.. table:: Output port with a 50% ``clk``, run release_3_0 (ns)
+
+   ===================  ========  ==================  ================  ==========
+   Figure               Sign-off  Flow's extraction   Unrounded end     Window end
+   ===================  ========  ==================  ================  ==========
+   Setup slack at fast  0.246     0.281               4.754             4.80
+   Hold slack at slow   0.959     0.710               5.710             5.65
+   ===================  ========  ==================  ================  ==========
+
+``make check-output-window`` holds the layout to the window. It times the
+output port (``out_data`` and ``out_frame`` against ``out_clk``) on the routed
+layout with the flow's extraction, one corner a session, with the falling
+edge of ``clk`` moved to each end of the window and every other constraint
+unchanged, and fails on a negative slack, a missing figure or an ``out_clk``
+that does not follow the moved edge. The ends are ``CLK_HIGH_MIN_NS`` and
+``CLK_HIGH_MAX_NS`` in ``checks/checks.mk``, which must equal those above.
+``make output-window-case`` shows that it fails at fast for a low end of
+4.65 ns. In run release_3_0 it gave:
+
+.. table:: Output port slack at the ends of the window, run release_3_0, flow's extraction (ns)
+
+   ========  ====  =========  ======  ======
+   Corner    End   High time  Setup   Hold
+   ========  ====  =========  ======  ======
+   Slow      Low   4.80       0.821   0.910
+   Slow      High  5.65       1.671   0.060
+   Typical   Low   4.80       0.369   1.896
+   Typical   High  5.65       1.219   1.046
+   Fast      Low   4.80       0.081   2.481
+   Fast      High  5.65       0.931   1.631
+   ========  ====  =========  ======  ======
+
+No register of mode ``func`` is clocked on the falling edge of ``clk``, so
+no other path moves with the high time. A session on release 2.1's layout
+with the edge moved to 4.85 and 5.70 ns found every other setup and hold
+slack unchanged and no pulse-width violation.
 
 Link inputs
 -----------
