@@ -484,3 +484,13 @@ says = "gating-tests: FAILED"
 patch = "tests/cases/mutant_fault_bunch_window_access_reset.patch"
 command = "make --no-print-directory gating-tests"
 says = "gating-tests: FAILED"
+
+# A control mutant that survived the mutant check on release 3.0's draw: the
+# link buffer's bound and join mark set in every cycle but that of a failed
+# confirmation. The chip bench sees no difference in its joins; the link
+# buffer's unit bench checks the bound it shows in every cycle.
+
+[[fault]]
+patch = "tests/cases/mutant_fault_link_buffer_confirm_late.patch"
+command = "make --no-print-directory gating-tests"
+says = "gating-tests: FAILED"
