@@ -18,6 +18,9 @@ BUFFER_RECORDS = 1024
 HEAD_RECORDS = 6
 SUM_MAX = 2047
 ORBIT_WORD_LINK = 7
+LINK_ABOVE_ALL = 7
+LEVEL_ONE_NODES = 3
+ROOT_CANDIDATE = LEVEL_ONE_NODES
 
 LINK_COUNTERS = ("records", "markers", "frame_errors", "order_errors",
                  "late_drops", "overflow_drops", "start_drops", "clock_losses")
@@ -59,6 +62,20 @@ def key_before(key_a, key_b):
     time_a, link_a = key_a
     time_b, link_b = key_b
     return time_before(time_a, time_b) or (time_a == time_b and link_a < link_b)
+
+
+def latest_key(keys):
+    # Compare every pair as the tree does, so equal keys go to the lower index.
+    winners = [key is not None for key in keys]
+    for first in range(len(keys)):
+        for second in range(first + 1, len(keys)):
+            if keys[first] is None or keys[second] is None:
+                continue
+            if key_before(keys[first], keys[second]):
+                winners[first] = False
+            else:
+                winners[second] = False
+    return winners.index(True) if True in winners else None
 
 
 def make_time(orbit, bucket, fine):
@@ -162,6 +179,7 @@ class Link:
         self.predecessor = None
         self.records = []
         self.bound = None
+        self.join_mark = None
         self.present = False
         self.busy = False
 
@@ -170,10 +188,17 @@ class Link:
 
     def head(self):
         if self.records:
-            return ("record", self.records[0])
+            return ("record", self.records[0], self.number)
         if self.bound is not None:
-            return ("bound", marker_record(self.bound))
+            return ("bound", marker_record(self.bound), self.bound_link())
         return None
+
+    def bound_link(self):
+        # A join mark of a higher link is shown above every link, since the
+        # link's own key of that time lies before the high mark.
+        if self.join_mark is not None and self.join_mark[1] > self.number:
+            return LINK_ABOVE_ALL
+        return self.number
 
     def fill(self):
         # hits in the SRAM once the merge has settled: those beyond the head
@@ -183,6 +208,7 @@ class Link:
         if self.present and not self.locked and not self.records:
             self.present = False
             self.bound = None
+            self.join_mark = None
 
 
 class Window:
@@ -209,6 +235,7 @@ class BivalveModel:
         self.words = []
         self.events = []
         self.high = None
+        self.candidates = [None] * (LEVEL_ONE_NODES + 1)
         self.last_marker = None
         self.last_orbit = None
 
@@ -304,12 +331,14 @@ class BivalveModel:
         if arm:
             self.window = Window(self.settings["window_depth"])
             self.high = None
+            self.candidates = [None] * (LEVEL_ONE_NODES + 1)
             self.last_marker = None
             self.last_orbit = None
             self.counters = dict.fromkeys(CHIP_COUNTERS, 0)
             for link in self.links:
                 link.counters = dict.fromkeys(LINK_COUNTERS, 0)
                 link.bound = None
+                link.join_mark = None
                 link.predecessor = None
                 link.start_open = not self.enabled(link)
 
@@ -359,13 +388,25 @@ class BivalveModel:
         key = (time, link.number)
         if not link.present:
             if self.high is not None and not key_before(self.high, key):
+                # A late hit still makes the link present, with the high mark
+                # as its join mark, so that a link whose front-end trails the
+                # others makes the tree wait for it. A late marker does not.
                 link.count("late_drops")
+                if kind == "hit":
+                    link.present = True
+                    link.join_mark = self.high
+                    link.bound = self.high[0]
                 return
             link.present = True
+        elif link.join_mark is not None:
+            if not key_before(link.join_mark, key):
+                link.count("late_drops")
+                return
         elif link.bound is not None and time_before(time, link.bound):
             # a relock while the link was still present restarts the order check
             link.count("late_drops")
             return
+        link.join_mark = None
         link.bound = time
         if kind == "hit":
             if len(link.records) >= BUFFER_RECORDS:
@@ -385,27 +426,45 @@ class BivalveModel:
             heads = [(link, link.head()) for link in present]
             if any(head is None for _, head in heads):
                 return
-            link, (kind, record) = heads[0]
-            for other, (other_kind, other_record) in heads[1:]:
-                if key_before((record_time(other_record), other.number), (record_time(record), link.number)):
-                    link, kind, record = other, other_kind, other_record
-            key = (record_time(record), link.number)
+            link, (kind, record, shown_link) = heads[0]
+            for other, (other_kind, other_record, other_link) in heads[1:]:
+                if key_before((record_time(other_record), other_link), (record_time(record), shown_link)):
+                    link, kind, record, shown_link = other, other_kind, other_record, other_link
+            key = (record_time(record), shown_link)
             if kind == "bound":
                 if self.last_marker is None or key_before(self.last_marker, key):
                     self.last_marker = key
-                    self.high = key
+                    self.register_high(ROOT_CANDIDATE, key)
                     self.window_item(key[0], None, None)
                 return
             link.records.pop(0)
-            self.high = key
+            self.register_high(link.number // 2, key)
+
+            # A record after the last marker retires it, so that it cannot
+            # age while records alone leave.
+            if self.last_marker is not None and key_before(self.last_marker, key):
+                self.last_marker = None
+
             self.counters["merge_records"] += 1
             link.leave_if_drained()
             self.bunch(link.number, record)
+
+    # High mark. The candidates are the key each level-1 node took last and
+    # the root's last marker. A candidate that is not the latest is dropped
+    # unless it was just loaded, so that it cannot age past half the time
+    # range after its links have left, and the latest always stays.
+    def register_high(self, index, key):
+        self.candidates[index] = key
+        winner = latest_key(self.candidates)
+        self.high = self.candidates[winner]
+        self.candidates = [candidate if position in (winner, index) else None
+                           for position, candidate in enumerate(self.candidates)]
 
     def end_segment(self):
         while self.window.entries:
             self.release()
         self.high = None
+        self.candidates = [None] * (LEVEL_ONE_NODES + 1)
         self.last_marker = None
 
     # bunch window

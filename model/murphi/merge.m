@@ -7,33 +7,43 @@ const
   KILLS: 1;
   NAIVE_JOIN: false;
   RELOCK_CHECK: true;
+  JOIN_MARK: true;
+  MARK_ABOVE: true;
+  MARKER_STAYS: true;
   STABLE: 1;
+  ROOT_CANDIDATE: 2;
+  NO_CANDIDATE: 3;
 
 type
   Link: 0..LINKS-1;
+  Number: 0..LINKS;
   Time: 0..TOP;
   Seq: 0..7;
   Arrival: 0..2*TOP+2;
   Side: 0..1;
+  Candidate: 0..ROOT_CANDIDATE;
+  Winner: 0..NO_CANDIDATE;
 
   Item: record
     valid: boolean;
     marker: boolean;
     time: Time;
-    link: Link;
+    link: Number;
     seq: Seq;
   end;
 
   Key: record
     valid: boolean;
     time: Time;
-    link: Link;
+    link: Number;
   end;
 
   Slot: record
     time: Time;
     seq: Seq;
   end;
+
+  Candidates: array[Candidate] of Key;
 
   LinkState: record
     enabled: boolean;
@@ -44,6 +54,7 @@ type
     count: 0..DEPTH;
     buffer: array[0..DEPTH-1] of Slot;
     bound: Key;
+    marked: boolean;
     relocked: boolean;
     next: Seq;
   end;
@@ -52,14 +63,16 @@ var
   links: array[Link] of LinkState;
   level1: array[Side] of Item;
   root: Item;
+  candidate: array[Side] of Key;
   high: Key;
   lastMarker: Key;
+  markerCurrent: boolean;
   lastOut: Key;
   hold: boolean;
   kills: 0..KILLS;
 
 -- key order: time first, then the lower link
-function KeyBefore(timeA: Time; linkA: Link; timeB: Time; linkB: Link): boolean;
+function KeyBefore(timeA: Time; linkA: Number; timeB: Time; linkB: Number): boolean;
 begin
   return timeA < timeB | (timeA = timeB & linkA < linkB);
 end;
@@ -80,7 +93,7 @@ begin
   undefine key.link;
 end;
 
-procedure RaiseKey(var key: Key; time: Time; link: Link);
+procedure RaiseKey(var key: Key; time: Time; link: Number);
 begin
   if !key.valid | KeyBefore(key.time, key.link, time, link) then
     key.valid := true;
@@ -94,6 +107,31 @@ begin
   if item.valid then
     RaiseKey(key, item.time, item.link);
   endif;
+end;
+
+-- Pick the latest valid candidate with every pair compared, as the tree
+-- does, so that equal keys go to the lower index.
+function Latest(keys: Candidates): Winner;
+var winner: array[Candidate] of boolean;
+begin
+  for i: Candidate do
+    winner[i] := keys[i].valid;
+  endfor;
+  for first: Candidate do
+    for second: Candidate do
+      if first < second & keys[first].valid & keys[second].valid then
+        if KeyBefore(keys[first].time, keys[first].link, keys[second].time, keys[second].link) then
+          winner[first] := false;
+        else
+          winner[second] := false;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  for i: Candidate do
+    if winner[i] then return i; endif;
+  endfor;
+  return NO_CANDIDATE;
 end;
 
 -- head shown by a link to its level-1 node
@@ -113,6 +151,11 @@ begin
       head.marker := true;
       head.time := links[l].bound.time;
       head.link := l;
+      -- A join mark of a higher link is shown above every link, since the
+      -- link's own key of that time lies before the high mark.
+      if MARK_ABOVE & links[l].marked & links[l].bound.link > l then
+        head.link := LINKS;
+      endif;
     endif;
   endif;
   return head;
@@ -160,53 +203,15 @@ begin
 end;
 
 -- A present link's front-end sends in time order except after a relock;
--- an absent link may send any time.
+-- an absent link, or one behind its join mark, may send any time. A link
+-- sends one item per frame of 13 cycles, so none arrives while it joins.
 function ArrivalValid(l: Link; a: Arrival): boolean;
 var time: Time;
 begin
   if a = 0 then return true; endif;
-  if !(links[l].enabled & links[l].locked) then return false; endif;
+  if !(links[l].enabled & links[l].locked) | links[l].joining then return false; endif;
   if a <= TOP + 1 then time := a - 1; else time := a - TOP - 2; endif;
-  if links[l].joining then
-    return links[l].relocked | links[l].pending.time <= time;
-  endif;
-  return links[l].relocked | !links[l].bound.valid | links[l].bound.time <= time;
-end;
-
-procedure Append(l: Link; time: Time);
-begin
-  if links[l].count < DEPTH then
-    links[l].buffer[links[l].count].time := time;
-    links[l].buffer[links[l].count].seq := links[l].next;
-    links[l].count := links[l].count + 1;
-    links[l].next := links[l].next + 1;
-  endif;
-end;
-
-procedure Deliver(l: Link; marker: boolean; time: Time);
-begin
-  -- after a relock while still present, an item older than the link's own
-  -- bound is dropped as late
-  if RELOCK_CHECK & links[l].bound.valid & time < links[l].bound.time then
-    return;
-  endif;
-  if !marker then
-    Append(l, time);
-  endif;
-  links[l].bound.valid := true;
-  links[l].bound.time := time;
-  links[l].bound.link := l;
-end;
-
-procedure Pop(l: Link);
-begin
-  for i: 0..DEPTH-1 do
-    if i + 1 < links[l].count then
-      links[l].buffer[i] := links[l].buffer[i + 1];
-    endif;
-  endfor;
-  links[l].count := links[l].count - 1;
-  undefine links[l].buffer[links[l].count];
+  return links[l].marked | links[l].relocked | !links[l].bound.valid | links[l].bound.time <= time;
 end;
 
 -- largest key the tree has taken: in a register or already sent
@@ -227,6 +232,66 @@ begin
   assert !hold "late drop while the tree is held";
   assert committed.valid & !KeyBefore(committed.time, committed.link, time, l)
     "late drop of a record that is not late";
+end;
+
+procedure Append(l: Link; time: Time);
+begin
+  if links[l].count < DEPTH then
+    links[l].buffer[links[l].count].time := time;
+    links[l].buffer[links[l].count].seq := links[l].next;
+    links[l].count := links[l].count + 1;
+    links[l].next := links[l].next + 1;
+  endif;
+end;
+
+procedure Deliver(l: Link; marker: boolean; time: Time);
+begin
+  -- Behind a join mark, only an item whose key is after the mark passes.
+  -- After a relock while still present, an item older than the link's own
+  -- bound is dropped as late.
+  if links[l].marked then
+    if !KeyBefore(links[l].bound.time, links[l].bound.link, time, l) then
+      DropLate(l, time);
+      return;
+    endif;
+  elsif RELOCK_CHECK & links[l].bound.valid & time < links[l].bound.time then
+    return;
+  endif;
+
+  if !marker then
+    Append(l, time);
+  endif;
+  links[l].marked := false;
+  links[l].bound.valid := true;
+  links[l].bound.time := time;
+  links[l].bound.link := l;
+end;
+
+-- A joining item that is not after the high mark is dropped, and the link
+-- stays present with the high mark as its join mark, which it shows as its
+-- bound.
+procedure Join(l: Link; marker: boolean; time: Time);
+begin
+  if !high.valid | KeyBefore(high.time, high.link, time, l) then
+    Deliver(l, marker, time);
+  else
+    DropLate(l, time);
+    if JOIN_MARK then
+      links[l].marked := true;
+      links[l].bound := high;
+    endif;
+  endif;
+end;
+
+procedure Pop(l: Link);
+begin
+  for i: 0..DEPTH-1 do
+    if i + 1 < links[l].count then
+      links[l].buffer[i] := links[l].buffer[i + 1];
+    endif;
+  endfor;
+  links[l].count := links[l].count - 1;
+  undefine links[l].buffer[links[l].count];
 end;
 
 -- seen at the output: renumber so that the next record expected is 0
@@ -261,6 +326,7 @@ begin
   endfor;
   for s: Side do
     if level1[s].valid then level1[s].time := level1[s].time - amount; endif;
+    if candidate[s].valid then candidate[s].time := candidate[s].time - amount; endif;
   endfor;
   if root.valid then root.time := root.time - amount; endif;
   if high.valid then high.time := high.time - amount; endif;
@@ -289,6 +355,7 @@ begin
   endfor;
   for s: Side do
     if level1[s].valid then Lower(least, true, level1[s].time); endif;
+    if candidate[s].valid then Lower(least, true, candidate[s].time); endif;
   endfor;
   if root.valid then Lower(least, true, root.time); endif;
   if high.valid then Lower(least, true, high.time); endif;
@@ -308,6 +375,7 @@ begin
   links[l].count := 0;
   for i: 0..DEPTH-1 do undefine links[l].buffer[i]; endfor;
   ClearKey(links[l].bound);
+  links[l].marked := false;
   links[l].relocked := false;
 end;
 
@@ -329,7 +397,9 @@ var
   levelTakes: array[Side] of boolean;
   taken: array[Side] of Item;
   newRoot: Item;
-  newHigh: Key;
+  emitted: boolean;
+  keys: Candidates;
+  winner: Winner;
   out: Item;
   arrival: Arrival;
   time: Time;
@@ -353,19 +423,23 @@ begin
   endif;
   rootTakes[0] := false;
   rootTakes[1] := false;
-  newHigh := high;
+  emitted := false;
   if !hold & !newRoot.valid & Ready(shownPresent[0], shown[0], shownPresent[1], shown[1]) then
     side := Choose(shownPresent[0], shown[0], shownPresent[1], shown[1]);
     pick := shown[side];
     if !pick.marker then
       newRoot := pick;
       rootTakes[side] := true;
+      -- a record after the last marker retires it
+      if lastMarker.valid & KeyBefore(lastMarker.time, lastMarker.link, pick.time, pick.link) then
+        ClearKey(lastMarker);
+      endif;
     elsif !lastMarker.valid | KeyBefore(lastMarker.time, lastMarker.link, pick.time, pick.link) then
       newRoot := pick;
       lastMarker.valid := true;
       lastMarker.time := pick.time;
       lastMarker.link := pick.link;
-      RaiseKey(newHigh, pick.time, pick.link);
+      emitted := true;
     endif;
   endif;
 
@@ -417,38 +491,20 @@ begin
 
     if links[l].present & links[l].joining then
       -- confirm the claim made last cycle
-      if !high.valid | KeyBefore(high.time, high.link, links[l].pending.time, l) then
-        links[l].joining := false;
-        Deliver(l, links[l].pending.marker, links[l].pending.time);
-        ClearItem(links[l].pending);
-        if arrival > 0 then
-          Deliver(l, marker, time);
-        endif;
-      else
-        DropLate(l, links[l].pending.time);
-        ClearItem(links[l].pending);
-        if arrival > 0 then
-          links[l].pending.valid := true;
-          links[l].pending.marker := marker;
-          links[l].pending.time := time;
-          links[l].pending.link := l;
-        else
-          links[l].present := false;
-          links[l].joining := false;
-        endif;
-      endif;
+      links[l].joining := false;
+      Join(l, links[l].pending.marker, links[l].pending.time);
+      ClearItem(links[l].pending);
     elsif links[l].present then
       if arrival > 0 then
         Deliver(l, marker, time);
       endif;
     elsif arrival > 0 then
-      if NAIVE_JOIN then
-        if !high.valid | KeyBefore(high.time, high.link, time, l) then
-          links[l].present := true;
-          Deliver(l, marker, time);
-        else
-          DropLate(l, time);
-        endif;
+      -- a marker behind the high mark leaves the link absent
+      if marker & high.valid & !KeyBefore(high.time, high.link, time, l) then
+        DropLate(l, time);
+      elsif NAIVE_JOIN then
+        links[l].present := true;
+        Join(l, marker, time);
       else
         links[l].present := true;
         links[l].joining := true;
@@ -463,6 +519,7 @@ begin
     if links[l].present & !links[l].locked & !links[l].joining & links[l].count = 0 then
       links[l].present := false;
       ClearKey(links[l].bound);
+      links[l].marked := false;
     endif;
   endfor;
 
@@ -470,13 +527,46 @@ begin
   for s: Side do
     if levelTakes[s] then
       level1[s] := taken[s];
-      RaiseKey(newHigh, taken[s].time, taken[s].link);
+      candidate[s].valid := true;
+      candidate[s].time := taken[s].time;
+      candidate[s].link := taken[s].link;
     elsif rootTakes[s] then
       ClearItem(level1[s]);
     endif;
   endfor;
   root := newRoot;
-  high := newHigh;
+
+  -- High mark: the latest of the level-1 keys and the root's last marker.
+  -- A candidate that is not the latest is dropped unless it was loaded in
+  -- this cycle, so the latest always stays.
+  if MARKER_STAYS then
+    markerCurrent := markerCurrent | emitted;
+  else
+    markerCurrent := emitted;
+  endif;
+  for s: Side do
+    keys[s] := candidate[s];
+  endfor;
+  if lastMarker.valid & markerCurrent then
+    keys[ROOT_CANDIDATE] := lastMarker;
+  else
+    ClearKey(keys[ROOT_CANDIDATE]);
+  endif;
+  winner := Latest(keys);
+  assert !high.valid | winner != NO_CANDIDATE "high mark lost while the tree runs";
+  if winner = NO_CANDIDATE then
+    ClearKey(high);
+  else
+    high := keys[winner];
+  endif;
+  for s: Side do
+    if candidate[s].valid & !levelTakes[s] & winner != s then
+      ClearKey(candidate[s]);
+    endif;
+  endfor;
+  if !emitted & winner != ROOT_CANDIDATE then
+    markerCurrent := false;
+  endif;
 
   -- records must leave in each link's own order, each exactly once
   if out.valid & !out.marker then
@@ -529,8 +619,10 @@ rule "pipeline drained"
   forall l: Link do !links[l].present endforall & Empty() & (high.valid | lastOut.valid)
 ==>
 begin
+  for s: Side do ClearKey(candidate[s]); endfor;
   ClearKey(high);
   ClearKey(lastMarker);
+  markerCurrent := false;
   ClearKey(lastOut);
 end;
 
@@ -551,10 +643,14 @@ begin
     ResetLink(l);
     links[l].locked := l = STABLE;
   endfor;
-  for s: Side do ClearItem(level1[s]); endfor;
+  for s: Side do
+    ClearItem(level1[s]);
+    ClearKey(candidate[s]);
+  endfor;
   ClearItem(root);
   ClearKey(high);
   ClearKey(lastMarker);
+  markerCurrent := false;
   ClearKey(lastOut);
   hold := true;
   kills := 0;

@@ -300,6 +300,221 @@ def test_returning_link_drops_late_records():
     ]
 
 
+# A link whose front-end trails the others by 25 buckets rejoins: its first
+# hit, behind the high mark, makes it present with the high mark as its join
+# mark, and link 0 waits for it from then on.
+def trailing_steps():
+    steps = open_run([0, 1], 0)
+    steps += [hit(0, 1, 1, 0, 40, 0, 3), hit(1, 9, 1, 0, 41, 0, 4)]
+    steps.append(clock_loss(1))
+    steps += [hit(0, 1, 11 + k, 0, bucket, 0, 5) for k, bucket in enumerate(range(100, 160, 10))]
+    steps += sync(1)
+    for k, bucket in enumerate(range(160, 230, 10)):
+        steps += [hit(0, 1, 21 + k, 0, bucket, 0, 6), hit(1, 9, 21 + k, 0, bucket - 25, 0, 7)]
+    return steps
+
+
+def test_trailing_link_rejoins_behind_join_mark():
+    steps = trailing_steps()
+    first_late = steps.index(hit(1, 9, 21, 0, 135, 0, 7))
+    first_merged = steps.index(hit(1, 9, 24, 0, 165, 0, 7))
+    model = run(steps[:first_late + 2])
+    link = model.links[1]
+    assert link.present
+    assert link.join_mark == (bm.make_time(0, 160, 0), 0)
+    assert link.counters["late_drops"] == 1
+    assert [bm.record_time(record) >> 5 for record in model.links[0].records] == [170]
+
+    model = run(steps[:first_merged + 1])
+    assert model.links[1].counters["late_drops"] == 3
+    assert model.links[1].join_mark is None
+
+    model = run(steps + drain([0, 1]))
+    assert model.links[1].counters["late_drops"] == 3
+    assert model.links[0].counters["late_drops"] == 0
+    expected = [orbit_word(0), event_word(0, 1, 1, 40, 0, 3), event_word(1, 9, 1, 41, 0, 4)]
+    expected += [event_word(0, 1, 11 + k, bucket, 0, 5) for k, bucket in enumerate(range(100, 160, 10))]
+    expected.append(event_word(0, 1, 21, 160, 0, 6))
+    for k in range(1, 7):
+        if k <= 4:
+            expected.append(event_word(1, 9, 23 + k, 155 + 10 * k, 0, 7))
+        expected.append(event_word(0, 1, 21 + k, 160 + 10 * k, 0, 6))
+    assert model.words == expected
+
+
+# An item at the join mark's time passes only when its link is after the mark's
+@pytest.mark.parametrize("returning", [0, 1])
+def test_join_mark_compares_keys(returning):
+    other = 1 - returning
+    steps = open_run([0, 1], 0)
+    steps.append(clock_loss(returning))
+    steps += [hit(other, 1, 1 + k, 0, bucket, 0, 3) for k, bucket in enumerate(range(100, 170, 10))]
+    steps += sync(returning)
+    steps += [hit(returning, 9, 1, 0, 150, 0, 4), hit(returning, 9, 2, 0, 160, 0, 5),
+              hit(returning, 9, 3, 0, 165, 0, 6), hit(other, 1, 9, 0, 170, 0, 7)]
+    steps += drain([0, 1])
+    model = run(steps)
+    passes = returning > other
+    assert model.links[returning].counters["late_drops"] == (1 if passes else 2)
+    expected = [orbit_word(0)] + [event_word(other, 1, 1 + k, bucket, 0, 3)
+                                  for k, bucket in enumerate(range(100, 170, 10))]
+    if passes:
+        expected.append(event_word(returning, 9, 2, 160, 0, 5))
+    expected += [event_word(returning, 9, 3, 165, 0, 6), event_word(other, 1, 9, 170, 0, 7)]
+    assert model.words == expected
+
+
+# A returning link that sends only markers behind the high mark stays absent
+# and never holds up the others; a marker after the high mark joins.
+def test_returning_link_with_late_markers_stays_absent():
+    steps = open_run([0, 1], 0)
+    steps += [hit(0, 1, 1, 0, 40, 0, 3), hit(1, 9, 1, 0, 41, 0, 4)]
+    steps += [clock_loss(1), hit(0, 1, 2, 0, 50, 0, 3)]
+    steps += sync(1)
+    for k, bucket in enumerate(range(100, 170, 10)):
+        steps += [hit(0, 1, 11 + k, 0, bucket, 0, 5), marker(1, 0, bucket - 25)]
+    model = run(list(steps))
+    link = model.links[1]
+    assert not link.present
+    assert link.counters["markers"] == 8
+    assert link.counters["late_drops"] == 7
+    assert model.links[0].records == []
+    assert model.counters["merge_records"] == 10
+
+    steps.append(marker(1, 0, 165))
+    model = run(list(steps))
+    assert model.links[1].present
+    assert model.links[1].counters["late_drops"] == 7
+
+    steps += drain([0, 1])
+    model = run(steps)
+    assert model.words == [orbit_word(0), event_word(0, 1, 1, 40, 0, 3), event_word(1, 9, 1, 41, 0, 4),
+                           event_word(0, 1, 2, 50, 0, 3)] + [
+        event_word(0, 1, 11 + k, bucket, 0, 5) for k, bucket in enumerate(range(100, 170, 10))]
+
+
+# Level-1 node n1 keeps link 2's key when link 2 leaves. Link 0 goes on for
+# 300 orbits, more than half the time range, and link 2 then returns with
+# hits ahead of link 0. A kept key would now compare as later than link 0's
+# and refuse the join, so the node must have dropped it.
+def test_stale_level_one_key_does_not_block_a_join():
+    orbits = range(50, 350, 50)
+    steps = open_run([0, 2], 0)
+    steps += [hit(2, 7, 7, 1, 5, 0, 2), hit(0, 1, 1, 1, 10, 0, 3)]
+    steps.append(clock_loss(2))
+    steps += [hit(0, 1, 3, orbit, 0, 0, 4) for orbit in orbits]
+    steps += sync(2)
+    steps += [hit(2, 7, 9, 300, 50, 0, 5), hit(0, 1, 5, 300, 100, 0, 6), hit(2, 7, 11, 300, 150, 0, 7)]
+    model = run(list(steps))
+    assert model.links[2].present
+    assert model.links[2].counters["late_drops"] == 0
+
+    model = run(steps + drain([0, 2]))
+    expected = [orbit_word(1), event_word(2, 7, 7, 5, 0, 2), event_word(0, 1, 1, 10, 0, 3)]
+    for orbit in orbits:
+        expected += [orbit_word(orbit), event_word(0, 1, 3, 0, 0, 4)]
+    expected += [event_word(2, 7, 9, 50, 0, 5), event_word(0, 1, 5, 100, 0, 6), event_word(2, 7, 11, 150, 0, 7)]
+    assert model.words == expected
+    assert sum(link.counters["late_drops"] for link in model.links) == 0
+
+
+# A link behind the join mark of a higher link shows the mark's time with
+# link number 7. Its own number would give a key before the high mark, which
+# the root would then pass on as a marker after the record that set the mark.
+@pytest.mark.parametrize("returning", [0, 1])
+def test_join_mark_of_higher_link_shown_above_every_link(returning):
+    other = 1 - returning
+    mark_time = bm.make_time(0, 160, 0)
+    shown_link = bm.LINK_ABOVE_ALL if other > returning else returning
+    steps = open_run([0, 1], 0)
+    steps.append(clock_loss(returning))
+    steps += [hit(other, 1, 1 + k, 0, bucket, 0, 3) for k, bucket in enumerate(range(100, 170, 10))]
+    steps += sync(returning)
+    steps.append(hit(returning, 9, 1, 0, 150, 0, 4))
+    model = run(list(steps))
+    link = model.links[returning]
+    assert link.join_mark == (mark_time, other)
+    assert link.head() == ("bound", bm.marker_record(mark_time), shown_link)
+    assert model.last_marker == (mark_time, other)
+
+    # the other link moves on, so the returning link's bound becomes the marker
+    steps.append(marker(other, 0, 170))
+    model = run(list(steps))
+    assert model.last_marker == (mark_time, shown_link)
+    assert not bm.key_before(model.last_marker, model.high)
+
+    steps += [hit(returning, 9, 2, 0, 160, 0, 5), hit(returning, 9, 3, 0, 165, 0, 6),
+              hit(other, 1, 9, 0, 170, 0, 7)]
+    steps += drain([0, 1])
+    model = run(steps)
+    passes = returning > other
+    assert model.links[returning].counters["late_drops"] == (1 if passes else 2)
+    expected = [orbit_word(0)] + [event_word(other, 1, 1 + k, bucket, 0, 3)
+                                  for k, bucket in enumerate(range(100, 170, 10))]
+    if passes:
+        expected.append(event_word(returning, 9, 2, 160, 0, 5))
+    expected += [event_word(returning, 9, 3, 165, 0, 6), event_word(other, 1, 9, 170, 0, 7)]
+    assert model.words == expected
+
+
+# The root's last marker is a candidate of the high mark only while it is the
+# latest. Kept for 300 orbits behind newer level-1 keys, it would compare as
+# later than all of them and become the high mark again.
+def test_root_marker_dropped_from_high_mark_once_not_latest():
+    model = bm.BivalveModel()
+    marker_key = (bm.make_time(1, 0, 0), 1)
+    model.register_high(bm.ROOT_CANDIDATE, marker_key)
+    assert model.high == marker_key
+    assert model.candidates == [None, None, None, marker_key]
+
+    # equal keys go to the lower index, so the marker is dropped
+    model.register_high(0, marker_key)
+    assert model.high == marker_key
+    assert model.candidates == [marker_key, None, None, None]
+
+    for orbit in range(50, 350, 50):
+        key = (bm.make_time(orbit, 0, 0), 0)
+        model.register_high(0, key)
+        assert model.high == key
+        assert model.candidates == [key, None, None, None]
+
+    # a marker just emitted stays even where it loses the tie
+    model.register_high(bm.ROOT_CANDIDATE, key)
+    assert model.candidates == [key, None, None, key]
+
+    # a later marker is the latest and drops the level-1 key
+    marker_key = (bm.make_time(300, 0, 0), bm.LINK_ABOVE_ALL)
+    model.register_high(bm.ROOT_CANDIDATE, marker_key)
+    assert model.high == marker_key
+    assert model.candidates == [None, None, None, marker_key]
+
+
+# A record that leaves after the last marker retires it, and one with the
+# marker's own key does not. The next bound is emitted in the same step, so
+# the marker is read as each record goes on to the bunch window.
+class MarkerProbe(bm.BivalveModel):
+    def __init__(self, *arguments):
+        super().__init__(*arguments)
+        self.markers_seen = []
+
+    def bunch(self, link, record):
+        self.markers_seen.append(self.last_marker)
+        super().bunch(link, record)
+
+
+def test_record_after_last_marker_retires_it():
+    marker_key = (bm.make_time(0, 10, 0), 1)
+    steps = open_run([0, 1], 0)
+    steps += [marker(1, 0, 10), hit(0, 1, 1, 0, 20, 0, 3), hit(0, 1, 2, 0, 30, 0, 3)]
+    steps += [hit(1, 7, 7, 0, 10, 0, 4), hit(1, 7, 8, 0, 25, 0, 4)]
+    print(f"model: {len(steps)} steps with the marker probe")
+    model = MarkerProbe({}, OPEN_TABLE).run(steps)
+    assert model.markers_seen == [marker_key, None, None]
+    assert model.last_marker == (bm.make_time(0, 25, 0), 1)
+    assert model.high == (bm.make_time(0, 25, 0), 1)
+    assert [bm.record_time(record) >> 5 for record in model.links[0].records] == [30]
+
+
 # S4: records stored at unlock are merged before the link leaves
 def test_unlocked_link_drains_in_order():
     steps = open_run([0, 1], 0)
