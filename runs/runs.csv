@@ -83,3 +83,7 @@ release_2_1,release 2.0 rebuilt by clean make signoff at 04acc12,full sign-off (
 release_2_1_eco2,release 2.1 (ECO 2) by clean make signoff at 04acc12,full sign-off of the ECO (SIGNOFF PASS),func,slow,0.694,0.000,0.331,0,0,35265,1138989,52.8,release_2_1.rst
 release_2_1_eco2,release 2.1 (ECO 2) by clean make signoff at 04acc12,full sign-off of the ECO (SIGNOFF PASS),func,fast,0.173,0.000,0.118,0,0,35265,1138989,52.8,release_2_1.rst
 release_2_1_bars,release 2.1 (ECO 2); make eco2-release on the build of run release_2_1 at 6a156e3,release bars of the ECO (SIGNOFF PASS; 13 faults),func,fast,0.173,0.000,0.118,0,0,35265,1138989,52.8,release_2_1.rst
+r30,release 3.0 RTL at 031e9ec with release 2.1's flow,routed (trial; skew with OCV 0.660 ns missed),func,slow,0.238,0.000,0.258,0,not run,not recorded,not recorded,not recorded,release_3_0.rst
+r31,release 3.0 RTL at e61ddd1 with the kept tree,routed (trial; skew with OCV 0.523 ns),func,slow,0.486,0.000,0.316,0,not run,36140,1165465,53.3,release_3_0.rst
+release_3_0,release 3.0 by clean make signoff at be6794c,full sign-off (SIGNOFF PASS),func,slow,0.591,0.000,0.315,0,0,36108,1165465,53.3,release_3_0.rst
+release_3_0,release 3.0 by clean make signoff at be6794c,full sign-off (SIGNOFF PASS),func,fast,0.246,0.000,0.111,0,0,36108,1165465,53.3,release_3_0.rst
