@@ -9,40 +9,97 @@ the board, bring it up and test it. The die size, the pad ring and the
 timing behind every port are derived in the Bivalve-ROC specification, and
 every port's meaning and format is in the Bivalve-ROC interface.
 
-The measured figures below come from run release_2_1, a ``make signoff``
-from a clean checkout of commit 04acc12 that built release 2.0 and ECO 2 to
-GDS, passed every check of the sign-off command on both and every check of
-the project's own, and wrote the hand-off views of the ECO layout (record
-in ``runs/release_2_1.rst``), unless a table names another run. Run
-release_2_0 gave release 2.0's figures, run release_1_1 release 1.1's, and
-runs s6_signoff and release_1_0 release 1.0's (records in ``runs/``).
+The measured figures below come from run release_3_0, a ``make signoff``
+from a clean checkout of commit be6794c that built release 3.0 to GDS, ran
+the sign-off command and the project's own checks on it, and wrote its
+hand-off views (record in ``runs/release_3_0.rst``), unless a table or the
+text names another run. The sign-off command ended in SIGNOFF PASS with 29
+checks passed (lock, frozen, rebuilt, levels and record not applicable), and
+all 11 of the project's own checks passed. Run release_2_1 gave release
+2.1's figures, run release_2_0 release 2.0's, run release_1_1 release 1.1's,
+and runs s6_signoff and release_1_0 release 1.0's (records in ``runs/``).
 
-Release 2.1
+Release 3.0
 ===========
 
-Release 2.1 is release 2.0 with ECO 2, a metal-only change on release
-2.0's routed layout. ``STATUS`` gains bits [29:24], ``busy_seen``, which
-record which link has been busy since the last run arm or core reset
-(Bivalve-ROC interface, section Busy history). A chip whose links are never
-busy reads ``STATUS`` as release 2.0 does, and every other register, port
-and outcome is unchanged. What changes for you:
+Release 3.0 has release 2.1's function and register map on a new layout in
+the same outline, with the same pads, bonding diagram and pad ring. The busy
+history that ECO 2 added as a metal-only change (``STATUS`` [29:24],
+``busy_seen``) is now part of the RTL and reads as it does in release 2.1
+(Bivalve-ROC interface, section Busy history). The RTL also corrects four
+faults, and the board's clocks get stated limits.
 
-* the masks Via1, Metal2, Via2, Metal3, Via3 and Metal4, and the fill of
-  Metal2 to Metal4; every other mask, Metal1 and Metal5 included, equals
-  release 2.0's (``make eco2-masks``, run release_2_1);
-* 30 of the 490 spare cells are in use (run record eco2_busy_seen), so
-  460 remain, among them 29 flops;
-* the clock tree has six more sinks, the spare flops in use, on existing
-  leaves; insertion and skew are as in release 2.0 (section Clock report);
-* the six new flops stay off the scan chains, whose order and lengths are
-  release 2.0's (section Scan);
-* the hand-off views, pad list, clock report and layout picture come from
-  the ECO layout.
+.. list-table:: What changes for you against release 2.1
+   :header-rows: 1
+   :widths: 22 78
 
-The ECO is built by ``make eco2`` on top of release 2.0's build, in
-``build/eco2``, and ``make signoff`` builds and signs off both. Its
-sign-off configuration is ``signoff/bivalve_roc_eco2.toml``, and the run
-records eco2_busy_seen and release_2_1 give its figures.
+   * - Item
+     - Release 3.0
+   * - Returning link
+     - A link whose front-end trails the others now rejoins after an unlock
+       or a new enable. Its first hit stops the tree at the high mark, and
+       its items before the mark are dropped and counted as late (section
+       Disabling and enabling a link). In release 2.1 such a link stayed
+       absent, and its items were dropped as late.
+   * - Joins after links leave
+     - A level-1 node whose links have left no longer keeps its last key in
+       the tree's high mark. In release 2.1 that key could age past half the
+       time range and then refuse every join. The root's last marker no
+       longer ages in the same way, which could stop the root's markers while
+       records alone left it (Bivalve-ROC specification, section Merge
+       tree).
+   * - ``ORBIT_COUNT`` at reset
+     - An ``orbit`` level that is high when the reset ends is not counted.
+       An edge in the last two core cycles of the reset may count, and every
+       edge after it counts (Bivalve-ROC specification, section
+       Configuration ring and registers).
+   * - Table write at reset
+     - A table write that has executed when ``rst_n`` falls reaches the SRAM
+       whole, and one that has not executed is lost (Bivalve-ROC
+       specification, section Bunch window). In release 2.1 the reset could
+       change the SRAM's controls within its setup and hold window. Reset
+       still does not clear the table.
+   * - Settings
+     - ``COINC_TIME`` must not exceed 32 x ``HARMONIC``, and ``merge_hold``
+       must be cleared within 256 orbits of being set (Bivalve-ROC
+       interface, sections Register map and Access conflicts). Both limits
+       are now stated.
+   * - ``clk``
+     - The high time at the pad must lie between 4.80 and 5.65 ns, a window
+       derived from this layout's output port (section Clocks). Check the
+       board's clock against it.
+   * - Link clocks
+     - 100 MHz ± 1%, now stated and covered by the timing (section Clocks).
+   * - Hand-off SDC
+     - Each mode's SDC times the chip on its own, read with no Tcl variable
+       set (section Hand-off views). Those of release 2.1 were copies of
+       ``constraints/`` and needed ``set clock_tree_built 1``.
+   * - Masks
+     - Every mask differs from release 2.1's, because the core was placed
+       and routed anew.
+   * - Spare cells
+     - The same 490 spare cells in 35 groups (section Release 2.0), none of
+       them in use. Release 2.1 used 30.
+   * - Scan
+     - All 10,484 flops are on the six chains, the ``busy_seen`` flops
+       included. A load takes 1748 shift cycles (section Scan).
+   * - Clock tree
+     - Built of x4 to x16 buffers and inverters, balanced for skew alone,
+       through 1,868 clock gates. At slow it has 3.405 ns of insertion and
+       0.523 ns of skew with OCV, against 3.291 and 0.561 ns in release 2.1
+       (section Clock report).
+   * - Power
+     - 66.64 mW on the workload, against 65.50 mW in release 2.1 (section
+       Power, IR drop and current density).
+   * - Hand-off views
+     - The views, the pad list, the clock report and the layout picture
+       come from the release 3.0 layout.
+
+Release 3.0 is built by ``make`` from the main line (``make gds``), and
+``make signoff`` builds and signs off that one layout. ECO 2 is no longer
+built there. Its scripts, patches and sign-off configuration stay in
+``eco/`` and ``signoff/`` as the record of release 2.1 and run at commit
+323dc5b (section Release 2.0).
 
 Release 2.0
 ===========
@@ -76,12 +133,16 @@ scan pins included. To use a spare, cut its input from the tie net
 (``spare_C_R_lowN``) and wire it in on metal. The spare flop is on no scan
 chain.
 
-Release 2.0 is built by ``make`` from the main line (``make gds``), and
-release 2.1 by ``make eco2`` on top of it. Release 1.1 is built
+Release 2.1 is release 2.0 with ECO 2, a metal-only change on release
+2.0's routed layout that used 30 of the spare cells for the busy history.
+Both are built from commit 323dc5b, where ``make gds`` builds release 2.0,
+``make eco2`` builds release 2.1 on top of it in ``build/eco2``, and
+``make signoff`` builds and signs off both. Release 1.1 is built
 from commit 2dd6a05 (``make eco1`` there builds it on top of release 1.0 in
 ``build/eco1``) and release 1.0 from commit faec5d0. The run records
 release_2_0 and power_recovery give release 2.0's figures and how they
-compare with release 1.1's.
+compare with release 1.1's, and eco2_busy_seen and release_2_1 give
+release 2.1's.
 
 Release 1.1
 ===========
@@ -117,9 +178,9 @@ both releases. What changes for you:
 
 Release 1.1 is built from commit 2dd6a05 (``make eco1`` there builds it on
 top of release 1.0 in ``build/eco1``) and release 1.0 from commit faec5d0.
-The main line now holds ECO 1 in its RTL and builds release 2.0 on a new
-layout. The run records release_1_1 and eco1_busy_hysteresis give the
-figures of the ECO layout and how they compare with release 1.0's.
+Release 2.0 holds ECO 1 in its RTL, on a new layout. The run records
+release_1_1 and eco1_busy_hysteresis give the figures of the ECO layout and
+how they compare with release 1.0's.
 
 Pads
 ====
@@ -151,12 +212,13 @@ Pads
 The full pad list (``doc/pads.rst``) gives each pad's number, side, order on
 its side, signal or supply net, direction, pad cell, supply domain and bond
 pad centre, and ``doc/bonding.svg`` draws the bonding diagram. Both are
-generated by ``checks/pads.py`` from the routed layout and the flow's pad list
-(``flow/pads.csv``), and the committed copies come from the s6_signoff
-layout. They are the same as those of the s4_signoff layout, because the pad
-ring did not change. ``make check-pads`` regenerates them and fails when a pad is missing,
-on the wrong side, out of order or off its bond pad. The core clock pad stays
-at the south-west corner, where the previous module board expects it.
+generated by ``checks/pads.py`` from the routed layout and the flow's pad
+list (``flow/pads.csv``), and the committed copies come from the layout of
+run release_3_0. Their pads and bond pads are the same on every layout since
+s4_signoff, because the pad ring did not change. ``make check-pads``
+regenerates them and fails when a pad is missing, on the wrong side, out of
+order or off its bond pad. The core clock pad stays at the south-west
+corner, where the previous module board expects it.
 
 Bonding
 =======
@@ -168,7 +230,7 @@ Each bond pad is a 70 um square on TopMetal2 at the outer edge of its pad
 cell. The bond pad pitch differs by side, so check the wire angles on the
 east side first.
 
-.. table:: Bond pad pitch (s6_signoff layout)
+.. table:: Bond pad pitch (run release_3_0)
 
    =====  ====  ==========
    Side   Pads  Pitch (um)
@@ -221,10 +283,12 @@ Clocks
    * - ``clk``
      - Board oscillator, 100 MHz
      - The forwarded clock is made from its falling edge, so its high time
-       must lie between 4.75 and 5.6 ns and its fall time at the pad must
-       stay below 1.9 ns (Bivalve-ROC specification, section Output window).
+       must lie between 4.80 and 5.65 ns and its fall time at the pad must
+       stay below 1.9 ns. The window's ends come from the output port's
+       slack in run release_3_0 (Bivalve-ROC specification, section Output
+       window).
    * - ``link0_clk`` to ``link5_clk``
-     - Each front-end
+     - Each front-end, 100 MHz ± 1%
      - Asynchronous to ``clk`` and to each other. A stopped link clock is
        detected and counted, and the link relocks when it returns.
    * - ``ring_clk``
@@ -260,36 +324,33 @@ uncertainties and 8 pF on every output.
    ``rst_n``, ``orbit``                    none            Asynchronous, synchronized inside the chip.
    ======================================  ==============  ======================================================
 
-.. table:: Worst slack per interface in ns (mode func, s6_signoff)
+.. table:: Worst slack per interface in ns (mode func, release_3_0)
 
    ==============================  ==========  ======  ======  ======
    Interface                       Check       Slow    Typ     Fast
    ==============================  ==========  ======  ======  ======
-   Link lanes                      setup       4.120   4.475   4.712
-   Link lanes                      hold        0.644   0.761   0.830
-   Output port                     setup       0.944   0.553   0.287
-   Output port                     hold        0.893   1.783   2.345
-   ``ring_in``, ``ring_load``      setup       50.625  54.143  56.083
-   ``ring_in``, ``ring_load``      hold        3.142   1.862   1.178
-   ``ring_out``                    setup       51.507  54.725  56.352
-   ``ring_out``                    hold        6.898   3.995   2.595
-   ``busy``                        max delay   4.873   6.889   7.861
+   Link lanes                      setup       4.063   4.430   4.688
+   Link lanes                      hold        0.706   0.802   0.859
+   Output port                     setup       0.878   0.519   0.246
+   Output port                     hold        0.959   1.812   2.358
+   ``ring_in``, ``ring_load``      setup       49.228  53.152  55.315
+   ``ring_in``, ``ring_load``      hold        4.293   2.572   1.628
+   ``ring_out``                    setup       51.661  54.827  56.436
+   ``ring_out``                    hold        6.817   3.924   2.530
+   ``busy``                        max delay   4.678   6.778   7.800
    ==============================  ==========  ======  ======  ======
 
-The figures come from the sign-off command's path tables of run s6_signoff,
-with its extraction, worst over every port of the interface.
+The figures come from the sign-off command's path tables of run
+release_3_0, with its extraction, worst over every port of the interface.
 
 Each link's lane capture flops stand next to their pads and take their
 clock from the link's clock mux through a buffer branch of their own, which
-the flow delays until it arrives within 0.3 ns of the mean of the link's
-registers. The hold repair left at most one delay cell and up to five
-buffers between each lane pad and its capture flop in the s6_signoff layout,
-so the lanes keep about 4.1 ns of setup margin at slow. In the s4_signoff
-layout the lanes had five to seven delay cells and 0.24 ns of setup slack.
-The output port is tightest in setup at the fast corner and in hold at the
-slow corner, as the specification's window budget predicts. Its 0.323 ns at
-fast is the smallest setup slack of the chip in mode ``func`` in these
-reports.
+the flow delays until it arrives near the mean of the link's registers. The
+lanes keep about 4.1 ns of setup margin at slow. The output port is tightest
+in setup at the fast corner and in hold at the slow corner, as the
+specification's window budget predicts. Its 0.246 ns at fast is the smallest
+setup slack of the chip in mode ``func``, and it sets the low end of the
+``clk`` high-time window (section Clocks).
 
 Reset and run start
 ===================
@@ -432,7 +493,7 @@ input, so each branch can take its own hold delay. In shift the lane capture
 flops are clocked by ``clk`` through their link's clock mux, like the rest of
 the link domain.
 
-.. list-table:: Scan chains of release 2.0, as of release 1.1 (release_2_0 layout)
+.. list-table:: Scan chains of release 3.0 (run release_3_0)
    :header-rows: 1
    :widths: 12 16 16 16 40
 
@@ -444,47 +505,47 @@ the link domain.
    * - 0
      - ``link0_data[0]``
      - ``out_data[0]``
-     - 1743 (1741 in release 1.0)
+     - 1748 (1743 in release 2.0)
      - link 0, core
    * - 1
      - ``link1_data[0]``
      - ``out_data[1]``
-     - 1742 (1741)
-     - link 1, core
+     - 1747 (1742)
+     - link 1, ring, core
    * - 2
      - ``link2_data[0]``
      - ``out_data[2]``
-     - 1742 (1740)
-     - link 2, ring, core
-   * - 3 to 5
+     - 1747 (1742)
+     - link 2, core
+   * - 3
+     - ``link3_data[0]``
+     - ``out_data[3]``
+     - 1748 (1742)
+     - link 3, core
+   * - 4 and 5
      - ``linkK_data[0]``
      - ``out_data[K]``
-     - 1742 each (1740)
+     - 1747 each (1742)
      - link K, core
 
-The six chains hold all 10,453 functional flops of release 2.0, as of
-release 1.1 (10,442 in release 1.0). The 35 spare flops are on no chain:
-their clock, scan enable and data are tied low (section Release 2.0). In
-release 2.1 six of them are the ``busy_seen`` flops, clocked and reset with
-the core but with scan enable and scan input still tied low, so they hold
-their state while you shift and neither load nor show a pattern. Their
-faults and those of the twelve NAND2 gates and four buffers that serve them
-(22 cells) are covered only by the functional test of ``STATUS``. After a
-capture pulse they hold whatever their functional inputs gave, so mask their
-effect on ``result[29:24]`` in a pattern that captures a ``STATUS`` read. A
+The six chains hold all 10,484 flops of release 3.0, the six ``busy_seen``
+flops included (10,453 in release 2.0, whose chains release 2.1 kept
+unchanged). The 35 spare flops are on no chain, and none of them is in use:
+their clock, scan enable and data are tied low (section Release 2.0). A
 lockup latch (``scan_lockup_K_N``, transparent while its clock is low)
 stands at each of the seven places where a chain passes from one domain's
 clock tree to another: one in each chain after the link domain, and a second
-in chain 2 after the ring domain. A latch adds no shift cycle. A load of all
-six chains therefore takes 1743 shift cycles, 87.15 us at 20 MHz. The
-chains are stitched by location, so their order follows the placement and
-changed with release 2.0's. The order of every chain is in the
-scan-inserted netlist and in the chain table that the scan check writes
-(``build/checks/scan/chains.csv``). ``make check-scan-shift`` traces the
-chains in the routed netlist and shifts a pattern through each of them in
-simulation, and it passed in run release_2_0. In mode ``shift`` the
-sign-off found 4.532 ns of setup slack at the slow corner and
-0.118 ns of hold slack at the fast corner (run release_2_0).
+in chain 1 after the ring domain, which was on chain 2 in release 2.0. A
+latch adds no shift cycle. A load of all six chains therefore takes 1748
+shift cycles, 87.4 us at 20 MHz. The chains are stitched by location, so
+their order follows the placement and changed with release 3.0's. The order
+of every chain is in the scan-inserted netlist and in the chain table that
+the scan check writes (``build/checks/scan/chains.csv``).
+``make check-scan-shift`` traces the chains in the routed netlist and
+shifts a pattern through each of them in simulation, and it passed in run
+release_3_0. In mode ``shift`` the sign-off found 4.376 ns of setup slack at
+the slow corner and 0.111 ns of hold slack at the fast corner (run
+release_3_0).
 
 Power, IR drop and current density
 ==================================
@@ -492,36 +553,37 @@ Power, IR drop and current density
 The sign-off computed power at the typical corner (1.2 V, 25 C) in mode
 ``func`` from the activity of the testbench's sustained workload
 (``test=workload``, every pin annotated), the run that measures the output
-rate of 50 M frames per second (run release_2_0).
+rate of 50 M frames per second.
 
-.. table:: Power on the workload (release_2_0)
+.. table:: Power on the workload in mW (runs release_3_0 and release_2_0)
 
-   ===================  ==========  =============
-   Group                Power (mW)  Supply
-   ===================  ==========  =============
-   Clock tree           15.00       VDD
-   Registers            16.45       VDD
-   Combinational logic  1.17        VDD
-   SRAMs                4.23        VDD
-   Pads                 29.17       VDD and IOVDD
-   Total                66.02
-   ===================  ==========  =============
+   ===================  ===========  ===========  =============
+   Group                Release 3.0  Release 2.0  Supply
+   ===================  ===========  ===========  =============
+   Clock tree           15.47        15.00        VDD
+   Registers            16.52        16.45        VDD
+   Combinational logic  1.25         1.17         VDD
+   SRAMs                4.23         4.23         VDD
+   Pads                 29.19        29.17        VDD and IOVDD
+   Total                66.64        66.02
+   ===================  ===========  ===========  =============
 
-Of the total, 39.68 mW is internal, 26.32 mW switching and 0.02 mW leakage.
-The core supply VDD carries 36.85 mW without the pads, about 31 mA at
-1.2 V. Release 1.1 drew 80.89 mW, 51.72 mW of it without the pads, and the
-power record (``runs/power_recovery.rst``) splits both by unit. The analysis
-does not split the pads' 29.17 mW between VDD and IOVDD, so no figure
-exists for IOVDD alone. Glitch power is left out, because the activity
-comes from a simulation without cell delays.
+Of release 3.0's total, 40.16 mW is internal, 26.46 mW switching and 0.02 mW
+leakage. The core supply VDD carries 37.46 mW without the pads, about 31 mA
+at 1.2 V. Release 2.1 drew 65.50 mW (run release_2_1), and release 1.1
+80.89 mW, 51.72 mW of it without the pads. The power record
+(``runs/power_recovery.rst``) splits releases 1.1 and 2.0 by unit. The
+analysis does not split the pads' power between VDD and IOVDD, so no figure
+exists for IOVDD alone. Glitch power is left out, because the activity comes
+from a simulation without cell delays.
 
-.. table:: Static IR drop (release_2_0, limit 3% per rail)
+.. table:: Static IR drop (release_3_0, limit 3% per rail)
 
    ======  ========  ========
    Rail    Drop      Share
    ======  ========  ========
-   VDD     3.96 mV   0.330%
-   VSS     3.28 mV   0.274%
+   VDD     4.13 mV   0.344%
+   VSS     3.46 mV   0.289%
    IOVDD   not run
    IOVSS   not run
    ======  ========  ========
@@ -530,39 +592,39 @@ The drop was computed with ideal supplies at the eight bond pads of each
 rail, from the workload's currents without the pads' own current. IOVDD and
 IOVSS feed no logic cell or macro, so the analysis left them out.
 
-The worst current density on the grid is 0.249 of the technology's DC limit
+The worst current density on the grid is 0.281 of the technology's DC limit
 of 1 mA/um, on Metal1, and every other layer and via stays well below its
 limit (``make check-current-density`` on the sign-off's VDD and VSS
-currents, run release_2_0).
+currents, run release_3_0).
 
 Clock report
 ============
 
-The core clock enters at the ``clk`` pad in the south-west corner and reaches
-every core flop and SRAM clock pin through one tree, through 1,862 clock
-gates where a register group is gated. Its insertion must stay within 3.5 ns
-of the pad and its skew within 0.6 ns. The figures below come from
-``flow/clock_report.tcl`` on the final database of release 2.1, the ECO
-layout (``make eco2-stage-reports``, run release_2_1), with the flow's
-extraction at the sign-off's capacitance factors, one corner a session.
-Release 2.1 adds the six ``busy_seen`` flops as sinks on existing leaves,
-which arrive at 3.615 to 3.678 ns at slow. Every other figure of the
-tables below is release 2.0's, but for the skew with OCV at slow, 0.561 ns
-against 0.562 ns, and the typical insertion, 2.131 ns against 2.130 ns. Insertion counts from the ``clk`` pad's input;
-the column "From the port" counts from the clock's edge at the port, through
-the constraints' model of the board's driver, and so do the group arrivals.
-The skew with OCV takes the 5% late derate on one sink and the early derate
-on the other, and credits each pair with the pessimism of the tree path that
-both share.
+The core clock enters at the ``clk`` pad in the south-west corner and
+reaches every core flop and SRAM clock pin through one tree, through 1,868
+clock gates where a register group is gated. The tree is built of x4 to x16
+buffers and inverters and balanced for skew alone (run record release_3_0,
+section Clock tree). Its insertion must stay within 3.5 ns of the pad and
+its skew within 0.6 ns. The figures below come from
+``flow/clock_report.tcl`` on the final database of release 3.0 (the stage
+reports of ``make signoff``), with the flow's extraction at the sign-off's
+capacitance factors, one corner a session (run release_3_0). Insertion
+counts from the ``clk`` pad's input. The column "From the port" counts from
+the clock's edge at the port, through the constraints' model of the board's
+driver, and so do the group arrivals. The skew with OCV takes the 5% late
+derate on one sink and the early derate on the other, and credits each pair
+with the pessimism of the tree path that both share. The report holds the
+insertion without derates to the 3.5 ns limit. With the late derate it reads
+3.575 ns at slow.
 
-.. table:: Core clock over every core flop and SRAM clock pin, in ns (release_2_1 layout)
+.. table:: Core clock over every core flop and SRAM clock pin, in ns (run release_3_0)
 
    ======  =========  ==================  =============  =====  =============
    Corner  Insertion  Insertion, late 5%  From the port  Skew   Skew with OCV
    ======  =========  ==================  =============  =====  =============
-   slow    3.291      3.456               3.747          0.380  0.561
-   typ     2.131      2.237               2.404          0.263  0.385
-   fast    1.486      1.561               1.664          0.197  0.281
+   slow    3.405      3.575               3.861          0.347  0.523
+   typ     2.243      2.355               2.516          0.258  0.393
+   fast    1.574      1.652               1.751          0.207  0.301
    ======  =========  ==================  =============  =====  =============
 
 Insertion is counted from the ``clk`` pad's input since release 2.0, and
@@ -575,101 +637,113 @@ from the port at the nominal capacitance.
 
 .. table:: Insertion of ``clk`` from the pad's input / from the port, in ns
 
-   ======  =============  =============  =============
-   Corner  Release 1.1    Release 2.0    Release 2.1
-   ======  =============  =============  =============
-   slow    2.903 / 3.359  3.291 / 3.747  3.291 / 3.747
-   typ     1.868 / 2.141  2.130 / 2.404  2.131 / 2.404
-   fast    1.291 / 1.469  1.486 / 1.664  1.486 / 1.664
-   ======  =============  =============  =============
+   ======  =============  =============  =============  =============
+   Corner  Release 1.1    Release 2.0    Release 2.1    Release 3.0
+   ======  =============  =============  =============  =============
+   slow    2.903 / 3.359  3.291 / 3.747  3.291 / 3.747  3.405 / 3.861
+   typ     1.868 / 2.141  2.130 / 2.404  2.131 / 2.404  2.243 / 2.516
+   fast    1.291 / 1.469  1.486 / 1.664  1.486 / 1.664  1.574 / 1.751
+   ======  =============  =============  =============  =============
 
-.. table:: Clock groups of ``clk``: latest arrival, spread without derates / skew with OCV, in ns (release_2_0 layout)
+.. table:: Clock groups of ``clk``: latest arrival, spread without derates / skew with OCV, in ns (run release_3_0)
 
    ==============================================  ====  ====================  ====================  ====================
    Group                                           Pins  Slow                  Typ                   Fast
    ==============================================  ====  ====================  ====================  ====================
-   SRAM ``u_core.g_link[0].u_link_buffer.u_sram``  1     3.510                 2.246                 1.539
-   SRAM ``u_core.g_link[1].u_link_buffer.u_sram``  1     3.534                 2.272                 1.571
-   SRAM ``u_core.g_link[2].u_link_buffer.u_sram``  1     3.517                 2.261                 1.563
-   SRAM ``u_core.g_link[3].u_link_buffer.u_sram``  1     3.510                 2.246                 1.539
-   SRAM ``u_core.g_link[4].u_link_buffer.u_sram``  1     3.412                 2.183                 1.507
-   SRAM ``u_core.g_link[5].u_link_buffer.u_sram``  1     3.467                 2.219                 1.529
-   SRAM ``u_core.u_bunch_window.u_bunch_table``    1     3.367                 2.141                 1.467
-   SRAM ``u_core.u_out_fifo.u_out_fifo``           1     3.412                 2.164                 1.473
-   output flops                                    25    3.658, 0.083 / 0.252  2.323, 0.068 / 0.175  1.584, 0.050 / 0.121
-   ``u_core.g_link[0]``                            581   3.739, 0.315 / 0.481  2.392, 0.202 / 0.308  1.646, 0.133 / 0.192
-   ``u_core.g_link[1]``                            581   3.734, 0.303 / 0.495  2.404, 0.220 / 0.344  1.664, 0.168 / 0.254
-   ``u_core.g_link[2]``                            581   3.689, 0.247 / 0.421  2.360, 0.175 / 0.287  1.625, 0.134 / 0.210
-   ``u_core.g_link[3]``                            581   3.725, 0.287 / 0.479  2.385, 0.181 / 0.305  1.633, 0.106 / 0.192
-   ``u_core.g_link[4]``                            581   3.681, 0.243 / 0.345  2.356, 0.151 / 0.220  1.623, 0.095 / 0.149
-   ``u_core.g_link[5]``                            581   3.690, 0.170 / 0.322  2.364, 0.099 / 0.215  1.626, 0.073 / 0.152
-   ``u_core.u_bunch_window``                       523   3.710, 0.282 / 0.456  2.372, 0.170 / 0.279  1.626, 0.129 / 0.200
-   ``u_core.u_coinc_window``                       1637  3.747, 0.338 / 0.446  2.388, 0.220 / 0.282  1.626, 0.145 / 0.189
-   ``u_core.u_config_regs``                        1239  3.713, 0.301 / 0.465  2.347, 0.179 / 0.287  1.615, 0.135 / 0.210
-   ``u_core.u_core_reset``                         2     3.608, 0.002 / 0.002  2.310, 0.002 / 0.002  1.596, 0.002 / 0.002
-   ``u_core.u_merge_tree``                         676   3.691, 0.251 / 0.387  2.362, 0.155 / 0.243  1.628, 0.099 / 0.160
-   ``u_core.u_out_fifo``                           322   3.661, 0.279 / 0.367  2.331, 0.181 / 0.239  1.595, 0.125 / 0.164
-   ``u_core.u_out_port``                           35    3.577, 0.069 / 0.118  2.275, 0.046 / 0.077  1.549, 0.028 / 0.049
+   SRAM ``u_core.g_link[0].u_link_buffer.u_sram``  1     3.651                 2.394                 1.683
+   SRAM ``u_core.g_link[1].u_link_buffer.u_sram``  1     3.788                 2.444                 1.693
+   SRAM ``u_core.g_link[2].u_link_buffer.u_sram``  1     3.788                 2.445                 1.693
+   SRAM ``u_core.g_link[3].u_link_buffer.u_sram``  1     3.772                 2.466                 1.729
+   SRAM ``u_core.g_link[4].u_link_buffer.u_sram``  1     3.720                 2.397                 1.660
+   SRAM ``u_core.g_link[5].u_link_buffer.u_sram``  1     3.707                 2.353                 1.606
+   SRAM ``u_core.u_bunch_window.u_bunch_table``    1     3.696                 2.355                 1.612
+   SRAM ``u_core.u_out_fifo.u_out_fifo``           1     3.797                 2.412                 1.642
+   output flops                                    25    3.804, 0.095 / 0.230  2.418, 0.052 / 0.136  1.647, 0.038 / 0.084
+   ``u_core.g_link[0]``                            585   3.861, 0.347 / 0.511  2.516, 0.226 / 0.333  1.751, 0.151 / 0.236
+   ``u_core.g_link[1]``                            585   3.818, 0.270 / 0.475  2.458, 0.168 / 0.275  1.702, 0.115 / 0.208
+   ``u_core.g_link[2]``                            585   3.818, 0.191 / 0.399  2.463, 0.154 / 0.289  1.705, 0.125 / 0.218
+   ``u_core.g_link[3]``                            585   3.800, 0.214 / 0.414  2.484, 0.147 / 0.285  1.741, 0.133 / 0.230
+   ``u_core.g_link[4]``                            585   3.800, 0.207 / 0.405  2.420, 0.096 / 0.230  1.689, 0.095 / 0.188
+   ``u_core.g_link[5]``                            585   3.818, 0.225 / 0.392  2.433, 0.146 / 0.252  1.662, 0.096 / 0.168
+   ``u_core.u_bunch_window``                       523   3.809, 0.265 / 0.425  2.424, 0.167 / 0.271  1.660, 0.116 / 0.187
+   ``u_core.u_coinc_window``                       1637  3.822, 0.256 / 0.401  2.435, 0.159 / 0.259  1.658, 0.102 / 0.172
+   ``u_core.u_config_regs``                        1245  3.818, 0.249 / 0.385  2.439, 0.152 / 0.221  1.665, 0.093 / 0.135
+   ``u_core.u_core_reset``                         2     3.766, 0.000 / 0.001  2.388, 0.000 / 0.001  1.626, 0.000 / 0.001
+   ``u_core.u_merge_tree``                         677   3.814, 0.198 / 0.378  2.431, 0.118 / 0.226  1.669, 0.086 / 0.162
+   ``u_core.u_out_fifo``                           322   3.830, 0.239 / 0.405  2.443, 0.159 / 0.256  1.668, 0.109 / 0.170
+   ``u_core.u_out_port``                           35    3.775, 0.105 / 0.212  2.408, 0.063 / 0.134  1.643, 0.042 / 0.085
    ==============================================  ====  ====================  ====================  ====================
 
-.. table:: Gated and free sinks of ``clk`` by unit at slow, in ns (release_2_0 layout)
+.. table:: Gated and free sinks of ``clk`` by unit at slow, in ns (run release_3_0)
 
    ========================================  =====  ====  ======  ======  =============
    Unit and sinks                            Gates  Pins  Latest  Spread  Skew with OCV
    ========================================  =====  ====  ======  ======  =============
-   ``u_core.g_link[*].u_link_buffer`` free   0      732   3.739   0.327   0.519
-   ``u_core.g_link[*].u_link_buffer`` gated  540    2118  3.734   0.311   0.495
-   ``u_core.g_link[*].u_link_rx`` free       0      498   3.724   0.195   0.392
-   ``u_core.g_link[*].u_link_rx`` gated      36     144   3.633   0.192   0.363
-   ``u_core.u_bunch_window`` free            0      165   3.663   0.296   0.455
-   ``u_core.u_bunch_window`` gated           91     359   3.710   0.282   0.456
-   ``u_core.u_coinc_window`` free            0      75    3.644   0.062   0.234
-   ``u_core.u_coinc_window`` gated           404    1562  3.747   0.338   0.446
-   ``u_core.u_config_regs`` free             0      10    3.658   0.076   0.256
-   ``u_core.u_config_regs`` gated            309    1229  3.713   0.301   0.465
-   ``u_core.u_core_reset`` free              0      2     3.608   0.002   0.002
-   ``u_core.u_merge_tree`` free              0      308   3.691   0.162   0.306
-   ``u_core.u_merge_tree`` gated             93     368   3.678   0.238   0.374
-   ``u_core.u_out_fifo`` free                0      95    3.661   0.249   0.291
-   ``u_core.u_out_fifo`` gated               60     228   3.661   0.279   0.367
-   ``u_core.u_out_port`` free                0      36    3.658   0.129   0.262
-   ``u_core.u_out_port`` gated               6      24    3.577   0.069   0.118
+   ``u_core.g_link[*].u_link_buffer`` free   0      738   3.818   0.190   0.399
+   ``u_core.g_link[*].u_link_buffer`` gated  546    2136  3.861   0.347   0.511
+   ``u_core.g_link[*].u_link_rx`` free       0      498   3.822   0.236   0.439
+   ``u_core.g_link[*].u_link_rx`` gated      36     144   3.767   0.225   0.427
+   ``u_core.u_bunch_window`` free            0      165   3.809   0.113   0.285
+   ``u_core.u_bunch_window`` gated           91     359   3.801   0.257   0.421
+   ``u_core.u_coinc_window`` free            0      75    3.805   0.109   0.261
+   ``u_core.u_coinc_window`` gated           404    1562  3.822   0.256   0.401
+   ``u_core.u_config_regs`` free             0      16    3.798   0.075   0.239
+   ``u_core.u_config_regs`` gated            309    1229  3.818   0.249   0.346
+   ``u_core.u_core_reset`` free              0      2     3.766   0.000   0.001
+   ``u_core.u_merge_tree`` free              0      309   3.814   0.139   0.323
+   ``u_core.u_merge_tree`` gated             93     368   3.754   0.138   0.315
+   ``u_core.u_out_fifo`` free                0      95    3.830   0.124   0.296
+   ``u_core.u_out_fifo`` gated               60     228   3.810   0.219   0.386
+   ``u_core.u_out_port`` free                0      36    3.804   0.108   0.242
+   ``u_core.u_out_port`` gated               6      24    3.708   0.038   0.137
    ========================================  =====  ====  ======  ======  =============
 
-The two tables above come from release 2.0's layout. On release 2.1's, no
-group's latest arrival or spread moves by more than 2 ps, but for the free
-flops of ``u_core.u_coinc_window``, whose latest arrival at slow moves from
-3.644 to 3.672 ns and spread from 0.062 to 0.090 ns, because their leaf took
-a new sink. Release 2.1 adds the
-group of the six spare flops in use (``busy_seen``), with 6 pins arriving
-at 3.615 to 3.678 ns at slow (skew with OCV 0.245 ns), 2.288 to 2.357 ns at
-typical and 1.555 to 1.621 ns at fast.
-
-Each SRAM is a single clock pin, so only its arrival is given. The forwarded
-clock's chain takes its input at the output flops' leaf, 0.052 ns (slow),
-0.048 ns (typical) and 0.036 ns (fast) before the latest output flop, so
-``out_clk`` and the port data leave the tree together.
+Each SRAM is a single clock pin, so only its arrival is given. The six
+``busy_seen`` flops are free sinks of ``u_core.u_config_regs``. The
+forwarded clock's chain takes its input at the output flops' leaf, 0.072 ns
+(slow), 0.044 ns (typical) and 0.026 ns (fast) before the latest output
+flop, so ``out_clk`` and the port data leave the tree together.
 
 The link and ring trees are local to their pads. Each link's four lane
 capture flops take their clock from the link's clock mux through a branch of
 their own, timed to arrive within 0.3 ns of the mean of the link's registers
 (Bivalve-ROC specification, section Link inputs). In the flow's tree stage
-at slow the lanes' clock arrived 1.22 to 1.42 ns after the link's clock edge,
-against a mean of 1.45 to 1.68 ns for the link's registers (run
-release_2_0).
+at slow the lanes' clock arrived 1.19 to 1.69 ns after the link's clock
+edge, 0.21 to 0.30 ns before the mean of the link's registers (1.45 to 1.90
+ns), in run release_3_0. After routing, the sign-off measured the lanes 0.18
+to 0.31 ns before the mean at slow, against its limit of 0.5 ns (run
+release_3_0), so the lanes of links 0 and 1 end just beyond the 0.3 ns that
+the tree stage aims at. The clock report gives each local tree's registers,
+its lockup latch included, on the routed layout, counted from the clock's
+edge at the port like the group arrivals:
+
+.. table:: Local trees: latest arrival, spread without derates, in ns (run release_3_0)
+
+   =============  ====  ============  ============  ============
+   Tree           Pins  Slow          Typ           Fast
+   =============  ====  ============  ============  ============
+   ``link0_clk``  402   1.902, 0.418  1.175, 0.260  0.772, 0.170
+   ``link1_clk``  402   2.106, 0.439  1.313, 0.284  0.870, 0.188
+   ``link2_clk``  402   2.262, 0.296  1.423, 0.208  0.955, 0.146
+   ``link3_clk``  402   2.128, 0.296  1.336, 0.201  0.888, 0.137
+   ``link4_clk``  402   1.954, 0.367  1.215, 0.237  0.804, 0.158
+   ``link5_clk``  402   1.999, 0.328  1.247, 0.215  0.824, 0.140
+   ``ring_clk``   103   2.216, 0.176  1.399, 0.136  0.937, 0.105
+   =============  ====  ============  ============  ============
 
 The sign-off command gives figures of its own. Its ``clock_skew_ns`` is the
 spread of all sink arrivals of one clock in any mode. In run s4_signoff it
 read 0.936 ns, in mode ``shift`` at slow, where the clock muxes put every link
 and the ring on ``clk``. Its ends were a scan lockup latch and a link FIFO
-flop (run record c3_closure). It is not the core skew of operation.
+flop (run record c3_closure). In run release_3_0 it read 1.150 ns. It is
+not the core skew of operation.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes every view of the routed layout into
-``build/handoff`` and then runs ``make check-handoff``. In run release_2_0,
-``make signoff`` wrote the views of the release 2.0 layout that way, and the
+``build/handoff`` and then runs ``make check-handoff``. In run release_3_0,
+``make signoff`` wrote the views of the release 3.0 layout that way, and the
 check passed. From a clean checkout
 it first builds the layout. To write the views of a layout built in another
 folder, pass ``FINAL_ODB``, ``FINAL_DEF`` and ``HANDOFF_GDS`` to make, and
@@ -817,7 +891,7 @@ landing checks, which stop before routing.
 Checks not run
 ==============
 
-.. table:: Checks left out of the sign-off runs up to release_2_1, or limited in them
+.. table:: Checks left out of the sign-off runs up to release_3_0, or limited in them
 
    ====================================  ==================================================================
    Check                                 Reason
@@ -837,8 +911,9 @@ Checks not run
                                          run s6_signoff and twice on the layout of release 1.0, once from
                                          the first pass and once from run release_1_0, and once on the
                                          GDS of release 1.1 from a build equal to run release_1_1's, and
-                                         once on the GDS of run release_2_0. Each time it found 0 markers
-                                         in 31 rule categories, in 19 to 25 minutes.
+                                         once on the GDS of run release_2_0 and once on that of run
+                                         release_3_0. Each time it found 0 markers in 31 rule categories,
+                                         in 19 to 28 minutes.
    The flow's own extracted timing       Release 1.0's stage reports and timing ECO stage extract with the
                                          via resistances of the layout database, which are the flow's
                                          wire-estimate values, a tenth of the technology LEF's, on the
@@ -862,10 +937,11 @@ Checks not run
    Timing of capture cycles and          Not a timed mode. The scan procedure above keeps ``clk`` stopped
    ``scan_en`` changes                   while they happen.
    The equivalence checker on the        It ended without an answer on the routed netlists of release 2.0
-   routed netlist of release 2.1         and 2.1 in every job tried, whose clock gates have 1,626 copies.
-                                         The sign-off's equiv check proved the final netlist equal to the
-                                         patched RTL's synthesized netlist, which the checker proved equal
-                                         to the patched RTL (run record eco2_busy_seen).
-   ATPG of release 2.1's six flops       They stay off the scan chains (section Scan). No ATPG ran on
-   off the chains                        either release.
+   routed netlist                        and 2.1 in every job tried, whose clock gates have 1,626 copies,
+                                         and ``make signoff`` does not run it on release 3.0's. In run
+                                         release_3_0 the sign-off's equiv check proved the final netlist
+                                         equal to the synthesized netlist at every output, register and
+                                         macro input.
+   ATPG                                  No ATPG ran on any release. The scan shift simulation shows that
+                                         every chain shifts, not which faults a pattern set would cover.
    ====================================  ==================================================================
