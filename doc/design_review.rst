@@ -18,8 +18,12 @@ requirements, the specification and the interface before the gated RTL was
 written. H1 to H7 come from the review of ECO 2 (busy history, release 2.1),
 which was given the requirements, the specification and the interface with
 the change, the ECO plan and the RTL patch, and worked its cases on release
-2.0's routed layout. Every fix below is part
-of the design as the Bivalve-ROC specification describes it.
+2.0's routed layout. The ECO stage's targets that cover H1 to H3
+(``make eco2-equiv``, ``make eco2-scan-shift``) run at commit 323dc5b, where
+ECO 2 is built; release 3.0 holds the busy history in its RTL, on the scan
+chains, and ``make busy-seen-tests`` runs ``+test=busy_seen`` on a patched
+copy of the chip bench. Every fix below is part of the design as the
+Bivalve-ROC specification describes it.
 
 The last column names the test or run that covers each finding. Testbench
 runs are named by their plusarg, and the progress line of each test names its
