@@ -2,7 +2,8 @@ Release 3.0 of bivalve_roc
 ==========================
 
 **Verdict: SIGNOFF PASS (29 checks), and all 11 of the project's own checks
-passed.** ``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of
+passed; the release bars passed too (SIGNOFF PASS, 30 checks, record 17 of
+17, 67 faults).** ``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of
 commit be6794c (run release_3_0). The lock check was not applicable there,
 since the clean checkout stood outside the project's folder with the locked
 limits; ``make lock`` in the project passed it on the same sources.
@@ -244,6 +245,53 @@ Trials
    absent link present at once failed the chip testbench's [S4] case and
    was replaced before any layout.
 
+``make release NUM_CORES=8`` on the build of run release_3_0, at 4f84d9c (release_3_0_bars)
+   The clone was moved to commit 4f84d9c, which changes no input of the
+   layout's build since be6794c (``git diff --stat be6794c 4f84d9c`` over
+   rtl, flow, constraints, tools, tb, design.json, signoff and checks lists
+   the new fault in ``signoff/bivalve_roc.toml`` and ``tools/README.rst``).
+   Started 16:03 UTC beside a CI run and ended 17:53 UTC. The command's
+   checks, less the lock check's line::
+
+      N/A   rebuilt      no [[rebuilt]] view is listed
+      N/A   frozen       the configuration freezes nothing
+      PASS  design       14 of 14 items passed, 2 s
+      PASS  size         2 of 2 items passed, 9 s
+      PASS  structure    7 of 7 items passed, 34 s
+      PASS  placement    3 of 3 items passed, 41 s
+      PASS  antenna      1 of 1 items passed, 94 s
+      PASS  crossings    9 of 9 items passed, 142 s
+      PASS  parasitics   3 of 3 items passed, 3511 s
+      PASS  electrical   19 of 19 items passed, 3511 s
+      PASS  slack        42 of 42 items passed, 3516 s
+      PASS  corners      12 of 12 items passed, 3517 s
+      PASS  lvs          27 of 27 items passed, 3524 s
+      PASS  equiv        6 of 6 items passed, 4155 s
+      PASS  bench        18 of 18 items passed, 5324 s
+      PASS  coverage     3 of 3 items passed, 5475 s
+      PASS  exceptions   3 of 3 items passed, 5477 s
+      PASS  clocks       31 of 31 items passed, 5477 s
+      PASS  constrained  19 of 19 items passed, 5477 s
+      PASS  sdc          29 of 29 items passed, 5477 s
+      PASS  grid         11 of 11 items passed, 5510 s
+      PASS  routing      6 of 6 items passed, 5678 s
+      PASS  power        10 of 10 items passed, 6050 s
+      PASS  macros       21 of 21 items passed, 6056 s
+      PASS  gatesim      16 of 16 items passed, 6092 s
+      PASS  rtl          6 of 6 items passed, 6140 s
+      PASS  ir           2 of 2 items passed, 6204 s
+      PASS  drc          3 of 3 items passed, 6319 s
+      PASS  mutants      2 of 2 items passed, 6342 s
+      N/A   levels       no macro is a hardened block with a gds and no netlist
+      PASS  goals        5 of 5 items passed, 0 s
+      PASS  faults       67 of 67 items passed, 114 s
+      PASS  record       17 of 17 items passed, 0 s
+      SIGNOFF PASS bivalve_roc: 30 passed; not applicable: lock, frozen, rebuilt, levels
+      release: exit 0, verdict 'SIGNOFF PASS'
+
+``.ci/run`` on a clean clone of 376ee9a with an empty HOME
+   ``14 passed, 0 failed in 1845 s``, beside the release bars. The sign-off
+   function groups left the same five mutant survivors as the run.
+
 Not run
-   ``make release`` (the release bars) on this build; the ATPG; the kit's
-   extra DRC rules.
+   The ATPG; the kit's extra DRC rules.

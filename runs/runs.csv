@@ -87,3 +87,4 @@ r30,release 3.0 RTL at 031e9ec with release 2.1's flow,routed (trial; skew with 
 r31,release 3.0 RTL at e61ddd1 with the kept tree,routed (trial; skew with OCV 0.523 ns),func,slow,0.486,0.000,0.316,0,not run,36140,1165465,53.3,release_3_0.rst
 release_3_0,release 3.0 by clean make signoff at be6794c,full sign-off (SIGNOFF PASS),func,slow,0.591,0.000,0.315,0,0,36108,1165465,53.3,release_3_0.rst
 release_3_0,release 3.0 by clean make signoff at be6794c,full sign-off (SIGNOFF PASS),func,fast,0.246,0.000,0.111,0,0,36108,1165465,53.3,release_3_0.rst
+release_3_0_bars,release 3.0; make release on the build of run release_3_0 at 4f84d9c,release bars (SIGNOFF PASS; 67 faults; record 17 of 17),func,fast,0.246,0.000,0.111,0,0,36108,1165465,53.3,release_3_0.rst

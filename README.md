@@ -26,7 +26,9 @@ All 11 of the project's own checks passed, the hand-off views among them
 (run [release_3_0](runs/release_3_0.rst)). Every figure below comes from
 that run. The faults check passed 67 of 67 at commit 2166037, which added the
 control survivor of the run's mutant draw as a fault (run
-release_3_0_faults).
+release_3_0_faults), and `make release` then ran the release bars on that
+build at commit 4f84d9c and ended in SIGNOFF PASS (30 checks, the figures
+equal to the record, run release_3_0_bars).
 
 Release 3.0 is release 2.1's function on a new layout in the same outline.
 ECO 2's busy history (`STATUS` bits [29:24]) is now in the RTL, and four
