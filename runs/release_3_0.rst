@@ -293,5 +293,8 @@ Trials
    ``14 passed, 0 failed in 1845 s``, beside the release bars. The sign-off
    function groups left the same five mutant survivors as the run.
 
+``.ci/run`` on a clean clone of 84b194c with an empty HOME
+   ``14 passed, 0 failed in 1936 s`` on an otherwise idle machine.
+
 Not run
    The ATPG; the kit's extra DRC rules.

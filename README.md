@@ -169,8 +169,8 @@ Weaknesses that stay listed:
 - The gating proof's reference is release 1.1's ungated RTL with a patch
   that ports every later function change; a function change of the RTL
   fails `make equiv-gating` until the patch follows it.
-- CI takes about 31 minutes, above the 20 it aims at (1,845 s at 376ee9a
-  beside the release bars, 14 steps). The sign-off's chip bench takes most
+- CI takes about 32 minutes, above the 20 it aims at (1,936 s at 84b194c
+  on an otherwise idle machine, 14 steps). The sign-off's chip bench takes most
   of it, one large C++ unit's compile that no thread option of the command
   splits; the other checks of a landing run beside it at a lower priority.
 - Four mutants survive the sign-off's mutant check on release 3.0's draw,
