@@ -276,7 +276,8 @@ A link is absent after reset, while disabled, and after it went absent. An
 absent link never blocks the tree. An absent link that is enabled and locked
 joins with the first item that arrives whose key (time, link) is after the
 merge tree's high mark, or with the first hit whatever its key, or with any
-item when the high mark is not valid. That item is then delivered normally.
+item when the high mark is not valid. That item is delivered if it is still
+after the high mark when the join is confirmed (below).
 A marker that arrives while the link is absent and is not after the high mark
 is dropped and counted as late, and the link stays absent.
 
